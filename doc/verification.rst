@@ -123,12 +123,22 @@ a row of the design review table.
   were written before the reset.
 * The race between a pointer and its flag across the clock boundary is
   argued from stage counts and delay bounds, not simulated.
-* The sign-off gate-level simulation of the quad, run from three random
-  starts with the quads as netlists in the system testbench, fails the
-  registers run on both the synthesized and the routed netlist (run r09):
-  CONSUMED, CLOSED and DROPPED of every quad read random values after
-  their reset, where the RTL run passes. The top's own gate-level run
-  passes. The cause has not been found yet.
+* An asynchronous reset acts in simulation only on its falling edge. The
+  testbench therefore starts with the three reset pins released, lets every
+  clock run three cycles of ``clk_reg`` (63 ns), and only then asserts them
+  (``power_on``). Until this was done, the sign-off gate-level simulation
+  of the quad (quads as netlists, the top as RTL, from three random
+  starts) failed the registers run on the synthesized and on the routed
+  netlist of run r09: where the raster synchronizer's stages started at 0,
+  the synchronized reset never fell, and the top's snapshot copy bank,
+  whose clock gates stay shut during reset, kept its random start, so that
+  CONSUMED, CLOSED and DROPPED read random values. The cause was found by
+  tracing the quad's reset and snapshot clock in that simulation, in
+  which a traced copy register of the quad did reset. With the new sequence all 48 runs
+  (12 runs, three random starts and all ones) pass on the routed netlist
+  of run r09. A silicon power-on reset acts on its level, so the design
+  was not changed. The testbench itself does not show that a register
+  would keep a random value while its reset is held from time zero.
 
 5 Other checks
 ==============
