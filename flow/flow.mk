@@ -9,7 +9,8 @@ WRAPPER_RTL := rtl/dcr_list_bank.v rtl/dcr_tile_ram.v rtl/dcr_clock_gate.v \
                rtl/dcr_sync.v rtl/dcr_reset_sync.v
 
 FLOW_LIB := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/rules.tcl \
-            flow/lib/tracks.tcl flow/lib/power.tcl flow/lib/report.tcl
+            flow/lib/tracks.tcl flow/lib/power.tcl flow/lib/report.tcl \
+            flow/lib/fanout_tree.tcl
 
 # A constraint that matches nothing is only a warning in the timer, so the
 # stage fails on it here

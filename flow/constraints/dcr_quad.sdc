@@ -161,8 +161,12 @@ if {$mode eq "shift"} {
 
 # The resets arrive released by the top's synchronizers but are routed
 # across the top, so the quad bounds them like a crossing and cuts their
-# hold check
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+# hold check. The release at the top's synchronizer takes about 0.6 ns to
+# its output and up to 2.5 ns across the top, and must reach every register
+# within one raster period: the quad keeps 4.0 ns for its own reset tree.
+# A bound of 8.0 ns let the quad's tree take 7.0 ns (run r09), which left
+# the top 0.670 ns short of recovery time (run r10).
+set_max_delay 4.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------

@@ -39,6 +39,11 @@ set macro_gap_y        3.78
 
 set min_strip_rows     16
 
+# Resets whose loads get a buffer tree by location at placement, one
+# buffer master for each level from the registers up
+set reset_tree_ports   {rst_raster_n rst_acq_n}
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Highest cell density in percent in the side column beside the tiles
 set side_density       50
 

@@ -6,6 +6,7 @@ source flow/lib/load.tcl
 source flow/lib/rules.tcl
 source flow/lib/power.tcl
 source flow/lib/report.tcl
+source flow/lib/fanout_tree.tcl
 
 load_database 4_global_place
 
@@ -26,6 +27,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Reset trees by location in place of the resizer's buffer chains
+if {[info exists reset_tree_ports]} {
+    foreach port $reset_tree_ports {
+        set stripped [fanout_tree_strip $port]
+        set built [fanout_tree [fanout_tree_port_net $port] 8 $reset_tree_buffers reset_tree_$port]
+        puts "Reset tree $port: $stripped buffers removed, $built placed"
+    }
+}
 
 buffer_ports
 repair_design
