@@ -198,6 +198,10 @@ clock_tree_synthesis \
     -distance_between_buffers     $buffer_distance \
     -apply_ndr                    none
 
+# Root buffers of gated clocks that the tree builder left above the fanout
+# limit are split before the branches are balanced
+split_wide_clock_nets $cluster_size sg13g2_buf_16 clksplit
+
 # ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------

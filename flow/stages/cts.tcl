@@ -6,6 +6,7 @@ source flow/lib/load.tcl
 source flow/lib/rules.tcl
 source flow/lib/power.tcl
 source flow/lib/report.tcl
+source flow/lib/fanout_tree.tcl
 source flow/lib/backend.tcl
 
 load_database 6_scan
@@ -44,7 +45,7 @@ if {[file exists $side_routes]} {
 # Setup repair takes the worst endpoints only, and no buffers, which it
 # strung in long chains on side paths after placement
 repair_design
-repair_timing -setup -skip_buffering -repair_tns $setup_repair_share
+repair_timing -setup -skip_buffering -setup_margin $setup_repair_margin -repair_tns $setup_repair_share
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------

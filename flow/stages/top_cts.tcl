@@ -6,6 +6,7 @@ source flow/lib/load.tcl
 source flow/lib/rules.tcl
 source flow/lib/power.tcl
 source flow/lib/report.tcl
+source flow/lib/fanout_tree.tcl
 source flow/lib/backend.tcl
 source flow/dcr_top/constrained.tcl
 source flow/dcr_top/trunks.tcl
