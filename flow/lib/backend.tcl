@@ -9,6 +9,10 @@
 # A hold margin of 0.03 ns left nothing at sign-off on other IHP blocks
 set hold_margin        0.05
 set setup_repair_share 10
+# Setup after global routing read about 1 ns worse than the placement
+# estimate at the clock tree stage (run r09: -0.154 ns there, -1.138 ns at
+# global route), so repair at the tree stage aims past zero
+set setup_repair_margin 0.5
 set timing_corners     {slow fast}
 
 # ----------------------------------------------------------------------------
@@ -95,7 +99,7 @@ proc report_corners {stage} {
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_threads 8
+set route_threads 12
 set antenna_diode {sg13g2_antennanp A}
 
 # Decap cells break the kit's Metal1 spacing (M1.b), so fill is plain

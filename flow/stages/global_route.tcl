@@ -66,4 +66,22 @@ estimate_parasitics -global_routing
 report_timing 8_global_route
 report_corners 8_global_route
 
+# ----------------------------------------------------------------------------
+# Capacitance and slew on the global routes
+# ----------------------------------------------------------------------------
+
+# The placement estimate missed an SRAM output over its 64 fF and an SRAM
+# input's slew (run r09), so the limits are repaired once more on the
+# global routes, with margin, and the changed nets are routed again
+global_route -start_incremental
+repair_design -cap_margin 10 -slew_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_timing 8_global_route_repaired
+report_corners 8_global_route_repaired
+
 save_database 8_global_route

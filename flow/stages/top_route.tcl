@@ -107,6 +107,25 @@ report_corners 8_global_route
 report_branches 8_global_route
 
 # ----------------------------------------------------------------------------
+# Capacitance and slew on the global routes
+# ----------------------------------------------------------------------------
+
+# Four drivers stood over the 300 fF limit after routing in run r10, from
+# the placement estimate (the worst 17.6% over its Liberty limit), so the
+# limits are repaired once more on the global routes, with a capacitance
+# margin of 20%, and the changed nets are routed again
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_timing 8_global_route_repaired
+report_corners 8_global_route_repaired
+
+# ----------------------------------------------------------------------------
 # Antennas on the global routes
 # ----------------------------------------------------------------------------
 
