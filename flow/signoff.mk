@@ -9,9 +9,16 @@ QUAD_EXTRACT_DIR  := build/signoff/dcr_quad.extract
 
 # A level's sign-off run. Its verdict is kept in a status file, and a miss
 # does not stop the make, so that both levels reach a verdict.
+# A whole run records its figures in runs/signoff.csv (SIGNOFF_RECORD=
+# leaves the file alone); SIGNOFF_JOBS_<level> pins its threads.
+SIGNOFF_RECORD   ?= --record
+SIGNOFF_JOBS_dcr_quad ?= 6
+SIGNOFF_JOBS_dcr_top  ?= 12
+
 define signoff_level
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/$(1).toml --out $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_RECORD) \
+	    > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/$(1).status
 	@grep -E '^(FAIL|ERROR) |^SIGNOFF' $(SIGNOFF_LOGS)/$(1).log || tail -5 $(SIGNOFF_LOGS)/$(1).log
 	@test -s $(2)/report.json || { echo "no report from the $(1) run"; exit 1; }
@@ -65,10 +72,16 @@ OWN_CHECKS := check-rules check-rules-defects top-check-rules check-outline chec
 # The make fails unless both levels pass and every own check passes.
 .PHONY: signoff
 
+# The quad's sign-off runs beside the top's flow, which needs only the
+# quad's GDS and the parasitics extracted from it.
 signoff:
 	$(MAKE) quad-gds
-	$(MAKE) quad-signoff
-	$(MAKE) top-gds
+	$(MAKE) quad-extract
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) quad-signoff > $(SIGNOFF_LOGS)/quad-signoff.make.log 2>&1 & quad=$$!; \
+	    $(MAKE) top-gds; top=$$?; \
+	    wait $$quad; quad_status=$$?; cat $(SIGNOFF_LOGS)/quad-signoff.make.log; \
+	    [ $$top -eq 0 ] && [ $$quad_status -eq 0 ]
 	$(MAKE) top-signoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \

@@ -4,6 +4,12 @@
 include = "signoff/dcr_quad.limits.toml"
 design  = "designs/dcr_quad.json"
 
+# The kit's main rules only, as a release run takes them for a block of
+# over 10,000 cells: with the extra rules the top's drc had not finished
+# after 85 minutes (run r10)
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/quad/1_synth.v"
 odb   = "build/quad/final.odb"

@@ -5,6 +5,12 @@ include = "signoff/dcr_top.limits.toml"
 design  = "designs/dcr_top.json"
 patience = 4
 
+# The kit's main rules only, as a release run takes them for a block of
+# over 10,000 cells: with the extra rules the top's drc had not finished
+# after 85 minutes (run r10)
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/top/1_synth.v"
 odb   = "build/top/final.odb"

@@ -9,8 +9,10 @@ set trunk_clocks {clk_raster clk_acq}
 # corner. It stands for the depth of the quad's own tree, so that the
 # quads' registers and the top's are clocked together: the middle of the
 # routed quad's insertion range (run r09, 1.645 to 2.147 ns on clk_raster,
-# 1.025 to 1.280 ns on clk_acq).
-set branch_delay(clk_raster) 1.90
+# 1.025 to 1.280 ns on clk_acq). Flat timing of run r10 found the top's
+# raster registers about 0.15 ns late against the quads' once both levels
+# were extracted (skew 0.710 ns), so clk_raster asks 0.15 ns less.
+set branch_delay(clk_raster) 1.75
 set branch_delay(clk_acq)    1.15
 
 # A placed quad's views time every pin from the clock pin with no tree
