@@ -133,6 +133,29 @@ repair_antennas [lindex $antenna_diode 0] -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
+# A diode on a trunk net makes the global router take it for a net to
+# registers and route it on any layer: in run r10 clk_raster_tap_net ran
+# 353 um on Metal3. The trunk nets' diodes go, and those nets are routed
+# again on Metal4 and Metal5.
+set trunk_diodes {}
+foreach net [trunk_nets] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq [lindex $antenna_diode 0]
+            && ![string match quad_diode* [$inst getName]]} {
+            lappend trunk_diodes $inst
+        }
+    }
+}
+if {[llength $trunk_diodes] > 0} {
+    global_route -start_incremental
+    foreach inst $trunk_diodes {
+        odb::dbInst_destroy $inst
+    }
+    global_route -end_incremental
+}
+puts "Trunk diodes removed: [llength $trunk_diodes]"
+
 # ----------------------------------------------------------------------------
 # Guides of the quads' clock pin nets
 # ----------------------------------------------------------------------------
