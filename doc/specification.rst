@@ -427,6 +427,14 @@ While ``test_mode`` is 1, each reset synchronizer passes its reset pin
 straight through, so that a value shifted through its stages never resets
 a chain.
 
+A quad's reset pins are bounded like crossings, by
+``set_max_delay -ignore_clock_latency`` of 4.0 ns from the pin with the
+hold check cut: the top's synchronizer output and its route to the quad
+take up to about 3 ns of the 8.474 ns raster period. The flow builds each
+quad reset's fanout as a buffer tree by location (fanout 8, sg13g2_buf_4
+at the registers, then sg13g2_buf_8 and sg13g2_buf_16) in place of the
+resizer's buffer chains.
+
 The effect of each reset alone is given in the interface document,
 section 3. In a quad, an acquisition reset clears the write side, its
 pointer and the gap. The raster side sees it through its synchronizer one

@@ -68,7 +68,8 @@ top-signoff: $(TOP_SIGNOFF_DIR)/report.json
 OWN_CHECKS := check-rules check-rules-defects top-check-rules check-outline check-outline-defect \
               flat-timing flat-timing-defect scan-shift scan-shift-defect close-latency
 
-# Both levels to a verdict, then every own check, with a summary at the end.
+# Both levels to a verdict, then every own check side by side, with a
+# summary at the end. A check without a status file counts as failed.
 # The make fails unless both levels pass and every own check passes.
 .PHONY: signoff
 
@@ -84,9 +85,15 @@ signoff:
 	    [ $$top -eq 0 ] && [ $$quad_status -eq 0 ]
 	$(MAKE) top-signoff
 	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=0; \
+	@for check in $(OWN_CHECKS); do \
+	    rm -f $(SIGNOFF_LOGS)/$$check.status; \
+	    ( $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$$check.status ) & \
+	done; \
+	wait; \
+	failed=0; \
 	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$check.status 2>/dev/null)" = 0 ]; then \
 	        echo "PASS  $$check"; \
 	    else \
 	        echo "FAIL  $$check"; tail -5 $(SIGNOFF_LOGS)/$$check.log | sed 's/^/      /'; failed=$$((failed + 1)); \

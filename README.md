@@ -87,9 +87,11 @@ defects), the early sign-off of each level, the close-latency harness and
 the four-state reset check.
 
 `make signoff` rebuilds both levels from synthesis to GDS (the quad with
-its ECO when `QUAD_ECO=1`), runs `signoff run` on each level in both modes
-(the top against the quad's own report, views and GDS), then the rule
-checks, the outline check, flat timing, scan shift, each with its test on
-a bad input, and the close latency, and prints one line for each. It takes
-several hours. The runs of this release were made stage by stage; no
-single `make signoff` has gone through yet.
+its ECO when `QUAD_ECO=1`), runs `signoff run --record` on each level in
+both modes (the quad's run beside the top's flow; the top against the
+quad's own report, views and GDS), then, side by side, the rule checks, the
+outline check, flat timing, scan shift, each with its test on a bad input,
+and the close latency, and prints one line for each. Both levels' DRC runs
+the kit's main rules only (`[decks] extra_rules = false`), as a release
+run does for blocks of over 10,000 cells; the extra rules are not run. It
+takes several hours, most of them in detailed routing.
