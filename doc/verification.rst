@@ -27,7 +27,8 @@ widths          W = 1, W = 65,535, and W = 1,500 with edge offsets above 1,024 i
 wrap            START_TIME = 2^31 - 1 with W = 65,535 and records before it; time passes 2^32
 overflow        overload at W = 1 on every quad, then at W = 65,535 on two quads at a time
                 beside two calm ones, with repair tails of two 2,048-tick transitions, or of
-                the rest in quad 0, and exact columns after each repair
+                the rest in quad 0, and exact columns after each repair; last, quad 0 drops
+                words for more than 2^31 ticks while col_ready is 0
 flush           stops with each quad alone a tile ahead, a stop with three quads held back by
                 two full tiles and one calm quad, and stops with the time base at column 512
                 (W = 1), with every record in column 0, and with every record before
@@ -72,14 +73,18 @@ the bound in every simulation.
 ======================
 
 The mutant draw of the sign-off command catches 28 of 30 mutants over all
-modules and 18 of 20 in control logic. Three mutants of the current draw
+modules and 19 of 20 in control logic. Four mutants of the current draw
 are caught by directed cases. A record consumed into the last open column
 while both tiles are full must close every column before it once the tiles
 drain, with no later record (``flush``). Every quad is overloaded at
 W = 65,535 with dropped words whose deltas set bit 9 in the first three
 records (``overflow``). Quads 1 to 3 then leave gaps of whole escape units,
 which end in two tails of 2,048 ticks, and quad 0 leaves gaps with a rest.
-Four survivors remain:
+Bit 31 of the gap after a repair of 60 units needs a gap above 2^31 ticks.
+Quad 0 therefore drops 10,000 words of four full escapes while col_ready
+is 0, and the repair then closes about 37,900 columns at W = 65,535
+(``overflow``). This adds about a third to the simulated time of all runs.
+Three survivors remain:
 
 * ``dcr_quad_control.v``, the state term of the quad's start: the top
   raises ``cfg_run`` only when the block is idle, and every quad is then
@@ -91,13 +96,26 @@ Four survivors remain:
 * ``dcr_quad_control.v``, the compare enable held at 1 in the idle,
   start-up and flushed states: the record window and the close flags are
   empty in those states, so an enabled compare neither consumes nor closes.
-* ``dcr_quad_list_write.v``, bit 31 of the gap after a repair of 60 units:
-  it needs a gap above 2^31 ticks, about 8,700 dropped words of four full
-  escapes, and the repair then closes about 32,800 columns at W = 65,535.
-  That would add nearly a third to the simulated time of all runs, so no
-  run reaches it.
 
-The first three rest on reasoning, not on a proof. Coverage of the RTL is
+The quad's own draw leaves six survivors, which the same reasoning puts
+out of reach of the ports of ``dcr_top``:
+
+* ``dcr_quad_column_queue.v``, ``write_addr`` without reset: no column
+  closes between a reset and the next start, and the start clears it.
+* ``dcr_quad_control.v``, ``flush_target_in`` without reset: it reloads in
+  the first cycle after reset and is read only in FLUSH and FLUSHED.
+* ``dcr_quad.v``, ``scan_en`` held at 0 in the clock gates' test enable:
+  in scan test ``test_mode`` is 1 as well.
+* ``dcr_quad_control.v``, the start taken in FLUSHED: in the top a quad's
+  flush request always falls a cycle before its run request rises, so a
+  flushed quad is idle before any start.
+* ``dcr_quad_list_read.v``, an extra read of bank 0 when one pair comes
+  from bank 1: nothing uses the data that it returns.
+* ``dcr_quad_control.v``, the drained flag inverted in FLUSH: in the top it
+  only moves the end of the stop's wait for every quad by about a cycle,
+  and no column or counter changes.
+
+All of these rest on reasoning, not on a proof. Coverage of the RTL is
 99.7% of lines and 98.7% of branches. The uncovered items are an
 acquisition reset during a quad's start-up cycles (reachable, but not
 steerable from the ports), a flushed quad that must close again, a start
