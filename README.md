@@ -94,4 +94,7 @@ outline check, flat timing, scan shift, each with its test on a bad input,
 and the close latency, and prints one line for each. Both levels' DRC runs
 the kit's main rules only (`[decks] extra_rules = false`), as a release
 run does for blocks of over 10,000 cells; the extra rules are not run. It
-takes several hours, most of them in detailed routing.
+takes several hours, most of them in detailed routing. A build folder
+kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
+which dates every tracked file by its last commit, so that make reruns
+only the stages whose inputs a later commit changed.
