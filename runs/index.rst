@@ -26,4 +26,6 @@ r08   quad    detailed routing,     -1.038     -166.8     -0.040    0         0 
               stopped
 r09   quad    GDS and ECO           -1.095     -66.09     -0.011    0         0      377,651 um2    ``r09_quad_routed.rst``
 r10   top     GDS                   -0.670     -2.285     +0.045    0         -      274,591 um2    ``r10_top_routed.rst``
+r11   quad    GDS before antenna    -0.801     -86.9      -0.050    0         0      377,566 um2    ``r11_quad_reset_tree.rst``
+              repair
 ====  ======  ====================  =========  =========  ========  ========  =====  ==============  =====================================

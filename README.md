@@ -12,19 +12,18 @@ clock starts and stops captures and reads counters.
 
 ![dcr_top routed (run r10), four quads along the north edge, the top's logic in the south strip](runs/img/r10_top_final.png)
 
-The design is **not signed off**. Both levels have been routed and
-streamed to GDS once (quad run r09, top run r10) and judged by `signoff`;
-neither passes yet. The quad's final GDS is clean in the kit's DRC and in
-LVS, and 26 of its sign-off checks pass, among them routing, grid,
-placement, macros, clocks, crossings, power, IR drop, constraints,
-equivalence, the RTL comparison and mutants.
-After its ECO its setup misses by 0.93 ns at the slow corner, hold by
-3 ps at the fast corner, three electrical limits are exceeded, ten nets
-break the antenna rule, and the gate-level simulation from random starts
-fails the registers run. The
-top misses setup by 0.67 ns on the raster reset into the quads, and the
-whole chip's raster skew is 10 ps over its limit in flat timing. Every
-open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The quad has been routed and streamed
+to GDS twice (runs r09 and r11) and the top once (run r10, on the quad of
+r09), each judged by `signoff`; neither level passes yet. The quad of run
+r11, judged from its database before antenna repair, passes 27 sign-off
+checks, among them DRC, LVS, electrical limits, gate-level simulation from
+random starts, routing, crossings, power, IR drop and mutants. It misses
+setup by 0.80 ns at the slow corner and hold by 50 ps at the fast corner,
+and 108 nets break the antenna rule, since its repair rounds had not
+finished. The top of run r10 misses setup by 0.67 ns on the raster reset
+into r09's quads, whose reset tree r11 replaced. No single `make signoff`
+has gone through both levels yet. Every open item stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen as of run r09. The outline that 52% partition
 utilization gives is a quad of 870.72 x 1,568.70 um in a die of
@@ -38,18 +37,18 @@ listed below. Each figure names the run that produced it (records in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.933 ns routed, after the ECO (-1.095 ns before) | r09 |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.801 ns, hold -0.050 ns at fast, routed, no ECO | r11 |
 | raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS -0.670 ns routed (reset to the quads' pins), hold met | r10 |
 | records consumed per cycle | at least 4.0 | 4.0 | bench workload |
 | columns closed per cycle | at least 1.0 | 1.0 | bench workload |
 | close latency | at most 8 cycles | 7 cycles | `scripts/close_latency.sh` |
-| quad utilization | 52% | 51.5% of the core less macros and halos, routed | r09 |
+| quad utilization | 52% | 51.5% of the core less macros and halos, routed (r11: 52.17% of the rows) | r09 |
 | channels between quads | at most 40 um | 30.24 um, plain | r10 |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | r10 |
 | raster insertion delay | at most 5.1 ns | 3.665 ns, flat timing | r10 with r09 after its ECO |
 | raster skew | at most 0.7 ns | 0.710 ns, flat timing | r10 with r09 after its ECO |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.13%, top 0.08% (estimate: the quads' power only from their Liberty views), fed over all top straps | r09, r10 |
-| manufacturability rules | no violation | padding and reserved tracks clean at both levels; 6 trunk segments below Metal4 in the quad, 28 at the top | r09, r10 |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.19%, top 0.08% (estimate: the quads' power only from their Liberty views), fed over all top straps | r11, r10 |
+| manufacturability rules | no violation | padding and reserved tracks clean at both levels; 6 trunk segments below Metal4 in the quad, 28 at the top | r11, r10 |
 | scan shift | every chain | 20 chains shift through both routed netlists | r09, r10 |
 | quad size | about 16,000 cells | 16,572 cells synthesized | r09 |
 | top size | about 12,000 cells | 4,956 cells synthesized | r10 |
