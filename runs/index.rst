@@ -28,6 +28,8 @@ r09   quad    GDS and ECO           -1.095     -66.09     -0.011    0         0 
 r10   top     GDS                   -0.670     -2.285     +0.045    0         -      274,591 um2    ``r10_top_routed.rst``
 r11   quad    GDS before antenna    -0.801     -86.9      -0.050    0         0      377,566 um2    ``r11_quad_reset_tree.rst``
               repair
+r11   quad    ECO before antenna    -0.553     -20.48     -0.013    0         0      378,879 um2    ``r11_quad_reset_tree.rst``
+              repair
 r12   top     detailed routing      -          -          -         0         -      269,242 um2    ``r12_top_trial.rst``
               (trial on r09 views)
 ====  ======  ====================  =========  =========  ========  ========  =====  ==============  =====================================

@@ -144,3 +144,34 @@ The project's rule check on this database: padding and reserved tracks
 clean; 6 clock trunk segments below Metal4 on ``clk_raster`` and
 ``clk_acq`` (0.7 to 6.0 um, at the pins of the trunk's first cells), as in
 r09.
+
+ECO on the database before antenna repair
+=========================================
+
+The ECO stage then ran on the same database with sign-off's parasitics of
+it. Its setup repair with every move stopped with RSZ-0074 (a tree from
+the global routes found 1 of 6 pins of net ``_11992_``), so it ran again
+with sizing and pin swaps only (an uncommitted copy of the quad's ECO
+script without buffering). It put in 52 hold buffers, upsized 121 cells
+and swapped 149 pins, and its own view of setup went from -0.801 to
++0.004 ns. Detailed routing of the 1,389 touched nets ended with no
+violation. Its antenna round (108 nets, 122 diodes) then stopped with
+DRT-0352 (input route guides are congested), so the database from before
+that round went through the finish stage, GDS and sign-off again:
+
+::
+
+    final: 22245 cells (4113 buffers), 378879.4 um2 of cells on 723658.9 um2 of rows, utilization 52.36 %
+    final: slow corner, setup WNS -0.205 ns, hold WNS 0.067 ns
+    final: fast corner, setup WNS 2.903 ns, hold WNS -0.005 ns
+
+    fail setup/func/slow_1p08V_125C: -0.55302 ns (at least 0), u_list_read.fetched_swap_reg/Q to u_window.g_entry[5].flag[1]_reg/D; 72 of 5267 endpoints miss, by 20.48 ns in all
+    fail hold/func/typ_1p20V_25C: -0.013146 ns (at least 0), rec_data[8] to u_list_write.word_data[8]_reg/D; 8 of 5206 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.006256 ns (at least 0), rec_data[8] to u_list_write.word_data[8]_reg/D; 5 of 5206 endpoints miss
+
+Again 27 checks pass, DRC and LVS among them, and slack, antenna (the
+database is from before antenna repair) and the record fail. Power
+27.78 mW, IR drop 0.19%, clock skew 0.517 ns. The SRAM inputs' hold misses
+are gone; what remains is the record input's own budget. The sizing that
+closed 0.25 ns here was not reached in the flow, whose setup repair at the
+tree stage covers only a tenth of the failing endpoints.

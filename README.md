@@ -17,10 +17,10 @@ to GDS twice (runs r09 and r11) and the top once (run r10, on the quad of
 r09), each judged by `signoff`; neither level passes yet. The quad of run
 r11, judged from its database before antenna repair, passes 27 sign-off
 checks, among them DRC, LVS, electrical limits, gate-level simulation from
-random starts, routing, crossings, power, IR drop and mutants. It misses
-setup by 0.80 ns at the slow corner and hold by 50 ps at the fast corner,
-and 108 nets break the antenna rule, since its repair rounds had not
-finished. The top of run r10 misses setup by 0.67 ns on the raster reset
+random starts, routing, crossings, power, IR drop and mutants. After a
+sizing ECO it misses setup by 0.55 ns at the slow corner and hold by 13 ps
+at the typical corner, and 108 nets break the antenna rule, since no
+antenna round finished. The top of run r10 misses setup by 0.67 ns on the raster reset
 into r09's quads, whose reset tree r11 replaced. No single `make signoff`
 has gone through both levels yet. Every open item stands in
 `signoff/pending` with its figure.
@@ -37,7 +37,7 @@ listed below. Each figure names the run that produced it (records in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.801 ns, hold -0.050 ns at fast, routed, no ECO | r11 |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.553 ns, hold -0.013 ns at typical, routed, after a sizing ECO (-0.801 ns before) | r11 |
 | raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS -0.670 ns routed (reset to the quads' pins), hold met | r10 |
 | records consumed per cycle | at least 4.0 | 4.0 | bench workload |
 | columns closed per cycle | at least 1.0 | 1.0 | bench workload |
