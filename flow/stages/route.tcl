@@ -20,9 +20,13 @@ set_thread_count $route_threads
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The last violations held the quad's router for 19 passes in run r11,
+# and it names their places only at the end, so a report is written every
+# fifth pass
 set route_args [list \
     -output_drc $report_dir/8_route_drc.rpt \
     -save_guide_updates \
+    -drc_report_iter_step 5 \
     -verbose 1]
 
 detailed_route {*}$route_args
