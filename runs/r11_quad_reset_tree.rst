@@ -175,3 +175,10 @@ database is from before antenna repair) and the record fail. Power
 are gone; what remains is the record input's own budget. The sizing that
 closed 0.25 ns here was not reached in the flow, whose setup repair at the
 tree stage covers only a tenth of the failing endpoints.
+
+Scan shift
+==========
+
+``scripts/scan_shift.sh`` on the routed netlist of this run before its
+ECO shifts through all four chains (723, 723, 722 and 316 flip-flops; 2,484
+scan flip-flops, none off a chain), every bit out as sent.
