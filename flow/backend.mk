@@ -4,13 +4,13 @@
 
 BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl
 
-# The finish stage starts from the routed database, or from the ECO's with
-# QUAD_ECO=1
-QUAD_ECO    ?= 0
+# The finish stage starts from the ECO's database, or with QUAD_ECO=0 from
+# the routed one
+QUAD_ECO    ?= 1
 QUAD_ROUTED  = $(if $(filter 1,$(QUAD_ECO)),9_eco,8_route)
 
 # Stage lines worth seeing in the make output
-BACKEND_LINES := ^final:|^Scan chain|^SRAM clock|^Side region|^Input diodes|^ECO:|^Total  |Number of violations|^\[INFO ANT-0002\]
+BACKEND_LINES := ^final:|^Scan chain|^SRAM clock|^Side region|^Input diodes|^ECO:|^Antenna:|^Total  |Number of violations|^\[INFO ANT-0002\]
 
 define backend_stage
 	$(call quad_stage,$(1),$(2))
@@ -35,12 +35,17 @@ $(QUAD_BUILD)/8_global_route.odb: $(QUAD_BUILD)/7_cts.odb $(QUAD_SDC) $(QUAD_SET
 
 # Detailed routing starts only from a global route without overflow, read
 # from the last total line of the router's table
-$(QUAD_BUILD)/8_route.odb: $(QUAD_BUILD)/8_global_route.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
-                           flow/stages/route.tcl
+$(QUAD_BUILD)/8_route_unrepaired.odb: $(QUAD_BUILD)/8_global_route.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
+                                      flow/stages/route.tcl
 	@overflow=$$(awk '/^Total /{value = $$NF} END {print value}' $(QUAD_BUILD)/logs/8_global_route.log); \
 	    if [ -z "$$overflow" ]; then echo "no overflow figure in the global route log"; exit 1; fi; \
 	    if [ "$$overflow" != 0 ]; then echo "global route overflow $$overflow: no detailed routing"; exit 1; fi
-	$(call backend_stage,route,8_route)
+	$(call backend_stage,route,8_route_unrepaired)
+
+# Antenna check and repair rounds on the detailed routes
+$(QUAD_BUILD)/8_route.odb: $(QUAD_BUILD)/8_route_unrepaired.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
+                           flow/stages/antenna.tcl
+	$(call backend_stage,antenna,8_antenna)
 
 $(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                          flow/stages/eco.tcl flow/dcr_quad/eco.tcl
@@ -56,11 +61,12 @@ $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.odb flow/stages/stream.py
 	    > $(QUAD_BUILD)/logs/final_gds.log 2>&1 || { tail -20 $(QUAD_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
 	@grep '^GDS:' $(QUAD_BUILD)/logs/final_gds.log
 
-.PHONY: quad-scan quad-cts quad-global-route quad-route quad-eco quad-final quad-gds
+.PHONY: quad-scan quad-cts quad-global-route quad-detail-route quad-route quad-eco quad-final quad-gds
 
 quad-scan:  $(QUAD_BUILD)/6_scan.odb
 quad-cts:   $(QUAD_BUILD)/7_cts.odb
 quad-global-route: $(QUAD_BUILD)/8_global_route.odb
+quad-detail-route: $(QUAD_BUILD)/8_route_unrepaired.odb
 quad-route: $(QUAD_BUILD)/8_route.odb
 quad-eco:   $(QUAD_BUILD)/9_eco.odb
 quad-final: $(QUAD_BUILD)/final.odb

@@ -18,6 +18,17 @@ set_thread_count $route_threads
 
 set block [ord::get_db_block]
 
+# Antenna repair rounds after the ECO's routing: none, as in antenna.tcl
+# (run r11's ECO round stopped with DRT-0352)
+set antenna_rounds 0
+
+# On the flow's own extraction, whose single typical model read setup
+# about 0.4 ns better than sign-off's maximum RC on the routed quad (run
+# r11), setup is repaired with that margin, and hold with a small one.
+# With sign-off's parasitics (ECO_SPEF_DIR) both are zero.
+set eco_extraction_setup_margin 0.4
+set eco_extraction_hold_margin  0.02
+
 # ----------------------------------------------------------------------------
 # Parasitics of the routed database
 # ----------------------------------------------------------------------------
@@ -33,10 +44,15 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
         }
         read_spef -corner $corner $spef
     }
+    set eco_setup_margin 0.0
+    set eco_hold_margin  0.0
 } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    set eco_setup_margin $eco_extraction_setup_margin
+    set eco_hold_margin  $eco_extraction_hold_margin
 }
+puts "ECO: setup margin $eco_setup_margin ns, hold margin $eco_hold_margin ns"
 report_corners 9_eco_before
 
 # ----------------------------------------------------------------------------
@@ -122,7 +138,7 @@ write_db $build_dir/9_eco_unrepaired.odb
 # Only the new diodes move in legalization, so the routes of the other
 # cells stand
 set rounds 0
-while {[check_antennas -report_file $report_dir/9_eco_antenna.rpt] && $rounds < 3} {
+while {[check_antennas -report_file $report_dir/9_eco_antenna.rpt] && $rounds < $antenna_rounds} {
     set placed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -142,7 +158,8 @@ while {[check_antennas -report_file $report_dir/9_eco_antenna.rpt] && $rounds < 
     detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
     incr rounds
 }
-check_antennas -report_file $report_dir/9_eco_antenna.rpt
+set violations [check_antennas -report_file $report_dir/9_eco_antenna.rpt]
+puts "Antenna: $violations nets over the rule after $rounds of $antenna_rounds repair rounds"
 
 check_placement -verbose
 global_connect

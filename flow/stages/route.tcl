@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl: detailed routing and antenna repair
+# route.tcl: detailed routing
 # ============================================================================
 
 source flow/lib/load.tcl
@@ -30,25 +30,7 @@ set route_args [list \
     -verbose 1]
 
 detailed_route {*}$route_args
+
+# Antenna repair is a stage of its own (antenna.tcl), so that its rounds
+# restart from this database
 write_db $build_dir/8_route_unrepaired.odb
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Repair on the global routes rerouted the congested nets once for every
-# diode, so diodes go in on the detailed routes
-set rounds 0
-while {[check_antennas -report_file $report_dir/8_antenna.rpt] && $rounds < 2} {
-    repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin 20
-    # Diodes go in beside their gates without the padding of the cells
-    # around them, so they are legalized before the routes are mended
-    detailed_placement
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $report_dir/8_antenna.rpt
-
-save_database 8_route

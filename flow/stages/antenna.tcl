@@ -1,0 +1,48 @@
+# ============================================================================
+# antenna.tcl: antenna check and repair on the detailed routes
+# ============================================================================
+
+source flow/lib/load.tcl
+source flow/lib/rules.tcl
+source flow/lib/power.tcl
+source flow/lib/report.tcl
+source flow/lib/backend.tcl
+
+set ::clock_tree_built 1
+load_database 8_route_unrepaired
+
+apply_placement_padding
+apply_routing_layers
+set_dont_use [get_lib_cells $dont_use_cells]
+set_thread_count $route_threads
+
+# Rounds of diode insertion and rerouting. None: in run r11 the quad's
+# first round (122 diodes) held the router for 95 minutes and still left
+# 6 shorts, and a trial on the same database stopped with DRT-0206 (a
+# port net left open). The check's report stands, and the violations
+# remain for sign-off to count.
+set antenna_rounds 0
+
+set route_args [list \
+    -output_drc $report_dir/8_route_drc.rpt \
+    -save_guide_updates \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+
+# Repair on the global routes rerouted the congested nets once for every
+# diode, so diodes go in on the detailed routes
+set rounds 0
+while {[check_antennas -report_file $report_dir/8_antenna.rpt] && $rounds < $antenna_rounds} {
+    repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin 20
+    # Diodes go in beside their gates without the padding of the cells
+    # around them, so they are legalized before the routes are mended
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_args
+    incr rounds
+}
+set violations [check_antennas -report_file $report_dir/8_antenna.rpt]
+puts "Antenna: $violations nets over the rule after $rounds of $antenna_rounds repair rounds"
+
+save_database 8_route
