@@ -47,8 +47,23 @@ $(QUAD_BUILD)/8_route.odb: $(QUAD_BUILD)/8_route_unrepaired.odb $(QUAD_SDC) $(QU
                            flow/stages/antenna.tcl
 	$(call backend_stage,antenna,8_antenna)
 
-$(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
-                         flow/stages/eco.tcl flow/dcr_quad/eco.tcl
+# Sign-off's parasitics of the routed quad for the ECO, from a copy of the
+# quad's configuration that names the routed database
+QUAD_ECO_SPEF := $(QUAD_BUILD)/eco_parasitics
+
+$(QUAD_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(QUAD_BUILD)/8_route.odb signoff/dcr_quad.toml
+	@mkdir -p $(QUAD_BUILD)/logs
+	sed -e 's|^odb *=.*|odb   = "$(QUAD_BUILD)/8_route.odb"|' signoff/dcr_quad.toml > $(QUAD_BUILD)/eco_signoff.toml
+	@grep -q '^odb   = "$(QUAD_BUILD)/8_route.odb"' $(QUAD_BUILD)/eco_signoff.toml || { echo "no odb entry in the quad's configuration"; exit 1; }
+	signoff run $(QUAD_BUILD)/eco_signoff.toml --only parasitics --out $(QUAD_ECO_SPEF) \
+	    > $(QUAD_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -5 $(QUAD_BUILD)/logs/eco_parasitics.log; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    test -s $(QUAD_ECO_SPEF)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
+	done
+
+$(QUAD_BUILD)/9_eco.odb: export ECO_SPEF_DIR = $(QUAD_ECO_SPEF)/parasitics
+$(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
+                         $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) flow/stages/eco.tcl flow/dcr_quad/eco.tcl
 	$(call backend_stage,eco,9_eco)
 
 $(QUAD_BUILD)/final.odb: export FINISH_FROM = $(QUAD_ROUTED)

@@ -22,37 +22,23 @@ set block [ord::get_db_block]
 # (run r11's ECO round stopped with DRT-0352)
 set antenna_rounds 0
 
-# On the flow's own extraction, whose single typical model read setup
-# about 0.4 ns better than sign-off's maximum RC on the routed quad (run
-# r11), setup is repaired with that margin, and hold with a small one.
-# With sign-off's parasitics (ECO_SPEF_DIR) both are zero.
-set eco_extraction_setup_margin 0.4
-set eco_extraction_hold_margin  0.02
-
 # ----------------------------------------------------------------------------
 # Parasitics of the routed database
 # ----------------------------------------------------------------------------
 
-# Sign-off's own extraction, one SPEF a corner, where a sign-off run has
-# written it, since the flow's single extraction model reads setup about
-# 0.4 ns better than sign-off's maximum RC
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    foreach corner $timing_corners {
-        set spef $::env(ECO_SPEF_DIR)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
-        if {![file isfile $spef]} {
-            error "no parasitics $spef"
-        }
-        read_spef -corner $corner $spef
-    }
-    set eco_setup_margin 0.0
-    set eco_hold_margin  0.0
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    set eco_setup_margin $eco_extraction_setup_margin
-    set eco_hold_margin  $eco_extraction_hold_margin
+# Sign-off's own extraction, one SPEF a corner. The flow's single typical
+# model is no guide here: on run r11's routed quad it read setup +0.723 ns
+# and slow-corner hold -0.496 ns where sign-off read -0.801 and -0.050.
+if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
+    error "ECO_SPEF_DIR names no folder of sign-off parasitics"
 }
-puts "ECO: setup margin $eco_setup_margin ns, hold margin $eco_hold_margin ns"
+foreach corner $timing_corners {
+    set spef $::env(ECO_SPEF_DIR)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+    if {![file isfile $spef]} {
+        error "no parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+}
 report_corners 9_eco_before
 
 # ----------------------------------------------------------------------------
