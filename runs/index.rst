@@ -32,4 +32,7 @@ r11   quad    ECO before antenna    -0.553     -20.48     -0.013    0         0 
               repair
 r12   top     detailed routing      -          -          -         0         -      269,242 um2    ``r12_top_trial.rst``
               (trial on r09 views)
+r13   quad    GDS after ECO,        -0.553     -20.48     -0.013    0         0      378,879 um2    ``r13_make_signoff.rst``
+              make signoff
+r13   top     GDS, make signoff     -0.051     -0.051     +0.025    0         0      273,630 um2    ``r13_make_signoff.rst``
 ====  ======  ====================  =========  =========  ========  ========  =====  ==============  =====================================

@@ -1,0 +1,33 @@
+name,figure,value
+dcr_quad,bench_columns_per_cycle,1
+dcr_quad,bench_cycles,5202
+dcr_quad,bench_records_per_cycle,4
+dcr_quad,cell_area_um2,378879
+dcr_quad,core_area_um2,1.35932e+06
+dcr_quad,die_area_um2,1.3659e+06
+dcr_quad,excepted_endpoints,10180
+dcr_quad,exceptions,18
+dcr_quad,hold_slack_ns,-0.013146
+dcr_quad,max_delays_ns,12
+dcr_quad,period_ns,8.474
+dcr_quad,power_mw,27.783
+dcr_quad,setup_slack_ns,-0.553016
+dcr_quad,synth_cells,16568
+dcr_quad,timed_endpoints,15718
+dcr_quad,wire_length_um,1.45222e+06
+dcr_top,bench_columns_per_cycle,1
+dcr_top,bench_cycles,5202
+dcr_top,bench_records_per_cycle,4
+dcr_top,cell_area_um2,273630
+dcr_top,core_area_um2,6.47156e+06
+dcr_top,die_area_um2,6.49556e+06
+dcr_top,excepted_endpoints,2322
+dcr_top,exceptions,20
+dcr_top,hold_slack_ns,0.024847
+dcr_top,max_delays_ns,8
+dcr_top,period_ns,8.474
+dcr_top,power_mw,122.772
+dcr_top,setup_slack_ns,-0.051283
+dcr_top,synth_cells,4952
+dcr_top,timed_endpoints,13990
+dcr_top,wire_length_um,1.2035e+06
