@@ -24,12 +24,17 @@ define signoff_level
 	@test -s $(2)/report.json || { echo "no report from the $(1) run"; exit 1; }
 endef
 
+# A verdict also rests on the RTL, the bench, the configuration and the
+# pending list
+SIGNOFF_COMMON := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard model/*) signoff/pending
+
 # ----------------------------------------------------------------------------
 # Quad
 # ----------------------------------------------------------------------------
 
 $(QUAD_SIGNOFF_DIR)/report.json: build/quad/final.gds build/quad/final.odb build/quad/1_synth.v \
-                                 signoff/dcr_quad.toml flow/constraints/dcr_quad.sdc
+                                 signoff/dcr_quad.toml signoff/dcr_quad.limits.toml designs/dcr_quad.json \
+                                 flow/constraints/dcr_quad.sdc $(SIGNOFF_COMMON)
 	$(call signoff_level,dcr_quad,$(QUAD_SIGNOFF_DIR))
 
 # The quad's parasitics for its timing views, extracted as sign-off does,
@@ -54,7 +59,8 @@ quad-extract: $(QUAD_EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef
 # The top's run reads the quad's report, views and GDS
 $(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/top/1_synth.v \
                                 $(QUAD_SIGNOFF_DIR)/report.json $(QUAD_LEF) $(QUAD_LIBS) \
-                                signoff/dcr_top.toml flow/constraints/dcr_top.sdc
+                                signoff/dcr_top.toml signoff/dcr_top.limits.toml designs/dcr_top.json \
+                                flow/constraints/dcr_top.sdc $(SIGNOFF_COMMON)
 	$(call signoff_level,dcr_top,$(TOP_SIGNOFF_DIR))
 
 .PHONY: top-signoff
