@@ -97,7 +97,7 @@ signoff:
 	      echo $$? > $(SIGNOFF_LOGS)/$$check.status ) & \
 	done; \
 	wait; \
-	failed=0; \
+	failed=0; levels=0; \
 	for check in $(OWN_CHECKS); do \
 	    if [ "$$(cat $(SIGNOFF_LOGS)/$$check.status 2>/dev/null)" = 0 ]; then \
 	        echo "PASS  $$check"; \
@@ -107,7 +107,7 @@ signoff:
 	done; \
 	for level in dcr_quad dcr_top; do \
 	    echo "$$level: $$(grep '^SIGNOFF' $(SIGNOFF_LOGS)/$$level.log)"; \
-	    [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
+	    grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$level.log || levels=$$((levels + 1)); \
 	done; \
-	echo "$$failed of $(words $(OWN_CHECKS)) own checks and 2 levels failed"; \
-	[ $$failed -eq 0 ]
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed; $$levels of 2 levels not signed off"; \
+	[ $$failed -eq 0 ] && [ $$levels -eq 0 ]
