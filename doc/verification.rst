@@ -115,8 +115,9 @@ out of reach of the ports of ``dcr_top``:
   only moves the end of the stop's wait for every quad by about a cycle,
   and no column or counter changes.
 
-All of these rest on reasoning, not on a proof. Coverage of the RTL is
-99.7% of lines and 98.7% of branches. The uncovered items are an
+All of these rest on reasoning, not on a proof. Coverage of the RTL in
+sign-off run r14 is 99.5% of lines and 98.1% of branches at the quad's
+level and 99.7% and 98.8% at the top's. The uncovered items are an
 acquisition reset during a quad's start-up cycles (reachable, but not
 steerable from the ports), a flushed quad that must close again, a start
 while flushed and the default state (taken to be unreachable),

@@ -35,4 +35,5 @@ r12   top     detailed routing      -          -          -         0         - 
 r13   quad    GDS after ECO,        -0.553     -20.48     -0.013    0         0      378,879 um2    ``r13_make_signoff.rst``
               make signoff
 r13   top     GDS, make signoff     -0.051     -0.051     +0.025    0         0      273,630 um2    ``r13_make_signoff.rst``
+r14   both    sign-off of r13       as r13     as r13     as r13    0         0      as r13          ``r13_make_signoff.rst``
 ====  ======  ====================  =========  =========  ========  ========  =====  ==============  =====================================

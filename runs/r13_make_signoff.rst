@@ -126,3 +126,25 @@ Pictures: ``img/r13_quad_final.png`` (the quad after the ECO) and
 
 .. image:: img/r13_quad_final.png
 .. image:: img/r13_top_final.png
+
+r14: the same layout judged again
+=================================
+
+After the testbench fix (commit 81c4156), the removal of the stale pending
+rows, and a make rule that makes a verdict depend on the RTL, bench,
+configuration and pending list, ``make signoff`` ran again. No stage of
+either level ran again, only both sign-off runs and the own checks.
+
+::
+
+    SIGNOFF OPEN dcr_quad (not signed off): 27 passed; open: antenna, slack
+    SIGNOFF OPEN dcr_top (not signed off): 27 passed; open: slack, electrical, levels
+
+Gate-level simulation passes 24 of 24 at both levels. Coverage of the RTL
+is 99.5% of lines and 98.1% of branches at the quad's level and 99.7% and
+98.8% at the top's; mutants are caught at 93.3% at both levels. The top's
+static IR drop is 0.10%. The slack, antenna and capacitance figures are
+those of r13, as are the own checks: the rule checks fail on the trunk
+segments at pin access (6 in the quad, 27 at the top), flat timing on the
+quads' setup (-0.515 ns), and the outline, scan shift, close latency and
+the checks' own failures on bad inputs pass.

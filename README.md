@@ -10,24 +10,25 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r10), four quads along the north edge, the top's logic in the south strip](runs/img/r10_top_final.png)
+![dcr_top routed (run r13), four quads along the north edge, the top's logic in the south strip](runs/img/r13_top_final.png)
 
-The design is **not signed off**. The quad has been routed and streamed
-to GDS twice (runs r09 and r11) and the top once (run r10, on the quad of
-r09), each judged by `signoff`; neither level passes yet. The quad of run
-r11, judged from its database before antenna repair, passes 27 sign-off
-checks, among them DRC, LVS, electrical limits, gate-level simulation from
-random starts, routing, crossings, power, IR drop and mutants. After a
-sizing ECO it misses setup by 0.55 ns at the slow corner and hold by 13 ps
-at the typical corner, and 108 nets break the antenna rule, since no
-antenna round finished. The top of run r10 misses setup by 0.67 ns on the raster reset
-into r09's quads, whose reset tree r11 replaced. No single `make signoff`
-has gone through both levels yet. Every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. One `make signoff` (run r13) has taken
+both levels from their netlists to GDS and through `signoff`, and run r14
+judged the same layout again after a testbench fix. Both verdicts of r14
+are OPEN, with every miss on the pending list. The quad passes 27
+sign-off checks, among them DRC (the kit's main rules), LVS, electrical
+limits, gate-level simulation from random starts, IR drop and mutants. It
+misses setup by 0.553 ns at the slow corner on its window flags and hold
+by 13 ps at the typical corner on one input, and 108 nets break the
+antenna rule, since the flow runs no antenna repair round on the quad.
+The top passes 27 checks; it misses setup by 0.051 ns on one endpoint,
+two drivers exceed 300 fF, and its levels check waits for a passing quad.
+Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen as of run r09. The outline that 52% partition
 utilization gives is a quad of 870.72 x 1,568.70 um in a die of
-3,604.32 x 1,802.16 um (2:1, 6.496 mm2), measured in run r09.
+3,604.32 x 1,802.16 um (2:1, 6.496 mm2), measured in run r09 and again by
+the outline check of run r13.
 
 ## Targets
 
@@ -37,21 +38,24 @@ listed below. Each figure names the run that produced it (records in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.553 ns, hold -0.013 ns at typical, routed, after a sizing ECO (-0.801 ns before) | r11 |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS -0.670 ns routed (reset to the quads' pins), hold met | r10 |
-| records consumed per cycle | at least 4.0 | 4.0 | bench workload |
-| columns closed per cycle | at least 1.0 | 1.0 | bench workload |
-| close latency | at most 8 cycles | 7 cycles | `scripts/close_latency.sh` |
-| quad utilization | 52% | 51.5% of the core less macros and halos, routed (r11: 52.17% of the rows) | r09 |
-| channels between quads | at most 40 um | 30.24 um, plain | r10 |
-| die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | r10 |
-| raster insertion delay | at most 5.1 ns | 3.665 ns, flat timing | r10 with r09 after its ECO |
-| raster skew | at most 0.7 ns | 0.710 ns, flat timing | r10 with r09 after its ECO |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.19%, top 0.08% (estimate: the quads' power only from their Liberty views), fed over all top straps | r11, r10 |
-| manufacturability rules | no violation | padding and reserved tracks clean at both levels; 6 trunk segments below Metal4 in the quad, 28 at the top | r11, r10 |
-| scan shift | every chain | 20 chains shift through both routed netlists | r09, r10 |
-| quad size | about 16,000 cells | 16,572 cells synthesized | r09 |
-| top size | about 12,000 cells | 4,956 cells synthesized | r10 |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.553 ns, hold -0.013 ns at typical, routed, after a sizing ECO (-0.801 ns before) | r13 |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS -0.051 ns routed (1 endpoint), hold +0.025 ns | r13 |
+| whole chip, flat timing | 8.474 ns | setup WNS -0.515 ns at slow in func mode (inside the quads), hold met; shift met | r13 |
+| records consumed per cycle | at least 4.0 | 4.0 | r14 bench |
+| columns closed per cycle | at least 1.0 | 1.0 | r14 bench |
+| close latency | at most 8 cycles | 7 cycles | r13, `scripts/close_latency.sh` |
+| quad utilization | 52% | 51.38% of the core less macros and halos, routed | r13 |
+| channels between quads | at most 40 um | 30.24 um, plain | r13 |
+| die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | r13 |
+| raster insertion delay | at most 5.1 ns | 3.414 ns, flat timing | r13 |
+| raster skew | at most 0.7 ns | 0.618 ns over every raster register, flat timing | r13 |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.19%, top 0.10% (estimate: the quads' power only from their Liberty views), fed over all top straps | r14 |
+| antenna rule | no violation | quad 108 nets, top none | r14 |
+| manufacturability rules | no violation | padding and reserved tracks clean at both levels; 6 trunk segments below Metal4 in the quad, 27 at the top | r13 |
+| scan shift | every chain | 20 chains shift through both routed netlists | r13 |
+| RTL coverage | 90% of lines and branches | quad 99.5% and 98.1%, top 99.7% and 98.8% | r14 |
+| quad size | about 16,000 cells | 16,568 cells synthesized | r13 |
+| top size | about 12,000 cells | 4,952 cells synthesized | r13 |
 
 ## Layout of the repository
 
@@ -86,14 +90,16 @@ defects), the early sign-off of each level, the close-latency harness and
 the four-state reset check.
 
 `make signoff` rebuilds both levels from synthesis to GDS (the quad with
-its ECO when `QUAD_ECO=1`), runs `signoff run --record` on each level in
+a timing ECO on sign-off's parasitics of its routed database, which make
+extracts first; `QUAD_ECO=0` leaves it out), runs `signoff run --record` on each level in
 both modes (the quad's run beside the top's flow; the top against the
 quad's own report, views and GDS), then, side by side, the rule checks, the
 outline check, flat timing, scan shift, each with its test on a bad input,
 and the close latency, and prints one line for each. Both levels' DRC runs
 the kit's main rules only (`[decks] extra_rules = false`), as a release
 run does for blocks of over 10,000 cells; the extra rules are not run. It
-takes several hours, most of them in detailed routing. A build folder
+takes about five hours from scratch, three of them in the quad's detailed
+routing; run r13 took about 85 minutes from the quad's routed database. A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
 only the stages whose inputs a later commit changed.
