@@ -21,19 +21,21 @@ r06   quad    detailed placement    -0.094     -0.395     -         -         - 
 r06   top     detailed placement    +0.191     0.000      -         -         -      211,748 cells   ``r06_quad_review_fixes.rst``
 r07   quad    detailed routing,     -3.457     -114.0     +0.050    454       983    20,298 cells    ``r07_quad_backend_trial.rst``
               stopped
-r08   quad    detailed routing,     -1.038     -166.8     -0.040    0         0      370,980 um2    ``r08_quad_routing.rst``
+r08   quad    detailed routing,     -1.038     -166.8     -0.040    0         0      370,980 um2     ``r08_quad_routing.rst``
               antenna repair
               stopped
-r09   quad    GDS and ECO           -1.095     -66.09     -0.011    0         0      377,651 um2    ``r09_quad_routed.rst``
-r10   top     GDS                   -0.670     -2.285     +0.045    0         -      274,591 um2    ``r10_top_routed.rst``
-r11   quad    GDS before antenna    -0.801     -86.9      -0.050    0         0      377,566 um2    ``r11_quad_reset_tree.rst``
+r09   quad    GDS and ECO           -1.095     -66.09     -0.011    0         0      377,651 um2     ``r09_quad_routed.rst``
+r10   top     GDS                   -0.670     -2.285     +0.045    0         -      274,591 um2     ``r10_top_routed.rst``
+r11   quad    GDS before antenna    -0.801     -86.9      -0.050    0         0      377,566 um2     ``r11_quad_reset_tree.rst``
               repair
-r11   quad    ECO before antenna    -0.553     -20.48     -0.013    0         0      378,879 um2    ``r11_quad_reset_tree.rst``
+r11   quad    ECO before antenna    -0.553     -20.48     -0.013    0         0      378,879 um2     ``r11_quad_reset_tree.rst``
               repair
-r12   top     detailed routing      -          -          -         0         -      269,242 um2    ``r12_top_trial.rst``
+r12   top     detailed routing      -          -          -         0         -      269,242 um2     ``r12_top_trial.rst``
               (trial on r09 views)
-r13   quad    GDS after ECO,        -0.553     -20.48     -0.013    0         0      378,879 um2    ``r13_make_signoff.rst``
+r13   quad    GDS after ECO,        -0.553     -20.48     -0.013    0         0      378,879 um2     ``r13_make_signoff.rst``
               make signoff
-r13   top     GDS, make signoff     -0.051     -0.051     +0.025    0         0      273,630 um2    ``r13_make_signoff.rst``
+r13   top     GDS, make signoff     -0.051     -0.051     +0.025    0         0      273,630 um2     ``r13_make_signoff.rst``
 r14   both    sign-off of r13       as r13     as r13     as r13    0         0      as r13          ``r13_make_signoff.rst``
+r15   quad    global route trials   -0.668 to  see        -         0 to 144  -      up to +6.1%     ``r15_quad_long_nets.rst``
+                                    -0.939     record
 ====  ======  ====================  =========  =========  ========  ========  =====  ==============  =====================================
