@@ -36,7 +36,32 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_B
                           flow/stages/top_route.tcl flow/dcr_top/routing.tcl flow/dcr_top/trunks.tcl
 	$(call top_backend_stage,top_route,8_route)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_route.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
+# Sign-off's parasitics of the routed top for its ECO, from a copy of the
+# top's configuration that names the routed database
+TOP_ECO_SPEF := $(TOP_BUILD)/eco_parasitics
+
+$(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/8_route.odb signoff/dcr_top.toml
+	@mkdir -p $(TOP_BUILD)/logs
+	sed -e 's|^odb *=.*|odb   = "$(TOP_BUILD)/8_route.odb"|' signoff/dcr_top.toml > $(TOP_BUILD)/eco_signoff.toml
+	@grep -q '^odb   = "$(TOP_BUILD)/8_route.odb"' $(TOP_BUILD)/eco_signoff.toml || { echo "no odb entry in the top's configuration"; exit 1; }
+	signoff run $(TOP_BUILD)/eco_signoff.toml --only parasitics --out $(TOP_ECO_SPEF) \
+	    > $(TOP_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_parasitics.log; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	    test -s $(TOP_ECO_SPEF)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
+	done
+
+$(TOP_BUILD)/9_eco.odb: export ECO_SPEF_DIR = $(TOP_ECO_SPEF)/parasitics
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
+                        $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) flow/stages/eco.tcl flow/dcr_top/eco.tcl
+	$(call top_backend_stage,eco,9_eco)
+
+# The finish stage starts from the ECO's database, or with TOP_ECO=0 from
+# the routed one
+TOP_ECO    ?= 1
+TOP_ROUTED  = $(if $(filter 1,$(TOP_ECO)),9_eco,8_route)
+
+$(TOP_BUILD)/final.odb: export FINISH_FROM = $(TOP_ROUTED)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
                         flow/stages/top_finish.tcl flow/dcr_top/trunks.tcl
 	$(call top_backend_stage,top_finish,final)
 
@@ -45,11 +70,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(wildcard $(QUAD_GDS)) flow/stag
 	    > $(TOP_BUILD)/logs/final_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
 	@grep -E '^GDS:|^Quad' $(TOP_BUILD)/logs/final_gds.log
 
-.PHONY: top-scan top-cts top-route top-final top-gds
+.PHONY: top-scan top-cts top-route top-eco top-final top-gds
 
 top-scan:  $(TOP_BUILD)/6_scan.odb
 top-cts:   $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
+top-eco:   $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 

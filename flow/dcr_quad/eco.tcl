@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Slew and capacitance first, then hold, then setup. Hold is repaired to
-# sign-off's own parasitics, so it needs no margin: with the flow's 0.05 ns
-# it took 196 buffers and congested the SRAM pins.
+# sign-off's own parasitics with 0.01 ns of margin: with the flow's 0.05 ns
+# it took 196 buffers and congested the SRAM pins, and with none run r13
+# kept -0.006 ns at the fast corner.
 # Setup repair sizes and swaps pins only: with buffering it stopped with
 # RSZ-0074 on run r11, and sizing alone took that run from -0.801 to
 # -0.553 ns at sign-off.
 repair_design
-repair_timing -hold -hold_margin 0.0
-repair_timing -setup -skip_buffering -repair_tns 100
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin 0.01
+repair_setup_by_sizing -repair_tns 100
+repair_timing -hold -hold_margin 0.01

@@ -18,9 +18,33 @@ set_thread_count $route_threads
 
 set block [ord::get_db_block]
 
-# Antenna repair rounds after the ECO's routing: none, as in antenna.tcl
-# (run r11's ECO round stopped with DRT-0352)
+# Antenna repair rounds after the ECO's routing: none unless the level's
+# ECO script allows them, as in antenna.tcl (run r11's quad ECO round
+# stopped with DRT-0352)
 set antenna_rounds 0
+
+# Setup repair by sizing. The resizer rebuilds a touched net from its
+# global route, which is restored from the detailed routes, and stops with
+# RSZ-0074 where that route misses pins (net6228 of the quad in trials on
+# run r13). Such a net is left alone and the repair runs again.
+proc repair_setup_by_sizing {args} {
+    set broken_nets {}
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {repair_timing -setup -skip_buffering {*}$args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return $broken_nets
+        }
+        if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> net_name]
+            || $net_name in $broken_nets} {
+            error $message
+        }
+        lappend broken_nets $net_name
+        set_dont_touch [get_nets $net_name]
+        puts "ECO: setup repair stopped on $net_name, which is left alone"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed database
@@ -32,8 +56,10 @@ set antenna_rounds 0
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
     error "ECO_SPEF_DIR names no folder of sign-off parasitics"
 }
-foreach corner $timing_corners {
-    set spef $::env(ECO_SPEF_DIR)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+# Every corner, typical included: without its parasitics, hold at the
+# typical corner read wire-free delays and took 52 buffers where 10 served
+foreach corner {slow fast typ} {
+    set spef $::env(ECO_SPEF_DIR)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner].spef
     if {![file isfile $spef]} {
         error "no parasitics $spef"
     }

@@ -11,7 +11,7 @@ source flow/dcr_top/constrained.tcl
 source flow/dcr_top/trunks.tcl
 
 set ::clock_tree_built 1
-load_database 8_route
+load_database $::env(FINISH_FROM)
 leave_quad_hold
 set_thread_count $route_threads
 

@@ -1,0 +1,14 @@
+# ============================================================================
+# eco.tcl: dcr_top timing ECO on the routed top
+# ============================================================================
+
+# Capacitance with the route stage's margin, since the antenna diodes of
+# the route stage came after its repair (run r13: two drivers over 300 fF)
+repair_design -cap_margin 20 -slew_margin 10
+repair_timing -hold -hold_margin 0.01
+repair_setup_by_sizing -repair_tns 100
+repair_timing -hold -hold_margin 0.01
+
+# Nets routed again lose their diodes' protection: a trial on run r13 left
+# 3 nets over the ratio, and the top's rounds converge in minutes
+set antenna_rounds 1
