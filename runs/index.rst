@@ -38,4 +38,8 @@ r13   top     GDS, make signoff     -0.051     -0.051     +0.025    0         0 
 r14   both    sign-off of r13       as r13     as r13     as r13    0         0      as r13          ``r13_make_signoff.rst``
 r15   quad    global route trials   -0.668 to  see        -         0 to 144  -      up to +6.1%     ``r15_quad_long_nets.rst``
                                     -0.939     record
+r16   quad    GDS after ECO,        -0.540     -19.62     -0.016    0         0      378,194 um2     ``r16_make_signoff.rst``
+              make signoff
+r16   top     detailed routing,     -          -          -         0         -      -               ``r16_make_signoff.rst``
+              stopped
 ====  ======  ====================  =========  =========  ========  ========  =====  ==============  =====================================

@@ -14,16 +14,19 @@ clock starts and stops captures and reads counters.
 
 The design is **not signed off**. One `make signoff` (run r13) has taken
 both levels from their netlists to GDS and through `signoff`, and run r14
-judged the same layout again after a testbench fix. Both verdicts of r14
-are OPEN, with every miss on the pending list. The quad passes 27
-sign-off checks, among them DRC (the kit's main rules), LVS, electrical
-limits, gate-level simulation from random starts, IR drop and mutants. It
-misses setup by 0.553 ns at the slow corner on its window flags and hold
-by 13 ps at the typical corner on one input, and 108 nets break the
-antenna rule, since the flow runs no antenna repair round on the quad.
-The top passes 27 checks; it misses setup by 0.051 ns on one endpoint,
-two drivers exceed 300 fF, and its levels check waits for a passing quad.
-Every open item stands in `signoff/pending` with its figure.
+judged the same layout again after a testbench fix: both verdicts are
+OPEN, with every miss on the pending list. A second `make signoff` (run
+r16), with ECO stages at both levels, judged the quad again and was
+stopped in the top's antenna round for time, so the top's verdict is
+still r14's. The quad passes 27 sign-off checks, among them DRC (the
+kit's main rules), LVS, electrical limits, gate-level simulation from
+random starts, IR drop and mutants. It misses setup by 0.540 ns at the
+slow corner on its window flags and hold by up to 16 ps on one record
+input, and 107 nets break the antenna rule, since the flow runs no
+antenna repair round on the quad yet. The top passes 27 checks; it
+misses setup by 0.051 ns on one endpoint, two drivers exceed 300 fF, and
+its levels check waits for a passing quad. Every open item stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen as of run r09. The outline that 52% partition
 utilization gives is a quad of 870.72 x 1,568.70 um in a die of
@@ -38,7 +41,7 @@ listed below. Each figure names the run that produced it (records in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.553 ns, hold -0.013 ns at typical, routed, after a sizing ECO (-0.801 ns before) | r13 |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS -0.540 ns, hold -0.016 ns at typical, routed, after a sizing ECO (-0.801 ns before) | r16 |
 | raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS -0.051 ns routed (1 endpoint), hold +0.025 ns | r13 |
 | whole chip, flat timing | 8.474 ns | setup WNS -0.515 ns at slow in func mode (inside the quads), hold met; shift met | r13 |
 | records consumed per cycle | at least 4.0 | 4.0 | r14 bench |
@@ -50,7 +53,7 @@ listed below. Each figure names the run that produced it (records in
 | raster insertion delay | at most 5.1 ns | 3.414 ns, flat timing | r13 |
 | raster skew | at most 0.7 ns | 0.618 ns over every raster register, flat timing | r13 |
 | static IR drop | 2.0% quad, 1.0% top | quad 0.19%, top 0.10% (estimate: the quads' power only from their Liberty views), fed over all top straps | r14 |
-| antenna rule | no violation | quad 108 nets, top none | r14 |
+| antenna rule | no violation | quad 107 nets (r16), top none (r14) | r14, r16 |
 | manufacturability rules | no violation | padding and reserved tracks clean at both levels; 6 trunk segments below Metal4 in the quad, 27 at the top | r13 |
 | scan shift | every chain | 20 chains shift through both routed netlists | r13 |
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.1%, top 99.7% and 98.8% | r14 |
