@@ -148,3 +148,8 @@ those of r13, as are the own checks: the rule checks fail on the trunk
 segments at pin access (6 in the quad, 27 at the top), flat timing on the
 quads' setup (-0.515 ns), and the outline, scan shift, close latency and
 the checks' own failures on bad inputs pass.
+
+``make handoff`` then built the top's hand-off views from this layout in
+65 seconds: GDS, abstract LEF, Liberty at the slow, fast and typical
+corners (each from a session with one corner loaded), netlist, the three
+SPEF files of sign-off's extraction and the SDC.

@@ -111,3 +111,9 @@ routing time and on the routed antenna count is not known until that run.
 The long SRAM input nets remain a floorplan matter (the banks' facing pin
 rows), and the u_status counter's hold delay cells are a larger setup lever
 than any setting tried.
+
+Picture: ``img/r15_e14_place.png``, E14's cells after global route
+(blue: SRAMs; strip A between the upper banks, the side column on the
+east edge, and the repeaters along the SRAM input wires).
+
+.. image:: img/r15_e14_place.png
