@@ -113,7 +113,7 @@ rows), and the u_status counter's hold delay cells are a larger setup lever
 than any setting tried.
 
 Picture: ``img/r15_e14_place.png``, E14's cells after global route
-(blue: SRAMs; strip A between the upper banks, the side column on the
-east edge, and the repeaters along the SRAM input wires).
+(blue: the SRAMs; the logic fills strip A between the upper banks, the
+side column along the east edge and the strip between the lower SRAMs).
 
 .. image:: img/r15_e14_place.png
