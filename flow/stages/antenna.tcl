@@ -33,11 +33,28 @@ hold_trunk_routes [fixed_wiring_nets]
 # Repair on the global routes rerouted the congested nets once for every
 # diode, so diodes go in on the detailed routes
 set rounds 0
+set block [ord::get_db_block]
 while {[check_antennas -report_file $report_dir/8_antenna.rpt] && $rounds < $antenna_rounds} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+        }
+    }
     repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin 20
+
     # Diodes go in beside their gates without the padding of the cells
-    # around them, so they are legalized before the routes are mended
+    # around them, so they are legalized before the routes are mended.
+    # The routed cells stay locked: the router does not follow a moved
+    # pin, and run r24 left six nets open where legalization had moved
+    # their cells.
+    foreach inst $placed {
+        $inst setPlacementStatus LOCKED
+    }
     detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     global_connect
     detailed_route {*}$route_args
