@@ -27,23 +27,34 @@ set antenna_rounds 0
 # Setup repair by sizing. The resizer rebuilds a touched net from its
 # global route, which is restored from the detailed routes, and stops with
 # RSZ-0074 where that route misses pins (net6228 of the quad in trials on
-# run r13). Such a net is left alone and the repair runs again.
+# run r13; net6593 of run r24, three pins within two gcells, even with the
+# net and its cells set dont_touch). Such a net loses its detailed wires
+# and is routed globally afresh, and the repair runs again.
 proc repair_setup_by_sizing {args} {
-    set broken_nets {}
+    set rerouted {}
     while 1 {
         utl::teeStringBegin
         set failed [catch {repair_timing -setup -skip_buffering {*}$args} message]
         set output [utl::teeStringEnd]
         if {!$failed} {
-            return $broken_nets
+            return $rerouted
         }
         if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> net_name]
-            || $net_name in $broken_nets} {
+            || $net_name in $rerouted} {
             error $message
         }
-        lappend broken_nets $net_name
-        set_dont_touch [get_nets $net_name]
-        puts "ECO: setup repair stopped on $net_name, which is left alone"
+        lappend rerouted $net_name
+        set net [[ord::get_db_block] findNet $net_name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        # A pin taken off and put back marks the net for the router
+        set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0]
+        $load disconnect
+        $load connect $net
+        global_route -end_incremental -allow_congestion
+        global_route -start_incremental
+        puts "ECO: setup repair stopped on $net_name, which is routed again"
     }
 }
 
