@@ -34,10 +34,11 @@ $(QUAD_BUILD)/8_global_route.odb: $(QUAD_BUILD)/7_cts.odb $(QUAD_SDC) $(QUAD_SET
 	$(call backend_stage,global_route,8_global_route)
 
 # Detailed routing starts only from a global route without overflow, read
-# from the last total line of the router's table
+# from the last total line of the router's table. Placement summaries also
+# begin with "Total", so the line must carry the table's usage figures.
 $(QUAD_BUILD)/8_route_unrepaired.odb: $(QUAD_BUILD)/8_global_route.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                                       flow/stages/route.tcl
-	@overflow=$$(awk '/^Total /{value = $$NF} END {print value}' $(QUAD_BUILD)/logs/8_global_route.log); \
+	@overflow=$$(awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/{value = $$NF} END {print value}' $(QUAD_BUILD)/logs/8_global_route.log); \
 	    if [ -z "$$overflow" ]; then echo "no overflow figure in the global route log"; exit 1; fi; \
 	    if [ "$$overflow" != 0 ]; then echo "global route overflow $$overflow: no detailed routing"; exit 1; fi
 	$(call backend_stage,route,8_route_unrepaired)

@@ -5,8 +5,9 @@ luzern-dcr runs
 Every run that decided something has a record in this folder. The table
 below lists them. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derate and 0.25 ns setup uncertainty. Before the clock tree, clocks are
-ideal. From run r09 on, slack is sign-off's, at maximum RC, before any
-ECO, and DRC is the kit's deck in sign-off. Cells and area count the
+ideal. From run r09 on, slack is sign-off's, at maximum RC, on the
+database of the stage reached (after the ECO where the stage names it),
+and DRC is the kit's deck in sign-off. Cells and area count the
 standard cells of the stage reached, buffers included, without the SRAMs.
 A dash means that the stage of the run does not give the figure. Runs
 r17, r18 and r20 did not reach sign-off, and their rows give the flow's
@@ -58,7 +59,7 @@ r22  quad   GDS after ECO,        -0.377     -10.68    +0.012  0         0    - 
 r23  both   trunk trials,         -          -         -       0         -    -           -            ``r23_clock_trunks.rst``
             global and detailed
             route
-r24  quad   detailed routing      -0.642     -60.73    -0.018  0         -    -           -            ``r23_clock_trunks.rst``
-            with trunks,
-            antenna stage
+r24  quad   GDS after ECO,        -0.369     -11.77    +0.010  0         0    23,118      394,273      ``r24_quad_signoff.rst``
+            make quad-signoff
+            (trunks drawn)
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================
