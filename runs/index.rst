@@ -62,4 +62,7 @@ r23  both   trunk trials,         -          -         -       0         -    - 
 r24  quad   GDS after ECO,        -0.369     -11.77    +0.010  0         0    23,118      394,273      ``r24_quad_signoff.rst``
             make quad-signoff
             (trunks drawn)
+r25  top    GDS after ECO,        +0.218     0.000     +0.015  0         0    11,460      281,628      ``r25_top_signoff.rst``
+            make top-signoff
+            (r24's quad views)
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

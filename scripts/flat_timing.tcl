@@ -119,23 +119,32 @@ set quad_sdc flow/constraints/dcr_quad.sdc
 if {[catch {open $quad_sdc} channel]} {
     fail "$quad_sdc not read: $channel"
 }
-set quad_crossings [regexp -all -inline -line {^bound_crossing\s+(\S+)\s+(\S+)\s*$} [read $channel]]
+set quad_text [read $channel]
 close $channel
+set quad_crossings [regexp -all -inline -line {^bound_crossing\s+(\S+)\s+(\S+)(?:\s+([0-9.]+))?\s*$} $quad_text]
+set crossing_lines [regexp -all -line {^bound_crossing\s} $quad_text]
 if {![llength $quad_crossings]} {
     fail "no bound_crossing line in $quad_sdc"
 }
+# Every call must be read, with its bound where it gives one
+if {[llength $quad_crossings] / 4 != $crossing_lines} {
+    fail "[expr {$crossing_lines - [llength $quad_crossings] / 4}] of $crossing_lines bound_crossing lines in $quad_sdc not parsed"
+}
 foreach name $quad_instances {
-    foreach {line from to} $quad_crossings {
+    foreach {line from to bound} $quad_crossings {
+        if {$bound eq ""} {
+            set bound 8.0
+        }
         set launch  [get_cells -quiet $name/$from]
         set capture [get_cells -quiet $name/$to]
         if {![llength $launch] || ![llength $capture]} {
             fail "quad crossing $from to $to matches nothing in $name"
         }
-        set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
+        set_max_delay $bound -ignore_clock_latency -from $launch -to $capture
         set_false_path -hold -from $launch -to $capture
     }
 }
-puts "Quad crossings: [expr {[llength $quad_crossings] / 3}] bounded in each of [llength $quad_instances] quads"
+puts "Quad crossings: [expr {[llength $quad_crossings] / 4}] bounded in each of [llength $quad_instances] quads"
 
 read_parasitics
 

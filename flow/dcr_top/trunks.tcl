@@ -6,13 +6,15 @@
 set trunk_clocks {clk_raster clk_acq}
 
 # Delay of the top's own registers behind the quads' clock pins at the slow
-# corner. It stands for the depth of the quad's own tree, so that the
-# quads' registers and the top's are clocked together: the middle of the
-# routed quad's insertion range (run r09, 1.645 to 2.147 ns on clk_raster,
-# 1.025 to 1.280 ns on clk_acq). Flat timing of run r10 found the top's
-# raster registers about 0.15 ns late against the quads' once both levels
-# were extracted (skew 0.710 ns), so clk_raster asks 0.15 ns less.
-set branch_delay(clk_raster) 1.75
+# corner, as the tree stage estimates it. It stands for the depth of the
+# quad's own tree, so that the quads' registers and the top's are clocked
+# together: the middle of the routed quad's insertion range (run r09,
+# 1.645 to 2.147 ns on clk_raster, 1.025 to 1.280 ns on clk_acq), less
+# what the extracted top adds to its tree's estimate. Flat timing of run
+# r25 found the top's raster registers at 3.22 to 3.66 ns and the quads'
+# at 2.80 to 3.30 ns (skew 0.888 ns), with 1.75 ns asked, so clk_raster
+# asks 0.40 ns less, which centres the top's range on the quads'.
+set branch_delay(clk_raster) 1.35
 set branch_delay(clk_acq)    1.15
 
 # A placed quad's views time every pin from the clock pin with no tree

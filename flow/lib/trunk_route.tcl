@@ -716,7 +716,10 @@ proc trunk_hold {net route} {
     }
     $net clearGuides
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $route {
+    # A via where a terminal's stack meets a corner of the route is drawn
+    # once: the router's checker reads two equal cuts as a cut short (top
+    # of run r25, Via4 on both tap nets)
+    foreach item [lsort -unique $route] {
         if {[lindex $item 0] eq "wire"} {
             lassign $item kind layer x0 y0 x1 y1
             odb::dbSBox_create $swire [$tech findLayer $layer] {*}[trunk_wire_rect $layer $x0 $y0 $x1 $y1] COREWIRE
