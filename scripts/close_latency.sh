@@ -7,7 +7,15 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/close_latency}
-LOOKAHEAD=${LOOKAHEAD:-4}
+# The quad's own lookahead unless one is given
+if [ -z "${LOOKAHEAD:-}" ]; then
+    LOOKAHEAD=$(sed -n 's/^ *parameter LOOKAHEAD *= *\([0-9]\+\).*/\1/p' "$ROOT/rtl/dcr_quad.v")
+    if [ -z "$LOOKAHEAD" ]; then
+        echo "close_latency.sh: no LOOKAHEAD parameter in rtl/dcr_quad.v" >&2
+        exit 1
+    fi
+fi
+echo "close_latency.sh: LOOKAHEAD $LOOKAHEAD"
 
 : "${PDK_ROOT:?PDK_ROOT must point at the installed kit}"
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
