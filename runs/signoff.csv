@@ -18,16 +18,16 @@ dcr_quad,wire_length_um,1.42513e+06
 dcr_top,bench_columns_per_cycle,1
 dcr_top,bench_cycles,5202
 dcr_top,bench_records_per_cycle,4
-dcr_top,cell_area_um2,281628
+dcr_top,cell_area_um2,281520
 dcr_top,core_area_um2,6.47156e+06
 dcr_top,die_area_um2,6.49556e+06
-dcr_top,excepted_endpoints,2374
+dcr_top,excepted_endpoints,2370
 dcr_top,exceptions,20
-dcr_top,hold_slack_ns,0.01526
+dcr_top,hold_slack_ns,0.018637
 dcr_top,max_delays_ns,8
 dcr_top,period_ns,8.474
-dcr_top,power_mw,125.279
-dcr_top,setup_slack_ns,0.217742
+dcr_top,power_mw,125.274
+dcr_top,setup_slack_ns,0.242454
 dcr_top,synth_cells,4952
-dcr_top,timed_endpoints,14016
-dcr_top,wire_length_um,1.214e+06
+dcr_top,timed_endpoints,14014
+dcr_top,wire_length_um,1.21134e+06
