@@ -65,9 +65,9 @@ r24  quad   GDS after ECO,        -0.369     -11.77    +0.010  0         0    23
 r25  top    GDS after ECO,        +0.218     0.000     +0.015  0         0    11,460      281,628      ``r25_top_signoff.rst``
             make top-signoff
             (r24's quad views)
+r26  quad   global route trials   -0.410 to  see       -       0 to 863  -    -           -            ``r26_quad_close_path.rst``
+                                  -1.715     record
 r27  top    GDS after ECO,        +0.242     0.000     +0.019  0         0    11,453      281,521      ``r27_top_signoff.rst``
             signoff run
             (r24's quad views)
-r26  quad   global route trials   -0.410 to  see       -       0 to 863  -    -           -            ``r26_quad_close_path.rst``
-                                  -1.715     record
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================
