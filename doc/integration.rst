@@ -6,9 +6,9 @@ luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
 needs beyond the interface document. The block is not signed off (see the
 README), so every figure below names its run. The views described here
-were built by run r19 from the top's layout of run r13, which run r14
-judged again. Every figure of the top will change when the next run routes
-it again.
+were built by ``make handoff`` from the top's layout of run r27 and that
+run's sign-off, on the quad of run r24. The quad misses setup, so a later
+quad and top will change these figures.
 
 1 Views
 =======
@@ -35,10 +35,9 @@ view                            contents
 ``MANIFEST``                    size, SHA-256 and source of every view
 ==============================  ==========================================================
 
-The timing models of run r19 were written with the quad's timing views of
-run r16, since those of run r13 had been replaced in the build folder. The
-manifest of run r19, which is kept with the run records, marks them as
-changed since the top's sign-off.
+The timing models of run r27 were written with the same timing views of
+the quad that the top's sign-off read. The manifest of the views is kept
+with the run records.
 
 Before it writes the manifest, ``make handoff`` runs one check a view
 against the routed database. Each check fails on any verdict, and
@@ -62,13 +61,13 @@ pin order      The placed pins follow the pin order file, edge by edge (section 
 
 The model and the top's own timing come from the same timer and the same
 parasitics, so the 20 ps tolerance only covers the linear interpolation of
-an output table at the port's own wire load. The three models of run r19
-matched to 2.6 ps at most. The fast model offered as the slow one was off
-by up to 3.9 ns, and a model written with estimated wires and ideal clocks
-by 0.10 ns or more on every arc. A change of a few picoseconds in a quad's
-timing view passes this check, so the manifest names, for every view, the
-files it was made from and whether each is still the file that the top's
-sign-off read.
+an output table at the port's own wire load. The models of run r27 matched
+to 2.6 ps at most at the slow corner. In run r19 the fast model offered as
+the slow one was off by up to 3.9 ns, and a model written with estimated
+wires and ideal clocks by 0.10 ns or more on every arc. A change of a few
+picoseconds in a quad's timing view passes this check, so the manifest
+names, for every view, the files it was made from and whether each is still
+the file that the top's sign-off read.
 
 2 Outline and placement
 =======================
@@ -117,8 +116,8 @@ TopMetal2                   both          4.00 um from 2.00
 Every fourth Metal5 track, at y = k x 1.68 um from the block's origin, is
 kept free of signals, straps and pins over the whole outline for the
 chip's acquisition-to-display routes. There are 1,073 such tracks, from
-y = 0 to y = 1,800.96 um. The rule check of run r13 found no shape of the
-top or of a quad within 0.31 um (a minimum-width wire plus the minimum
+y = 0 to y = 1,800.96 um. The rule checks of runs r24 (quad) and r27 (top)
+found no shape of the top or of a quad within 0.31 um (a minimum-width wire plus the minimum
 spacing) of any of them.
 
 In the abstract, Metal5 is obstructed in bands between the reserved tracks,
@@ -133,7 +132,7 @@ The team's pin order is the file ``flow/dcr_top/pin_order.txt``. It lists
 the pins of each edge in order, north and south from west to east, west and
 east from south to north. The top's floorplan places the pins in that
 order, and the pin order check holds the placed pins of the floorplan and
-of the routed top to it. The pins lie as follows (run r13, unchanged since
+of the routed top to it. The pins lie as follows (run r27, unchanged since
 the floorplan).
 
 =========  ========================================  ========  =====================================
@@ -176,18 +175,17 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.414 ns      flat timing, run r13
+clk_raster insertion delay from the pin,   5.1 ns       3.308 ns      flat timing, run r27
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.618 ns      flat timing, run r13
-clk_raster mean arrival at the registers                3.118 ns      sign-off of the top, run r14
-clk_raster skew, as sign-off reports it                 0.418 ns      sign-off of the top, run r14
-clk_acq mean arrival at the registers                   2.347 ns      sign-off of the top, run r14
-clk_reg mean arrival at the registers                   1.030 ns      sign-off of the top, run r14
-clk_raster clock tree in the timing model               1.256 to      timing model, run r19
-                                                        3.198 ns
+clk_raster skew over the same registers    0.7 ns       0.628 ns      flat timing, run r27
+clk_raster mean arrival at the registers                2.832 ns      sign-off of the top, run r27
+clk_raster skew, as sign-off reports it                 0.431 ns      sign-off of the top, run r27
+clk_raster skew at the port registers      0.5 ns       0.245 ns      sign-off of the top, run r27
+clk_acq mean arrival at the registers                   2.530 ns      sign-off of the top, run r27
+clk_reg mean arrival at the registers                   0.977 ns      sign-off of the top, run r27
 =========================================  ===========  ============  =====================================
 
-The chip balances its own raster tree against the 3.414 ns insertion
+The chip balances its own raster tree against the 3.308 ns insertion
 delay, so that the block's registers and the analog-channel rasterizer
 see the same edge.
 
@@ -232,19 +230,19 @@ The timing models give the same ports against the clock pins, as setup
 and hold constraints and as clock-to-output delays with an output load
 table. They carry no on-chip variation and no clock uncertainty, which
 the chip adds itself. The model figures at the slow corner are listed below
-(run r19, outputs at their own wire load).
+(run r27, outputs at their own wire load).
 
 =====================================  ==================  ==================  ====================
 ports                                  setup (ns)          hold (ns)           clock to output (ns)
 =====================================  ==================  ==================  ====================
-``recQ_valid``                         -0.547 to -0.464    0.868 to 0.897
-``recQ_data``                          -1.741 to -1.520    1.599 to 1.835
-``rec_armed``                                                                  4.675 to 5.030
-``col_ready``                          -0.844 to -0.261    1.559 to 1.823
-``col_valid``, ``col_data``                                                    3.635 to 4.314
-``reg_req``, ``reg_we``,               0.003 to 5.664      -1.712 to 0.106
+``recQ_valid``                         -0.398 to -0.320    0.780 to 0.844
+``recQ_data``                          -1.763 to -1.507    1.586 to 1.853
+``rec_armed``                                                                  4.511 to 4.770
+``col_ready``                          -0.686 to -0.272    1.318 to 1.561
+``col_valid``, ``col_data``                                                    3.332 to 4.051
+``reg_req``, ``reg_we``,               0.017 to 6.400      -1.951 to 0.092
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``                                                     1.556 to 2.347
+``reg_ack``, ``reg_rdata``                                                     1.546 to 2.235
 =====================================  ==================  ==================  ====================
 
 A negative setup constraint means the data may arrive after the edge at
@@ -262,17 +260,18 @@ alternate at 37.8 um. ``VDD`` has 24 straps and ``VSS`` 25, the
 northmost of each 5 um wide. The chip's grid must feed both ends of every
 strap, at the west and east edges.
 
-The power of the testbench's sustained workload is given below (sign-off
-of the top, run r14). It is an estimate, since the quads' share is taken
-from the quad's own sign-off (run r13) rather than from the top's layout.
+The power of the testbench's sustained workload at the typical corner is
+given below (sign-off of the top, run r27). It is an estimate, since the
+quads' share is taken from the quad's timing views rather than from the
+quads' layout.
 
 ===========================  ============
 part                         power (mW)
 ===========================  ============
-four quads                   111.1
-top logic, clock tree        6.4
-top logic, other             5.2
-whole block on VDD           122.8
+four quads                   113.4
+top logic, clock tree        6.6
+top logic, other             5.3
+whole block on VDD           125.3
 ===========================  ============
 
 The static IR-drop limit of 3% per rail is shared between the levels,
@@ -283,8 +282,8 @@ to the strap ends is not part of this budget.
 =======  ===========  ==========  ====================================
 level    share        measured    source
 =======  ===========  ==========  ====================================
-quad     2.0%         0.19%       sign-off of the quad, run r13
-top      1.0%         0.10%       sign-off of the top, run r14, estimate
+quad     2.0%         0.18%       sign-off of the quad, run r24
+top      1.0%         0.09%       sign-off of the top, run r27, estimate
 =======  ===========  ==========  ====================================
 
 7 Resets and start
@@ -336,14 +335,14 @@ through and every clock gate is enabled. In functional use both controls
 are held at 0, ``scan_in`` is ignored and ``scan_out`` must not be used.
 
 The chains are listed below. Their lengths are from the scan stage of each
-level (the quad of run r11, the top's netlist of run r13). Run r13 shifted
-a pattern through every chain of both routed netlists.
+level (the quad of run r24, the top of run r27). The scan shift script
+shifted a pattern through every chain of both routed netlists of those
+runs.
 
 ==================  ==========  ==============  =========================================
 chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
-4Q, 4Q+1            clk_raster  723 each        quad Q, raster domain
-4Q+2                clk_raster  722             quad Q, raster domain
+4Q, 4Q+1, 4Q+2      clk_raster  744 each        quad Q, raster domain
 4Q+3                clk_acq     316             quad Q, acquisition domain
 16                  clk_raster  1,244           top, raster domain
 17                  clk_raster  1,243           top, raster domain
@@ -352,7 +351,7 @@ chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode the
-top's sign-off (run r14) met setup with 1.612 ns and hold with 0.025 ns of
+top's sign-off (run r27) met setup with 1.367 ns and hold with 0.019 ns of
 slack.
 
 9 Front end and compositor
