@@ -76,6 +76,21 @@ raster skew, flat              0.888 ns    0.628 ns
 detailed routing               47 min      26 min
 =============================  ==========  ==========
 
+Whole sign-off
+==============
+
+``make signoff`` on the kept build folder (commit 5caa8da) found every
+stage and both sign-off runs current, so it ran the own checks and gave::
+
+    PASS  check-rules, check-rules-defects, top-check-rules, check-outline-defect,
+          top-check-pin-order, top-check-pin-order-defect, flat-timing-defect,
+          scan-shift, scan-shift-defect, close-latency
+    FAIL  check-outline      utilization dcr_quad 53.46 %, target 52 % within 1 point
+    FAIL  flat-timing        setup -0.333 ns at slow in func mode
+    dcr_quad: SIGNOFF OPEN dcr_quad (not signed off): 28 passed; open: slack
+    dcr_top: SIGNOFF OPEN dcr_top (not signed off): 29 passed; open: levels
+    2 of 12 own checks failed; 2 of 2 levels not signed off
+
 Layout
 ======
 
