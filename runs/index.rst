@@ -70,4 +70,7 @@ r26  quad   global route trials   -0.410 to  see       -       0 to 863  -    - 
 r27  top    GDS after ECO,        +0.242     0.000     +0.019  0         0    11,453      281,521      ``r27_top_signoff.rst``
             signoff run
             (r24's quad views)
+r28  quad   make signoff from an  -0.369     -11.77    +0.010  0         0    23,118      394,273      ``r28_release_run.rst``
+            empty build folder
+r28  top    same make signoff     +0.242     0.000     +0.019  0         0    11,453      281,521      ``r28_release_run.rst``
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -97,15 +97,16 @@ It runs, side by side: `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the quad's flow from synthesis to global placement with the
 floorplan check (and that check's own failure on a database with known
 defects), the early sign-off of each level, the close-latency harness and
-the four-state reset check. It takes about 8 minutes on an idle machine
-(441 s in CI's last run) and up to 25 beside a routing job.
+the four-state reset check. It took 4 minutes (243 s) on the 15-core
+machine of run r28, beside two routing jobs, and 8 minutes (441 s) on an
+earlier machine.
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF and SDC), checks each against the routed database, checks the placed
 pins against the team's pin order (`flow/dcr_top/pin_order.txt`) and then
-writes a manifest of the views (about 20 minutes; the manifest of run r27
-is `runs/r27_handoff_manifest.txt`). `make handoff-defects` shows each of
+writes a manifest of the views (3 minutes 21 seconds for run r28, whose
+manifest is `runs/r28_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
 `make signoff` rebuilds both levels from synthesis to GDS (the quad with
@@ -117,10 +118,9 @@ outline check, the top's pin order check, flat timing, scan shift, each with
 its test on a bad input, and the close latency, and prints one line for each. Both levels' DRC runs
 the kit's main rules only (`[decks] extra_rules = false`), as a release
 run does for blocks of over 10,000 cells; the extra rules are not run. It
-takes about three hours from scratch, an estimate summed from the stage
-times of runs r24 and r27 (the quad's detailed routing 55 minutes, the
-top's 26, each sign-off run about 15); it has not been timed as one run
-since run r13. A build folder
+took 28 minutes 37 seconds from an empty build folder on a machine of 15
+cores (run r28, the quad's detailed routing under ten minutes of it); on
+earlier machines the quad's detailed routing alone took 55 minutes. A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
 only the stages whose inputs a later commit changed.
