@@ -7,8 +7,12 @@ its four ``dcr_quad`` partitions. These notes give what chip integration
 needs beyond the interface document. The block is not signed off (see the
 README), so every figure below names its run. The views described here
 were built by ``make handoff`` from the top's layout of run r27 and that
-run's sign-off, on the quad of run r24. The quad misses setup, so a later
-quad and top will change these figures.
+run's sign-off, on the quad of run r24. The release run r28 rebuilt both
+levels from an empty build folder and gave the same sign-off figures.
+Its views (``runs/r28_handoff_manifest.txt``) are those of release 1.0,
+and its abstract, timing models, netlist and SDC are byte for byte those
+of run r27. The quad misses setup, so a later quad and top will change these
+figures.
 
 1 Views
 =======

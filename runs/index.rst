@@ -73,4 +73,6 @@ r27  top    GDS after ECO,        +0.242     0.000     +0.019  0         0    11
 r28  quad   make signoff from an  -0.369     -11.77    +0.010  0         0    23,118      394,273      ``r28_release_run.rst``
             empty build folder
 r28  top    same make signoff     +0.242     0.000     +0.019  0         0    11,453      281,521      ``r28_release_run.rst``
+r29  quad   setup trials on r28,  -0.355 to  see       -       0         -    -           -            ``r29_quad_setup_trials.rst``
+            two through sign-off  -0.484     record
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -1,0 +1,94 @@
+===========================================
+r29: quad setup trials on the release build
+===========================================
+
+Run r29 is a set of trials against the quad's setup miss, each started
+from a copy of run r28's quad build (commit 4293dfe) in a folder of its
+own, so that only the changed stages ran again. None closed the miss and
+none is taken. Every figure is sign-off's where a trial reached sign-off
+(``signoff run signoff/dcr_quad.toml`` on the trial's GDS), else the
+flow's own.
+
+Where the time goes
+===================
+
+A probe read every raster register's worst setup slack into its D pin
+and out of its Q pin on r28's tree-stage database (placement estimate
+with the fitted wire values, slow corner). The groups that sign-off
+reports as misses are all short on both sides or fed by registers that
+are::
+
+    group                                  regs    in (ns)   out (ns)
+    u_decoder.base_time, bits 0 to 9         10     +2.22     +0.15
+    u_compare.boundary, low bits of each     42     +2.30     +0.11
+    u_list_read.fetched_first/second         64     +0.14     +0.22
+    u_window.g_entry[].flag                  48     +0.11     +0.26
+    u_window.g_entry[].entry                328     +0.22     +0.59
+    u_merge.accumulator                     325     +0.47     +3.25
+
+From the fetched registers the worst paths end at the window entries'
+upper time bits (+0.22 ns) and at the flags (+0.55 ns); from the base and
+boundary bits at the flags (+0.15 ns). In r28's sign-off the same four
+families miss: flags -0.369 ns, the column queue's ``tiles_begun`` -0.284
+ns, merge accumulators -0.225 ns, window entries -0.134 ns. Each loses
+0.35 to 0.5 ns between the tree stage and sign-off.
+
+Trials
+======
+
+===  ========================================================  ================================================
+id   change                                                    outcome
+===  ========================================================  ================================================
+A    useful skew at the tree stage: a register short of        tree stage -0.179 ns (r28 -0.141); global route
+     time on one side and with spare on the other is clocked   -0.484 ns, TNS -7.3 ns, with B's repair (B alone
+     up to 0.45 ns earlier or later, within the tree's spread  in r26: -0.410 ns, TNS -6.2 ns). Hold at the base's
+     of arrivals, leaving 0.1 ns of hold                       outputs kept its low bits in place; 39 registers
+                                                               moved earlier, 166 later
+B    r26's fitted wire values and a sizing repair at global    global route -0.410 ns; detailed routing clean in
+     route, taken through routing, ECO and sign-off            16 minutes; ECO -0.572 to -0.016 ns estimated;
+                                                               sign-off -0.355 ns (42 endpoints, TNS -6.22 ns),
+                                                               but ``u_bank1.u_sram/B_DOUT[25]`` 74.5 fF (at
+                                                               most 64) and a clock pin's slew 173 ps at typ (at
+                                                               most 150) fail
+C    a second ECO round on r28's routed quad with sign-off's   ECO read -0.369 ns, as sign-off; repair to +0.001
+     parasitics of that database                               ns estimated, 206 nets touched; sign-off -0.388 ns
+                                                               (70 endpoints, TNS -8.62 ns), and one antenna
+                                                               (ratio 228.4 on Metal3)
+D    the ECO with a setup margin of 0.35 ns                    repair reached +0.228 ns estimated, then stopped on
+                                                               RSZ-0074 twice on one net; no database
+E    ``LOOKAHEAD`` 4                                           15,358 cells and 249,000 um2 synthesized (5: 16,732
+                                                               and 265,197); routed utilization estimated at
+                                                               49.75 %, under 52 % by more than the point allowed;
+                                                               tree stage -0.013 ns; the global-route stage found
+                                                               no place for a clk_acq trunk cell and stopped
+===  ========================================================  ================================================
+
+The ECO resizes the cells on the worst paths, and their nets are routed
+again. In C its estimate for the touched nets (fitted wire values on their
+global routes) read 0.39 ns better than sign-off's extraction of the new
+routes, so each round ends about where it began. The resizer also stops
+with RSZ-0074 on nets whose pins share one or two gcells: rerouting net6593
+left the same route, and in C the repair went on only after its driving
+buffer was removed. That change of the ECO stage is not taken either.
+
+Cause
+=====
+
+The four families are each 0.13 to 0.37 ns short at sign-off and no one
+change reaches all of them. Registering each column's lead (33 bits for
+each of seven columns) would take the base's and boundaries' carry chain
+out of the flags' paths, but the flags would then wait on the fetched
+registers (+0.55 ns at the tree stage), the entries and the close loop
+would stay as they are, and the 231 flip-flops (about 14,700 um2) do not
+fit the frozen outline, whose placed utilization is 41.67 % against the
+floorplan check's 41.94 %. ``LOOKAHEAD`` 4 frees about 16,000 um2 but
+leaves the quad under its utilization target. A broad gain, such as a
+mapping that does not relax every path to the deepest one's level count,
+costs area that the outline does not have (run record r20).
+
+Not checked
+===========
+
+Trials A, D and E stopped before detailed routing or a database. No
+trial ran the top, flat timing or the bench; B and C ran only the quad's
+sign-off. Trial A's moves were not checked against the flat skew target.

@@ -12,8 +12,9 @@ clock starts and stops captures and reads counters.
 
 ![dcr_top routed (run r27), four quads along the north edge, the top's logic in the south strip](runs/img/r27_top_final.png)
 
-The design is **not signed off**. The quad's latest sign-off is run r24
-(RTL of commit c856b84, flow of commit 2ade659): SIGNOFF OPEN with 28
+The design is **not signed off**. The quad's sign-off of run r24
+(RTL of commit c856b84, flow of commit 2ade659), repeated to the digit by
+the release run r28, is SIGNOFF OPEN with 28
 checks passed, among them DRC (the kit's main rules), LVS, antennas,
 slew and capacitance, hold and recovery at every corner, gate-level
 simulation, equivalence, IR drop and mutants. It misses setup by 0.369 ns
@@ -32,7 +33,10 @@ column boundary becomes a ripple of about 22 cells, and the placed close
 decision ran through strip B (run records r20, r24, r26). The trials of
 run r26 (a region or box for the column queue, a column queue that acts on
 the close a cycle later, wire values fitted to sign-off at global route)
-are recorded with their figures; none closed the gap at global route.
+and of run r29 (useful skew, that global-route repair taken through
+sign-off, a second ECO round, `LOOKAHEAD` 4) are recorded with their
+figures; none closed the gap. Four path families miss at once, and the
+fixes found cost area that the frozen outline does not have.
 
 The RTL was frozen at run r09 and changed after run r16 with the r16
 sign-off report as the reason. The outline that 52% partition
@@ -44,7 +48,9 @@ utilization gave at freeze is a quad of 870.72 x 1,568.70 um in a die of
 The targets of the specification against the figures measured so far are
 listed below. Each figure names the run that produced it (records in
 `runs/`): r24 ran on the RTL of c856b84 with the flow of 2ade659, r27 on
-b2b2546. Slack is sign-off's, at the slow corner with maximum RC.
+b2b2546. The release run r28 rebuilt both levels from commit 4293dfe and
+gave every figure of the table again. Slack is sign-off's, at the slow
+corner with maximum RC.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,6 +72,21 @@ b2b2546. Slack is sign-off's, at the slow corner with maximum RC.
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.1% (r24), top 99.7% and 98.8% (r27) | r24, r27 |
 | quad size | about 16,000 cells | 16,728 cells synthesized | r24 |
 | top size | about 5,000 cells (corrected from 12,000) | 4,956 cells synthesized | r27 |
+
+## Release 1.0
+
+Release 1.0 is commit 4293dfe (tag `v1.0`), which run r28 built with one
+`make signoff` from an empty build folder. It is not signed off. At the
+quad, 28 of sign-off's checks pass and setup misses by 0.369 ns at the
+slow corner. At the top, 29 pass and only `levels` is open, since the
+quad does not pass. Of the project's own checks, the rule checks of both
+levels, the pin order, scan shift through the quad's 4 chains and the
+top's 20, and the close latency pass, and the rule, outline, pin order,
+flat timing and scan checks each fail on their bad input. Flat timing
+misses setup by 0.333 ns inside the quads, and the quad's utilization
+(53.46%) misses 52% by more than one point. `signoff run --release` was
+not run, since neither level passes. The hand-off views were built from
+this run (`runs/r28_handoff_manifest.txt`).
 
 ## Layout of the repository
 
