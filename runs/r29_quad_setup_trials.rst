@@ -7,7 +7,7 @@ from a copy of run r28's quad build (commit 4293dfe) in a folder of its
 own, so that only the changed stages ran again. None closed the miss and
 none is taken. Every figure is sign-off's where a trial reached sign-off
 (``signoff run signoff/dcr_quad.toml`` on the trial's GDS), else the
-flow's own.
+flow's own. Trials E and F change the RTL in a copy only.
 
 Where the time goes
 ===================
@@ -61,6 +61,15 @@ E    ``LOOKAHEAD`` 4                                           15,358 cells and 
                                                                49.75 %, under 52 % by more than the point allowed;
                                                                tree stage -0.013 ns; the global-route stage found
                                                                no place for a clk_acq trunk cell and stopped
+F    E with each column's lead in a register (33 bits for      15,675 cells, 255,000 um2; floorplan check 40.27 %
+     each of six columns), kept equal to the base's lead over  placed (passes), routed estimated at 51.13 %; the
+     each boundary by adding the accepted records' prefix sum  bench passed all 16 items with an assertion of that
+     and shifting with the boundaries; the start value from a  equality in every cycle, and failed on all 12 runs
+     register of -START_TIME                                   with the assertion off by one; global route -0.690
+                                                               ns, TNS -69.7 ns (r28: -0.642, -60.7); sign-off's
+                                                               parasitics of the routed quad read -1.278 ns
+                                                               before the ECO (r28: -0.585), which then stopped on
+                                                               RSZ-0074
 ===  ========================================================  ================================================
 
 The ECO resizes the cells on the worst paths, and their nets are routed
@@ -75,20 +84,25 @@ Cause
 =====
 
 The four families are each 0.13 to 0.37 ns short at sign-off and no one
-change reaches all of them. Registering each column's lead (33 bits for
-each of seven columns) would take the base's and boundaries' carry chain
-out of the flags' paths, but the flags would then wait on the fetched
-registers (+0.55 ns at the tree stage), the entries and the close loop
-would stay as they are, and the 231 flip-flops (about 14,700 um2) do not
-fit the frozen outline, whose placed utilization is 41.67 % against the
-floorplan check's 41.94 %. ``LOOKAHEAD`` 4 frees about 16,000 um2 but
-leaves the quad under its utilization target. A broad gain, such as a
-mapping that does not relax every path to the deepest one's level count,
-costs area that the outline does not have (run record r20).
+change reaches all of them. At ``LOOKAHEAD`` 5 the 231 flip-flops of
+registered leads (about 14,700 um2) do not fit the frozen outline, whose
+placed utilization is 41.67 % against the floorplan check's 41.94 %, and
+``LOOKAHEAD`` 4 alone leaves the quad under its utilization target. Trial
+F fits both, but a registered lead moves the carry chain rather than
+removing it: its update adds the accepted records' prefix sum, which the
+decoder forms from the fetched registers, so two carry chains follow each
+other in one cycle, and those paths led at global route and after
+routing. The close loop's families (``tiles_begun`` and the merge) are
+one cycle by the specification and none of these changes touches them. A
+broad gain, such as a mapping that does not relax every path to the
+deepest one's level count, costs area that the outline does not have (run
+record r20).
 
 Not checked
 ===========
 
-Trials A, D and E stopped before detailed routing or a database. No
+Trials A, D and E stopped before detailed routing or a database, and F
+at the ECO. For E and F the trunk cell placer was given the rows next to a
+cell's own; that change is not taken either. No
 trial ran the top, flat timing or the bench; B and C ran only the quad's
 sign-off. Trial A's moves were not checked against the flat skew target.
