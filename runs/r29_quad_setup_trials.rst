@@ -70,6 +70,12 @@ F    E with each column's lead in a register (33 bits for      15,675 cells, 255
                                                                parasitics of the routed quad read -1.278 ns
                                                                before the ECO (r28: -0.585), which then stopped on
                                                                RSZ-0074
+G    after global placement, the cells of the close            the 7 cells that read strip A moved there (8 with
+     decision's fan-in that read strip A (from the boundary    their neighbours); global route -0.743 ns, TNS
+     clock gate's enable back to registers) moved into strip   -142.1 ns, then -0.647 ns, TNS -98.6 ns (r28:
+     A and held while the placement was refined               -0.642, -60.7): the placer's refinement skipped
+                                                               (GPL-0156, every cell placed), and the close net
+                                                               still reached strip B for the column queue
 ===  ========================================================  ================================================
 
 The ECO resizes the cells on the worst paths, and their nets are routed
@@ -101,8 +107,8 @@ record r20).
 Not checked
 ===========
 
-Trials A, D and E stopped before detailed routing or a database, and F
-at the ECO. For E and F the trunk cell placer was given the rows next to a
+Trials A, D, E and G stopped before detailed routing or a database, and
+F at the ECO. For E and F the trunk cell placer was given the rows next to a
 cell's own; that change is not taken either. No
 trial ran the top, flat timing or the bench; B and C ran only the quad's
 sign-off. Trial A's moves were not checked against the flat skew target.
