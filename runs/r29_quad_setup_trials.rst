@@ -75,7 +75,12 @@ G    after global placement, the cells of the close            the 7 cells that 
      clock gate's enable back to registers) moved into strip   -142.1 ns, then -0.647 ns, TNS -98.6 ns (r28:
      A and held while the placement was refined               -0.642, -60.7): the placer's refinement skipped
                                                                (GPL-0156, every cell placed), and the close net
-                                                               still reached strip B for the column queue
+                                                               still reached strip B for the column queue. With
+                                                               the held cells fixed in a second full global
+                                                               placement the close gate and its fanout stayed in
+                                                               strip A: -1.203 ns, TNS -27.8 ns, led by the
+                                                               CONSUMED counter in strip B (-1.20 ns) and the
+                                                               flags (-0.61 ns)
 ===  ========================================================  ================================================
 
 The ECO resizes the cells on the worst paths, and their nets are routed
