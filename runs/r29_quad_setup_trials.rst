@@ -79,8 +79,14 @@ G    after global placement, the cells of the close            the 7 cells that 
                                                                the held cells fixed in a second full global
                                                                placement the close gate and its fanout stayed in
                                                                strip A: -1.203 ns, TNS -27.8 ns, led by the
-                                                               CONSUMED counter in strip B (-1.20 ns) and the
-                                                               flags (-0.61 ns)
+                                                               CONSUMED counter in strip B (-1.20 ns, through
+                                                               a 0.84 ns hold delay cell, the snapshot branch
+                                                               0.074 ns after the counters) and the flags (-0.61
+                                                               ns). At the tree stage the flags, entries, merge,
+                                                               column words and base gained 0.05 to 0.52 ns.
+                                                               With the snapshot branch allowed no lateness its
+                                                               gate went one step further up (-0.350 ns) and the
+                                                               copies led at -0.867 ns, TNS -25.7 ns
 ===  ========================================================  ================================================
 
 The ECO resizes the cells on the worst paths, and their nets are routed
