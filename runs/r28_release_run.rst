@@ -81,7 +81,13 @@ SPEF): the GDS library header and the SPEF's ``*DATE`` line hold the time
 of writing (``2026, 12, 22, 13, 0, 47`` and ``13:00:50 Tuesday December
 22, 2026`` here). r27's files are not on this machine, so the rest of
 their contents was not compared. ``make handoff`` took 3 minutes 21
-seconds.
+seconds. ``make handoff-defects`` then ran on these views, and each view
+check rejected its bad view::
+
+    check_gds rejected the bad view on: quads fill
+    check_lef rejected the bad view on: pins supplies reserved_tracks
+    check_liberty rejected the bad view on: arcs setup hold output
+    check_pin_order rejected the bad view on: north west
 
 Not run
 =======
