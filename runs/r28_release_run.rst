@@ -7,8 +7,9 @@ an empty build folder, so that both levels were rebuilt from committed
 files: synthesis, floorplan, placement, scan, clock trees, routing, the
 antenna stage, the ECO on sign-off's parasitics and GDS, then sign-off of
 both levels with ``--record`` and the project's own checks. It ran on one
-machine of 15 cores with the committed thread counts and nothing else
-beside it for its first 25 minutes. ``make handoff HANDOFF_RUN=r28`` then
+machine of 15 cores with the committed thread counts; short timing probes
+and one three-thread trial (record r29, trial A) ran beside it during the
+quad's tree and routing stages. ``make handoff HANDOFF_RUN=r28`` then
 built the views from it.
 
 Time
