@@ -87,6 +87,12 @@ G    after global placement, the cells of the close            the 7 cells that 
                                                                With the snapshot branch allowed no lateness its
                                                                gate went one step further up (-0.350 ns) and the
                                                                copies led at -0.867 ns, TNS -25.7 ns
+H    setup repair at the tree stage allowed to buffer, up to   tree stage -0.202 ns (r28 -0.141); global route
+     1% of the cells                                           -0.723 ns, TNS -33.2 ns (r28 -0.642, -60.7)
+I    the ECO's setup repair allowed to buffer, up to 1% of     every buffering move failed (RSZ-0075
+     the cells                                                 makeBufferedNet, 189 times), so the ECO sized
+                                                               only; sign-off -0.362 ns (106 endpoints, TNS
+                                                               -12.69 ns)
 ===  ========================================================  ================================================
 
 The ECO resizes the cells on the worst paths, and their nets are routed
@@ -99,6 +105,14 @@ buffer was removed. That change of the ECO stage is not taken either.
 
 Cause
 =====
+
+The slowest cells on the flags' path at sign-off are single-drive
+complex gates (``a221oi_1`` 0.44 to 0.61 ns, ``nand3_1`` 0.57 ns on 45 fF,
+``o21ai_1`` 0.52 ns). The kit has no stronger version of ``a221oi``,
+``a22oi``, ``nand3``, ``o21ai`` or the XOR gates, so sizing cannot speed
+them, and buffering their loads at the tree stage (H) or in the ECO (I)
+did not gain either.
+
 
 The four families are each 0.13 to 0.37 ns short at sign-off and no one
 change reaches all of them. At ``LOOKAHEAD`` 5 the 231 flip-flops of
