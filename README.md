@@ -34,10 +34,11 @@ decision ran through strip B (run records r20, r24, r26). The trials of
 run r26 (a region or box for the column queue, a column queue that acts on
 the close a cycle later, wire values fitted to sign-off at global route)
 and of run r29 (useful skew, that global-route repair taken through
-sign-off, a second ECO round, `LOOKAHEAD` 4, alone and with each column's lead in a register, the
-close decision held in strip A, buffering in the repairs) are recorded with their
-figures; none closed the gap. Four path families miss at once, and the
-fixes found cost area that the frozen outline does not have.
+sign-off, a second ECO round, `LOOKAHEAD` 4, alone and with each column's
+lead in a register, the close decision held in strip A, buffering in the
+repairs) are recorded with their figures; none closed the gap. Four path
+families miss at once, and the fixes found cost area that the frozen
+outline does not have.
 
 The RTL was frozen at run r09 and changed after run r16 with the r16
 sign-off report as the reason. The outline that 52% partition
