@@ -139,16 +139,12 @@ bank 0 and pair 2j+1 (records 4j+2 and 4j+3) to bank 1, both at address j
 mod 512, so one accepted word writes both banks in one cycle. The list
 holds 512 words.
 
-The read side fetches two consecutive pairs p and p+1 per cycle. Pair p
-lies in bank p mod 2 at address floor(p/2), so any two consecutive pairs
-lie in different banks, and four records are read per cycle at any pair
-alignment with no bank conflict. The read side keeps one address per bank
-for this.
-
-The write pointer counts words. The read side counts pairs, and frees a
-word to the write side once both of its pairs have entered the record
-window, so the read pointer that crosses counts words too and moves by at
-most one a cycle. Each pointer has one wrap bit above its address and
+The write side writes whole words, and the read side reads one word per
+cycle, both of its pairs at once from the two banks at one address, so four
+records are read per cycle with no bank conflict. Both pointers count
+words. The read side frees a word to the write side once its four records
+have entered the record window, so the read pointer that crosses moves by
+at most one a cycle. Each pointer has one wrap bit above its address and
 crosses to the other domain in Gray code through a four-stage
 synchronizer. On the read side the fourth stage holds the write pointer
 already converted to binary. The write side converts the read pointer back to binary in
@@ -189,80 +185,160 @@ the last dropped transition, from the gap's end on. The dropped transitions
 themselves are lost. The gap is counted modulo 2^33, like every time.
 Disarming the write side discards a pending repair.
 
-2.4 Delta decoder, record window and comparator array
------------------------------------------------------
+2.4 Raster pipeline
+-------------------
 
-The decoder takes four records per cycle, finds their types, forms prefix
-sums of their time steps and adds them to the time of the last decoded
-record, giving each record its absolute time. It is one pipeline stage.
+The raster side of a quad is a pipeline of five stages from the list read
+to the tile write. Every stage ends in registers, and the only loop that
+closes within one cycle is the close-and-advance decision, which is held
+to the window, the comparator array, the merge and one register of the
+column queue. The stages are listed below, numbered by the raster edge
+after the list read at which their registers are written.
 
-The record window holds decoded records and presents the oldest four to
-the comparator array. Each record is compared with the boundaries b(c) to
-b(c+L) as it enters the window, and with the new b(c+L) at every shift,
-and keeps the results in registered flags, so the oldest four are
-presented with their flags and no compare of full times lies in the loop.
-The records below b(c+L) form a prefix of the four and are consumed in
-that cycle. A record below b(c) only updates the levels. The
-others enter the accumulators of their columns. Column c closes when a
-consumed record, the time base or the oldest record not yet consumed has
-reached b(c+1). The window then advances by one column: the boundaries
-and accumulators shift by one. A record that enters in a cycle with a
-shift is compared with b(c+1) to b(c+L+1), which also stand in registers.
+=====  ==================  ===================================================================
+edge   stage               registers written
+=====  ==================  ===================================================================
+0      list read           the SRAM outputs, from a word address that stands in a register
+1      fetch               fetched word, four records in list order
+2      decode              decoded word: low time bits and carry of each record, the upper
+                           time bits, levels and edges
+3      window entry        window entries with their flags against b(c) to b(c+L)
+4      compare and close   accumulators, boundaries, ``close_done``, column word
+5      tile write          the tile SRAM, from ``close_done``, the write pointer and the
+                           column word
+=====  ==================  ===================================================================
 
-An entering record's compare does not wait for its absolute time. The
-lead of the last decoded time over each boundary, base - b(c+j), comes
-from registers, and the record's prefix sum of steps (below 2^18) is added
-to the lead's low 18 bits. The record has reached b(c+j) when the lead is
-not negative, or when it is within 2^18 below zero and that sum carries.
-The list read puts the two pairs of a group in list order ahead of its
-data registers, since the pair order is known while the SRAMs read. Run r16's sign-off found this
-path 0.540 ns short at the slow corner when it took the swap select and
-the absolute time.
+List read. The write side writes whole words, so the read side reads one
+word a cycle, pair 2j from bank 0 and pair 2j+1 from bank 1 at address j.
+The word address stands in a register and drives both banks. A word that
+the fetched register cannot take stays on the SRAM outputs, because
+neither bank reads again until it is taken (the SRAMs keep their outputs
+while not read). The read enables therefore follow the window's accept
+decision of the same cycle: a word is read when the SRAM outputs are empty
+or taken in that cycle. The list SRAM's clock-to-output is 6.6 ns at the
+slow corner, so the fetched register takes the outputs with nothing but
+wire between them.
 
-The compare, the close decision and the boundary select are one cycle, and
-no adder sits in that loop. Boundaries b(c) to b(c+L+1) stand in registers
-and the next one is computed a cycle ahead. These paths are single-cycle
-paths and carry no timing exception.
+Fetch and decode. The fetched register takes the SRAM outputs when it is
+empty or its word moves on in that cycle, and the decode stage takes the
+fetched word when its own register is empty or its word enters the window
+in that cycle. The decode stage finds the records' types, forms the prefix
+sums of their steps in carry-save form with one carry-propagate adder a
+record, and adds them to the low 18 bits of the time of the last decoded
+record. It registers each record's low 18 bits with the carry out of its
+sum, the upper 15 bits and the upper bits plus one, and the levels after
+each record and its edges. A record's upper bits are picked by its carry
+behind the register. The running time is kept the same way, as low bits,
+upper bits and a carry that is added in the next cycle, so the carry
+chain ends at a register. Every decoded word enters the window, in order,
+so the running time and level are exact. Only a reload of the read side
+discards decoded words, and it happens only when the list is empty or the
+stream is lost (section 4.5).
 
-The record window holds eight records. The read side fetches only what
-the window can consume in a cycle, so that a record does not wait behind
-others while the quad keeps pace. A fetched group that does not fit is
-not taken, and the fetch resumes from the first pair not taken. This costs
-two cycles of consumption when a held-back quad resumes with a full
-window.
+Window entry. The record window holds eight entries in a ring. Each entry
+keeps the record's absolute time, levels, edges and L+1 flags, flag j being
+set when the record has reached b(c+j). An entering record's flags are
+each one compare of its registered time with a boundary register, against
+b(c) to b(c+L) and, for a cycle with a close, against b(c+1) to b(c+L+1),
+the close picking one set. At every close the flags of the entries already
+held shift down by one and the new top flag compares the entry's time
+with b(c+L+1), which also stands in a register.
+
+The window takes the decoded word whole when it has room for it after
+this cycle's consumption, that is, when the records it holds, less those
+consumed in this cycle, and the word's four records together come to at
+most eight. A word is never split and never turned away, so the read side
+has no rewind. A window that does not take the word keeps at least five
+records after its consumption, so it presents four in the next cycle. The
+decoded register, the fetched register and the SRAM outputs hold the next
+three words, and each moves on in the cycle in which the one ahead of it
+does. A quad that was held back therefore resumes at four records per
+cycle from its first cycle, and it keeps that rate while the list holds
+words: a word enters the window in every cycle in which four records are
+consumed, and one is read in the same cycle.
+
+Compare and close. Each cycle the oldest four records in the window are
+compared with b(c) to b(c+L) through their flags. The records below
+b(c+L) form a prefix of the four and are consumed in that cycle. A record
+below b(c) only updates the levels. The others enter the accumulators of
+their columns. Column c closes when a consumed record, the time base or the
+oldest record not yet consumed has reached b(c+1), and the tile it goes to
+has room. The window then advances by one column: the boundaries,
+accumulators and flags shift by one. Boundaries b(c) to b(c+L+1) stand in
+registers and the next one is computed a cycle ahead, so no adder sits in
+the loop. These paths are single-cycle paths and carry no timing
+exception.
+
+The close acts in its own cycle only on the window, the boundaries, the
+flags of incoming records, the merge, the closed-column state of the
+comparator array and one register of the column queue, ``close_done``.
+Everything else follows ``close_done`` a cycle later: the tile write, the
+write pointer and tile select, the full flags, the tile counts and the
+CLOSED counter. The room for a close comes from those registers alone. A
+close that is being written to the last address of a tile moves the next
+close to the other tile, which is allowed at once if that tile is free, so
+a tile change costs no column. The column word register is loaded in every
+cycle of a capture from the oldest accumulator as updated in that cycle,
+so the decision does not reach its clock gate either, and it holds the
+closed column for the write that follows.
+
+Strip A holds every stage from the list read to the column word and
+``close_done``. The column word, ``close_done`` and the compare enable are
+placed in rows at strip A's south edge above the merge, since the placer
+otherwise draws them to the tiles' pins in strip B. Strip B and the tiles receive registers only: the tile
+ports are formed from ``close_done``, the write pointer and the column word
+by one gate level, and the status unit counts from ``close_done`` and from
+a register of the records that each cycle took into the window.
+
+The timing budget of each family of paths at the slow corner, after the
+clock tree with scan, clock gates, on-chip variation and uncertainty, is
+given below. Each family was short at sign-off in runs r24 and r28 or led
+in a trial of run r29, and sign-off has read 0.35 to 0.5 ns below the
+tree stage on every run, so each is aimed at +0.5 ns or more there.
+
+=======================  ==================================================  ======  ======  =========
+family                   path                                                levels  ns      wire
+=======================  ==================================================  ======  ======  =========
+window flags             decoded time and boundary registers, 33-bit         14      6.0     strip A
+                         compare, the close's select, entry flag
+tile counts              ``close_done`` and write pointer, 9-bit compare,    8       2.0     strip A
+                         3-bit add, ``tiles_begun``                                          or B
+merge accumulators       presented flags and times, consumed prefix, close,  18      7.0     strip A
+                         16-bit offset, first and last select
+window entries           decoded group register, entry select, accept        14      6.0     strip A
+                         decision with this cycle's consumption, entry
+                         clock gate
+status counters          ``close_done`` and the accepted count registers,    12      3.5     strip B,
+and snapshot copies      32-bit add, counter and its copy                                    one hop
+close loop               presented flags, close decision, boundary select    14      6.0     strip A
+=======================  ==================================================  ======  ======  =========
 
 The dropped-word count is cleared on the acquisition side only by an
 acquisition reset (section 4.5). At a start the raster side records the
 synchronized count, and the counter DROPPED reports the count less that
-base. CONSUMED counts records as they
-enter the window, and CLOSED counts a column one cycle after it closes.
+base. CONSUMED counts records as they enter the window, and CLOSED counts
+a column one cycle after it closes.
 
 2.5 Close latency
 -----------------
 
 From the list read of the record that closes column c to the write of
 column c into its tile takes at most 8 raster cycles when the quad is not
-held back. The pipeline is planned as follows.
+held back. With the stages of section 2.4, a record read at edge 0 closes
+its column at edge 4 and the column is written at edge 5. A word whose
+four records lie in four new columns closes them at edges 4 to 7, one per
+cycle, and the last is written at edge 8.
 
-=====  ======================================================================
-cycle  stage
-=====  ======================================================================
-0      list read issued
-1      read data registered
-2      decode into the record window
-3      compare, close decision, accumulate, closed column registered
-4      tile write issued from the closed-column register
-=====  ======================================================================
-
-A word whose four records lie in four new columns closes them in cycles 3
-to 6 and the last is written in cycle 7. Held back means that both tiles
-are full and waiting for the drain, or that records are waiting in the
-list or in the record window because columns close at one per cycle. A
-record more than ``LOOKAHEAD`` columns after the open column waits in the
-window in this way, so the bound holds for the first column that it
-closes, and each further column follows one cycle later. In both cases each column
-follows one cycle after the one before. An assertion in the RTL holds the
-bound, and the testbench measures it.
+Held back means that both tiles are full and waiting for the drain, or
+that records are waiting in the list, in the read stages or in the record
+window because columns close at one per cycle. A record more than
+``LOOKAHEAD`` columns after the open column waits in the window in this
+way, so the bound holds for the first column that it closes, and each
+further column follows one cycle later. In both cases each column follows
+one cycle after the one before. An assertion in the RTL holds the bound,
+counting only the cycles in which no presented record waits and no close
+waits for a tile (a word waits in the read stages only in such a cycle),
+and the close-latency harness measures it.
 
 2.6 Tiles and drain port
 ------------------------

@@ -77,20 +77,21 @@ module dcr_quad #(
     wire         acq_alive_seen;
     wire         list_empty;
     wire         window_empty;
+    wire         window_backlog;
 
     wire         fetched_valid;
-    wire         fetched_two;
     wire [4:0]   fetched_tag;
-    wire [31:0]  fetched_first;
-    wire [31:0]  fetched_second;
-    wire [1:0]   accept_pairs;
+    wire [63:0]  fetched_records;
+    wire         fetched_take;
+    wire         accept;
+    wire         accepted_word;
 
+    wire         decoded_valid;
+    wire [4:0]   decoded_tag;
     wire [131:0] record_time;
     wire [15:0]  record_level;
     wire [15:0]  record_edge;
 
-    wire [32:0]              base_time;
-    wire [71:0]              record_sum;
     wire [4*LOOKAHEAD+3:0]   incoming_reached;
     wire [32:0]              refill_boundary;
     wire                     shift;
@@ -116,6 +117,7 @@ module dcr_quad #(
 
     wire [63:0]  closed_word;
     wire         can_close;
+    wire         close_done;
     wire [1:0]   tile_full;
     wire [2:0]   tiles_finished;
     wire         write_busy;
@@ -195,7 +197,8 @@ module dcr_quad #(
         .write_word_gray  (write_word_gray),
         .reload           (reload_pointers),
         .fetch_enable     (fetch_enable),
-        .accept_pairs     (accept_pairs),
+        .fetched_take     (fetched_take),
+        .accepted         (accept),
         .unheld_count     (unheld_count),
         .bank0_read       (bank0_read),
         .bank0_addr       (bank0_read_addr),
@@ -204,10 +207,8 @@ module dcr_quad #(
         .bank0_data       (bank0_read_data),
         .bank1_data       (bank1_read_data),
         .fetched_valid    (fetched_valid),
-        .fetched_two      (fetched_two),
         .fetched_tag      (fetched_tag),
-        .fetched_first    (fetched_first),
-        .fetched_second   (fetched_second),
+        .fetched_records  (fetched_records),
         .read_word_gray   (read_word_gray),
         .list_empty       (list_empty)
     );
@@ -219,12 +220,16 @@ module dcr_quad #(
     dcr_quad_decoder u_decoder (
         .clk              (clk_raster),
         .rst_n            (rst_raster_n),
+        .test_enable      (test_enable),
         .start            (start),
-        .fetched_first    (fetched_first),
-        .fetched_second   (fetched_second),
-        .accept_pairs     (accept_pairs),
-        .base_time        (base_time),
-        .record_sum       (record_sum),
+        .reload           (reload_pointers),
+        .fetched_valid    (fetched_valid),
+        .fetched_tag      (fetched_tag),
+        .fetched_records  (fetched_records),
+        .fetched_take     (fetched_take),
+        .accepted         (accept),
+        .decoded_valid    (decoded_valid),
+        .decoded_tag      (decoded_tag),
         .record_time      (record_time),
         .record_level     (record_level),
         .record_edge      (record_edge)
@@ -235,24 +240,26 @@ module dcr_quad #(
         .rst_n            (rst_raster_n),
         .test_enable      (test_enable),
         .clear            (start | discard),
-        .fetched_valid    (fetched_valid),
-        .fetched_two      (fetched_two),
-        .fetched_tag      (fetched_tag),
+        .decoded_valid    (decoded_valid),
+        .decoded_tag      (decoded_tag),
         .record_time      (record_time),
         .record_level     (record_level),
         .record_edge      (record_edge),
+        .consumed         (consumed),
         .consume_count    (consume_count),
         .incoming_reached (incoming_reached),
         .refill_boundary  (refill_boundary),
         .shift            (shift),
-        .accept_pairs     (accept_pairs),
+        .accept           (accept),
+        .accepted_word    (accepted_word),
         .present_reached  (present_reached),
         .present_time     (present_time),
         .present_level    (present_level),
         .present_edge     (present_edge),
         .present_tag      (present_tag),
         .present_valid    (present_valid),
-        .window_empty     (window_empty)
+        .window_empty     (window_empty),
+        .window_backlog   (window_backlog)
     );
 
     dcr_quad_compare #(.LOOKAHEAD(LOOKAHEAD)) u_compare (
@@ -267,8 +274,7 @@ module dcr_quad #(
         .can_close        (can_close),
         .cfg_col_width    (cfg_col_width),
         .cfg_start_time   (cfg_start_time),
-        .base_time        (base_time),
-        .record_sum       (record_sum),
+        .record_time      (record_time),
         .incoming_reached (incoming_reached),
         .refill_boundary  (refill_boundary),
         .shift            (shift),
@@ -276,6 +282,7 @@ module dcr_quad #(
         .present_time     (present_time),
         .present_tag      (present_tag),
         .present_valid    (present_valid),
+        .window_backlog   (window_backlog),
         .consumed         (consumed),
         .consume_count    (consume_count),
         .close            (close),
@@ -314,6 +321,7 @@ module dcr_quad #(
         .rst_n          (rst_raster_n),
         .test_enable    (test_enable),
         .start          (start),
+        .compare_enable (compare_enable),
         .close          (close),
         .column_reached (column_reached),
         .closed_word    (closed_word),
@@ -321,6 +329,7 @@ module dcr_quad #(
         .read_tile      (read_tile),
         .read_addr      (read_addr),
         .can_close      (can_close),
+        .close_done     (close_done),
         .tile_full      (tile_full),
         .tiles_reported (status_tiles),
         .tiles_finished (tiles_finished),
@@ -381,8 +390,8 @@ module dcr_quad #(
         .rst_n           (rst_raster_n),
         .test_enable     (test_enable),
         .start           (start),
-        .accept_pairs    (accept_pairs),
-        .close           (close),
+        .accepted_word   (accepted_word),
+        .close_done      (close_done),
         .dropped_gray    (dropped_gray),
         .overflow        (overflow),
         .acq_alive_seen  (acq_alive_seen),

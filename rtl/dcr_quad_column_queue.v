@@ -8,6 +8,7 @@ module dcr_quad_column_queue (
     input  wire        test_enable,
 
     input  wire        start,
+    input  wire        compare_enable,
     input  wire        close,
     input  wire        column_reached,
     input  wire [63:0] closed_word,
@@ -17,17 +18,18 @@ module dcr_quad_column_queue (
     input  wire [8:0]  read_addr,
 
     output wire        can_close,
+    output reg         close_done,
     output reg  [1:0]  tile_full,
     output reg  [2:0]  tiles_reported,
-    output reg  [2:0]  tiles_finished,
+    output wire [2:0]  tiles_finished,
     output wire        write_busy,
 
-    output reg         tile_a_write,
+    output wire        tile_a_write,
     output reg         tile_a_read,
-    output reg  [8:0]  tile_a_addr,
-    output reg         tile_b_write,
+    output wire [8:0]  tile_a_addr,
+    output wire        tile_b_write,
     output reg         tile_b_read,
-    output reg  [8:0]  tile_b_addr,
+    output wire [8:0]  tile_b_addr,
     output reg  [63:0] column_word,
 
     input  wire [4:0]  unheld_count,
@@ -35,24 +37,37 @@ module dcr_quad_column_queue (
     input  wire        close_tracked
 );
 
+    // The close decision reaches only close_done and column_word here, so
+    // the decision's logic stays beside the window and the merge, and the
+    // tiles in strip B see registers alone. The write pointer and the tile
+    // state follow close_done, a cycle after the decision.
     reg       write_tile;
     reg [8:0] write_addr;
+    reg [2:0] tiles_begun;
+    reg [2:0] tiles_closed;
 
     wire last_column = write_addr == 9'd511;
     wire last_read   = read_addr == 9'd511;
+    wire tile_change = close_done & last_column;
 
-    assign can_close  = ~tile_full[write_tile];
-    assign write_busy = tile_a_write | tile_b_write;
+    // Room for a close from registers only: the close that is being written
+    // now moves the next one to the other tile, so a tile change costs no
+    // column when that tile is free
+    assign can_close      = tile_change ? ~tile_full[~write_tile] : ~tile_full[write_tile];
+    assign write_busy     = close_done;
+    assign tiles_finished = tiles_closed + {2'd0, tile_change};
 
     // ------------------------------------------------------------------------
     // Closed column register
     // ------------------------------------------------------------------------
 
+    // Loaded in every cycle of a capture, so the close decision stays off
+    // its clock gate; the word of a close is held for the write that follows
     wire column_clk;
 
     dcr_clock_gate u_column_gate (
         .clk         (clk),
-        .enable      (close),
+        .enable      (compare_enable),
         .test_enable (test_enable),
         .gated_clk   (column_clk)
     );
@@ -64,38 +79,43 @@ module dcr_quad_column_queue (
             column_word <= closed_word;
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            close_done <= 1'b0;
+        else
+            close_done <= close;
+    end
+
     // ------------------------------------------------------------------------
     // Tile ports
     // ------------------------------------------------------------------------
 
     // A tile is written only while it is not full and read only while it is,
-    // so the write and the drain never meet on one tile's port.
-    wire write_a = close & ~write_tile;
-    wire write_b = close & write_tile;
-    wire read_a  = read_issue & ~read_tile;
-    wire read_b  = read_issue & read_tile;
+    // so the write and the drain never meet on one tile's port
+    reg  [8:0] tile_a_read_addr;
+    reg  [8:0] tile_b_read_addr;
+
+    wire read_a = read_issue & ~read_tile;
+    wire read_b = read_issue & read_tile;
+
+    assign tile_a_write = close_done & ~write_tile;
+    assign tile_b_write = close_done & write_tile;
+    assign tile_a_addr  = tile_a_write ? write_addr : tile_a_read_addr;
+    assign tile_b_addr  = tile_b_write ? write_addr : tile_b_read_addr;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tile_a_write <= 1'b0;
-            tile_a_read  <= 1'b0;
-            tile_a_addr  <= 9'd0;
-            tile_b_write <= 1'b0;
-            tile_b_read  <= 1'b0;
-            tile_b_addr  <= 9'd0;
+            tile_a_read      <= 1'b0;
+            tile_a_read_addr <= 9'd0;
+            tile_b_read      <= 1'b0;
+            tile_b_read_addr <= 9'd0;
         end else begin
-            tile_a_write <= write_a;
-            tile_a_read  <= read_a;
-            tile_b_write <= write_b;
-            tile_b_read  <= read_b;
-            if (write_a)
-                tile_a_addr <= write_addr;
-            else if (read_a)
-                tile_a_addr <= read_addr;
-            if (write_b)
-                tile_b_addr <= write_addr;
-            else if (read_b)
-                tile_b_addr <= read_addr;
+            tile_a_read <= read_a;
+            tile_b_read <= read_b;
+            if (read_a)
+                tile_a_read_addr <= read_addr;
+            if (read_b)
+                tile_b_read_addr <= read_addr;
         end
     end
 
@@ -103,42 +123,42 @@ module dcr_quad_column_queue (
     // Ping-pong state
     // ------------------------------------------------------------------------
 
-    reg  [2:0] tiles_begun;
-
     // The oldest open column begins a tile before it closes when it holds
-    // the time base at address 0
+    // the time base at address 0. The count includes the close being written.
+    wire [8:0] next_addr   = write_addr + {8'd0, close_done};
+    wire [2:0] begun_count = tiles_begun + {2'd0, close_done & (write_addr == 9'd0)};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             tiles_reported <= 3'd0;
         else
-            tiles_reported <= tiles_begun + {2'd0, (write_addr == 9'd0) & column_reached};
+            tiles_reported <= begun_count + {2'd0, (next_addr == 9'd0) & column_reached};
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_tile     <= 1'b0;
-            write_addr     <= 9'd0;
-            tile_full      <= 2'b00;
-            tiles_begun    <= 3'd0;
-            tiles_finished <= 3'd0;
+            write_tile   <= 1'b0;
+            write_addr   <= 9'd0;
+            tile_full    <= 2'b00;
+            tiles_begun  <= 3'd0;
+            tiles_closed <= 3'd0;
         end else if (start) begin
-            write_tile     <= 1'b0;
-            write_addr     <= 9'd0;
-            tile_full      <= 2'b00;
-            tiles_begun    <= 3'd0;
-            tiles_finished <= 3'd0;
+            write_tile   <= 1'b0;
+            write_addr   <= 9'd0;
+            tile_full    <= 2'b00;
+            tiles_begun  <= 3'd0;
+            tiles_closed <= 3'd0;
         end else begin
-            if (close) begin
-                write_addr <= write_addr + 9'd1;
-                if (write_addr == 9'd0)
-                    tiles_begun <= tiles_begun + 3'd1;
+            if (close_done) begin
+                write_addr  <= next_addr;
+                tiles_begun <= begun_count;
                 if (last_column) begin
-                    write_tile     <= ~write_tile;
-                    tiles_finished <= tiles_finished + 3'd1;
+                    write_tile   <= ~write_tile;
+                    tiles_closed <= tiles_finished;
                 end
             end
 
-            if (close && last_column)
+            if (tile_change)
                 tile_full[write_tile] <= 1'b1;
             if (read_issue && last_read)
                 tile_full[read_tile] <= 1'b0;

@@ -18,8 +18,7 @@ module dcr_quad_compare #(
     input  wire [15:0]               cfg_col_width,
     input  wire [30:0]               cfg_start_time,
 
-    input  wire [32:0]               base_time,
-    input  wire [71:0]               record_sum,
+    input  wire [131:0]              record_time,
     output wire [4*LOOKAHEAD+3:0]    incoming_reached,
     output wire [32:0]               refill_boundary,
     output wire                      shift,
@@ -28,6 +27,7 @@ module dcr_quad_compare #(
     input  wire [63:0]               present_time,
     input  wire [19:0]               present_tag,
     input  wire [3:0]                present_valid,
+    input  wire                      window_backlog,
 
     output wire [3:0]                consumed,
     output reg  [2:0]                consume_count,
@@ -95,27 +95,23 @@ module dcr_quad_compare #(
     // Flags of incoming records
     // ------------------------------------------------------------------------
 
-    // A decoded record lies at base_time plus its prefix sum, which is below
-    // 2^18. Against b(c+j) it is the base's lead over the boundary plus that
-    // sum, so the upper bits of the lead decide unless the sum carries out
-    // of the lead's low 18 bits. The lead comes from flip-flops alone, and
-    // the prefix sums leave the decoder without the base, so neither waits
-    // for the other. Both flag sets are formed and the boundary shift picks
-    // one late.
+    // The decode stage registers every record's absolute time, so each flag
+    // of an entering record is one compare of two registers. Both flag sets
+    // are formed and the boundary shift picks one late.
     wire [4*(L+2)-1:0] incoming_hit;
 
     genvar record;
     genvar column;
 
     generate
-        for (column = 0; column <= L + 1; column = column + 1) begin : g_lead
-            wire [32:0] lead       = base_time - boundary[33*column +: 33];
-            wire        upper_ones = &lead[31:18];
+        for (record = 0; record < 4; record = record + 1) begin : g_hit
+            wire [32:0] entering = record_time[33*record +: 33];
 
-            for (record = 0; record < 4; record = record + 1) begin : g_record
-                wire [18:0] reach = {1'b0, record_sum[18*record +: 18]} + {1'b0, lead[17:0]};
+            for (column = 0; column <= L + 1; column = column + 1) begin : g_column
+                wire [32:0] edge_time = boundary[33*column +: 33];
+                wire        borrow    = entering[31:0] < edge_time[31:0];
 
-                assign incoming_hit[(L+2)*record + column] = ~(lead[32] ^ (upper_ones & reach[18]));
+                assign incoming_hit[(L+2)*record + column] = ~(entering[32] ^ edge_time[32] ^ borrow);
             end
         end
 
@@ -193,8 +189,11 @@ module dcr_quad_compare #(
         end
     endgenerate
 
+    // A cycle is held while a record waits in the window, presented or
+    // behind the presented four, or a close waits for a tile
     wire close_wanted = reached_flag[1] | (|next_reached) | force_close;
-    wire held         = compare_enable & ((|(present_valid & ~consumed)) | (close_wanted & ~can_close));
+    wire held         = compare_enable & ((|(present_valid & ~consumed)) | window_backlog |
+                                          (close_wanted & ~can_close));
 
     assign close         = compare_enable & close_wanted & can_close;
     assign close_pending = |reached_flag;

@@ -79,7 +79,7 @@ module dcr_quad_control #(
     reg [2:0] state;
     reg [2:0] state_next;
     reg       fetch_state;
-    reg       compare_state;
+    reg       compare_live;
     reg       run_in;
     reg       run_seen;
     reg       flush_go_in;
@@ -99,12 +99,15 @@ module dcr_quad_control #(
     // The configuration ports are registered before use, so a start is taken
     // one cycle after the rising edge of cfg_run. The enables begin the
     // consume and close decisions, so their state decode is registered too.
+    // The compare enable is one register, lost stream included, since it
+    // opens the close loop in strip A; it falls one cycle after the discard,
+    // which clears everything that a compare in that cycle could change.
     assign start          = run_in & ~run_seen & ((state == IDLE) | (state == FLUSHED));
     assign discard        = stream_lost;
     assign acq_alive_seen = acq_alive_sync;
     assign init_step      = (state == INIT) & (init_count > 4'd4);
     assign fetch_enable   = fetch_state & ~stream_lost;
-    assign compare_enable = compare_state & ~stream_lost;
+    assign compare_enable = compare_live;
     assign force_close    = (state == FLUSH) & ~target_met;
 
     always @(*) begin
@@ -129,7 +132,7 @@ module dcr_quad_control #(
         if (!rst_n) begin
             state           <= IDLE;
             fetch_state     <= 1'b0;
-            compare_state   <= 1'b0;
+            compare_live    <= 1'b0;
             run_in          <= 1'b0;
             run_seen        <= 1'b0;
             flush_go_in     <= 1'b0;
@@ -143,8 +146,8 @@ module dcr_quad_control #(
         end else begin
             state           <= state_next;
             fetch_state     <= (state_next == RUN) | (state_next == STOP);
-            compare_state   <= (state_next == RUN) | (state_next == STOP) | (state_next == DRAINED) |
-                               (state_next == FLUSH);
+            compare_live    <= ((state_next == RUN) | (state_next == STOP) | (state_next == DRAINED) |
+                                (state_next == FLUSH)) & ~stream_lost;
             run_in          <= cfg_run;
             run_seen        <= run_in;
             flush_go_in     <= cfg_flush_go;

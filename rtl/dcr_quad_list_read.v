@@ -1,5 +1,5 @@
 // ============================================================================
-// dcr_quad_list_read.v: record list read side, two pairs per cycle
+// dcr_quad_list_read.v: record list read side, one word per cycle
 // ============================================================================
 
 module dcr_quad_list_read (
@@ -11,21 +11,20 @@ module dcr_quad_list_read (
 
     input  wire        reload,
     input  wire        fetch_enable,
-    input  wire [1:0]  accept_pairs,
+    input  wire        fetched_take,
+    input  wire        accepted,
     input  wire [4:0]  unheld_count,
 
-    output reg         bank0_read,
-    output reg  [8:0]  bank0_addr,
-    output reg         bank1_read,
-    output reg  [8:0]  bank1_addr,
+    output wire        bank0_read,
+    output wire [8:0]  bank0_addr,
+    output wire        bank1_read,
+    output wire [8:0]  bank1_addr,
     input  wire [31:0] bank0_data,
     input  wire [31:0] bank1_data,
 
     output reg         fetched_valid,
-    output reg         fetched_two,
     output reg  [4:0]  fetched_tag,
-    output reg  [31:0] fetched_first,
-    output reg  [31:0] fetched_second,
+    output reg  [63:0] fetched_records,
 
     output reg  [9:0]  read_word_gray,
     output wire        list_empty
@@ -44,9 +43,7 @@ module dcr_quad_list_read (
         .q     (write_gray_sync)
     );
 
-    // Gray to binary in four XOR levels into the pointer's fourth stage.
-    // Decoded after the flip-flop, it filled the raster period ahead of the
-    // list-empty and fetch decisions (run r18).
+    // Gray to binary in four XOR levels into the pointer's fourth stage
     reg [9:0] write_decoded;
     reg [9:0] write_word;
     integer   span;
@@ -64,144 +61,92 @@ module dcr_quad_list_read (
             write_word <= write_decoded;
     end
 
-    wire [10:0] write_pair = {write_word, 1'b0};
-
     // ------------------------------------------------------------------------
-    // Fetch and commit pointers
+    // Read issue
     // ------------------------------------------------------------------------
 
-    // The commit pointer counts pairs taken into the record window. The fetch
-    // pointer runs ahead of it and is wound back to it when the window turns
-    // a fetched group away, so a group is only freed once it is in the window.
-    reg  [10:0] fetch_pair;
-    reg  [10:0] commit_pair;
+    // The write side writes whole words, so every read takes one word, pair
+    // 2j from bank 0 and pair 2j+1 from bank 1 at address j. A word that the
+    // fetched register cannot take stays on the SRAM outputs, since neither
+    // bank reads again until it is taken; the read enables therefore follow
+    // the window's accept decision late in the cycle, and the addresses
+    // stand in registers.
+    reg  [9:0] fetch_word;
+    reg  [9:0] commit_word;
+    reg  [9:0] fetch_next;
+    reg        output_valid;
+    reg  [4:0] output_tag;
 
-    reg         issued_valid;
-    reg         issued_two;
-    reg         issued_swap;
+    wire fetched_load = output_valid & (~fetched_valid | fetched_take);
+    wire read_word    = fetch_enable & (fetch_word != write_word) & (~output_valid | fetched_load);
 
-    wire        turned_away = fetched_valid & (accept_pairs != (fetched_two ? 2'd2 : 2'd1));
-
-    // The window's accept count arrives late, so every sum that depends on
-    // it is formed from the pointers ahead of it and only selected by it
-    wire [10:0] commit_one  = commit_pair + 11'd1;
-    wire [10:0] commit_two  = commit_pair + 11'd2;
-    wire [10:0] commit_next = accept_pairs[1] ? commit_two :
-                              accept_pairs[0] ? commit_one : commit_pair;
-
-    wire [10:0] commit_left = write_pair - commit_pair;
-    wire [10:0] fetch_left  = write_pair - fetch_pair;
-    wire [3:0]  commit_near = {commit_left == 11'd3, commit_left == 11'd2,
-                               commit_left == 11'd1, commit_left == 11'd0};
-
-    // No pair, or a single pair, left after the fetch pointer
-    wire        turned_none = accept_pairs[1] ? commit_near[2] :
-                              accept_pairs[0] ? commit_near[1] : commit_near[0];
-    wire        turned_one  = accept_pairs[1] ? commit_near[3] :
-                              accept_pairs[0] ? commit_near[2] : commit_near[1];
-    wire        none_left   = turned_away ? turned_none : (fetch_left == 11'd0);
-    wire        one_left    = turned_away ? turned_one : (fetch_left == 11'd1);
-
-    wire [10:0] fetch_from  = turned_away ? commit_next : fetch_pair;
-    wire        fetch_one   = fetch_enable & ~none_left;
-    wire        fetch_two   = fetch_one & ~one_left;
-    wire [8:0]  bank0_word  = fetch_from[9:1] + {8'd0, fetch_from[0]};
+    assign bank0_read = read_word;
+    assign bank1_read = read_word;
+    assign bank0_addr = fetch_word[8:0];
+    assign bank1_addr = fetch_word[8:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fetch_pair     <= 11'd0;
-            commit_pair    <= 11'd0;
+            fetch_word     <= 10'd0;
+            fetch_next     <= 10'd1;
+            commit_word    <= 10'd0;
             read_word_gray <= 10'd0;
         end else begin
             if (reload) begin
-                fetch_pair  <= write_pair;
-                commit_pair <= write_pair;
+                fetch_word  <= write_word;
+                fetch_next  <= write_word + 10'd1;
+                commit_word <= write_word;
             end else begin
-                fetch_pair  <= fetch_from + {9'd0, fetch_two, fetch_one & ~fetch_two};
-                commit_pair <= commit_next;
+                if (read_word) begin
+                    fetch_word <= fetch_next;
+                    fetch_next <= fetch_next + 10'd1;
+                end
+                if (accepted)
+                    commit_word <= commit_word + 10'd1;
             end
-            read_word_gray <= commit_pair[10:1] ^ (commit_pair[10:1] >> 1);
+            read_word_gray <= commit_word ^ (commit_word >> 1);
         end
     end
 
     // ------------------------------------------------------------------------
-    // Bank addresses
+    // Read data
     // ------------------------------------------------------------------------
-
-    // Pair p sits in bank p[0] at address p[9:1], so bank 0 always reads
-    // (p+1)/2 and bank 1 reads p/2 whatever the alignment.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bank0_read   <= 1'b0;
-            bank0_addr   <= 9'd0;
-            bank1_read   <= 1'b0;
-            bank1_addr   <= 9'd0;
-            issued_valid <= 1'b0;
-            issued_two   <= 1'b0;
-            issued_swap  <= 1'b0;
-        end else begin
-            bank0_read   <= fetch_two | (fetch_one & ~fetch_from[0]);
-            bank0_addr   <= bank0_word;
-            bank1_read   <= fetch_two | (fetch_one & fetch_from[0]);
-            bank1_addr   <= fetch_from[9:1];
-            issued_valid <= fetch_one;
-            issued_two   <= fetch_two;
-            issued_swap  <= fetch_from[0];
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Read data stages
-    // ------------------------------------------------------------------------
-
-    reg  read_valid;
-    reg  read_two;
-    reg  read_swap;
-    reg  [4:0] read_tag;
-    wire flush_reads = turned_away | reload;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid    <= 1'b0;
-            read_two      <= 1'b0;
-            read_swap     <= 1'b0;
-            read_tag      <= 5'd0;
+            output_valid  <= 1'b0;
+            output_tag    <= 5'd0;
             fetched_valid <= 1'b0;
-            fetched_two   <= 1'b0;
-            fetched_tag   <= 5'd0;
+        end else if (reload) begin
+            output_valid  <= 1'b0;
+            fetched_valid <= 1'b0;
         end else begin
-            read_valid    <= issued_valid & ~flush_reads;
-            read_two      <= issued_two;
-            read_swap     <= issued_swap;
-            read_tag      <= unheld_count;
-            fetched_valid <= read_valid & ~flush_reads;
-            fetched_two   <= read_two;
-            fetched_tag   <= read_tag;
+            output_valid  <= read_word | (output_valid & ~fetched_load);
+            fetched_valid <= fetched_load | (fetched_valid & ~fetched_take);
+            if (read_word)
+                output_tag <= unheld_count;
         end
     end
 
-    // The pair order is known while the SRAMs read, so the read data is put
-    // in list order ahead of the flip-flops. The swap select then stays off
-    // the decoder's prefix sums and the compares behind them.
     wire data_clk;
 
     dcr_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (read_valid),
+        .enable      (fetched_load),
         .test_enable (test_enable),
         .gated_clk   (data_clk)
     );
 
     always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            fetched_first  <= 32'd0;
-            fetched_second <= 32'd0;
+            fetched_tag     <= 5'd0;
+            fetched_records <= 64'd0;
         end else begin
-            fetched_first  <= read_swap ? bank1_data : bank0_data;
-            fetched_second <= read_swap ? bank0_data : bank1_data;
+            fetched_tag     <= output_tag;
+            fetched_records <= {bank1_data, bank0_data};
         end
     end
 
-    assign list_empty = commit_pair == write_pair;
+    assign list_empty = commit_word == write_word;
 
 endmodule

@@ -8,8 +8,8 @@ module dcr_quad_status (
     input  wire        test_enable,
 
     input  wire        start,
-    input  wire [1:0]  accept_pairs,
-    input  wire        close,
+    input  wire        accepted_word,
+    input  wire        close_done,
     input  wire [31:0] dropped_gray,
     input  wire        overflow,
     input  wire        acq_alive_seen,
@@ -58,36 +58,32 @@ module dcr_quad_status (
     // Counters
     // ------------------------------------------------------------------------
 
-    // Each increment is registered before it reaches its counter, which keeps
-    // the window and the close decision out of the 32-bit carry. CONSUMED
-    // still counts records as they enter the window, because its copy adds
-    // the increment that is pending.
+    // Both increments come from registers beside the window and the column
+    // queue, and the copies take the counters' own registers, so no adder
+    // lies between a counter and its copy and the snapshot branch's hold
+    // repair stays off the carry chains. The copy of CONSUMED thereby counts
+    // the records that entered the window up to the cycle before the
+    // snapshot, as CLOSED counts a column from the cycle after its close.
     reg [31:0] consumed;
-    reg [2:0]  consumed_step;
     reg [31:0] closed;
-    reg        closed_one;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             consumed        <= 32'd0;
-            consumed_step   <= 3'd0;
             closed          <= 32'd0;
             dropped_binary  <= 32'd0;
             dropped_base    <= 32'd0;
             status_overflow <= 1'b0;
-            closed_one      <= 1'b0;
         end else begin
             dropped_binary <= dropped_decoded;
-            closed_one     <= close & ~start;
-            consumed_step  <= start ? 3'd0 : {accept_pairs, 1'b0};
             if (start) begin
                 consumed        <= 32'd0;
                 closed          <= 32'd0;
                 dropped_base    <= dropped_later;
                 status_overflow <= 1'b0;
             end else begin
-                consumed <= consumed + {29'd0, consumed_step};
-                closed   <= closed + {31'd0, closed_one};
+                consumed <= consumed + {29'd0, accepted_word, 2'b00};
+                closed   <= closed + {31'd0, close_done};
                 if (overflow_sync)
                     status_overflow <= 1'b1;
             end
@@ -149,7 +145,7 @@ module dcr_quad_status (
             closed_copy   <= 32'd0;
             dropped_copy  <= 32'd0;
         end else begin
-            consumed_copy <= consumed + {29'd0, consumed_step};
+            consumed_copy <= consumed;
             closed_copy   <= closed;
             dropped_copy  <= dropped_words;
         end

@@ -10,26 +10,28 @@ module dcr_quad_window #(
     input  wire         test_enable,
 
     input  wire         clear,
-    input  wire         fetched_valid,
-    input  wire         fetched_two,
-    input  wire [4:0]   fetched_tag,
+    input  wire         decoded_valid,
+    input  wire [4:0]   decoded_tag,
     input  wire [131:0] record_time,
     input  wire [15:0]  record_level,
     input  wire [15:0]  record_edge,
+    input  wire [3:0]   consumed,
     input  wire [2:0]   consume_count,
 
     input  wire [4*LOOKAHEAD+3:0] incoming_reached,
     input  wire [32:0]  refill_boundary,
     input  wire         shift,
 
-    output wire [1:0]   accept_pairs,
+    output wire         accept,
+    output reg          accepted_word,
     output wire [4*LOOKAHEAD+3:0] present_reached,
     output wire [63:0]  present_time,
     output wire [15:0]  present_level,
     output wire [15:0]  present_edge,
     output wire [19:0]  present_tag,
     output wire [3:0]   present_valid,
-    output wire         window_empty
+    output wire         window_empty,
+    output wire         window_backlog
 );
 
     localparam L     = LOOKAHEAD;
@@ -46,13 +48,19 @@ module dcr_quad_window #(
     // Accept decision
     // ------------------------------------------------------------------------
 
-    // Room is judged on the count before this cycle's consumption, which keeps
-    // the comparator out of this path at the cost of an occasional rewind.
-    assign accept_pairs = (clear | ~fetched_valid) ? 2'd0 :
-                          (fetched_two & (count <= 4'd4)) ? 2'd2 :
-                          (count <= 4'd6) ? 2'd1 : 2'd0;
+    // The room counts this cycle's consumption, so a window that keeps four
+    // records presented takes the next word in the same cycle as it consumes
+    // four, and a held-back quad resumes at full rate. A word is taken whole
+    // or not at all.
+    wire room = (count <= 4'd4) |
+                ((count == 4'd5) & consumed[0]) |
+                ((count == 4'd6) & consumed[1]) |
+                ((count == 4'd7) & consumed[2]) |
+                ((count == 4'd8) & consumed[3]);
 
-    wire [2:0] accepted = {accept_pairs, 1'b0};
+    assign accept = decoded_valid & room & ~clear;
+
+    wire [2:0] accepted = {accept, 2'b00};
 
     // ------------------------------------------------------------------------
     // Entries
@@ -76,10 +84,10 @@ module dcr_quad_window #(
 
             always @(*) begin
                 case (pick)
-                    2'd0:    incoming = {fetched_tag, record_edge[3:0], record_level[3:0], record_time[32:0]};
-                    2'd1:    incoming = {fetched_tag, record_edge[7:4], record_level[7:4], record_time[65:33]};
-                    2'd2:    incoming = {fetched_tag, record_edge[11:8], record_level[11:8], record_time[98:66]};
-                    default: incoming = {fetched_tag, record_edge[15:12], record_level[15:12], record_time[131:99]};
+                    2'd0:    incoming = {decoded_tag, record_edge[3:0], record_level[3:0], record_time[32:0]};
+                    2'd1:    incoming = {decoded_tag, record_edge[7:4], record_level[7:4], record_time[65:33]};
+                    2'd2:    incoming = {decoded_tag, record_edge[11:8], record_level[11:8], record_time[98:66]};
+                    default: incoming = {decoded_tag, record_edge[15:12], record_level[15:12], record_time[131:99]};
                 endcase
             end
 
@@ -129,14 +137,17 @@ module dcr_quad_window #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head  <= 3'd0;
-            count <= 4'd0;
+            head          <= 3'd0;
+            count         <= 4'd0;
+            accepted_word <= 1'b0;
         end else if (clear) begin
-            head  <= 3'd0;
-            count <= 4'd0;
+            head          <= 3'd0;
+            count         <= 4'd0;
+            accepted_word <= 1'b0;
         end else begin
-            head  <= head + consume_count;
-            count <= count - {1'b0, consume_count} + {1'b0, accepted};
+            head          <= head + consume_count;
+            count         <= count - {1'b0, consume_count} + {1'b0, accepted};
+            accepted_word <= accept;
         end
     end
 
@@ -204,6 +215,7 @@ module dcr_quad_window #(
         end
     endgenerate
 
-    assign window_empty = count == 4'd0;
+    assign window_empty   = count == 4'd0;
+    assign window_backlog = count > 4'd4;
 
 endmodule

@@ -160,6 +160,64 @@ create_blockage -region [list $escape_west 0.0 $die_width $escape_north]
 puts [format "Pin escape: no cells from x %.2f um, up to y %.2f um" $escape_west $escape_north]
 
 # ----------------------------------------------------------------------------
+# Close registers in strip A
+# ----------------------------------------------------------------------------
+
+# The registers that take the close decision in its own cycle and drive
+# the tiles (close_done, the column word, and the compare enable that opens
+# the loop) stand in rows at strip A's south edge above the merge, placed
+# here and kept there. Left free, the placer put them beside the tiles'
+# pins in strip B, and the close and the merge's column word crossed list
+# bank 1 and tile A within the cycle. A fence region for them made the
+# global placer diverge (GPL-0305).
+set close_cells {}
+foreach inst [$block getInsts] {
+    foreach pattern $close_registers {
+        if {[string match $pattern [$inst getName]]} {
+            lappend close_cells $inst
+            break
+        }
+    }
+}
+if {![llength $close_cells]} {
+    error "no cell matches the close registers $close_registers"
+}
+set close_cells [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $close_cells]
+
+set bank_1_box  [$stack_inst(list_bank_1) getBBox]
+set close_south [expr {ceil(([ord::dbu_to_microns [$bank_1_box yMax]] + $macro_halo_y) / $row) * $row}]
+lassign $close_register_box close_west close_east
+set site  0.48
+set x     $close_west
+set y     $close_south
+set rows  1
+foreach inst $close_cells {
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    if {$x + $width + $site > $close_east} {
+        set x $close_west
+        set y [expr {$y + $row}]
+        incr rows
+    }
+    set orient ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] == [ord::microns_to_dbu $y] && [$box xMin] <= [ord::microns_to_dbu $x]
+            && [$box xMax] >= [ord::microns_to_dbu [expr {$x + $width}]]} {
+            set orient [$candidate getOrient]
+        }
+    }
+    if {$orient eq ""} {
+        error [format "no row under the close registers at x %.2f um, y %.2f um" $x $y]
+    }
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu [expr {$x + $site}]] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + 2 * $site}]
+}
+puts [format "Close registers: %d cells in %d rows from x %.2f um, y %.2f um" \
+    [llength $close_cells] $rows $close_west $close_south]
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

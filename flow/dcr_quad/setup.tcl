@@ -41,6 +41,14 @@ set macro_gap_y        3.78
 # B between the tiles): 870.72 x 1,568.70 um
 set frozen_strip_rows  {153 32}
 
+# Registers placed in rows at strip A's south edge, between these x in um
+set close_registers {
+    u_column_queue.close_done*
+    u_column_queue.column_word*
+    u_control.compare_live*
+}
+set close_register_box {250.08 580.32}
+
 # Resets whose loads get a buffer tree by location at placement, one
 # buffer master for each level from the registers up
 set reset_tree_ports   {rst_raster_n rst_acq_n}
