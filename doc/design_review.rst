@@ -8,7 +8,9 @@ through it and reported the faults that they could show. A second reading
 of the plan added the cases DR-11 to DR-16. The system testbench found
 DR-17. A third review, of the plan after the architecture changes, added
 DR-18 to DR-28, and a review of the RTL changes after run r16 added DR-29
-to DR-31. The table below keeps each
+to DR-31. A review of the raster pipeline that replaced release 1.0's,
+with the specification's new sections 2.4 and 2.5 and the RTL of commit
+08d14c1, added DR-32 to DR-37. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
 testbench (``+test=NAME``) unless stated otherwise.
@@ -128,4 +130,28 @@ DR-31  low       reset timing stated without the             text restated from 
                  a pointer cleared to equal the commit
                  pointer can settle the stop a cycle early
                  without LOST
+DR-32  high      the close decision depends on the room for  the room for the next close and the flush's   run r30 (tree stage and global route by
+                 a close, which came from close_done and     target test are registered a cycle ahead in   family); ``flow/lib/families.tcl``
+                 the tile state in strip B: the loop ran     both outcomes of this cycle's close, placed
+                 down through the side region and back,      with close_done in strip A, and close_done
+                 merge +0.15 ns and flags +0.45 ns at the    picks one (specification 2.4)
+                 tree stage
+DR-33  high      W 1, one column per cycle, drain_ready 1:   the drain may take a tile from the cycle in   ``scripts/tile_change.sh`` (three tile
+                 the full flag follows close_done, so the    which its last column is written; RTL fixed   changes at one column per cycle, fails with
+                 drain starts a cycle late and the close of  (specification 2.4)                           the fault put back); RTL assertions in
+                 column 1,024 is refused: 3,000 columns                                                    ``verif/dcr_quad_checks.sv``
+                 take 3,002 cycles
+DR-34  high      LOOKAHEAD 5: the tree stage stops with      the close registers are held in place only    run r30 (every stage to global route)
+                 DPL-0033, since timing repair upsizes the   through global placement and legalized with
+                 fixed close_done and its padding is lost    their padding after it
+DR-35  medium    the budget table's status and tile count    the table gives the measured slack of each    run r30
+                 rows cannot be right (7.77 ns for the       family at the tree stage and at global
+                 status path, not 3.5 ns); clock gates,      route, and names the families that it
+                 SRAM enables and the column word have no    covers (specification 2.4)
+                 row
+DR-36  medium    LOOKAHEAD 6: a record five columns ahead    LOOKAHEAD is 2 to 5, the bound L + 3 is       ``scripts/close_latency.sh`` at LOOKAHEAD 2
+                 closes its fifth column at edge 8 and       stated, and a record L columns ahead counts   to 6 (6 fails the RTL assertion, as stated)
+                 writes it at edge 9 with nothing held back  as waiting (specification 2.5, 6)
+DR-37  low       section 6 and the outline figures are       section 6 gives the new counts at LOOKAHEAD   run r30 (synthesis and floorplan figures)
+                 those of release 1.0                        4 and 5 and the reason for 4
 =====  ========  ==========================================  ============================================  ============================================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dcr_quad #(
-    parameter LOOKAHEAD = 5
+    parameter LOOKAHEAD = 4
 ) (
     input  wire        clk_raster,
     input  wire        clk_acq,
@@ -119,7 +119,9 @@ module dcr_quad #(
     wire         can_close;
     wire         close_done;
     wire [1:0]   tile_full;
+    wire [1:0]   tile_ready;
     wire [2:0]   tiles_finished;
+    wire         next_last;
     wire         write_busy;
     wire         tile_a_write;
     wire         tile_a_read;
@@ -331,8 +333,10 @@ module dcr_quad #(
         .can_close      (can_close),
         .close_done     (close_done),
         .tile_full      (tile_full),
+        .tile_ready     (tile_ready),
         .tiles_reported (status_tiles),
         .tiles_finished (tiles_finished),
+        .next_last      (next_last),
         .write_busy     (write_busy),
         .tile_a_write   (tile_a_write),
         .tile_a_read    (tile_a_read),
@@ -369,7 +373,7 @@ module dcr_quad #(
         .rst_n       (rst_raster_n),
         .test_enable (test_enable),
         .start       (start),
-        .tile_full   (tile_full),
+        .tile_full   (tile_ready),
         .tile_a_data (tile_a_data),
         .tile_b_data (tile_b_data),
         .read_issue  (read_issue),
@@ -413,6 +417,8 @@ module dcr_quad #(
         .window_empty     (window_empty),
         .close_pending    (close_pending),
         .tiles_finished   (tiles_finished),
+        .next_last        (next_last),
+        .close_done       (close_done),
         .tile_full        (tile_full),
         .write_busy       (write_busy),
         .drain_idle       (drain_idle),

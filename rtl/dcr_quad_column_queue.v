@@ -20,8 +20,10 @@ module dcr_quad_column_queue (
     output wire        can_close,
     output reg         close_done,
     output reg  [1:0]  tile_full,
+    output wire [1:0]  tile_ready,
     output reg  [2:0]  tiles_reported,
     output wire [2:0]  tiles_finished,
+    output wire        next_last,
     output wire        write_busy,
 
     output wire        tile_a_write,
@@ -37,10 +39,11 @@ module dcr_quad_column_queue (
     input  wire        close_tracked
 );
 
-    // The close decision reaches only close_done and column_word here, so
-    // the decision's logic stays beside the window and the merge, and the
-    // tiles in strip B see registers alone. The write pointer and the tile
-    // state follow close_done, a cycle after the decision.
+    // The close decision reaches only close_done, the column word and the
+    // room register here, so the decision's logic stays beside the window
+    // and the merge, and the tiles in strip B see registers alone. The write
+    // pointer and the tile state follow close_done, a cycle after the
+    // decision.
     reg       write_tile;
     reg [8:0] write_addr;
     reg [2:0] tiles_begun;
@@ -49,13 +52,53 @@ module dcr_quad_column_queue (
     wire last_column = write_addr == 9'd511;
     wire last_read   = read_addr == 9'd511;
     wire tile_change = close_done & last_column;
+    wire release_now = read_issue & last_read;
 
-    // Room for a close from registers only: the close that is being written
-    // now moves the next one to the other tile, so a tile change costs no
-    // column when that tile is free
-    assign can_close      = tile_change ? ~tile_full[~write_tile] : ~tile_full[write_tile];
     assign write_busy     = close_done;
+
+    // The drain may take a tile from the cycle in which its last column is
+    // written: its first read is registered at the edge that writes that
+    // column, so the two never share a port cycle, and the tile is freed
+    // in time for the close that follows a full tile of the other
+    assign tile_ready = tile_full | {tile_change & write_tile, tile_change & ~write_tile};
     assign tiles_finished = tiles_closed + {2'd0, tile_change};
+
+    // Tile state after this cycle, whatever this cycle's close decides
+    wire [8:0] next_addr = write_addr + {8'd0, close_done};
+    wire       next_tile = write_tile ^ tile_change;
+    reg  [1:0] next_full;
+
+    always @(*) begin
+        next_full = tile_full;
+        if (tile_change)
+            next_full[write_tile] = 1'b1;
+        if (release_now)
+            next_full[read_tile] = 1'b0;
+    end
+
+    // Room for the next cycle's close, from registers only: a close in this
+    // cycle that takes the tile's last address moves the next close to the
+    // other tile, so a tile change costs no column when that tile is free.
+    // Both outcomes are registered, and close_done picks one in the next
+    // cycle, so this cycle's close reaches no logic here.
+    reg room_after_close;
+    reg room_without;
+
+    assign can_close  = close_done ? room_after_close : room_without;
+    assign next_last  = next_addr == 9'd511;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            room_after_close <= 1'b1;
+            room_without     <= 1'b1;
+        end else if (start) begin
+            room_after_close <= 1'b1;
+            room_without     <= 1'b1;
+        end else begin
+            room_after_close <= next_last ? ~next_full[~next_tile] : ~next_full[next_tile];
+            room_without     <= ~next_full[next_tile];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Closed column register
@@ -125,7 +168,6 @@ module dcr_quad_column_queue (
 
     // The oldest open column begins a tile before it closes when it holds
     // the time base at address 0. The count includes the close being written.
-    wire [8:0] next_addr   = write_addr + {8'd0, close_done};
     wire [2:0] begun_count = tiles_begun + {2'd0, close_done & (write_addr == 9'd0)};
 
     always @(posedge clk or negedge rst_n) begin
@@ -149,19 +191,11 @@ module dcr_quad_column_queue (
             tiles_begun  <= 3'd0;
             tiles_closed <= 3'd0;
         end else begin
-            if (close_done) begin
-                write_addr  <= next_addr;
-                tiles_begun <= begun_count;
-                if (last_column) begin
-                    write_tile   <= ~write_tile;
-                    tiles_closed <= tiles_finished;
-                end
-            end
-
-            if (tile_change)
-                tile_full[write_tile] <= 1'b1;
-            if (read_issue && last_read)
-                tile_full[read_tile] <= 1'b0;
+            write_addr   <= next_addr;
+            write_tile   <= next_tile;
+            tile_full    <= next_full;
+            tiles_begun  <= begun_count;
+            tiles_closed <= tiles_finished;
         end
     end
 

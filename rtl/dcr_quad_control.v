@@ -19,6 +19,8 @@ module dcr_quad_control #(
     input  wire       window_empty,
     input  wire       close_pending,
     input  wire [2:0] tiles_finished,
+    input  wire       next_last,
+    input  wire       close_done,
     input  wire [1:0] tile_full,
     input  wire       write_busy,
     input  wire       drain_idle,
@@ -80,6 +82,8 @@ module dcr_quad_control #(
     reg [2:0] state_next;
     reg       fetch_state;
     reg       compare_live;
+    reg       force_after_close;
+    reg       force_without;
     reg       run_in;
     reg       run_seen;
     reg       flush_go_in;
@@ -100,15 +104,17 @@ module dcr_quad_control #(
     // one cycle after the rising edge of cfg_run. The enables begin the
     // consume and close decisions, so their state decode is registered too.
     // The compare enable is one register, lost stream included, since it
-    // opens the close loop in strip A; it falls one cycle after the discard,
-    // which clears everything that a compare in that cycle could change.
+    // opens the close loop in strip A. It falls one cycle after the discard,
+    // and a column closed in that cycle is written as in any other. It stays
+    // up in FLUSHED, where the list and window are empty and no force is
+    // given, so that the flush's end does not reach it in its own cycle.
     assign start          = run_in & ~run_seen & ((state == IDLE) | (state == FLUSHED));
     assign discard        = stream_lost;
     assign acq_alive_seen = acq_alive_sync;
     assign init_step      = (state == INIT) & (init_count > 4'd4);
     assign fetch_enable   = fetch_state & ~stream_lost;
     assign compare_enable = compare_live;
-    assign force_close    = (state == FLUSH) & ~target_met;
+    assign force_close    = (state == FLUSH) & (close_done ? force_after_close : force_without);
 
     always @(*) begin
         state_next = state;
@@ -133,6 +139,8 @@ module dcr_quad_control #(
             state           <= IDLE;
             fetch_state     <= 1'b0;
             compare_live    <= 1'b0;
+            force_after_close <= 1'b0;
+            force_without   <= 1'b0;
             run_in          <= 1'b0;
             run_seen        <= 1'b0;
             flush_go_in     <= 1'b0;
@@ -147,7 +155,13 @@ module dcr_quad_control #(
             state           <= state_next;
             fetch_state     <= (state_next == RUN) | (state_next == STOP);
             compare_live    <= ((state_next == RUN) | (state_next == STOP) | (state_next == DRAINED) |
-                                (state_next == FLUSH)) & ~stream_lost;
+                                (state_next == FLUSH) | (state_next == FLUSHED)) & ~stream_lost;
+
+            // A flush closes columns up to the target. Whether the target is
+            // met next cycle depends on this cycle's close, so both outcomes
+            // are registered and close_done picks one, as for the room.
+            force_after_close <= (tiles_finished + {2'd0, next_last}) != cfg_flush_target;
+            force_without     <= tiles_finished != cfg_flush_target;
             run_in          <= cfg_run;
             run_seen        <= run_in;
             flush_go_in     <= cfg_flush_go;

@@ -44,8 +44,10 @@ set frozen_strip_rows  {153 32}
 # Registers placed in rows at strip A's south edge, between these x in um
 set close_registers {
     u_column_queue.close_done*
+    u_column_queue.room*
     u_column_queue.column_word*
     u_control.compare_live*
+    u_control.force_*
 }
 set close_register_box {250.08 580.32}
 

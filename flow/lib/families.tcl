@@ -4,8 +4,8 @@
 
 # Usage: BUILD_DIR=... LEVEL_SETUP=flow/dcr_quad/setup.tcl FAMILY_STAGE=7_cts
 #        [FAMILY_WIRES=fitted] openroad -no_init -exit flow/lib/families.tcl
-# Placement and tree stages are read with the placement estimate, global
-# route stages with the global routes. FAMILY_WIRES=fitted reads the wires
+# Placement and tree stages are read with the placement estimate, the
+# global route stage with global routes made again in the session. FAMILY_WIRES=fitted reads the wires
 # with the quad's values fitted to sign-off's extraction.
 
 source flow/lib/load.tcl
@@ -17,10 +17,13 @@ load_database $stage
 if {[info exists ::env(FAMILY_WIRES)] && $::env(FAMILY_WIRES) eq "fitted"} {
     source flow/dcr_quad/parasitics.tcl
 }
-if {[string match 8_* $stage] || [string match 9_* $stage]} {
-    if {[file exists $build_dir/8_global_route.guide]} {
-        read_guides $build_dir/8_global_route.guide
-    }
+if {[string match 8_global_route* $stage]} {
+    source flow/lib/rules.tcl
+    apply_routing_layers
+    source [file dirname $::env(LEVEL_SETUP)]/routing.tcl
+    set_thread_count 8
+    global_route -allow_congestion
+    set_thread_count $max_threads
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -633,9 +633,10 @@ proc trunk_cell_reachable {inst nets} {
     return 1
 }
 
-# A trunk cell whose pins lie under a power stripe moves along its row to
-# the nearest place where its pins can be reached, with a free site on
-# each side so that no padded neighbour comes closer
+# A trunk cell whose pins lie under other metal moves along its row, or
+# along a row up to eight above or below, by up to 400 sites, to the
+# nearest place where its pins can be reached, with a free site on each
+# side so that no padded neighbour comes closer
 proc trunk_move_cells {nets} {
     set block [ord::get_db_block]
     set site  [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -648,54 +649,68 @@ proc trunk_move_cells {nets} {
             }
         }
     }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach inst $cells {
         if {[trunk_cell_reachable $inst $nets]} continue
         set box [$inst getBBox]
-        set neighbours {}
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
-            if {[[$other getMaster] isFiller]} continue
-            lappend neighbours [list [$other_box xMin] [$other_box xMax]]
-        }
-        set rows {}
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {[$row_box yMin] == [$box yMin]} {
-                lappend rows [list [$row_box xMin] [$row_box xMax]]
-            }
-        }
         lassign [$inst getLocation] x y
-        set width [$box getDX]
+        set width  [$box getDX]
         set status [$inst getPlacementStatus]
+        set orient [$inst getOrient]
         $inst setPlacementStatus PLACED
         set moved 0
-        for {set step 1} {$step <= 80 && !$moved} {incr step} {
-            foreach side {1 -1} {
-                set left [expr {$x + $side * $step * $site}]
-                set free 0
-                foreach span $rows {
-                    lassign $span x0 x1
-                    if {$left >= $x0 && $left + $width <= $x1} {
-                        set free 1
-                    }
+
+        # Its own row first, then the rows above and below in turn, since a
+        # cell under a stripe may have no reachable place along its own row
+        foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+            if {$moved} break
+            set row_y [expr {$y + $shift * $row_height}]
+            set rows {}
+            set row_orient ""
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {[$row_box yMin] == $row_y} {
+                    lappend rows [list [$row_box xMin] [$row_box xMax]]
+                    set row_orient [$row getOrient]
                 }
-                foreach span $neighbours {
-                    lassign $span x0 x1
-                    if {$x0 < $left + $width + $site && $left - $site < $x1} {
-                        set free 0
+            }
+            if {![llength $rows]} continue
+            set neighbours {}
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {$other eq $inst || [$other_box yMin] >= $row_y + [$box getDY] || [$other_box yMax] <= $row_y} continue
+                if {[[$other getMaster] isFiller]} continue
+                lappend neighbours [list [$other_box xMin] [$other_box xMax]]
+            }
+            for {set step [expr {$shift == 0 ? 1 : 0}]} {$step <= 400 && !$moved} {incr step} {
+                foreach side {1 -1} {
+                    set left [expr {$x + $side * $step * $site}]
+                    set free 0
+                    foreach span $rows {
+                        lassign $span x0 x1
+                        if {$left >= $x0 && $left + $width <= $x1} {
+                            set free 1
+                        }
+                    }
+                    foreach span $neighbours {
+                        lassign $span x0 x1
+                        if {$x0 < $left + $width + $site && $left - $site < $x1} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {!$free} continue
+                    $inst setOrient $row_orient
+                    $inst setLocation $left $row_y
+                    if {[trunk_cell_reachable $inst $nets]} {
+                        puts [format "Trunk cell %s moved by %.2f um and %d rows, its pins lay under other metal" \
+                            [$inst getName] [ord::dbu_to_microns [expr {$left - $x}]] $shift]
+                        set moved 1
                         break
                     }
+                    $inst setOrient $orient
+                    $inst setLocation $x $y
                 }
-                if {!$free} continue
-                $inst setLocation $left $y
-                if {[trunk_cell_reachable $inst $nets]} {
-                    puts [format "Trunk cell %s moved by %.2f um, its pins lay under other metal" \
-                        [$inst getName] [ord::dbu_to_microns [expr {$left - $x}]]]
-                    set moved 1
-                    break
-                }
-                $inst setLocation $x $y
             }
         }
         $inst setPlacementStatus $status

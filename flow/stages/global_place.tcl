@@ -16,6 +16,14 @@ set_thread_count $place_threads
 global_placement -timing_driven -routability_driven -density $place_density
 set_thread_count $max_threads
 
+# Cells that the floorplan placed and held through global placement are
+# released, so that legalization keeps their padding
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 report_cells 4_global_place
 check_constrained
 
