@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci ci-quad ci-top bench close-latency xcheck signoff-function
+.PHONY: all ci ci-quad ci-top bench close-latency tile-change tile-change-defect xcheck signoff-function
 
 all: ci
 
@@ -27,6 +27,19 @@ bench:
 
 close-latency:
 	scripts/close_latency.sh
+
+tile-change:
+	scripts/tile_change.sh
+
+# The harness must fail on a quad whose drain waits for the registered full
+# flag, which loses a column at every second tile change
+tile-change-defect:
+	rm -rf build/tile_change_defect
+	mkdir -p build/tile_change_defect
+	cp -r rtl build/tile_change_defect/rtl
+	sed -i 's/\.tile_full   (tile_ready),/.tile_full   (tile_full),/' build/tile_change_defect/rtl/dcr_quad.v
+	! grep -q 'tile_full   (tile_ready)' build/tile_change_defect/rtl/dcr_quad.v
+	! RTL_DIR=build/tile_change_defect/rtl BUILD_DIR=build/tile_change_defect/run scripts/tile_change.sh
 
 xcheck:
 	scripts/xcheck.sh

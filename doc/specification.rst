@@ -117,8 +117,8 @@ unit                clock       function
 list write          clk_acq     accepts words, writes both banks, Gray write pointer, gap repair,
                                 dropped-word count
 list banks 0, 1     both        two ``RM_IHPSG13_2P_512x32_c2_bm_bist``, one record pair per word
-list read           clk_raster  fetches two consecutive record pairs per cycle into the record window
-delta decoder       clk_raster  record types, prefix sums of deltas, absolute times
+list read           clk_raster  reads one word per cycle and holds it until the decode stage takes it
+delta decoder       clk_raster  decode stage: record types, prefix sums of deltas, absolute times
 record window       clk_raster  holds decoded records and presents the oldest four
 comparator array    clk_raster  four records against b(c) to b(c+L), close-and-advance decision
 merge               clk_raster  L column accumulators
@@ -129,7 +129,8 @@ status              clk_raster  counters and their snapshot copies, read over ``
 ==================  ==========  ======================================================================
 
 L is the parameter ``LOOKAHEAD``, the number of open columns. The plan
-allows 2 to 6, and section 6 sets it to 5.
+allows 2 to 6, the close latency (section 2.5) allows at most 5, and
+section 6 sets it to 4.
 
 2.2 Record list and bank interleave
 -----------------------------------
@@ -271,47 +272,70 @@ exception.
 
 The close acts in its own cycle only on the window, the boundaries, the
 flags of incoming records, the merge, the closed-column state of the
-comparator array and one register of the column queue, ``close_done``.
-Everything else follows ``close_done`` a cycle later: the tile write, the
-write pointer and tile select, the full flags, the tile counts and the
-CLOSED counter. The room for a close comes from those registers alone. A
-close that is being written to the last address of a tile moves the next
-close to the other tile, which is allowed at once if that tile is free, so
-a tile change costs no column. The column word register is loaded in every
+comparator array and the registers of the column queue and the control
+that take its outcome: ``close_done``, the column word, and the room and
+flush-target registers described below. Everything else follows
+``close_done`` a cycle later: the tile write, the write pointer and tile
+select, the full flags, the tile counts and the CLOSED counter.
+
+The room for a close and the flush's target test come from registers
+alone. In each cycle the tile state of the next cycle is formed for both
+outcomes of this cycle's close, with a close to a tile's last address
+moving the next close to the other tile and a last drain read freeing its
+tile, and the room for the next close is registered for both. The flush's
+test of its target is registered the same way. In the next cycle
+``close_done`` picks one value of each. A tile change therefore costs no
+column when the other tile is free, and the close gate reads no logic in
+strip B. The drain may take a tile from the cycle in which its last
+column is written, since its first read is registered at the edge that
+writes that column, so a tile is freed in time for the close that follows
+a full tile of the other. The column word register is loaded in every
 cycle of a capture from the oldest accumulator as updated in that cycle,
-so the decision does not reach its clock gate either, and it holds the
-closed column for the write that follows.
+so the decision does not reach its clock gate, and it holds the closed
+column for the write that follows.
 
 Strip A holds every stage from the list read to the column word and
-``close_done``. The column word, ``close_done`` and the compare enable are
-placed in rows at strip A's south edge above the merge, since the placer
-otherwise draws them to the tiles' pins in strip B. Strip B and the tiles receive registers only: the tile
+``close_done``. The column word, ``close_done``, the compare enable and
+the room and flush-target registers are placed in rows at strip A's south
+edge above the merge and held there through global placement, since the
+placer otherwise draws them to the tiles' pins and the tile state in
+strip B, and the close gate with them. Strip B and the tiles receive registers only: the tile
 ports are formed from ``close_done``, the write pointer and the column word
 by one gate level, and the status unit counts from ``close_done`` and from
 a register of the records that each cycle took into the window.
 
-The timing budget of each family of paths at the slow corner, after the
-clock tree with scan, clock gates, on-chip variation and uncertainty, is
-given below. Each family was short at sign-off in runs r24 and r28 or led
-in a trial of run r29, and sign-off has read 0.35 to 0.5 ns below the
-tree stage on every run, so each is aimed at +0.5 ns or more there.
+Each family of paths below was short at sign-off in runs r24 and r28 or
+led in a trial of run r29. Sign-off has read 0.35 to 0.5 ns below the
+tree stage on every run, so each is aimed at +0.5 ns or more after the
+clock tree (placement estimate, scan, clock gates, on-chip variation and
+uncertainty in) and at positive slack on the global routes read with the
+wire values fitted to sign-off's extraction. The table gives the path,
+the wire that it must cross and the worst slack of each family at the
+slow corner in run r30, measured by ``flow/lib/families.tcl`` on the
+registers' data pins.
 
-=======================  ==================================================  ======  ======  =========
-family                   path                                                levels  ns      wire
-=======================  ==================================================  ======  ======  =========
-window flags             decoded time and boundary registers, 33-bit         14      6.0     strip A
-                         compare, the close's select, entry flag
-tile counts              ``close_done`` and write pointer, 9-bit compare,    8       2.0     strip A
-                         3-bit add, ``tiles_begun``                                          or B
-merge accumulators       presented flags and times, consumed prefix, close,  18      7.0     strip A
-                         16-bit offset, first and last select
-window entries           decoded group register, entry select, accept        14      6.0     strip A
-                         decision with this cycle's consumption, entry
-                         clock gate
-status counters          ``close_done`` and the accepted count registers,    12      3.5     strip B,
-and snapshot copies      32-bit add, counter and its copy                                    one hop
-close loop               presented flags, close decision, boundary select    14      6.0     strip A
-=======================  ==================================================  ======  ======  =========
+===================  ===============================================  ==========  =========  =========
+family               path                                             wire        tree (ns)  GR (ns)
+===================  ===============================================  ==========  =========  =========
+window flags         decoded time and boundary registers, 33-bit      strip A     +0.801     +0.361
+                     compare, the close's select, entry flag
+window entries       decoded word, entry select, entry clock gate     strip A     +3.066     +2.801
+                     enabled by the accept decision
+merge accumulators   presented flags and times, consumed prefix,      strip A     +0.971     +0.525
+                     16-bit offset, first and last select, close
+column word          the oldest accumulator as updated in the cycle   strip A     +1.057     +0.588
+close loop           presented flags, reached flags, close decision,  strip A     +2.111     +1.626
+                     boundary select, reached flags
+decode stage         fetched word, step decode, carry-save prefix     strip A     +0.912     +0.317
+                     sums, 18-bit carry, decoded register
+fetched word         list SRAM outputs (6.6 ns clock-to-output) to    strip A     +0.765     +0.439
+                     the fetched register, read pointer
+room and flush       tile state and last drain read, next state of    strip B to  +0.515     +0.255
+registers            both outcomes, registers in strip A              strip A
+status counters      accepted-word and ``close_done`` registers,      strip A to  +0.629     +0.273
+and copies           32-bit add, counter; counter to copy             strip B
+control              state decode into the compare enable             side to A   +1.124     +0.508
+===================  ===============================================  ==========  =========  =========
 
 The dropped-word count is cleared on the acquisition side only by an
 acquisition reset (section 4.5). At a start the raster side records the
@@ -327,18 +351,21 @@ column c into its tile takes at most 8 raster cycles when the quad is not
 held back. With the stages of section 2.4, a record read at edge 0 closes
 its column at edge 4 and the column is written at edge 5. A word whose
 four records lie in four new columns closes them at edges 4 to 7, one per
-cycle, and the last is written at edge 8.
+cycle, and the last is written at edge 8. A record that lies L - 1
+columns after the open column when it is consumed closes L columns at
+edges 4 to L + 3, so the bound is L + 3 cycles, and ``LOOKAHEAD`` is at
+most 5.
 
 Held back means that both tiles are full and waiting for the drain, or
 that records are waiting in the list, in the read stages or in the record
-window because columns close at one per cycle. A record more than
-``LOOKAHEAD`` columns after the open column waits in the window in this
-way, so the bound holds for the first column that it closes, and each
+window because columns close at one per cycle. A record ``LOOKAHEAD``
+columns or more after the open column waits in the window in this way, so the bound holds for the first column that it closes, and each
 further column follows one cycle later. In both cases each column follows
 one cycle after the one before. An assertion in the RTL holds the bound,
-counting only the cycles in which no presented record waits and no close
-waits for a tile (a word waits in the read stages only in such a cycle),
-and the close-latency harness measures it.
+counting only the cycles in which no record waits in the window,
+presented or behind the presented four, and no close waits for a tile (a
+word waits in the read stages only in such a cycle), and the
+close-latency harness measures it.
 
 2.6 Tiles and drain port
 ------------------------
@@ -688,17 +715,23 @@ fed at both ends of every TopMetal2 strap, where the chip's grid meets it.
 
 The planned sizes are 16,000 cells a quad and 5,000 for the top, about
 69,000 in all. The top's plan was first 12,000 cells; it was corrected to
-5,000 from the complete top's synthesis (4,952 cells in run r13). Cells are counted in the flow's synthesis of each level,
-flattened, with the buffers that ABC inserts removed. ``LOOKAHEAD`` is set
-within 2 to 6 to come nearest 16,000 a quad. The counts below are from the
-RTL after the timing work of run r04.
+5,000 from the complete top's synthesis (4,952 cells in run r13). Cells
+are counted in the flow's synthesis of each level, flattened, with the
+buffers that ABC inserts removed. The counts below are those of the raster
+pipeline of section 2.4 (run r30).
 
-=========  ======  ======  ======
-LOOKAHEAD  4       5       6
-=========  ======  ======  ======
-cells      14,856  15,804  17,823
-=========  ======  ======  ======
+=========  ==========  ==============  =======================================
+LOOKAHEAD  cells       cell area       routed utilization
+=========  ==========  ==============  =======================================
+4          14,797      247,007 um2     51.3 % of the rows after the clock tree
+5          16,283      264,971 um2     54.8 % after the clock tree (estimate)
+=========  ==========  ==============  =======================================
 
-``LOOKAHEAD`` is therefore 5. The top synthesizes to 4,952 cells (run
-r13), so the block holds about 71,000 cells before the clock tree. No logic
+``LOOKAHEAD`` 5 would come nearer 16,000 cells, but the outline was frozen
+at RTL freeze, and at 5 the cells would fill about 55% of its rows once
+the tree and repair are in, against the 52% target, while 4 fills 51 to
+52%. The close latency allows at most 5 (section 2.5), and the plan's
+planned value is 4. ``LOOKAHEAD`` is therefore 4, and the quad is 7.5%
+under its planned cell count. Release 1.0's pipeline had 16,728 cells at
+5 (run r24). The top synthesizes to 4,952 cells (run r13). No logic
 was added to reach a planned size.

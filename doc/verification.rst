@@ -4,9 +4,11 @@ luzern-dcr verification
 
 The block is verified by a self-checking system testbench of ``dcr_top``,
 written from the specification and the interface document, with a
-reference model of the specification, and by a small harness of
-``dcr_quad`` alone that measures the close latency. The sign-off command
-runs the testbench on the RTL, draws mutants and measures coverage.
+reference model of the specification, by two small harnesses of
+``dcr_quad`` alone that measure the close latency and the close rate
+across tile changes, and by assertions on the quad's raster pipeline. The
+sign-off command runs the testbench on the RTL, draws mutants and measures
+coverage.
 
 1 System testbench
 ==================
@@ -108,9 +110,12 @@ columns_per_cycle         >= 1.0     1.0
 The close latency is measured by ``scripts/close_latency.sh`` on the quad
 alone, with hierarchical probes that the system testbench may not use: a
 single word whose four records fall in four new columns, and a steady
-stream at one column per cycle. The worst case was 7 cycles for every
-``LOOKAHEAD`` from 2 to 6. An immediate assertion in the column queue holds
-the bound in every simulation.
+stream at one column per cycle. With the raster pipeline of run r30 the
+worst case is 8 cycles for every ``LOOKAHEAD`` from 2 to 5. At 6 the
+assertion below fails, since a record five columns ahead then closes its
+fifth column at edge 8 and writes it at edge 9 (the bound is L + 3, DR-36).
+An immediate assertion in the column queue holds the bound in every
+simulation.
 
 3 Mutants and coverage
 ======================
@@ -140,20 +145,26 @@ Three survivors remain:
   start-up and flushed states: the record window and the close flags are
   empty in those states, so an enabled compare neither consumes nor closes.
 
-The quad's own draw leaves six survivors, which the same reasoning puts
-out of reach of the ports of ``dcr_top``:
+The quad's own draw on the raster pipeline of run r30 catches 28 of 30
+mutants over all modules and 16 of 20 in control logic, and leaves six
+survivors:
 
 * ``dcr_quad_column_queue.v``, ``write_addr`` without reset: no column
   closes between a reset and the next start, and the start clears it.
-* ``dcr_quad_control.v``, ``flush_target_in`` without reset: it reloads in
-  the first cycle after reset and is read only in FLUSH and FLUSHED.
+* ``dcr_quad_window.v``, ``clear`` held at 0 in the accept: every clear (a
+  start or a lost stream) comes with a reload of the read side, which has
+  priority over the accept in the decode register and the list pointers,
+  and the window empties in the same cycle, so a word taken then leaves no
+  state behind.
+* ``dcr_quad_window.v``, ``consumed[1]`` held at 0 in the room term for six
+  records held: the quad then takes a word one cycle later, which no port
+  shows. The assertions of section 6 catch it (8 of 12 runs fail), but the
+  sign-off command's runs use the flat netlist, where they are not bound.
 * ``dcr_quad.v``, ``scan_en`` held at 0 in the clock gates' test enable:
   in scan test ``test_mode`` is 1 as well.
 * ``dcr_quad_control.v``, the start taken in FLUSHED: in the top a quad's
   flush request always falls a cycle before its run request rises, so a
   flushed quad is idle before any start.
-* ``dcr_quad_list_read.v``, an extra read of bank 0 when one pair comes
-  from bank 1: nothing uses the data that it returns.
 * ``dcr_quad_control.v``, the drained flag inverted in FLUSH: in the top it
   only moves the end of the stop's wait for every quad by about a cycle,
   and no column or counter changes.
@@ -211,3 +222,115 @@ chains of the routed netlists of runs r09 and r10, and fails as intended
 on a flip-flop whose scan enable is tied low and on a cut chain
 (``make scan-shift-defect``). Flat timing of the whole chip
 (``make flat-timing``) is reported in run r10.
+
+6 Raster pipeline assertions
+============================
+
+``verif/dcr_quad_checks.sv`` holds immediate assertions on the raster
+pipeline of a quad, written from the specification, sections 2.4 to 2.6.
+The module keeps a reference of its own: the records in the window, the
+time base, the open column and its end boundary, the tile that the next
+close writes, and the full state of both tiles. It builds this reference
+from the decoded words, the consumed records, the closes and the tile
+ports, not from the window count, room or tile flags of the RTL. The
+assertions are listed below.
+
+========  ==========================================================================
+group     assertion
+========  ==========================================================================
+window    A decoded word is taken exactly when the records held, less those consumed
+          in the cycle, and its own four come to at most eight. It is taken whole,
+          the window never holds more than eight records, and the presented records
+          are the oldest held. A word that is not taken stays in the decode register.
+close     A column closes only when its tile is not full. It always closes when the
+          compare is enabled, its tile is free and a consumed record, the time base,
+          the oldest record not consumed or the flush asks for it. No column closes
+          without such a request.
+flush     No forced close follows the last column of the flush target.
+tiles     Closed column k is written in the cycle after its close, to address
+          k mod 512 of tile A or B in turn, and never into a tile that the drain has
+          not read out.
+drain     The drain reads each tile in turn from address 0 to 511, and issues a read
+          only while the tile is full or in the cycle in which its last column is
+          written. No tile port sees a write and a read in one cycle.
+========  ==========================================================================
+
+The module is bound into the column queue of every quad and reaches the
+window and comparator nets through ``dcr_quad``. The flat netlists of the
+sign-off command's gate-level and mutant runs have no column queue, so the
+assertions drop out there instead of naming nets that a netlist does not
+have. They are not in the sign-off bench either, because its ``design``
+check fails a bench that reaches inside the design (``bench/inside``).
+``scripts/bench.sh`` and ``scripts/tile_change.sh`` build them in, and
+both run in CI. Every
+bound instance prints one line at time zero, and both scripts count a run
+without that line as failed.
+
+With the assertions, all 12 runs of ``scripts/bench.sh`` pass on the RTL
+with ``LOOKAHEAD`` 4, and so do the cases of the close-latency harness
+when it is built with them.
+
+Added to the sign-off bench for a trial, the assertions left the mutant
+draw unchanged, since its runs use the flat netlist: 28 of 30 and 16 of 20
+mutants are caught with and without them, with the same six survivors. To measure the assertions, the mutants below
+were applied by hand to a copy of the RTL and run through
+``scripts/bench.sh`` with and without them. The room term is the window's
+``(count == 4'd6) & consumed[1]``.
+
+==============================================  =============  ===============  ===================================
+mutant                                          bench alone    with assertions  first failing assertion
+==============================================  =============  ===============  ===================================
+``consumed[1]`` stuck at 0 in the room term     passes         8 of 12 fail     window, word turned away with room
+``consumed[1]`` stuck at 1 in the room term     9 of 12 fail   9 of 12 fail     window, word taken without room
+``clear`` stuck at 0 in the accept              passes         passes           none (equivalent)
+``write_addr`` without reset                    passes         passes           none (equivalent, section 3)
+room after a tile change taken as free          passes         4 of 12 fail     close, column into a full tile
+room after a tile change from the old flags     passes         2 of 12 fail     close, wanted with tile free
+flush test without the column being written     11 of 12 fail  11 of 12 fail    flush, forced close beyond target
+drain starts a tile at its address 510 write    12 of 12 fail  12 of 12 fail    drain, tile neither full nor ending
+drain given ``tile_full`` for ``tile_ready``    passes         passes           none (tile change harness fails)
+==============================================  =============  ===============  ===================================
+
+The mutant of ``clear`` in the accept cannot be caught. Every clear (a start or a lost
+stream) comes with a reload of the read side, which has priority over the
+accept in the decode register and the list pointers, and the window empties
+in the same cycle, so a word taken then leaves no state behind.
+
+7 Tile change harness
+=====================
+
+``scripts/tile_change.sh`` builds ``verif/dcr_quad_tile_change_tb.sv``
+with the quad alone and the assertions, as the close-latency script does,
+and prints PASS or FAIL with its figures. The capture runs at W = 1 from
+time 0 with ``drain_ready`` held at 1. One word holds a transition at time
+1 and one at time 2,600, so the time base closes columns 0 to 2,599 at one
+column per cycle across five tile changes, and the flush then fills the
+sixth tile. The harness fails if a cycle has a column wanted but not closed
+(the compare enabled and a close asked for), if a cycle inside either phase
+has no close, if any drained column differs from the expected empty or
+transition column, or if the counts of columns or tiles are wrong.
+``RTL_DIR`` runs it on another copy of the RTL, and ``LOOKAHEAD``
+overrides the parameter. ``make tile-change-defect`` builds the faulty copy
+below and fails unless the harness fails on it.
+
+The figures of the RTL, and of a copy in which the drain is given
+``tile_full`` in place of ``tile_ready``, are listed below.
+
+========================================  ================  ===================
+figure                                    RTL               drain on tile_full
+========================================  ================  ===================
+columns written and drained               3,072             3,072
+flush target (tiles)                      6                 6
+tile changes                              5                 5
+closes on the time base, cycles           2,600 in 2,600    2,600 in 2,602
+closes in the flush, cycles               472 in 472        472 in 472
+cycles with a column wanted, not closed   0                 2
+wrong columns                             0                 0
+result                                    PASS              FAIL
+========================================  ================  ===================
+
+The faulty copy holds columns 1,024 and 2,048 for a cycle each, when the
+close returns to tile A and the drain has started that tile a cycle late.
+No assertion fails there, because the tile really is not free yet. The
+system testbench passes on that copy as well. With ``LOOKAHEAD`` 2 the
+harness passes.

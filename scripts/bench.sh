@@ -56,6 +56,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     "$sram"/*core_behavioral*bm_bist*.v \
     tb/sg13g2_slgcp_1.v \
     model/dcr_model_pkg.sv \
+    verif/dcr_quad_checks.sv \
     tb/dcr_tb.sv \
     > "$out/build.log" 2>&1
 status=$?
@@ -82,7 +83,9 @@ for test in "${tests[@]}"; do
     seconds=$(echo "$end - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
     last=$(grep -v '^- ' "$log" | tail -n 1)
-    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    # A run without the quad's assertions bound counts as failed
+    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" &&
+       grep -q 'raster pipeline checks active' "$log"; then
         result=pass
     else
         result=FAIL

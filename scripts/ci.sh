@@ -31,8 +31,10 @@ start_step quad_flow     make ci-quad
 # Top synthesis and its early sign-off
 start_step top_early     make ci-top
 
-# Own scripts
+# Own scripts: the bench with the quad's bound assertions, the harnesses
+start_step bench         scripts/bench.sh
 start_step close_latency scripts/close_latency.sh
+start_step tile_change   make tile-change tile-change-defect
 start_step xcheck        scripts/xcheck.sh
 
 passed=0
