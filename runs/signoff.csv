@@ -2,19 +2,19 @@ name,figure,value
 dcr_quad,bench_columns_per_cycle,1
 dcr_quad,bench_cycles,5202
 dcr_quad,bench_records_per_cycle,4
-dcr_quad,cell_area_um2,394273
+dcr_quad,cell_area_um2,373365
 dcr_quad,core_area_um2,1.35932e+06
 dcr_quad,die_area_um2,1.3659e+06
-dcr_quad,excepted_endpoints,10424
+dcr_quad,excepted_endpoints,10480
 dcr_quad,exceptions,18
-dcr_quad,hold_slack_ns,0.009773
+dcr_quad,hold_slack_ns,0.019559
 dcr_quad,max_delays_ns,15
 dcr_quad,period_ns,8.474
-dcr_quad,power_mw,28.3529
-dcr_quad,setup_slack_ns,-0.369453
-dcr_quad,synth_cells,16728
-dcr_quad,timed_endpoints,16096
-dcr_quad,wire_length_um,1.42513e+06
+dcr_quad,power_mw,25.0909
+dcr_quad,setup_slack_ns,0.094448
+dcr_quad,synth_cells,14896
+dcr_quad,timed_endpoints,16180
+dcr_quad,wire_length_um,1.40272e+06
 dcr_top,bench_columns_per_cycle,1
 dcr_top,bench_cycles,5202
 dcr_top,bench_records_per_cycle,4
