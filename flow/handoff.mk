@@ -57,8 +57,12 @@ LIB_CHECK     = CHECK_DB=build/top/final.odb CHECK_LIB=$(1) CHECK_CORNER=$(2) \
                 CHECK_SPEF=$(HANDOFF_SPEF)/$(SPEF_$(2)).spef CHECK_DIR=$(3) LEVEL_SETUP=$(TOP_SETUP) \
                 QUAD_VIEWS=$(QUAD_VIEWS) SIGNOFF_MODE=func $(OPENROAD) scripts/check_liberty.tcl
 PINS_CHECK    = CHECK_DB=$(1) LEVEL_SETUP=$(TOP_SETUP) $(OPENROAD) scripts/check_pin_order.tcl
+PIN_FILE_CHECK = CHECK_DB=build/top/final.odb PIN_ORDER_FILE=$(1) LEVEL_SETUP=$(TOP_SETUP) \
+                 $(OPENROAD) scripts/check_pin_order.tcl
+RULES_CHECK   = tclsh scripts/check_rule_report.tcl $(1) $(2)
 
-.PHONY: handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-pins handoff-defects
+.PHONY: handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-pins handoff-check-pin-file \
+        handoff-check-rules handoff-defects
 
 handoff-check-gds: $(HANDOFF)/dcr_top.gds build/top/final.odb
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -81,6 +85,16 @@ handoff-check-lib: $(HANDOFF_LIB_CHECKS)
 handoff-check-pins: build/top/final.odb flow/dcr_top/pin_order.txt
 	$(call handoff_check,$(call PINS_CHECK,$<),check_pin_order)
 
+# The handed-off pin order file itself, read against the routed top's pins
+handoff-check-pin-file: $(HANDOFF)/dcr_top_pin_order.txt build/top/final.odb
+	$(call handoff_check,$(call PIN_FILE_CHECK,$<),check_pin_order_file)
+
+# The handed-off rule reports, read back: each names its block and passes
+# every rule with a count of 0
+handoff-check-rules: $(HANDOFF)/dcr_quad_rules.txt $(HANDOFF)/dcr_top_rules.txt
+	$(call handoff_check,$(call RULES_CHECK,$(HANDOFF)/dcr_quad_rules.txt,dcr_quad),check_rules_dcr_quad)
+	$(call handoff_check,$(call RULES_CHECK,$(HANDOFF)/dcr_top_rules.txt,dcr_top),check_rules_dcr_top)
+
 # ----------------------------------------------------------------------------
 # Views, checks and manifest
 # ----------------------------------------------------------------------------
@@ -97,6 +111,19 @@ $(HANDOFF)/dcr_top.sdc: flow/constraints/dcr_top.sdc
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+$(HANDOFF)/dcr_top_pin_order.txt: flow/dcr_top/pin_order.txt
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The rule reports of both routed databases, as the rule checks wrote them
+$(HANDOFF)/dcr_quad_rules.txt: $(QUAD_BUILD)/reports/check_rules.txt
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/dcr_top_rules.txt: $(TOP_BUILD)/reports/check_rules.txt
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
 $(HANDOFF)/%.spef: $(HANDOFF_SPEF)/%.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
@@ -109,7 +136,10 @@ HANDOFF_SOURCES := dcr_top.gds=build/top/final.gds \
                    $(foreach corner,$(HANDOFF_CORNERS),dcr_top_$(corner).lib=build/top/final.odb+$(HANDOFF_SPEF)/$(SPEF_$(corner)).spef+$(QUAD_VIEWS)/dcr_quad_$(corner).lib) \
                    dcr_top.v=build/top/final.v \
                    $(foreach spef,$(HANDOFF_SPEF_FILES),$(spef)=$(HANDOFF_SPEF)/$(spef)) \
-                   dcr_top.sdc=flow/constraints/dcr_top.sdc
+                   dcr_top.sdc=flow/constraints/dcr_top.sdc \
+                   dcr_top_pin_order.txt=flow/dcr_top/pin_order.txt \
+                   dcr_quad_rules.txt=$(QUAD_BUILD)/reports/check_rules.txt+$(QUAD_BUILD)/final.odb \
+                   dcr_top_rules.txt=$(TOP_BUILD)/reports/check_rules.txt+$(TOP_BUILD)/final.odb
 
 .PHONY: handoff
 
@@ -118,7 +148,9 @@ HANDOFF_SOURCES := dcr_top.gds=build/top/final.gds \
 handoff: $(HANDOFF)/dcr_top.gds $(HANDOFF)/dcr_top.lef \
          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcr_top_$(corner).lib) \
          $(HANDOFF)/dcr_top.v $(HANDOFF)/dcr_top.sdc $(addprefix $(HANDOFF)/,$(HANDOFF_SPEF_FILES)) \
-         handoff-check-gds handoff-check-lef $(HANDOFF_LIB_CHECKS) handoff-check-pins
+         $(HANDOFF)/dcr_top_pin_order.txt $(HANDOFF)/dcr_quad_rules.txt $(HANDOFF)/dcr_top_rules.txt \
+         handoff-check-gds handoff-check-lef $(HANDOFF_LIB_CHECKS) handoff-check-pins \
+         handoff-check-pin-file handoff-check-rules
 	scripts/handoff_manifest.sh $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SOURCES) \
 	    > $(HANDOFF)/MANIFEST.tmp
 	mv $(HANDOFF)/MANIFEST.tmp $(HANDOFF)/MANIFEST
@@ -142,8 +174,10 @@ define handoff_defect
 endef
 
 handoff-defects: $(HANDOFF)/dcr_top.gds $(HANDOFF)/dcr_top.lef $(HANDOFF)/dcr_top_fast.lib \
+                 $(HANDOFF)/dcr_top_pin_order.txt $(HANDOFF)/dcr_quad_rules.txt \
                  tests/cases/handoff_gds_defects.py tests/cases/handoff_lef_defects.tcl \
-                 tests/cases/handoff_lib_defects.tcl tests/cases/pin_order_defects.tcl
+                 tests/cases/handoff_lib_defects.tcl tests/cases/pin_order_defects.tcl \
+                 tests/cases/pin_order_file_defects.tcl tests/cases/rule_report_defects.tcl
 	@mkdir -p $(HANDOFF_BAD)
 	$(call GDS_REFERENCE,build/top/final.odb,$(HANDOFF_BAD)/gds_reference.txt) > $(HANDOFF_BAD)/gds_reference.log 2>&1
 	$(PYTHON_EXE) tests/cases/handoff_gds_defects.py $(HANDOFF)/dcr_top.gds $(HANDOFF_BAD)/dcr_top.gds
@@ -155,3 +189,9 @@ handoff-defects: $(HANDOFF)/dcr_top.gds $(HANDOFF)/dcr_top.lef $(HANDOFF)/dcr_to
 	$(call handoff_defect,$(call LEF_CHECK,$(HANDOFF_BAD)/dcr_top.lef),check_lef,pins supplies reserved_tracks)
 	$(call handoff_defect,$(call LIB_CHECK,$(HANDOFF_BAD)/dcr_top_slow.lib,slow,$(HANDOFF_BAD)),check_liberty,arcs setup hold output)
 	$(call handoff_defect,$(call PINS_CHECK,$(HANDOFF_BAD)/pin_order.odb),check_pin_order,north west)
+	tclsh tests/cases/pin_order_file_defects.tcl $(HANDOFF)/dcr_top_pin_order.txt $(HANDOFF_BAD)/dcr_top_pin_order.txt
+	$(call handoff_defect,$(call PIN_FILE_CHECK,$(HANDOFF_BAD)/dcr_top_pin_order.txt),check_pin_order_file,north)
+	tclsh tests/cases/rule_report_defects.tcl $(HANDOFF)/dcr_quad_rules.txt $(HANDOFF_BAD)/rules
+	$(call handoff_defect,$(call RULES_CHECK,$(HANDOFF_BAD)/rules/padding.txt,dcr_quad),check_rule_report,padding)
+	$(call handoff_defect,$(call RULES_CHECK,$(HANDOFF_BAD)/rules/missing.txt,dcr_quad),check_rule_report,reserved_tracks)
+	$(call handoff_defect,$(call RULES_CHECK,$(HANDOFF_BAD)/rules/design.txt,dcr_quad),check_rule_report,design)

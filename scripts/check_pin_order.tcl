@@ -11,6 +11,12 @@
 source $::env(LEVEL_SETUP)
 source flow/dcr_top/pin_order.tcl
 
+# The hand-off's copy of the file can stand in for the committed one
+if {[info exists ::env(PIN_ORDER_FILE)]} {
+    set pin_order_file $::env(PIN_ORDER_FILE)
+}
+puts "check_pin_order: $pin_order_file against $::env(CHECK_DB)"
+
 set order [read_pin_order $pin_order_file]
 read_db $::env(CHECK_DB)
 

@@ -16,6 +16,7 @@ read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+puts "check_rules: [$block getName] in $::env(CHECK_DB)"
 
 set failures 0
 

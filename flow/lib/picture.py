@@ -8,8 +8,15 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-WIDTH = 900
-HEIGHT = 1350
+# Longer side of a picture in pixels; the other follows the outline
+LONG_SIDE = 1200
+
+
+def canvas(box):
+    width, height = box.width(), box.height()
+    if width >= height:
+        return LONG_SIDE, max(1, round(LONG_SIDE * height / width))
+    return max(1, round(LONG_SIDE * width / height)), LONG_SIDE
 
 # Cell kinds of the placement picture: layer, fill and frame colour
 KINDS = {
@@ -27,11 +34,13 @@ def placement(shapes_file, png_file):
     layout.dbu = 0.001
     top = layout.create_cell("placement")
     layers = {kind: layout.layer(number, 0) for kind, (number, _, _) in KINDS.items()}
+    die = None
     with open(shapes_file) as shapes:
         for line in shapes:
             kind, *box = line.split()
             x0, y0, x1, y1 = map(int, box)
             if kind == "die":
+                die = db.Box(x0, y0, x1, y1)
                 top.shapes(layers[kind]).insert(db.Path([db.Point(x0, y0), db.Point(x1, y0), db.Point(x1, y1),
                                                          db.Point(x0, y1), db.Point(x0, y0)], 1000))
             else:
@@ -49,7 +58,9 @@ def placement(shapes_file, png_file):
     view.set_config("background-color", "#000000")
     view.max_hier()
     view.zoom_fit()
-    view.save_image(png_file, WIDTH, HEIGHT)
+    if die is None:
+        sys.exit(f"picture.py: no die outline in {shapes_file}")
+    view.save_image(png_file, *canvas(die))
 
 
 def layers(def_file, png_file, lef_files):
@@ -65,7 +76,7 @@ def layers(def_file, png_file, lef_files):
     view.set_config("ghost-cells-visible", "false")
     view.max_hier()
     view.zoom_fit()
-    view.save_image(png_file, WIDTH, HEIGHT)
+    view.save_image(png_file, *canvas(view.active_cellview().layout().top_cell().bbox()))
 
 
 if sys.argv[1] == "placement":
