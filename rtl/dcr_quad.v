@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dcr_quad #(
-    parameter LOOKAHEAD = 4
+    parameter LOOKAHEAD = 5
 ) (
     input  wire        clk_raster,
     input  wire        clk_acq,
