@@ -153,5 +153,5 @@ DR-36  medium    LOOKAHEAD 6: a record five columns ahead    LOOKAHEAD is 2 to 5
                  closes its fifth column at edge 8 and       stated, and a record L columns ahead counts   to 6 (6 fails the RTL assertion, as stated)
                  writes it at edge 9 with nothing held back  as waiting (specification 2.5, 6)
 DR-37  low       section 6 and the outline figures are       section 6 gives the new counts at LOOKAHEAD   run r30 (synthesis and floorplan figures)
-                 those of release 1.0                        4 and 5 and the reason for 4
+                 those of release 1.0                        4 and 5 and the reason for 5
 =====  ========  ==========================================  ============================================  ============================================

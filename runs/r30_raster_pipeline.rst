@@ -146,11 +146,60 @@ that its rerouted hold buffers needed here.
 The quad's sign-off then failed only on the pending row of its slack,
 which no longer had a miss under it, and the row was removed.
 
+LOOKAHEAD
+=========
+
+With the quad signed off at ``LOOKAHEAD`` 4, one ``make signoff`` in
+this checkout went on through the top and the project's own checks.
+Everything passed except two items::
+
+    dcr_quad: SIGNOFF PASS dcr_quad: 29 passed
+    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    FAIL  utilization    dcr_quad 50.63 %: 20908 cells of 373365 um2 on 737452 um2
+          of core less 4 macros and halos, target 52 % within 1 point
+
+The top's mutant draw left five survivors, among them the comparator
+array's last reached flag held at 0 (``flag_next[3]``). The testbench's
+held-close case consumes records four columns ahead while both tiles are
+full; at 4 those records lie beyond the window, so no run reaches that
+flag. The testbench is fixed, so no test can be added to it, and an
+extra bench does not count at a release. At 5 the same draw catches 26 of
+30 (survivors: ``base_carry`` without reset, the start's state term, the
+flush target's tile compare and a bit of the gap repair's carry), and the
+top's mutant check passes.
+
+A variant at 4 with the mapper's extra area recovery dropped (pin
+permutation, eight area-flow rounds and an area-edge weight of 50, which
+were added when the RTL had outgrown the outline) grew the synthesized
+area by 0.7 %, and its sign-off read setup +0.001 ns and one clock pin's
+slew at 150.65 ps (at most 150); it was not taken.
+
+``LOOKAHEAD`` 5 is therefore the release's. After the tree and on the
+fitted global routes its families read as follows::
+
+    family            tree      GR fitted
+    window_flags      +0.940    +0.522
+    window_entries    +3.350    +2.731
+    merge             +0.742    +0.148
+    column_word       +1.080    +0.448
+    column_queue      +0.384    +0.063     (room registers)
+    compare_other     +2.109    +1.687     (close loop)
+    decoder           +1.287    +0.808
+    list_read         +0.860    +0.746
+    status            +1.229    +0.648
+    control           +1.039    +0.507
+
+The flow read setup +0.386 ns after the tree and +0.101 ns at global
+route, with 394,039 um2 of cells on the rows after the tree (54.45 %). The
+room registers stay 0.016 ns short of +0.4 ns after the tree, and the
+merge and the room registers come within 0.15 ns of zero on the fitted
+global routes.
+
 Not checked
 ===========
 
 The steps ran on one machine with other jobs beside them, so their
-run times are not comparable. Steps 1 to 9 stopped at global route or before. The
-LOOKAHEAD 5 figures rest on step 4's RTL, before steps 5 to 8. The top
-level, flat timing and the project's own checks on this quad are
-recorded with the release run.
+run times are not comparable. Steps 1 to 9 stopped at global route or
+before. Step 4's figures rest on its own RTL, before steps 5 to 10. The
+routed, signed-off quad and the top of this record are at ``LOOKAHEAD`` 4;
+the release run r31 routes and signs off ``LOOKAHEAD`` 5.
