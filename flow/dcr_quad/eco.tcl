@@ -13,6 +13,46 @@ source [file dirname $::env(LEVEL_SETUP)]/parasitics.tcl
 # Setup repair sizes and swaps pins only: with buffering it stopped with
 # RSZ-0074 on run r11, and sizing alone took that run from -0.801 to
 # -0.553 ns at sign-off.
+# One antenna round after the ECO's routing: a net that the repair touched
+# broke the rule in run r31's first release attempt
+set antenna_rounds 1
+
+# Repair buffers at drive 4 or more: the fanout repair put a
+# sg13g2_buf_1 under 211 fF on a reset tree branch in that attempt, 1.09 ns
+# of a recovery path that then missed by 0.855 ns
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+
+# Registers whose clock pin's slew exceeds 0.175 ns at the slow corner get
+# a buffer of their own on their clock net, at their centre. The far
+# sinks of a wide tree net read 0.156 ns at the typical corner in that
+# attempt, where sign-off allows 0.150; the slow corner reads them about a
+# quarter higher.
+set slow_sinks {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq "" || [get_property $pin slew_max] <= 0.175} continue
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $inst
+}
+set index 0
+dict for {net_name insts} $slow_sinks {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend pins [$inst getName]/CLK
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {double($sum_x) / [llength $insts] / $dbu}] [expr {double($sum_y) / [llength $insts] / $dbu}]] \
+        -buffer_name eco_clock_$index -net_name eco_clock_${index}_net
+    puts "ECO: clock net $net_name, [llength $insts] sinks under eco_clock_$index"
+    incr index
+}
+
 # The record inputs' hold read 0.028 ns better here than at sign-off
 # (run r30: +0.008 ns against -0.020 ns at the fast corner, on hold buffers
 # that the ECO had routed), so the acquisition clock's hold repair keeps
@@ -21,5 +61,7 @@ set_clock_uncertainty -hold 0.09 [get_clocks clk_acq]
 
 repair_design
 repair_timing -hold -hold_margin 0.01
-repair_setup_by_sizing -repair_tns 100
+# Setup is repaired to 0.1 ns: a port path that the ECO read at +0.016 ns
+# read -0.074 ns at sign-off in that attempt
+repair_setup_by_sizing -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.01

@@ -30,6 +30,65 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout $library/$cell/$port
 }
 
+# SRAM pins held constant share a tie cell by eight neighbours on one
+# edge. One tie cell a pin came to about 930 cells (6,800 um2, almost a
+# point of the quad's utilization), nearly all under the SRAMs' BIST and
+# mask pins.
+set tie_fanout 8
+set tie_span   [ord::microns_to_dbu 40.0]
+
+set macro_ties {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [$master getName]
+    if {$kind ni [list [lindex $tie_low 0] [lindex $tie_high 0]]} continue
+    set output [$inst findITerm [lindex [expr {$kind eq [lindex $tie_low 0] ? $tie_low : $tie_high}] 1]]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set load [lindex $loads 0]
+    if {![[[$load getInst] getMaster] isBlock]} continue
+    lassign [$load getAvgXY] found x y
+    dict lappend macro_ties "$kind [[$load getInst] getName]" [list $x $y $inst $load]
+}
+
+set ties_removed 0
+dict for {key ties} $macro_ties {
+    set groups {}
+    set group {}
+    foreach tie [lsort -integer -index 1 [lsort -integer -index 0 $ties]] {
+        lassign $tie x y
+        if {[llength $group] == $tie_fanout ||
+            ([llength $group] && abs($x - [lindex $group 0 0]) + abs($y - [lindex $group 0 1]) > $tie_span)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $tie
+    }
+    lappend groups $group
+    foreach group $groups {
+        set keep [lindex $group [expr {[llength $group] / 2}]]
+        set kept_net [[lindex $keep 3] getNet]
+        foreach tie $group {
+            if {$tie eq $keep} continue
+            lassign $tie x y inst load
+            set net [$load getNet]
+            $load disconnect
+            $load connect $kept_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr ties_removed
+        }
+    }
+}
+puts "Tie cells: $ties_removed removed, SRAM pins share one by up to $tie_fanout"
+
 # ----------------------------------------------------------------------------
 # Scan outputs off the tie net
 # ----------------------------------------------------------------------------
