@@ -2,10 +2,6 @@
 # eco.tcl: dcr_quad timing ECO on the routed quad
 # ============================================================================
 
-# Nets that the repair touches are estimated with the quad's fitted wire
-# values; the others keep sign-off's parasitics
-source [file dirname $::env(LEVEL_SETUP)]/parasitics.tcl
-
 # Slew and capacitance first, then hold, then setup. Hold is repaired to
 # sign-off's own parasitics with 0.01 ns of margin: with the flow's 0.05 ns
 # it took 196 buffers and congested the SRAM pins, and with none run r13

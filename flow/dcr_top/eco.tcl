@@ -2,11 +2,6 @@
 # eco.tcl: dcr_top timing ECO on the routed top
 # ============================================================================
 
-# Nets that the resizer changes are estimated from their global routes,
-# with the top's fitted wire values, while the rest keep sign-off's
-# parasitics
-source [file dirname $::env(LEVEL_SETUP)]/parasitics.tcl
-
 repair_design -cap_margin 20 -slew_margin 10
 repair_timing -hold -hold_margin 0.01
 repair_setup_by_sizing -repair_tns 100

@@ -20,6 +20,13 @@ set layer_capacitance {
 }
 set layer_resistance 4.4E-04
 
+# Placement estimates, which the ECO uses for the nets it changes, have no
+# layers. Over 223 sampled nets of run r31's routed top, sign-off's wire
+# capacitance at the slow corner came to 0.207 fF per um of the estimate's
+# Steiner length (0.200 to 0.220 by length up to 1,000 um and more), which
+# is 0.185 at the typical corner.
+set placement_capacitance 1.85E-04
+
 foreach {corner scale} {slow 1.12 fast 0.88 typ 1.00} {
     foreach {layer capacitance} $layer_capacitance {
         set_layer_rc -corner $corner -layer $layer -resistance $layer_resistance \

@@ -68,6 +68,19 @@ proc repair_setup_by_sizing {args} {
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
     error "ECO_SPEF_DIR names no folder of sign-off parasitics"
 }
+# Nets that the repair adds or changes lose sign-off's parasitics and are
+# estimated from their placement, with the level's fitted wire value.
+# read_spef alone leaves the resizer no estimate of its own, so such nets
+# read without wires (EST-0027): a reset branch that the fanout repair
+# split read +0.135 ns of recovery here in run r31 and -1.060 ns at
+# sign-off.
+source [file dirname $::env(LEVEL_SETUP)]/parasitics.tcl
+foreach {corner scale} {slow 1.12 fast 0.88 typ 1.00} {
+    set_wire_rc -corner $corner -signal -resistance $layer_resistance \
+        -capacitance [expr {$placement_capacitance * $scale}]
+}
+estimate_parasitics -placement
+
 # Every corner, typical included: without its parasitics, hold at the
 # typical corner read wire-free delays and took 52 buffers where 10 served
 foreach corner {slow fast typ} {
