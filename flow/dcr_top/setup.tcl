@@ -86,3 +86,10 @@ set top_metal2_offset   20.00
 set max_threads   4
 set place_threads 8
 set place_density 0.60
+
+# Reset nets behind the synchronizers' test bypass that get a buffer tree
+# by location at placement, one buffer master for each level from the
+# registers up. The resizer's chain of sg13g2_buf_1 on raster_rst_n took
+# 7.7 ns of the reset pin's 8.0 ns in shift mode in run r31.
+set reset_tree_nets    {raster_rst_n acq_rst_n reg_rst_n}
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -120,8 +120,13 @@ proc fanout_tree_strip {port_name} {
     if {$bterm eq "NULL"} {
         error "no port $port_name"
     }
+    return [fanout_tree_strip_net [$bterm getNet]]
+}
+
+# The same below a net (a dbNet)
+proc fanout_tree_strip_net {root} {
     set buffers {}
-    set nets [list [$bterm getNet]]
+    set nets [list $root]
     while {[llength $nets] > 0} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]

@@ -6,6 +6,7 @@ source flow/lib/load.tcl
 source flow/lib/rules.tcl
 source flow/lib/power.tcl
 source flow/lib/report.tcl
+source flow/lib/fanout_tree.tcl
 source flow/dcr_top/constrained.tcl
 
 load_database 4_global_place
@@ -19,6 +20,18 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Reset trees by location in place of the resizer's buffer chains
+set block [ord::get_db_block]
+foreach net_name $reset_tree_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "no reset net $net_name"
+    }
+    set stripped [fanout_tree_strip_net $net]
+    set built [fanout_tree $net 8 $reset_tree_buffers reset_tree_$net_name]
+    puts "Reset tree $net_name: $stripped buffers removed, $built placed"
+}
 
 # Setup repair sees every corner loaded, of which the slow one binds
 buffer_ports
