@@ -13,8 +13,11 @@ set trunk_clocks {clk_raster clk_acq}
 # what the extracted top adds to its tree's estimate. Flat timing of run
 # r25 found the top's raster registers at 3.22 to 3.66 ns and the quads'
 # at 2.80 to 3.30 ns (skew 0.888 ns), with 1.75 ns asked, so clk_raster
-# asks 0.40 ns less, which centres the top's range on the quads'.
-set branch_delay(clk_raster) 1.35
+# asked 0.40 ns less, which centred the top's range on the quads'. The
+# quad's deeper tree of run r31 put its registers at 2.85 to 3.42 ns and
+# the top's at 2.68 to 3.13 ns (skew 0.744 ns) with 1.35 ns asked, so
+# clk_raster asks 0.20 ns more.
+set branch_delay(clk_raster) 1.55
 set branch_delay(clk_acq)    1.15
 
 # A placed quad's views time every pin from the clock pin with no tree
