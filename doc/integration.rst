@@ -4,15 +4,11 @@ luzern-dcr integration notes
 
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
-needs beyond the interface document. The block is not signed off (see the
-README), so every figure below names its run. The views described here
-were built by ``make handoff`` from the top's layout of run r27 and that
-run's sign-off, on the quad of run r24. The release run r28 rebuilt both
-levels from an empty build folder and gave the same sign-off figures.
-Its views (``runs/r28_handoff_manifest.txt``) are those of release 1.0,
-and its abstract, timing models, netlist and SDC are byte for byte those
-of run r27. The quad misses setup, so a later quad and top will change these
-figures.
+needs beyond the interface document. Release 1.1 is signed off at both
+levels by run r32, and every figure below is that run's unless it names
+another. The views described here were built by ``make handoff`` from the
+top's layout of run r32 and that run's sign-off
+(``runs/r32_handoff_manifest.txt``).
 
 1 Views
 =======
@@ -36,10 +32,13 @@ view                            contents
 ``*.spef``                      sign-off's parasitics of the final layout, one a corner
 ``dcr_top.sdc``                 constraints, modes ``func`` and ``shift`` chosen by
                                 ``SIGNOFF_MODE``
+``dcr_top_pin_order.txt``       the team's pin order, edge by edge (section 3)
+``dcr_quad_rules.txt``,         the manufacturability rule reports of the routed quad and
+``dcr_top_rules.txt``           top (section 2.3)
 ``MANIFEST``                    size, SHA-256 and source of every view
 ==============================  ==========================================================
 
-The timing models of run r27 were written with the same timing views of
+The timing models of run r32 were written with the same timing views of
 the quad that the top's sign-off read. The manifest of the views is kept
 with the run records.
 
@@ -60,12 +59,14 @@ LEF            Every pin has the database's name, use, direction, layers and box
 Liberty        Every setup and hold constraint and every output delay lies within 20 ps of the
                top's own timing at that corner, taken with sign-off's SPEF of the corner at the
                model's conditions (no derate, no uncertainty, no driving cell, no load).
-pin order      The placed pins follow the pin order file, edge by edge (section 3).
+pin order      The placed pins follow the pin order file, edge by edge (section 3), and the
+               handed-off pin order file lists the routed top's signal pins in the same order.
+rule reports   Each names its block and passes every rule with a count of 0.
 =============  ==================================================================================
 
 The model and the top's own timing come from the same timer and the same
 parasitics, so the 20 ps tolerance only covers the linear interpolation of
-an output table at the port's own wire load. The models of run r27 matched
+an output table at the port's own wire load. The models of run r32 matched
 to 2.6 ps at most at the slow corner. In run r19 the fast model offered as
 the slow one was off by up to 3.9 ns, and a model written with estimated
 wires and ideal clocks by 0.10 ns or more on every arc. A change of a few
@@ -120,9 +121,9 @@ TopMetal2                   both          4.00 um from 2.00
 Every fourth Metal5 track, at y = k x 1.68 um from the block's origin, is
 kept free of signals, straps and pins over the whole outline for the
 chip's acquisition-to-display routes. There are 1,073 such tracks, from
-y = 0 to y = 1,800.96 um. The rule checks of runs r24 (quad) and r27 (top)
-found no shape of the top or of a quad within 0.31 um (a minimum-width wire plus the minimum
-spacing) of any of them.
+y = 0 to y = 1,800.96 um. The rule checks of run r32 found no shape of
+the top or of a quad within 0.31 um (a minimum-width wire plus the
+minimum spacing) of any of them.
 
 In the abstract, Metal5 is obstructed in bands between the reserved tracks,
 each band ending 0.34 um from a track's centre. A 0.20 um wire on the track
@@ -136,7 +137,7 @@ The team's pin order is the file ``flow/dcr_top/pin_order.txt``. It lists
 the pins of each edge in order, north and south from west to east, west and
 east from south to north. The top's floorplan places the pins in that
 order, and the pin order check holds the placed pins of the floorplan and
-of the routed top to it. The pins lie as follows (run r27, unchanged since
+of the routed top to it. The pins lie as follows (run r32, unchanged since
 the floorplan).
 
 =========  ========================================  ========  =====================================
@@ -179,17 +180,17 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.308 ns      flat timing, run r27
+clk_raster insertion delay from the pin,   5.1 ns       3.490 ns      flat timing, run r32
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.628 ns      flat timing, run r27
-clk_raster mean arrival at the registers                2.832 ns      sign-off of the top, run r27
-clk_raster skew, as sign-off reports it                 0.431 ns      sign-off of the top, run r27
-clk_raster skew at the port registers      0.5 ns       0.245 ns      sign-off of the top, run r27
-clk_acq mean arrival at the registers                   2.530 ns      sign-off of the top, run r27
-clk_reg mean arrival at the registers                   0.977 ns      sign-off of the top, run r27
+clk_raster skew over the same registers    0.7 ns       0.640 ns      flat timing, run r32
+clk_raster mean arrival at the registers                3.174 ns      sign-off of the top, run r32
+clk_raster skew, as sign-off reports it                 0.416 ns      sign-off of the top, run r32
+clk_raster skew at the port registers      0.5 ns       0.162 ns      sign-off of the top, run r32
+clk_acq mean arrival at the registers                   2.539 ns      sign-off of the top, run r32
+clk_reg mean arrival at the registers                   0.989 ns      sign-off of the top, run r32
 =========================================  ===========  ============  =====================================
 
-The chip balances its own raster tree against the 3.308 ns insertion
+The chip balances its own raster tree against the 3.490 ns insertion
 delay, so that the block's registers and the analog-channel rasterizer
 see the same edge.
 
@@ -234,24 +235,24 @@ The timing models give the same ports against the clock pins, as setup
 and hold constraints and as clock-to-output delays with an output load
 table. They carry no on-chip variation and no clock uncertainty, which
 the chip adds itself. The model figures at the slow corner are listed below
-(run r27, outputs at their own wire load).
+(run r32, outputs at their own wire load).
 
 =====================================  ==================  ==================  ====================
 ports                                  setup (ns)          hold (ns)           clock to output (ns)
 =====================================  ==================  ==================  ====================
-``recQ_valid``                         -0.398 to -0.320    0.780 to 0.844
-``recQ_data``                          -1.763 to -1.507    1.586 to 1.853
-``rec_armed``                                                                  4.511 to 4.770
-``col_ready``                          -0.686 to -0.272    1.318 to 1.561
-``col_valid``, ``col_data``                                                    3.332 to 4.051
-``reg_req``, ``reg_we``,               0.017 to 6.400      -1.951 to 0.092
+``recQ_valid``                         -0.433 to -0.353    0.875 to 0.940
+``recQ_data``                          -1.674 to -0.859    0.952 to 1.777
+``rec_armed``                                                                  4.421 to 4.652
+``col_ready``                          -0.998 to -0.401    1.574 to 1.979
+``col_valid``, ``col_data``                                                    3.634 to 4.322
+``reg_req``, ``reg_we``,               -0.024 to 6.004     -2.314 to 0.133
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``                                                     1.546 to 2.235
+``reg_ack``, ``reg_rdata``                                                     1.550 to 2.199
 =====================================  ==================  ==================  ====================
 
 A negative setup constraint means the data may arrive after the edge at
 the pin, because the edge reaches the registers later. The hold
-constraints of up to 1.8 ns at the record and column ports follow from
+constraints of up to 2.0 ns at the record and column ports follow from
 the same insertion delay, and are met by a chip clock balanced as in
 section 4.
 
@@ -265,17 +266,17 @@ northmost of each 5 um wide. The chip's grid must feed both ends of every
 strap, at the west and east edges.
 
 The power of the testbench's sustained workload at the typical corner is
-given below (sign-off of the top, run r27). It is an estimate, since the
+given below (sign-off of the top, run r32). It is an estimate, since the
 quads' share is taken from the quad's timing views rather than from the
 quads' layout.
 
 ===========================  ============
 part                         power (mW)
 ===========================  ============
-four quads                   113.4
-top logic, clock tree        6.6
-top logic, other             5.3
-whole block on VDD           125.3
+four quads                   102.4
+top logic, clock tree        6.7
+top logic, other             5.2
+whole block on VDD           114.4
 ===========================  ============
 
 The static IR-drop limit of 3% per rail is shared between the levels,
@@ -286,8 +287,8 @@ to the strap ends is not part of this budget.
 =======  ===========  ==========  ====================================
 level    share        measured    source
 =======  ===========  ==========  ====================================
-quad     2.0%         0.18%       sign-off of the quad, run r24
-top      1.0%         0.09%       sign-off of the top, run r27, estimate
+quad     2.0%         0.15%       sign-off of the quad, run r32
+top      1.0%         0.09%       sign-off of the top, run r32, estimate
 =======  ===========  ==========  ====================================
 
 7 Resets and start
@@ -339,14 +340,14 @@ through and every clock gate is enabled. In functional use both controls
 are held at 0, ``scan_in`` is ignored and ``scan_out`` must not be used.
 
 The chains are listed below. Their lengths are from the scan stage of each
-level (the quad of run r24, the top of run r27). The scan shift script
-shifted a pattern through every chain of both routed netlists of those
-runs.
+level in run r32, and the scan shift script shifted a pattern through
+every chain of both routed netlists of that run.
 
 ==================  ==========  ==============  =========================================
 chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
-4Q, 4Q+1, 4Q+2      clk_raster  744 each        quad Q, raster domain
+4Q                  clk_raster  785             quad Q, raster domain
+4Q+1, 4Q+2          clk_raster  784 each        quad Q, raster domain
 4Q+3                clk_acq     316             quad Q, acquisition domain
 16                  clk_raster  1,244           top, raster domain
 17                  clk_raster  1,243           top, raster domain
@@ -355,7 +356,7 @@ chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode the
-top's sign-off (run r27) met setup with 1.367 ns and hold with 0.019 ns of
+top's sign-off (run r32) met setup with 2.823 ns and hold with 0.030 ns of
 slack.
 
 9 Front end and compositor

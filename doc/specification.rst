@@ -735,7 +735,9 @@ columns ahead of the open column while both tiles are full, leaves the
 last reached flag of the comparator array untested, and the top's mutant
 draw then catches 25 of 30 mutants where sign-off asks for 26 (run r30).
 ``LOOKAHEAD`` is therefore 5. The outline was frozen at RTL freeze for
-release 1.0's pipeline at 5, which the new one matches in area, so the
-quad's routed utilization misses its 52% by about as much as release 1.0
-did (section 5.1). The top synthesizes to 4,952 cells (run r13). No logic
-was added to reach a planned size.
+release 1.0's pipeline at 5, which the new one matches in area. Scan
+insertion lets up to eight SRAM pins that are held constant share one tie
+cell (155 tie cells in place of 931), and the routed quad of run r32
+holds 21,899 cells of 390,087 um2, 52.90% of the core less macros and
+halos, within a point of its 52% (section 5.1). The top synthesizes to
+4,952 cells (run r13). No logic was added to reach a planned size.

@@ -120,10 +120,10 @@ simulation.
 3 Mutants and coverage
 ======================
 
-The mutant draw of the sign-off command catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic. Four mutants of the current draw
-are caught by directed cases. A record consumed into the last open column
-while both tiles are full must close every column before it once the tiles
+At ``LOOKAHEAD`` 5 the top's mutant draw of the sign-off command catches
+26 of 30 mutants over all modules and 19 of 20 in control logic (runs r31
+and r32). Four mutants of earlier draws are caught by directed cases. A
+record consumed into the last open column while both tiles are full must close every column before it once the tiles
 drain, with no later record (``flush``). Every quad is overloaded at
 W = 65,535 with dropped words whose deltas set bit 9 in the first three
 records (``overflow``). Quads 1 to 3 then leave gaps of whole escape units,
@@ -132,22 +132,28 @@ Bit 31 of the gap after a repair of 60 units needs a gap above 2^31 ticks.
 Quad 0 therefore drops 10,000 words of four full escapes while col_ready
 is 0, and the repair then closes about 37,900 columns at W = 65,535
 (``overflow``). This adds about a third to the simulated time of all runs.
-Three survivors remain:
+Five survivors remain:
 
+* ``dcr_quad_decoder.v``, ``base_carry`` without reset: every start clears
+  it, and no record is decoded between a reset and the next start.
 * ``dcr_quad_control.v``, the state term of the quad's start: the top
   raises ``cfg_run`` only when the block is idle, and every quad is then
   idle or flushed, so the term is always true when a start is taken.
-* ``dcr_top_capture.v``, the compare of quad 2 against quad 0 in the flush
-  target: the target takes the lowest-numbered quad that no other quad is
-  ahead of, and the quads are never more than two tiles apart, so quad 0
-  still wins whenever it is ahead of quad 2.
-* ``dcr_quad_control.v``, the compare enable held at 1 in the idle,
-  start-up and flushed states: the record window and the close flags are
-  empty in those states, so an enabled compare neither consumes nor closes.
+* ``dcr_top_capture.v``, bit 2 of one pair's tile difference in the flush
+  target: the mutant matters only when the first quad of the pair is
+  behind the second at a flush, and the testbench's flushes never find
+  that pair apart. This was read from the draw's report, not traced in a
+  simulation.
+* ``dcr_quad_list_write.v``, bit 13 of the carry of a dropped word's
+  summed steps: the overloads of the testbench drop words whose steps
+  never carry out of bit 13 in the compressed sum.
+* ``dcr_quad_control.v``, ``write_busy`` held at 0 in the flush's end: in
+  the testbench the last tile write of a flush is over before the drain
+  has read the flush's last tile, so the term never decides.
 
-The quad's own draw on the raster pipeline of run r30 catches 28 of 30
-mutants over all modules and 16 of 20 in control logic, and leaves six
-survivors:
+The quad's own draw catches 28 of 30 mutants over all modules and 16 of
+20 in control logic, at ``LOOKAHEAD`` 4 (run r30) and at 5 (runs r31 and
+r32), and leaves the same six survivors:
 
 * ``dcr_quad_column_queue.v``, ``write_addr`` without reset: no column
   closes between a reset and the next start, and the start clears it.

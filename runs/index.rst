@@ -75,4 +75,15 @@ r28  quad   make signoff from an  -0.369     -11.77    +0.010  0         0    23
 r28  top    same make signoff     +0.242     0.000     +0.019  0         0    11,453      281,521      ``r28_release_run.rst``
 r29  quad   setup trials on r28,  -0.355 to  see       -       0         -    -           -            ``r29_quad_setup_trials.rst``
             two through sign-off  -0.484     record
+r30  quad   GDS after ECO,        +0.094     0.000     +0.020  0         0    20,908      373,365      ``r30_raster_pipeline.rst``
+            make signoff
+            (LOOKAHEAD 4)
+r31  quad   make signoff,         -1.060     see       +0.007  0         0    21,899      390,087      ``r31_release_attempts.rst``
+            second attempt        recovery   record
+r31  top    same make signoff     -0.064     see       +0.018  0         0    -           281,180      ``r31_release_attempts.rst``
+                                  recovery   record
+r32  quad   make signoff from an  +0.024     0.000     +0.008  0         0    21,899      390,081      ``r32_release_run.rst``
+            empty build folder,
+            release 1.1
+r32  top    same make signoff     +0.314     0.000     +0.030  0         0    11,392      282,083      ``r32_release_run.rst``
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -202,4 +202,4 @@ The steps ran on one machine with other jobs beside them, so their
 run times are not comparable. Steps 1 to 9 stopped at global route or
 before. Step 4's figures rest on its own RTL, before steps 5 to 10. The
 routed, signed-off quad and the top of this record are at ``LOOKAHEAD`` 4;
-the release run r31 routes and signs off ``LOOKAHEAD`` 5.
+runs r31 and r32 route and sign off ``LOOKAHEAD`` 5.
