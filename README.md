@@ -113,9 +113,9 @@ It runs, side by side: `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the quad's flow from synthesis to global placement with the
 floorplan check (and that check's own failure on a database with known
 defects), the early sign-off of each level, the close-latency harness and
-the four-state reset check. It took 4 minutes (243 s) on the 15-core
-machine of run r28, beside two routing jobs, and 8 minutes (441 s) on an
-earlier machine.
+the four-state reset check. It took 7 minutes (420 s) with an empty
+`HOME` in a fresh clone of the release 1.1 records' commit, on the
+15-core machine of run r32 with nothing beside it.
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
