@@ -133,6 +133,15 @@ The top's placement: the four quads along the north edge and the top's
 logic in the south strip. The quad's placement is in
 ``img/r32_quad_final.png``.
 
+Margins
+=======
+
+The quad passes setup by 24 ps and recovery by 25 ps at the slow corner,
+and flat timing passes func-mode setup by 60 ps. The ECO's own estimate
+was 93 ps more optimistic than sign-off on the worst path, so its 0.1 ns
+setup margin is nearly spent: a quad whose routing changes can read
+below zero at sign-off even where its ECO reads the margin met.
+
 Not run
 =======
 
