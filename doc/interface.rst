@@ -89,6 +89,21 @@ A word is accepted, dropped or discarded, as follows.
   record the loss.
 * Otherwise it is accepted into the list.
 
+The time of dropped words is kept as a gap of up to 2^33 - 1 ticks, which
+the quad repairs with escape records once its list has room. A dropped
+word that brings the gap to 2^33 ticks or more (8.6 s of overload at a
+1 GHz sample clock) loses the quad's stream. The quad then sets its LOST
+flag, discards the records in its list and record window, and takes no
+more words until the next start, while the other quads go on. It closes no
+further column until the capture stops, so once the compositor has taken
+every tile that all four quads finished, the other quads are held back.
+The host should stop the capture when LOST is set. The stop then closes
+every quad's columns up to the end of the most advanced quad's tile, as
+in section 2.2, and the lost quad's columns from its last consumed record
+on are empty at the last level. Columns of the four quads thus always
+cover the same time, and a quad whose records ended early is shown by
+LOST. A gap below 2^33 ticks is repaired exactly.
+
 1.3 Capture start and time zero
 -------------------------------
 
@@ -196,6 +211,7 @@ STATUS         [0]     RO      RUNNING: a capture is active, from its start to t
 STATUS         [1]     RO      STOPPING: a stop is in progress (RUNNING is also 1)
 STATUS         [7:4]   RO      OVERFLOW: bit 4+q, quad q dropped a word in this capture
 STATUS         [11:8]  RO      LOST: bit 8+q, quad q lost its stream to an acquisition reset
+                                or to a gap of 2^33 ticks or more (section 1.2)
 STATUS         [12]    RO      ARMED: the record ports accept words
 =============  ======  ======  ================================================================
 
@@ -298,6 +314,22 @@ request in the first cycle after rst_acq_n       served normally
 record word in the first cycle after rst_acq_n   discarded (``rec_armed`` is 0)
 column handshake in the first cycle after        ``col_valid`` is 0; a start must be requested
 rst_raster_n                                     again
+gap of 2^33 ticks in the last cycle in which a   the order is free: LOST may be set or not, and
+stop leaves the write side open                  the stop discards the repair either way; with LOST
+                                                 the records still in the list are discarded,
+                                                 without it they are consumed
+gap of 2^33 ticks, then a stop and flush         the lost quad closes empty columns up to the end
+                                                 of the most advanced quad's tile, as every quad
+gap of 2^33 ticks and rst_acq_n in the same or   as rst_acq_n alone: LOST is set if a capture runs,
+the next cycle                                   and the capture stops
+gap of 2^33 ticks and rst_raster_n in the same   as rst_raster_n alone: LOST reads 0, and the next
+or the next cycle                                start finds the write side open to words
+gap of 2^33 ticks in two quads in the same or    each quad acts alone and sets its own LOST bit;
+the next cycle                                   the order is free
+gap of 2^33 ticks while another quad changes     no effect on that quad; the drain waits for the
+tile                                             lost quad's tile, as in section 1.2
+start after a capture with LOST set              LOST, OVERFLOW and the counters are cleared, and
+                                                 the quad accepts words from ``rec_armed`` on
 ===============================================  ==================================================
 
 3 Resets
@@ -397,7 +429,8 @@ status_tiles         out    3                  tiles begun in this capture, modu
 status_drained       out    1                  stopped, list and record window empty
 status_flushed       out    1                  flush target reached
 status_overflow      out    1                  a word was dropped in this capture
-status_lost          out    1                  the stream was lost to an acquisition reset
+status_lost          out    1                  the stream was lost to an acquisition reset or
+                                                  to a gap of 2^33 ticks or more
 status_sel           in     2                  snapshot word: 0 consumed, 1 closed, 2 dropped
 status_data          out    32                 the selected snapshot word
 drain_ready          in     1                  the top can take a tile word in the next cycle

@@ -183,8 +183,27 @@ the kept levels, U then being reduced by one. The repair word is:
 
 Timestamps after a repair are therefore exact, and the levels are those of
 the last dropped transition, from the gap's end on. The dropped transitions
-themselves are lost. The gap is counted modulo 2^33, like every time.
-Disarming the write side discards a pending repair.
+themselves are lost. Disarming the write side discards a pending repair.
+
+The gap register holds up to 2^33 - 1 ticks (8.6 s at a 1 GHz sample
+clock). A dropped word that brings the gap to 2^33 ticks or more loses the
+stream, since no repair could then rebuild the quad's time. The word is
+counted as dropped, and from the next cycle the write side is closed and
+its acquisition-alive flag is low. The raster side takes the low flag as
+it takes an acquisition reset (section 4.5): it discards its list and
+record window, sets LOST and reports ``status_drained``. The flag rises
+again once the reader-alive flag from the raster side has fallen, so the
+next start finds the write side as after a reset, with an empty list and
+a gap of 0. A gap below 2^33 ticks is repaired as above.
+
+The quad that lost its stream closes no column until a stop, so it sends
+none of the tiles that it has not finished, and the other quads are held
+back once the drain has taken the tiles that every quad finished. The
+capture ends only with a stop. Each quad then closes empty columns up to
+the most advanced quad's tile as in every stop (section 4.4), the lost
+quad from the column that holds its time base. Every column of the capture
+therefore covers the same time in all four quads, and the columns of the
+lost quad after its last consumed record are empty at the last level.
 
 2.4 Raster pipeline
 -------------------
@@ -488,7 +507,7 @@ list read pointer (Gray)            raster, acq      four-stage synchronizer
 dropped-word count (Gray)           acq, raster      two-stage synchronizer
 write side open, overflow           acq, raster      two-stage synchronizer
 reader alive                        raster, acq      two-stage synchronizer
-acquisition reset seen              acq, raster      two-stage synchronizer
+acquisition alive (reset, gap)      acq, raster      two-stage synchronizer
 arm request                         raster, acq      two-stage synchronizer (top)
 arm acknowledge                     acq, raster      two-stage synchronizer (top)
 RUN, snapshot request               reg, raster      two-stage synchronizer
@@ -577,6 +596,11 @@ DROPPED is held from the cycle in which the quad sees the reset until the
 next start, whether a capture is running or not. The count that crosses
 falls to 0 in one step, and without the hold DROPPED would read 0 less the
 base taken at the start. The next start takes the base again.
+
+A gap of 2^33 ticks or more (section 2.3) lowers the same flag on the
+acquisition side without a reset. The raster side acts as above, and the
+write pointer and the dropped-word count are kept. DROPPED is held in the
+same way.
 
 A raster reset clears the read side and the reader-alive flag. The write
 side sees that flag fall before any pointer bit and drops every word until

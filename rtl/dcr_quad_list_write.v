@@ -91,12 +91,8 @@ module dcr_quad_list_write (
     always @(posedge clk_acq or negedge rst_acq_n) begin
         if (!rst_acq_n) begin
             word_valid <= 1'b0;
-            write_open <= 1'b0;
-            acq_alive  <= 1'b0;
         end else begin
             word_valid <= rec_valid;
-            write_open <= cfg_arm & reader_alive_sync;
-            acq_alive  <= 1'b1;
         end
     end
 
@@ -236,6 +232,19 @@ module dcr_quad_list_write (
                                        (put_repair ? repaired_gap : gap);
 
     // ------------------------------------------------------------------------
+    // Gap limit
+    // ------------------------------------------------------------------------
+
+    // A word adds less than 2^18 ticks to the gap and a repair removes less
+    // than that, so the gap has reached 2^33 exactly when its top bit falls
+    // from a value of 3 x 2^31 or more. Such a gap cannot be repaired, so the
+    // stream is lost: the write side closes and acq_alive falls, which the
+    // raster side takes as it takes an acquisition reset (DR-26). acq_alive
+    // rises again once the raster side has dropped reader_alive.
+    wire gap_limit  = write_open & gap[32] & gap[31] & ~gap_next[32];
+    wire alive_next = acq_alive ? ~gap_limit : ~reader_alive_sync;
+
+    // ------------------------------------------------------------------------
     // Write, gap and drop bookkeeping
     // ------------------------------------------------------------------------
 
@@ -262,6 +271,8 @@ module dcr_quad_list_write (
 
     always @(posedge clk_acq or negedge rst_acq_n) begin
         if (!rst_acq_n) begin
+            write_open      <= 1'b0;
+            acq_alive       <= 1'b0;
             bank_write      <= 1'b0;
             bank_addr       <= 9'd0;
             write_word      <= 10'd0;
@@ -273,6 +284,8 @@ module dcr_quad_list_write (
             dropped_gray    <= 32'd0;
             overflow        <= 1'b0;
         end else begin
+            write_open      <= cfg_arm & reader_alive_sync & alive_next;
+            acq_alive       <= alive_next;
             bank_write      <= put_repair | put_word;
             bank_addr       <= write_word[8:0];
             write_word_gray <= write_word ^ (write_word >> 1);
