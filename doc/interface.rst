@@ -97,12 +97,19 @@ flag, discards the records in its list and record window, and takes no
 more words until the next start, while the other quads go on. It closes no
 further column until the capture stops, so once the compositor has taken
 every tile that all four quads finished, the other quads are held back.
-The host should stop the capture when LOST is set. The stop then closes
-every quad's columns up to the end of the most advanced quad's tile, as
-in section 2.2, and the lost quad's columns from its last consumed record
-on are empty at the last level. Columns of the four quads thus always
-cover the same time, and a quad whose records ended early is shown by
-LOST. A gap below 2^33 ticks is repaired exactly.
+``rec_armed`` stays 1 and RUNNING stays 1. The host should stop the
+capture when LOST is set. The stop then closes every quad's columns up to
+the end of the most advanced quad's tile, as in section 2.2. As after an
+acquisition reset (section 3), columns that the lost quad closed before it
+saw the loss are sent unchanged, and its later columns are empty at the
+level at the end of its last closed column. The tile that holds only its open column does not count as
+begun. Columns of the four quads thus always cover the same time, and a
+quad whose records ended early is shown by LOST. DROPPEDq keeps the count
+as it had crossed when the quad saw the loss. A word offered in a
+``clk_acq`` cycle that ends at least 100 ns before the cycle in which the
+word that lost the stream is offered is included, and that word itself is
+not, nor are some of the words offered in the cycles just before it (specification, section 4.5). A gap
+below 2^33 ticks is repaired exactly.
 
 1.3 Capture start and time zero
 -------------------------------
@@ -320,8 +327,8 @@ stop leaves the write side open                  the stop discards the repair ei
                                                  without it they are consumed
 gap of 2^33 ticks, then a stop and flush         the lost quad closes empty columns up to the end
                                                  of the most advanced quad's tile, as every quad
-gap of 2^33 ticks and rst_acq_n in the same or   as rst_acq_n alone: LOST is set if a capture runs,
-the next cycle                                   and the capture stops
+gap of 2^33 ticks and rst_acq_n in the same or   as rst_acq_n alone: every quad sets LOST if a
+the next cycle                                   capture runs, and the capture stops
 gap of 2^33 ticks and rst_raster_n in the same   as rst_raster_n alone: LOST reads 0, and the next
 or the next cycle                                start finds the write side open to words
 gap of 2^33 ticks in two quads in the same or    each quad acts alone and sets its own LOST bit;

@@ -188,7 +188,8 @@ themselves are lost. Disarming the write side discards a pending repair.
 The gap register holds up to 2^33 - 1 ticks (8.6 s at a 1 GHz sample
 clock). A dropped word that brings the gap to 2^33 ticks or more loses the
 stream, since no repair could then rebuild the quad's time. The word is
-counted as dropped, and from the next cycle the write side is closed and
+counted as dropped on the write side (DROPPED, held from the loss, leaves
+it out, section 4.5), and from the next cycle the write side is closed and
 its acquisition-alive flag is low. The raster side takes the low flag as
 it takes an acquisition reset (section 4.5): it discards its list and
 record window, sets LOST and reports ``status_drained``. The flag rises
@@ -200,10 +201,13 @@ The quad that lost its stream closes no column until a stop, so it sends
 none of the tiles that it has not finished, and the other quads are held
 back once the drain has taken the tiles that every quad finished. The
 capture ends only with a stop. Each quad then closes empty columns up to
-the most advanced quad's tile as in every stop (section 4.4), the lost
-quad from the column that holds its time base. Every column of the capture
-therefore covers the same time in all four quads, and the columns of the
-lost quad after its last consumed record are empty at the last level.
+the most advanced quad's tile as in every stop (section 4.4). As at an
+acquisition reset, the lost quad keeps the columns that it closed before
+it saw the loss, and its later columns, the one that was open included,
+are empty at the level at the end of its last closed column. Its open
+column no longer holds the time base, so ``status_tiles`` counts only the
+tiles into which it has written a column. Every column of the capture
+therefore covers the same time in all four quads.
 
 2.4 Raster pipeline
 -------------------
@@ -445,9 +449,9 @@ is idle, loads the configuration into the quads' ``cfg_*`` ports, raises
 the write sides through the acquisition domain. A stop disarms the write
 sides, lowers ``cfg_run``, raises ``cfg_flush_go`` and keeps
 ``cfg_flush_target`` at the largest ``status_tiles`` of the four quads
-while the quads drain their lists. The quads are never more than two tiles
-apart, so the largest is taken modulo 8: it is the value that no other quad
-is ahead of by 1 to 3. Once every quad reports
+while the quads drain their lists. The quads are never more than three
+tiles apart (section 4.4), so the largest is taken modulo 8: it is the
+value that no other quad is ahead of by 1 to 3. Once every quad reports
 ``status_drained`` the target no longer moves, and the control waits until
 every quad reports ``status_flushed``, the drain has popped the target's
 number of tiles from every quad, and the output buffer is empty. RUNNING
@@ -557,7 +561,10 @@ finished equals ``cfg_flush_target`` modulo 8, and then reports
 ``status_flushed``. If the target moves on, it closes again. A quad never
 finishes more tiles than the target, because the target is the largest
 number of tiles begun. Since a quad that is ahead waits for the drain, the
-quads are at most two tiles apart, and three bits of tile count suffice.
+quads are at most two tiles apart. A quad that lost its stream stops
+counting the tile that holds only its open column (section 2.3), so the
+others can be three tiles ahead of it. Three bits of tile count suffice
+for that, since the largest modulo 8 is ambiguous only at four.
 
 4.5 Resets
 ----------
@@ -600,7 +607,12 @@ base taken at the start. The next start takes the base again.
 A gap of 2^33 ticks or more (section 2.3) lowers the same flag on the
 acquisition side without a reset. The raster side acts as above, and the
 write pointer and the dropped-word count are kept. DROPPED is held in the
-same way.
+same way, from the cycle in which the quad sees the low flag. The word
+that lost the stream is counted one acquisition cycle after it is dropped,
+and its count passes two synchronizer stages and three registers on the
+raster side while the flag passes two stages, so DROPPED never includes
+it. A word offered in a ``clk_acq`` cycle that ends at least 100 ns before
+the cycle in which that word is offered is included.
 
 A raster reset clears the read side and the reader-alive flag. The write
 side sees that flag fall before any pointer bit and drops every word until

@@ -108,8 +108,9 @@ module dcr_top_capture (
     // Flush target
     // ------------------------------------------------------------------------
 
-    // The quads are at most two tiles apart, so a quad is the most advanced
-    // when no other one is ahead of it modulo 8.
+    // The quads are at most three tiles apart (two, and one more behind a
+    // quad that lost its stream), so a quad is the most advanced when no
+    // other one is ahead of it modulo 8.
     reg  [2:0] most_tiles;
     reg        ahead;
 

@@ -268,7 +268,8 @@ bound_crossing u_list_write.dropped_gray*_reg u_status.u_dropped_sync.stage*_reg
 bound_crossing u_list_write.write_open_reg u_control.u_open_sync.stage*_reg
 bound_crossing u_list_write.overflow_reg   u_status.u_overflow_sync.stage*_reg
 
-# Acquisition reset seen, acquisition to raster. The raster side holds
+# Acquisition alive, acquisition to raster: low at an acquisition reset
+# or after a gap of 2^33 ticks (DR-26). The raster side holds
 # DROPPED on this flag before the cleared count, which crosses beside it,
 # reaches the held value three stages after its synchronizer. With the
 # reset tree's 4.0 ns a crossing of 3.0 ns keeps the flag within one
