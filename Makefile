@@ -4,10 +4,12 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci ci-quad ci-top bench close-latency tile-change tile-change-defect xcheck signoff-function
+.PHONY: all ci ci-quad ci-top bench close-latency tile-change tile-change-defect gap-limit gap-limit-release-1-1 \
+        xcheck signoff-function
 
 all: ci
 
+include flow/release.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
@@ -40,6 +42,23 @@ tile-change-defect:
 	sed -i 's/\.tile_full   (tile_ready),/.tile_full   (tile_full),/' build/tile_change_defect/rtl/dcr_quad.v
 	! grep -q 'tile_full   (tile_ready)' build/tile_change_defect/rtl/dcr_quad.v
 	! RTL_DIR=build/tile_change_defect/rtl BUILD_DIR=build/tile_change_defect/run scripts/tile_change.sh
+
+# A gap of 2^33 ticks through the record ports (DR-26)
+gap-limit:
+	scripts/gap_limit.sh
+
+# The test must fail on release 1.1's RTL, which counts the gap modulo 2^33
+# and never sets LOST for it
+gap-limit-release-1-1:
+	rm -rf build/gap_limit_r11
+	mkdir -p build/gap_limit_r11
+	git archive $(BASE_COMMIT) rtl | tar -x -C build/gap_limit_r11
+	@if RTL_DIR=build/gap_limit_r11/rtl BUILD_DIR=build/gap_limit_r11/run scripts/gap_limit.sh \
+	    > build/gap_limit_r11/run.log 2>&1; then \
+	    echo "gap_limit.sh passed release 1.1's RTL"; exit 1; fi
+	@grep -m 1 'lost at 2^33.*LOST 0000, expected' build/gap_limit_r11/run.log \
+	    || { echo "gap_limit.sh failed release 1.1's RTL, but not on LOST"; tail -5 build/gap_limit_r11/run.log; exit 1; }
+	@echo "gap_limit.sh rejected release 1.1's RTL on LOST"
 
 xcheck:
 	scripts/xcheck.sh

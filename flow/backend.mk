@@ -71,10 +71,19 @@ $(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_ECO_SPEF)/parasitics/s
                          flow/dcr_quad/parasitics.tcl
 	$(call backend_stage,eco,9_eco)
 
+# Release 1.2's final database is release 1.1's with the gap limit patch
+# (flow/release.mk)
+ifeq ($(RELEASE_FROM),eco)
+$(QUAD_BUILD)/final.odb: export ECO_BASE_DB = $(BASE_QUAD)/final.odb
+$(QUAD_BUILD)/final.odb: $(BASE_QUAD)/final.gds $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
+                         flow/stages/function_eco.tcl flow/dcr_quad/function_eco.tcl
+	$(call backend_stage,function_eco,final)
+else
 $(QUAD_BUILD)/final.odb: export FINISH_FROM = $(QUAD_ROUTED)
 $(QUAD_BUILD)/final.odb: $(QUAD_BUILD)/$(QUAD_ROUTED).odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                          flow/stages/finish.tcl
 	$(call backend_stage,finish,final)
+endif
 
 $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.odb flow/stages/stream.py
 	$(PYTHON_EXE) flow/stages/stream.py $(QUAD_BUILD)/final.def $@ dcr_quad $(QUAD_LEFS) \

@@ -26,7 +26,7 @@ endef
 
 # A verdict also rests on the RTL, the bench, the configuration and the
 # pending list
-SIGNOFF_COMMON := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard model/*) signoff/pending
+SIGNOFF_COMMON := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard verif/*) $(wildcard model/*) signoff/pending
 
 # ----------------------------------------------------------------------------
 # Quad
@@ -73,7 +73,8 @@ top-signoff: $(TOP_SIGNOFF_DIR)/report.json
 
 OWN_CHECKS := check-rules check-rules-defects top-check-rules check-outline check-outline-defect \
               top-check-pin-order top-check-pin-order-defect \
-              flat-timing flat-timing-defect scan-shift scan-shift-defect close-latency
+              flat-timing flat-timing-defect scan-shift scan-shift-defect close-latency \
+              gap-limit gap-limit-release-1-1 $(if $(filter eco,$(RELEASE_FROM)),check-base)
 
 # Both levels to a verdict, then every own check side by side, with a
 # summary at the end. A check without a status file counts as failed.

@@ -103,13 +103,20 @@ PIN_ORDER_BAD  = $(TOP_BUILD)/defects
 
 .PHONY: top-check-pin-order top-check-pin-order-defect
 
-top-check-pin-order: $(TOP_BUILD)/2_floorplan.odb
+# Release 1.2's top is release 1.1's, floorplan included
+ifeq ($(RELEASE_FROM),eco)
+TOP_PIN_ORDER_DB ?= $(BASE_TOP)/2_floorplan.odb
+else
+TOP_PIN_ORDER_DB ?= $(TOP_BUILD)/2_floorplan.odb
+endif
+
+top-check-pin-order: $(TOP_PIN_ORDER_DB)
 	@mkdir -p $(TOP_BUILD)/reports
 	CHECK_DB=$< $(PIN_ORDER_RUN) > $(TOP_BUILD)/reports/check_pin_order.txt 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)|^check_pin_order|Error' $(TOP_BUILD)/reports/check_pin_order.txt; exit $$status
 
 # The check must reject pins exchanged on the north and west edges
-top-check-pin-order-defect: $(TOP_BUILD)/2_floorplan.odb tests/cases/pin_order_defects.tcl
+top-check-pin-order-defect: $(TOP_PIN_ORDER_DB) tests/cases/pin_order_defects.tcl
 	@mkdir -p $(PIN_ORDER_BAD)
 	GOOD_DB=$< BAD_DB=$(PIN_ORDER_BAD)/pin_order.odb $(OPENROAD) tests/cases/pin_order_defects.tcl \
 	    > $(PIN_ORDER_BAD)/pin_order_defects.log 2>&1 || { tail -20 $(PIN_ORDER_BAD)/pin_order_defects.log; exit 1; }

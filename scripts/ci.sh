@@ -36,6 +36,7 @@ start_step bench         scripts/bench.sh
 start_step close_latency scripts/close_latency.sh
 start_step tile_change   make tile-change tile-change-defect
 start_step xcheck        scripts/xcheck.sh
+start_step gap_limit     make gap-limit gap-limit-release-1-1
 
 passed=0
 failed=0

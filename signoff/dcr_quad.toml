@@ -15,6 +15,23 @@ synth = "build/quad/1_synth.v"
 odb   = "build/quad/final.odb"
 gds   = "build/quad/final.gds"
 
+# Release 1.2 is release 1.1's routed quad with the gap limit patch
+# (DR-26), and files.synth is the netlist synthesized from the new RTL
+[frozen]
+start  = "build/base/build/quad/final.odb"
+keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_list_write.acq_alive_reg_9251"]
+reason = "the patch replaces the tie cell on acq_alive_reg's D pin with the gap limit logic"
+
+# The gap limit of DR-26 through the record ports, at the top level as the
+# system testbench runs the quad
+[[extra_bench]]
+top      = "dcr_gap_limit_tb"
+files    = ["rtl/dcr_top_arm.v", "rtl/dcr_top_capture.v", "rtl/dcr_top_crossing.v", "rtl/dcr_top_drain.v",
+            "rtl/dcr_top_output.v", "rtl/dcr_top_receive.v", "rtl/dcr_top_registers.v", "rtl/dcr_top_snapshot.v",
+            "rtl/dcr_top.v", "model/dcr_model_pkg.sv", "verif/dcr_gap_limit_tb.sv"]
+plusargs = ["+test=gap_limit"]
+
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/dcr_quad.sdc"]
@@ -88,13 +105,9 @@ against   = "mean"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_control.reader_alive_reg", "u_list_read.read_word_gray[*]_reg", "u_list_write.dropped_gray[*]_reg",
-          "u_list_write.overflow_reg", "u_list_write.write_open_reg", "u_list_write.write_word_gray[*]_reg"]
-reason = "Gray-coded list pointers and dropped-word count, and single-bit status flags, each into a synchronizer of the other clock"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_list_write.acq_alive_reg"]
-reason = "acquisition-alive flag, cleared by the acquisition reset, into a synchronizer on the raster clock"
+          "u_list_write.overflow_reg", "u_list_write.write_open_reg", "u_list_write.write_word_gray[*]_reg",
+          "u_list_write.acq_alive_reg"]
+reason = "Gray-coded list pointers and dropped-word count, and single-bit status flags (the acquisition-alive flag falls at an acquisition reset or a gap of 2^33 ticks), each into a synchronizer of the other clock"
 
 [[crossing]]
 scheme = "other"

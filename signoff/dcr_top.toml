@@ -16,6 +16,18 @@ synth = "build/top/1_synth.v"
 odb   = "build/top/final.odb"
 gds   = "build/top/final.gds"
 
+# Release 1.2 keeps release 1.1's routed top. Only the quads' views and
+# GDS beneath it change.
+[frozen]
+start = "build/base/build/top/final.odb"
+keep  = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+# The gap limit of DR-26 through the record ports
+[[extra_bench]]
+top      = "dcr_gap_limit_tb"
+files    = ["model/dcr_model_pkg.sv", "verif/dcr_gap_limit_tb.sv"]
+plusargs = ["+test=gap_limit"]
+
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/dcr_top.sdc"]
