@@ -10,7 +10,14 @@ DR-17. A third review, of the plan after the architecture changes, added
 DR-18 to DR-28, and a review of the RTL changes after run r16 added DR-29
 to DR-31. A review of the raster pipeline that replaced release 1.0's,
 with the specification's new sections 2.4 and 2.5 and the RTL of commit
-08d14c1, added DR-32 to DR-37. The table below keeps each
+08d14c1, added DR-32 to DR-37. The gap limit of release 1.2 (DR-26) was
+reviewed by a reader who had no part in it. The reader simulated the
+write side alone against the release 1.1 module and a model of the gap
+(gaps of 2^33 - 1 and 2^33 ticks, repairs and drops together), and one
+quad with the loss meeting a stop, a flush, each reset and the next start,
+argued the loss at another quad's tile change, two quads' losses and scan
+shift by reading, and found DR-38 to DR-42. The directed test of the gap
+limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
 testbench (``+test=NAME``) unless stated otherwise.
@@ -105,9 +112,11 @@ DR-24  medium    a stop during the arm handshake opens the   a stop waits for th
 DR-25  medium    a short rst_acq_n pulse re-raises           the arm side stays blocked until it sees the  run reset_acq (short pulse)
                  rec_armed                                   request low; the RTL did so, the text now
                                                              says it (interface 1.3)
-DR-26  medium    the gap counts modulo 2^33: an overload of  not fixed: the limit is stated; a gap of      open, listed in the verification notes
-                 2^33 ticks or more shifts a quad by         2^33 ticks is 8.6 s of overload at a
-                 2^33 / W columns                            1 GHz sample clock
+DR-26  medium    the gap counts modulo 2^33: an overload of  fixed in release 1.2: a gap of 2^33 ticks     ``verif/dcr_gap_limit_tb.sv`` (``make
+                 2^33 ticks or more shifts a quad by         loses the quad's stream, which sets LOST and  gap-limit``; fails on release 1.1's RTL,
+                 2^33 / W columns                            keeps its columns aligned (specification      ``make gap-limit-release-1-1``); the quad's
+                                                             2.3, 4.5; interface 1.2); a functional ECO    ``frozen`` and ``equiv`` in run r33
+                                                             on release 1.1's routed quad
 DR-27  medium    the 8-cycle bound fails for a word whose    a record waiting in the window because        ``scripts/close_latency.sh``; RTL assertion
                  records span more than L columns            columns close at one per cycle is held back,
                                                              as the RTL assertion already counts
@@ -154,4 +163,21 @@ DR-36  medium    LOOKAHEAD 6: a record five columns ahead    LOOKAHEAD is 2 to 5
                  writes it at edge 9 with nothing held back  as waiting (specification 2.5, 6)
 DR-37  low       section 6 and the outline figures are       section 6 gives the new counts at LOOKAHEAD   run r30 (synthesis and floorplan figures)
                  those of release 1.0                        4 and 5 and the reason for 5
+DR-38  medium    W 1, records at 1,024 to 1,027 consumed     the text now says what the RTL does, as at    ``verif/dcr_gap_limit_tb.sv`` (the lost
+                 into open columns, then the gap reaches     an acquisition reset: open columns are sent   quad's columns after the loss, and a capture
+                 2^33: the text promised their edges, but    empty at the level of the last closed         whose only begun tile is the lost quad's);
+                 the discard clears the open columns and     column, and that tile stops counting          review simulation of one quad
+                 ``status_tiles`` falls from 3 to 2          (specification 2.3, interface 1.2)
+DR-39  low       34,953 words dropped, the last one losing   the window is stated: the losing word is      ``verif/dcr_gap_limit_tb.sv`` (DROPPED
+                 the stream: DROPPED reads 34,948, since     never counted, a word offered 100 ns or more  exact after a pause); the window itself is
+                 the hold begins before the last counts      before it always is (specification 4.5,       argued from the crossing's stages and seen
+                 cross                                       interface 1.2)                                4 to 5 words short in the review simulation
+DR-40  medium    no test reached the gap limit: with         a directed test drives 2^33 - 1 and 2^33      ``make gap-limit``, also an extra bench of
+                 ``gap_limit`` stuck at 0 every run passes   ticks through the record ports                both sign-off configurations
+DR-41  low       ``acq_alive_reg`` listed as a reset         listed as a synchronizer crossing, with its   crossings check, run r33
+                 crossing, which it no longer is             reason and the SDC comment updated
+DR-42  low       a lost quad at tile k and another quad      the text states three tiles; the top's        review simulation of one quad
+                 with its time base at address 0 of tile     modulo-8 test holds up to three (comment      (``status_tiles`` 3 to 2); the modulo-8 test
+                 k+3: the quads are three tiles apart, not   only in ``dcr_top_capture.v``)                argued by reading
+                 two as stated
 =====  ========  ==========================================  ============================================  ============================================

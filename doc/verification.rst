@@ -190,9 +190,12 @@ which only the scan shift simulation drives.
 The weaknesses below were found by review and are not fixed. Each is also
 a row of the design review table.
 
-* The gap register counts modulo 2^33, so an overload that drops words
-  for 2^33 ticks or more shifts that quad by 2^33 / W columns against the
-  others (DR-26).
+* A gap of 2^33 ticks loses the quad's stream (DR-26, fixed in release
+  1.2). The directed test places an acquisition reset in the cycle of the
+  losing drop and the cycle after, but a raster reset only a few cycles
+  after the loss, and it never meets a stop in the last open cycle of the
+  write side, whose outcome the interface leaves free. Those cases rest on
+  the review's simulation of one quad (design review, DR-38 to DR-42).
 * The race between a pointer and its flag across the clock boundary is
   argued from stage counts and delay bounds, not simulated.
 * An asynchronous reset acts in simulation only on its falling edge. The
@@ -340,3 +343,43 @@ close returns to tile A and the drain has started that tile a cycle late.
 No assertion fails there, because the tile really is not free yet. The
 system testbench passes on that copy as well. With ``LOOKAHEAD`` 2 the
 harness passes.
+
+8 Gap limit test
+================
+
+``scripts/gap_limit.sh`` builds ``verif/dcr_gap_limit_tb.sv`` with the
+whole top, the reference model and the quad's assertions, and prints PASS
+or FAIL. It is also an extra bench of both sign-off configurations, so its
+run counts for coverage and mutants, though not at a release. To drop
+every word of an overload, the test first holds the quad back: its records
+fill both tiles while the other quads stay in their first tile, so the
+drain cannot take a tile, and null words then fill its list. Only then do
+the time-carrying words come, so the gap is exactly their sum. Its
+captures are listed below.
+
+==============================================  ==========================================================
+capture                                         checks
+==============================================  ==========================================================
+quad 0 at 2^33 - 1, then one tick more          LOST 0 at 2^33 - 1 (34,953 words), then 0001; OVERFLOW;
+                                                DROPPED without the losing word; no word taken after it;
+                                                the other quads held at two tiles; RUNNING and
+                                                ``rec_armed`` stay 1; every column after the stop
+quad 2 at 2^33 in one step, most advanced       LOST 0100; the lost quad's open tile not sent
+start after a loss                              LOST and OVERFLOW 0; every column and counter exact
+quad 3 at 2^33 - 1 repaired at W = 65,535       all 132,608 columns equal the model's; CONSUMED by the
+                                                repair rule; LOST 0
+losing drop and ``rst_acq_n``, same cycle       as the reset alone: the capture stops, LOST 1111, whole
+                                                tiles, the next start needs RUN from 0 to 1
+losing drop and ``rst_acq_n``, next cycle       as above
+quads 0 and 3 lost in one cycle                 both LOST bits; both quads' columns empty after the loss
+loss, then ``rst_raster_n``                     LOST, counters and ``col_valid`` 0; no start without RUN
+                                                from 0 to 1
+start after the raster reset                    every quad takes words from the first armed cycle
+==============================================  ==========================================================
+
+The run simulates 4.33 ms in about 8 s. On release 1.1's RTL it fails with
+55 errors, the first at the LOST check of the first capture
+(``make gap-limit-release-1-1`` requires that). The three reset captures
+pass on release 1.1's RTL as well, as they should, since their outcome is
+that of the reset alone.
+

@@ -17,9 +17,10 @@ odb   = "build/top/final.odb"
 gds   = "build/top/final.gds"
 
 # Release 1.2 keeps release 1.1's routed top. Only the quads' views and
-# GDS beneath it change.
+# GDS beneath it change. The start is release 1.1's DEF, since sign-off
+# refuses a start that is the final database's own file.
 [frozen]
-start = "build/base/build/top/final.odb"
+start = "build/base/build/top/final.def"
 keep  = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # The gap limit of DR-26 through the record ports
