@@ -45,3 +45,28 @@ check-base: $(BASE_TOP)/final.gds
 	    else echo "FAIL  $$file: sha256 $${sum:-missing}, release 1.1 has $${entry#*:}"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# ECO slack report
+# ----------------------------------------------------------------------------
+
+# Slack by register family on sign-off's extraction of release 1.1's
+# routed quad and of release 1.2's
+ECO_REPORT       := build/checks/eco_slack
+BASE_QUAD_SPEF   := $(BASE_SRC)/build/signoff/dcr_quad.extract/parasitics
+RELEASE_QUAD_SPEF = build/signoff/dcr_quad.extract/parasitics
+
+define eco_slack
+	@mkdir -p $(ECO_REPORT)/$(1)
+	SLACK_DB=$(2) SLACK_SPEF_DIR=$(3) LEVEL_SETUP=flow/dcr_quad/setup.tcl BUILD_DIR=$(ECO_REPORT)/$(1) \
+	    $(OPENROAD) scripts/eco_slack.tcl > $(ECO_REPORT)/$(1).log 2>&1 \
+	    || { tail -20 $(ECO_REPORT)/$(1).log; exit 1; }
+	@sed -n '/^Slack by family/,$$p' $(ECO_REPORT)/$(1).log | tee $(ECO_REPORT)/$(1).txt
+	@test -s $(ECO_REPORT)/$(1).txt || { echo "no slack table in $(ECO_REPORT)/$(1).log"; exit 1; }
+endef
+
+.PHONY: eco-report
+
+eco-report: $(BASE_TOP)/final.gds build/quad/final.odb
+	$(call eco_slack,before,$(BASE_QUAD)/final.odb,$(BASE_QUAD_SPEF))
+	$(call eco_slack,after,build/quad/final.odb,$(RELEASE_QUAD_SPEF))

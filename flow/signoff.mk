@@ -92,6 +92,7 @@ signoff:
 	    wait $$quad; quad_status=$$?; cat $(SIGNOFF_LOGS)/quad-signoff.make.log; \
 	    [ $$top -eq 0 ] && [ $$quad_status -eq 0 ]
 	$(MAKE) top-signoff
+	$(if $(filter eco,$(RELEASE_FROM)),$(MAKE) --no-print-directory eco-report)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for check in $(OWN_CHECKS); do \
 	    rm -f $(SIGNOFF_LOGS)/$$check.status; \
