@@ -143,3 +143,16 @@ quad-final-pictures: $(QUAD_BUILD)/final.odb flow/lib/picture.py flow/lib/placem
 	    $(OPENROAD) flow/lib/placement_shapes.tcl > $(QUAD_BUILD)/logs/final_pictures.log 2>&1
 	$(PYTHON_EXE) flow/lib/picture.py placement $(QUAD_BUILD)/images/final.shapes $(QUAD_BUILD)/images/final_place.png
 	$(PYTHON_EXE) flow/lib/picture.py layers $(QUAD_BUILD)/final.def $(QUAD_BUILD)/images/final_layers.png $(QUAD_LEFS)
+
+# The gap limit ECO's cells beside the write side's registers, in magenta
+# (the buffer beside acq_alive_reg lies outside the window)
+ECO_WINDOW := 727 1235 847 1295
+
+.PHONY: quad-eco-picture
+
+quad-eco-picture: $(QUAD_BUILD)/final.odb flow/lib/picture.py flow/lib/placement_shapes.tcl
+	@mkdir -p $(QUAD_BUILD)/images
+	PICTURE_DB=$< PICTURE_SHAPES=$(QUAD_BUILD)/images/eco.shapes PICTURE_WINDOW="$(ECO_WINDOW)" PICTURE_MARK='eco_*' \
+	    $(OPENROAD) flow/lib/placement_shapes.tcl > $(QUAD_BUILD)/logs/eco_picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py placement $(QUAD_BUILD)/images/eco.shapes $(QUAD_BUILD)/images/eco_place.png
+

@@ -26,6 +26,7 @@ KINDS = {
     "flop":   (3, 0xE0A020, 0xE0A020),
     "buffer": (4, 0xC04040, 0xC04040),
     "pin":    (5, 0xFFFFFF, 0xFFFFFF),
+    "marked": (6, 0xFF40FF, 0xFFFFFF),
 }
 
 

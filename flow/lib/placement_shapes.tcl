@@ -6,13 +6,41 @@ read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set out [open $::env(PICTURE_SHAPES) w]
 
+# A window in um (PICTURE_WINDOW) draws that part alone, clipped, and cells
+# whose names match PICTURE_MARK get a colour of their own
 set die [$block getDieArea]
-puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set window [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {[info exists ::env(PICTURE_WINDOW)] && $::env(PICTURE_WINDOW) ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set window [lmap value $::env(PICTURE_WINDOW) {expr {round($value * $dbu)}}]
+}
+lassign $window window_x0 window_y0 window_x1 window_y1
+set mark ""
+if {[info exists ::env(PICTURE_MARK)]} {
+    set mark $::env(PICTURE_MARK)
+}
+puts $out "die $window_x0 $window_y0 $window_x1 $window_y1"
 
+proc clipped {box} {
+    set x0 [expr {max([$box xMin], $::window_x0)}]
+    set y0 [expr {max([$box yMin], $::window_y0)}]
+    set x1 [expr {min([$box xMax], $::window_x1)}]
+    set y1 [expr {min([$box yMax], $::window_y1)}]
+    if {$x0 >= $x1 || $y0 >= $y1} {
+        return {}
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Fill cells are left out, so that free rows show as free
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set box [$inst getBBox]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set box [clipped [$inst getBBox]]
+    if {$box eq ""} continue
+    if {$mark ne "" && [string match $mark [$inst getName]]} {
+        set kind marked
+    } elseif {[$master isBlock]} {
         set kind macro
     } elseif {[$master isSequential]} {
         set kind flop
@@ -21,14 +49,17 @@ foreach inst [$block getInsts] {
     } else {
         set kind logic
     }
-    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    puts $out "$kind $box"
 }
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            set box [clipped $box]
+            if {$box ne ""} {
+                puts $out "pin $box"
+            }
         }
     }
 }
