@@ -4,11 +4,13 @@ luzern-dcr integration notes
 
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
-needs beyond the interface document. Release 1.1 is signed off at both
-levels by run r32, and every figure below is that run's unless it names
-another. The views described here were built by ``make handoff`` from the
-top's layout of run r32 and that run's sign-off
-(``runs/r32_handoff_manifest.txt``).
+needs beyond the interface document. Release 1.2 is signed off at both
+levels by run r33. Its top is release 1.1's routed top (run r32) with the
+gap limit ECO in each quad. The figures below that name run r33 were
+measured in that run; those that name run r32 were not measured again.
+The views described here were built by ``make handoff`` from the top's
+layout of run r33 and that run's sign-off
+(``runs/r33_handoff_manifest.txt``).
 
 1 Views
 =======
@@ -38,7 +40,7 @@ view                            contents
 ``MANIFEST``                    size, SHA-256 and source of every view
 ==============================  ==========================================================
 
-The timing models of run r32 were written with the same timing views of
+The timing models of run r33 were written with the same timing views of
 the quad that the top's sign-off read. The manifest of the views is kept
 with the run records.
 
@@ -66,7 +68,7 @@ rule reports   Each names its block and passes every rule with a count of 0.
 
 The model and the top's own timing come from the same timer and the same
 parasitics, so the 20 ps tolerance only covers the linear interpolation of
-an output table at the port's own wire load. The models of run r32 matched
+an output table at the port's own wire load. The models of run r33 matched
 to 2.6 ps at most at the slow corner. In run r19 the fast model offered as
 the slow one was off by up to 3.9 ns, and a model written with estimated
 wires and ideal clocks by 0.10 ns or more on every arc. A change of a few
@@ -121,7 +123,7 @@ TopMetal2                   both          4.00 um from 2.00
 Every fourth Metal5 track, at y = k x 1.68 um from the block's origin, is
 kept free of signals, straps and pins over the whole outline for the
 chip's acquisition-to-display routes. There are 1,073 such tracks, from
-y = 0 to y = 1,800.96 um. The rule checks of run r32 found no shape of
+y = 0 to y = 1,800.96 um. The rule checks of run r33 found no shape of
 the top or of a quad within 0.31 um (a minimum-width wire plus the
 minimum spacing) of any of them.
 
@@ -129,6 +131,18 @@ In the abstract, Metal5 is obstructed in bands between the reserved tracks,
 each band ending 0.34 um from a track's centre. A 0.20 um wire on the track
 then keeps 0.24 um, the spacing of a wide shape, from the bands. Every other
 routing layer is obstructed over the whole outline.
+
+2.4 Design rules
+----------------
+
+Sign-off's DRC runs the kit's main rules at each level. The kit's extra
+rules, which a release run leaves out for blocks of over 10,000 cells,
+were run once on release 1.2's GDS of each level (run r33): 862 rules
+against the main set's 590, with no marker at the quad and none at the
+top, where each quad is a black box judged by its own run. The same runs on release 1.1's GDS (run
+r32) found no marker either, so no open item stands in release 1.1's
+layers. Density and fill are the chip's (``[decks] density`` was not
+run).
 
 3 Pins
 ======
@@ -180,14 +194,14 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.490 ns      flat timing, run r32
+clk_raster insertion delay from the pin,   5.1 ns       3.490 ns      flat timing, run r33
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.640 ns      flat timing, run r32
-clk_raster mean arrival at the registers                3.174 ns      sign-off of the top, run r32
-clk_raster skew, as sign-off reports it                 0.416 ns      sign-off of the top, run r32
-clk_raster skew at the port registers      0.5 ns       0.162 ns      sign-off of the top, run r32
-clk_acq mean arrival at the registers                   2.539 ns      sign-off of the top, run r32
-clk_reg mean arrival at the registers                   0.989 ns      sign-off of the top, run r32
+clk_raster skew over the same registers    0.7 ns       0.640 ns      flat timing, run r33
+clk_raster mean arrival at the registers                3.174 ns      sign-off of the top, run r33
+clk_raster skew, as sign-off reports it                 0.416 ns      sign-off of the top, run r33
+clk_raster skew at the port registers      0.5 ns       0.162 ns      sign-off of the top, run r33
+clk_acq mean arrival at the registers                   2.539 ns      sign-off of the top, run r33
+clk_reg mean arrival at the registers                   0.989 ns      sign-off of the top, run r33
 =========================================  ===========  ============  =====================================
 
 The chip balances its own raster tree against the 3.490 ns insertion
@@ -235,7 +249,9 @@ The timing models give the same ports against the clock pins, as setup
 and hold constraints and as clock-to-output delays with an output load
 table. They carry no on-chip variation and no clock uncertainty, which
 the chip adds itself. The model figures at the slow corner are listed below
-(run r32, outputs at their own wire load).
+(run r32, outputs at their own wire load). The slow model of run r33
+differs from run r32's by at most 0.017 ns in any table value, so the
+ranges hold to that.
 
 =====================================  ==================  ==================  ====================
 ports                                  setup (ns)          hold (ns)           clock to output (ns)
@@ -266,7 +282,7 @@ northmost of each 5 um wide. The chip's grid must feed both ends of every
 strap, at the west and east edges.
 
 The power of the testbench's sustained workload at the typical corner is
-given below (sign-off of the top, run r32). It is an estimate, since the
+given below (sign-off of the top, run r33). It is an estimate, since the
 quads' share is taken from the quad's timing views rather than from the
 quads' layout.
 
@@ -287,8 +303,8 @@ to the strap ends is not part of this budget.
 =======  ===========  ==========  ====================================
 level    share        measured    source
 =======  ===========  ==========  ====================================
-quad     2.0%         0.15%       sign-off of the quad, run r32
-top      1.0%         0.09%       sign-off of the top, run r32, estimate
+quad     2.0%         0.15%       sign-off of the quad, run r33
+top      1.0%         0.09%       sign-off of the top, run r33, estimate
 =======  ===========  ==========  ====================================
 
 7 Resets and start
@@ -340,8 +356,9 @@ through and every clock gate is enabled. In functional use both controls
 are held at 0, ``scan_in`` is ignored and ``scan_out`` must not be used.
 
 The chains are listed below. Their lengths are from the scan stage of each
-level in run r32, and the scan shift script shifted a pattern through
-every chain of both routed netlists of that run.
+level in run r32, whose netlists release 1.2 keeps but for the ECO's
+gates, and the scan shift script shifted a pattern through every chain of
+both routed netlists of run r33.
 
 ==================  ==========  ==============  =========================================
 chains              clock       flip-flops      contents
@@ -356,7 +373,7 @@ chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode the
-top's sign-off (run r32) met setup with 2.823 ns and hold with 0.030 ns of
+top's sign-off (run r33) met setup with 2.823 ns and hold with 0.030 ns of
 slack.
 
 9 Front end and compositor

@@ -775,5 +775,8 @@ release 1.0's pipeline at 5, which the new one matches in area. Scan
 insertion lets up to eight SRAM pins that are held constant share one tie
 cell (155 tie cells in place of 931), and the routed quad of run r32
 holds 21,899 cells of 390,087 um2, 52.90% of the core less macros and
-halos, within a point of its 52% (section 5.1). The top synthesizes to
+halos, within a point of its 52% (section 5.1). Release 1.2 adds the gap
+limit's eight cells to it and removes one tie cell as an ECO (run r33:
+21,906 cells of 390,167 um2, 52.91%). Its RTL alone synthesizes to
+16,526 cells, since the synthesis maps the whole quad anew. The top synthesizes to
 4,952 cells (run r13). No logic was added to reach a planned size.

@@ -122,7 +122,9 @@ simulation.
 
 At ``LOOKAHEAD`` 5 the top's mutant draw of the sign-off command catches
 26 of 30 mutants over all modules and 19 of 20 in control logic (runs r31
-and r32). Four mutants of earlier draws are caught by directed cases. A
+and r32, and run r33's release run). With the gap limit test as an extra
+bench, run r33's ``make signoff`` caught 27 of 30; a release run leaves
+extra benches out. Four mutants of earlier draws are caught by directed cases. A
 record consumed into the last open column while both tiles are full must close every column before it once the tiles
 drain, with no later record (``flush``). Every quad is overloaded at
 W = 65,535 with dropped words whose deltas set bit 9 in the first three
@@ -174,6 +176,13 @@ r32), and leaves the same six survivors:
 * ``dcr_quad_control.v``, the drained flag inverted in FLUSH: in the top it
   only moves the end of the stop's wait for every quad by about a cycle,
   and no column or counter changes.
+
+In run r33, with the gap limit of release 1.2 in ``dcr_quad_list_write.v``,
+the draw changed and catches 28 of 30 and 17 of 20. The drained-flag
+mutant is no longer among the survivors, and the other five remain. Two
+mutants of the draw lie in the new logic (``~gap_limit`` held at 0 in the
+next ``acq_alive``, and the next ``write_open`` held at 0), and the
+system testbench catches both.
 
 All of these rest on reasoning, not on a proof. Coverage of the RTL in
 sign-off run r14 is 99.5% of lines and 98.1% of branches at the quad's

@@ -86,4 +86,11 @@ r32  quad   make signoff from an  +0.024     0.000     +0.008  0         0    21
             empty build folder,
             release 1.1
 r32  top    same make signoff     +0.314     0.000     +0.030  0         0    11,392      282,083      ``r32_release_run.rst``
+r33  quad   gap limit ECO on      +0.024     0.000     +0.008  0         0    21,906      390,167      ``r33_gap_limit_eco.rst``
+            r32's quad, make
+            signoff from an empty
+            build folder,
+            release 1.2
+r33  top    same make signoff     +0.314     0.000     +0.030  0         0    11,392      282,083      ``r33_gap_limit_eco.rst``
+            (r32's top)
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

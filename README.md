@@ -10,16 +10,22 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r32), four quads along the north edge, the top's logic in the south strip](runs/img/r32_top_final.png)
+![dcr_top routed (run r33), four quads along the north edge, the top's logic in the south strip](runs/img/r33_top_final.png)
 
-Release 1.1 is **signed off**. One `make signoff` of commit e3d88fc from
-an empty build folder (run r32) gives SIGNOFF PASS at `dcr_quad` (29
-checks) and at `dcr_top` (30 checks, `levels` among them), and
-`signoff run --release` passes at both levels on that build. Every own
-check of the project passes on the same run: flat timing across both
-levels, the manufacturability rule check of both routed databases, the
-outline, the pin order, scan shift through every chain and the close
-latency. The hand-off views were built from that run.
+Release 1.2 is **signed off**. It adds one function to release 1.1: a
+quad whose gap of dropped time reaches 2^33 ticks now loses its stream
+and sets LOST, where release 1.1 repaired the gap modulo 2^33 and shifted
+that quad's columns against the others' with no flag (DR-26). The change
+is a functional ECO on release 1.1's routed quad, so release 1.1's closure
+is kept. One `make signoff` of commit ad3da72 from an empty build folder
+(run r33) gives SIGNOFF PASS at `dcr_quad` and at `dcr_top`, with
+`frozen` and `equiv` among the checks, and `signoff run --release` passes
+at both levels on that build. Every own check of the project passes on
+the same run: flat timing across both levels, the manufacturability rule
+check of both routed databases, the outline, the pin order, scan shift
+through every chain, the close latency, the gap limit test and the check
+that the base is release 1.1 bit for bit. The hand-off views were built
+from that run.
 
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
 once. The quad's raster pipeline was therefore redesigned at the same
@@ -39,7 +45,7 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r32 are
+The targets of the specification against the figures of run r33 are
 listed below. Slack is sign-off's, at the slow corner with maximum RC.
 
 | target | limit | measured | source |
@@ -50,7 +56,7 @@ listed below. Slack is sign-off's, at the slow corner with maximum RC.
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 52.90% of the core less macros and halos, routed (21,899 cells, 390,081 um2) | outline check |
+| quad utilization | 52% | 52.91% of the core less macros and halos, routed (21,906 cells, 390,167 um2) | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
 | raster insertion delay | at most 5.1 ns | 3.490 ns, flat timing | flat timing |
@@ -60,9 +66,78 @@ listed below. Slack is sign-off's, at the slow corner with maximum RC.
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.0%, top 99.7% and 98.7% | sign-off |
-| mutants caught | 85% of all, 70% in control logic | quad 28 and 16 of 30 and 20, top 26 and 19 of 30 and 20 | sign-off |
-| quad size | about 16,000 cells | 16,382 cells synthesized | sign-off |
+| mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 19 of 30 and 20 (26 of 30 at the release run, which leaves the gap limit test out) | sign-off |
+| quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL (the routed quad is release 1.1's, 16,382 at its synthesis, with the ECO) | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,952 cells synthesized | sign-off |
+
+## Release 1.2
+
+Release 1.2 is commit ad3da72, built by run r33 with one `make signoff`
+from an empty build folder in a fresh clone, followed by
+`signoff run --release` at both levels and `make handoff HANDOFF_RUN=r33`.
+The commits after it change the documents, the run records, the
+placement pictures and CI's floorplan check (below).
+
+The function changed is the quad's gap limit (DR-26; specification,
+sections 2.3 and 4.5; interface, sections 1.2 and 2.4). A dropped word
+that brings a quad's gap to 2^33 ticks closes its write side and lowers
+its acquisition-alive flag, which the raster side takes as it takes an
+acquisition reset: LOST is set, the list and record window are discarded,
+and the columns of all four quads stay aligned. The RTL of the top is
+unchanged but for one comment. `verif/dcr_gap_limit_tb.sv` drives the
+overload through the record ports (`make gap-limit`), and it fails on
+release 1.1's RTL at the LOST check (`make gap-limit-release-1-1`).
+
+`make signoff` obtains release 1.1 from the repository's own history: it
+extracts commit e3d88fc with `git archive` into `build/base` and builds
+both levels there with that commit's own Makefile. `check-base` then holds
+the base's quad DEF and netlist and the top's DEF and netlist to the
+SHA-256 of run r32's, and they match. The quad's final database is
+`flow/stages/function_eco.tcl` with the edits of
+`flow/dcr_quad/function_eco.tcl` on that routed quad. The top's database
+is release 1.1's, and only the quad's views and GDS under it are new.
+`RELEASE_FROM=flow` builds both levels from the current sources instead.
+
+The ECO's figures, as sign-off's `frozen` check counted them against
+release 1.1's quad, and its slack before and after on sign-off's own
+extraction of each quad, are listed below (run r33).
+
+| figure | value |
+|---|---|
+| cells added | 8 (`sg13g2_buf_4`, `nand3_1`, `inv_1`, `mux2_1`, two `and2_1`, `a21o_2`, `a21o_1`) |
+| cells removed | 1 (the tie cell on `acq_alive_reg`'s D pin) |
+| cells resized or moved | 0 |
+| nets rerouted | 20, as sign-off counted them (the ECO freed the wires of 16 nets, one of which it then removed, and the router moved neighbours' wires as well) |
+| `write_open_reg` setup | +4.700 ns before, +1.408 ns after |
+| `acq_alive_reg` setup | none before (tied), +1.109 ns after |
+| acquisition-alive crossing (3.0 ns bound) | +2.255 ns before, +2.222 ns after |
+| quad setup, recovery, hold | +0.024, +0.025, +0.008 ns, as in release 1.1 |
+
+The quad's `[frozen]` table keeps ports, placement, clock tree, pins, pin
+order and outline, with the removed tie cell as its one exception, and
+passes 7 of 7 items. `equiv` proves every output, all 2,669 registers and
+1,192 macro inputs of the ECO's netlist equal to the netlist synthesized
+from release 1.2's RTL. The top's `[frozen]` table keeps ports, netlist,
+logic, clock tree, placement, base layers, pins, pin order and outline
+against release 1.1's DEF (sign-off refuses a start that is the final
+database's own file), and passes 9 of 9. `levels` passes on the new quad
+GDS.
+
+Sign-off's DRC with the kit's extra rules ran once on release 1.2's GDS
+of each level (`signoff/extra_rules/`, `--only drc`): 862 rules against
+the main set's 590, with 0 markers at the quad and 0 at the top, where
+the quad is a black box judged by its own run. The same configurations
+on run r32's GDS gave 0 markers at both levels, so no marker stands in
+release 1.1's layers.
+
+A full build of release 1.2 from its own sources (`RELEASE_FROM=flow`)
+is not the release and was not run to the end. The changed RTL
+synthesizes 0.7% larger (16,526 cells against 16,382), since ABC maps the
+whole quad anew, and its placement reads 42.13% without buffers, over the
+floorplan check's window of 40.94% plus one point. CI's floorplan check
+therefore reads release 1.1's placement, which release 1.2 keeps, and the
+current RTL goes through the flow to global placement for the early
+sign-off.
 
 ## Release 1.1
 
@@ -91,8 +166,9 @@ waited on it.
 | `rtl/` | Verilog of both levels and the SRAM, clock-gate and synchronizer wrappers |
 | `model/` | reference model used by the testbench |
 | `tb/` | system testbench and the quad's close-latency harness |
-| `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and ECO scripts, constraints |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `verif/` | the quad's pipeline assertions, the tile change harness and the gap limit test |
+| `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and ECO scripts (the gap limit ECO in `flow/dcr_quad/function_eco.tcl`), constraints, release 1.1's base (`flow/release.mk`) |
+| `signoff/` | sign-off configurations, the extra-rule DRC configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and run records |
 
@@ -110,33 +186,42 @@ The test command, which CI runs, is:
     make ci
 
 It runs, side by side: `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the quad's flow from synthesis to global placement with the
-floorplan check (and that check's own failure on a database with known
-defects), the early sign-off of each level, the close-latency harness and
-the four-state reset check. It took 7 minutes (420 s) with an empty
-`HOME` in a fresh clone of the release 1.1 records' commit, on the
-15-core machine of run r32 with nothing beside it.
+at both levels (the gap limit test is an extra bench of both), the quad's
+flow from synthesis to global placement with the early sign-off of each
+level, the floorplan check (and that check's own failure on a database
+with known defects) on release 1.1's placement, which release 1.2 keeps
+and which CI builds from commit e3d88fc, the close-latency harness, the
+tile change harness, the four-state reset check and the gap limit test
+with its failure on release 1.1's RTL. CI therefore needs the
+repository's history. It took 9 minutes 20 seconds (560 s) with an empty `HOME` in a fresh
+clone of commit 4baf59a on the 15-core machine, with run r33's build
+beside it.
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF, SDC, the team's pin order file and the rule reports of both routed
 databases), checks each against the routed database, checks the placed
 pins against the pin order (`flow/dcr_top/pin_order.txt`) and then writes
-a manifest of the views (4 minutes 19 seconds for run r32, whose manifest
-is `runs/r32_handoff_manifest.txt`). `make handoff-defects` shows each of
+a manifest of the views (3 minutes 49 seconds for run r33, whose manifest
+is `runs/r33_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
-`make signoff` rebuilds both levels from synthesis to GDS (the quad with
-a timing ECO on sign-off's parasitics of its routed database, which make
-extracts first; `QUAD_ECO=0` leaves it out), runs `signoff run --record` on each level in
-both modes (the quad's run beside the top's flow; the top against the
-quad's own report, views and GDS), then, side by side, the rule checks, the
-outline check, the top's pin order check, flat timing, scan shift, each with
-its test on a bad input, and the close latency, and prints one line for each. Both levels' DRC runs
-the kit's main rules only (`[decks] extra_rules = false`), as a release
-run does for blocks of over 10,000 cells; the extra rules are not run. It
-took 55 minutes 30 seconds from an empty build folder on a machine of 15
-cores (run r32, the quad's detailed routing 20 minutes of it). A build folder
+`make signoff` builds release 1.1's two levels from synthesis to GDS
+from commit e3d88fc (above), holds them to run r32's SHA-256, runs the
+gap limit ECO on the quad and streams the top's GDS again with the new
+quad in it. It then runs `signoff run --record` on each level in both
+modes (the quad's run beside the top's GDS; the top against the quad's
+own report, views and GDS), writes the ECO's slack by register family
+before and after (`scripts/eco_slack.tcl`), then, side by side, the rule
+checks, the outline check, the top's pin order check, flat timing, scan
+shift, each with its test on a bad input, the close latency, the gap
+limit test and the base check, and prints one line for each. Both levels'
+DRC runs the kit's main rules only (`[decks] extra_rules = false`), as a
+release run does for blocks of over 10,000 cells; `signoff/extra_rules/`
+holds the configurations that add the extra rules, which run r33 ran
+once on each level. It took 1 hour 6 minutes 35 seconds from an empty
+build folder on the 15-core machine (run r33), with CI and a DRC run
+beside it for part of the time. A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
 only the stages whose inputs a later commit changed.
