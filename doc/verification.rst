@@ -199,12 +199,12 @@ which only the scan shift simulation drives.
 The weaknesses below were found by review and are not fixed. Each is also
 a row of the design review table.
 
-* A gap of 2^33 ticks loses the quad's stream (DR-26, fixed in release
-  1.2). The directed test places an acquisition reset in the cycle of the
-  losing drop and the cycle after, but a raster reset only a few cycles
-  after the loss, and it never meets a stop in the last open cycle of the
-  write side, whose outcome the interface leaves free. Those cases rest on
-  the review's simulation of one quad (design review, DR-38 to DR-42).
+* The gap limit's directed test (DR-26) places an acquisition reset in
+  the cycle of the losing drop and the cycle after, but a raster reset
+  only a few cycles after the loss, and it never meets a stop in the last
+  open cycle of the write side, whose outcome the interface leaves free.
+  Those cases rest on the review's simulation of one quad (design review,
+  DR-38 to DR-42).
 * The race between a pointer and its flag across the clock boundary is
   argued from stage counts and delay bounds, not simulated.
 * An asynchronous reset acts in simulation only on its falling edge. The

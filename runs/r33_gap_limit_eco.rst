@@ -50,7 +50,10 @@ so that the crossing's 3.0 ns bound sees no long wire. The flow then read
 whose names equalled their output nets' (Yosys refused the netlist in
 sign-off's equivalence check); the stage now rejects such names.
 
-The patch adds eight cells and removes the tie cell:
+The patch adds no register, so the clock tree and the scan chains stay
+as they are, and no new cell has five or more signal pins, so the
+padding rule asks nothing of them; the legalizer keeps the padding of the
+cells around them. The patch adds eight cells and removes the tie cell:
 
 ==========================  ===============  =============================================
 cell                        master           function
