@@ -193,9 +193,9 @@ with known defects) on release 1.1's placement, which release 1.2 keeps
 and which CI builds from commit e3d88fc, the close-latency harness, the
 tile change harness, the four-state reset check and the gap limit test
 with its failure on release 1.1's RTL. CI therefore needs the
-repository's history. It took 9 minutes 20 seconds (560 s) with an empty `HOME` in a fresh
-clone of commit 4baf59a on the 15-core machine, with run r33's build
-beside it.
+repository's history. It took 8 minutes 17 seconds (497 s) with an empty `HOME` in a fresh
+clone of commit 9b6ed76, the release 1.2 records' commit, on the 15-core
+machine with nothing beside it.
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
