@@ -65,7 +65,7 @@ listed below. Slack is sign-off's, at the slow corner with maximum RC.
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
-| RTL coverage | 90% of lines and branches | quad 99.5% and 98.0%, top 99.7% and 98.7% | sign-off |
+| RTL coverage | 90% of lines and branches | quad 99.5% and 98.1%, top 99.7% and 98.7% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 19 of 30 and 20 (26 of 30 at the release run, which leaves the gap limit test out) | sign-off |
 | quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL (the routed quad is release 1.1's, 16,382 at its synthesis, with the ECO) | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,952 cells synthesized | sign-off |
