@@ -16,7 +16,13 @@ write side alone against the release 1.1 module and a model of the gap
 (gaps of 2^33 - 1 and 2^33 ticks, repairs and drops together), and one
 quad with the loss meeting a stop, a flush, each reset and the next start,
 argued the loss at another quad's tile change, two quads' losses and scan
-shift by reading, and found DR-38 to DR-42. The directed test of the gap
+shift by reading, and found DR-38 to DR-42. The clock-tree plan of release
+1.3 was read by a reviewer new to it, against the budgets and between the
+levels, before design work, which found DR-43 to DR-46. A second reader
+worked the written tree plan (specification, section 5.4) through the
+longest and shortest branches, hold at the SRAMs and the snapshot copies,
+the top's balance, the clock slew, scan shift and the fanout limit, with
+the tree-stage figures of run r34, and found DR-47 to DR-54. The directed test of the gap
 limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
@@ -180,4 +186,62 @@ DR-42  low       a lost quad at tile k and another quad      the text states thr
                  with its time base at address 0 of tile     modulo-8 test holds up to three (comment      (``status_tiles`` 3 to 2); the modulo-8 test
                  k+3: the quads are three tiles apart, not   only in ``dcr_top_capture.v``)                argued by reading
                  two as stated
+DR-43  high      outside the clock group a quad draws        the window holds and bounds what the trees    runs r34 (tree stage), r35 (routed trial)
+                 15.15 mW, so 20.5 mW needs the trees at     give back; the quad's target is 21.5 mW;
+                 5.35 mW, which removes about 21,000 um2     the placement window is derived from 52%
+                 of buffers and takes the routed quad from   and the new tree's growth and fails on a
+                 about 53.5% to 50.7%, under the 51% floor   placement outside it (``make
+                                                             check-floorplan-defects``)
+DR-44  high      an x4 buffer is about 0.04 ns slower than   the flat insertion delay and the top's three  runs r35 and r36 (flat timing, sign-off of
+                 an x16 on its load; over about six stages   mean arrivals stay within 0.05 ns of          the top), timing models compared with run
+                 at each level the flat insertion moves      release 1.2's; the delay comes out of tree    r33's
+                 from 3.490 to about 3.85 ns, and the        depth and delay buffers (specification
+                 chip's balance and the port budgets that    5.4)
+                 count from the mean arrivals shrink
+DR-45  medium    the block's power_mw is the top's own       the top's goal is its own power, power_mw     sign-off goals of the top, runs r35 and r36
+                 11.93 mW plus four quads, so quads at       less macro_power_mw, at most 9.5 mW; the
+                 19.89 mW meet a block target with the       block figure is recorded only
+                 top's 903 x16 buffers untouched
+DR-46  medium    the top modelled each quad's registers as   the estimate takes the routed quad's own      runs r34 and r35 (``report_branches`` with
+                 one point 1.55 ns behind its pin: at        register arrivals, written beside its slow    the quad's arrivals), flat timing of r35
+                 release 1.1's tree stage it read 0.368 ns   view, and one flat iteration on routed
+                 of skew against 0.640 ns flat after         databases comes before skew and insertion
+                 routing                                     are judged
+DR-47  high      the trial tree put the quad's raster        a tree window of 1.48 to 2.18 ns at slow,     run r34 (trials T12 to T15); the window check
+                 registers at 1.558 to 2.389 ns at slow      derived from release 1.2's flat figures,      fails the tree stage outside it
+                 against 1.503 to 2.060 for release 1.2:     fails the tree stage; the 231-register
+                 the quad's latest register lands near 3.75  boundary branch goes back to the tree
+                 ns flat and the flat skew near 0.87 ns      builder (specification 5.4.2)
+DR-48  high      gate alignment returned without a word      a step that overshoots gets a delay cell      run r34 (T13 onwards: every branch within
+                 when no net up the tree had a load to       of about 0.23 ns ahead of the gate; the       its limits, logged); the tree window of
+                 spare, and the drain queues stayed 0.37     search goes up to three levels for a net      DR-47
+                 ns late and the compare boundary 0.21 ns    with a spare load
+                 late, which moves the capture clock of
+                 the boundary-to-flag paths 0.43 ns early
+DR-49  high      the top's balance stopped within 0.115 ns   the balance asks for the offsets that         runs r34 (TOP3) and r35 (sign-off mean
+                 of 1.55 ns, while the 3.174 ns mean rests   release 1.2's tree stage reached (1.635 and   arrivals)
+                 on the 1.635 ns that release 1.2 reached    1.071 ns) and has an x2 buffer as its
+                                                             finest step, 0.10 ns
+DR-50  medium    aligning the top's snapshot gate can move   all top gates align as in the quad: at the    runs r34 (TOP2 against TOP3) and r35 (flat
+                 the block's latest register, and so the     tree stage this kept the top's latest         insertion)
+                 flat insertion, by a tree level             register 0.05 ns from release 1.2's, and
+                                                             leaving the snapshot where the tree builder
+                                                             put it left it 0.14 ns later
+DR-51  medium    an SRAM clock joins the nearest ungated     not changed: the hold repair mends each       run r35 (hold at the fast corner at the
+                 leaf by distance only, which can leave      input at both corners, as in releases 1.1     SRAM inputs)
+                 its inputs 0.15 ns early at fast and about  and 1.2
+                 0.55 ns short of hold before repair
+DR-52  medium    the snapshot copies are aligned on means    not changed: release 1.2's rule, whose hold   run r35 (hold at the snapshot copies)
+                 with 0.1 ns of lateness allowed, while      at the copies is measured at sign-off
+                 each copy takes its counter's output
+                 directly
+DR-53  medium    the quad holds its utilization window       no fix: the window of the specification       runs r34 and r35 (utilization); the quiet
+                 only because the quiet branches keep x16    holds, and sizing those branches by load      branches' share of clock power is recorded
+                 buffers; sized by load the quad falls       takes the routed quad to about 50.5% (run     in r35
+                 under 51%                                   r34, T2 and T10); no cell is added, the
+                                                             quiet branches keep release 1.2's buffers
+DR-54  low       the specification said that a late step is  the specification states the delay cells      specification 5.4.2
+                 taken back and that the only delay buffers  and the 0.15 ns limit; the power estimate
+                 are the tree builder's, while the script    counts the delay cells
+                 adds delay cells
 =====  ========  ==========================================  ============================================  ============================================

@@ -738,6 +738,119 @@ strip. The raster clock's insertion delay from the pin is at most 5.1 ns
 and its skew at most 0.7 ns over every raster register of the chip,
 measured flat with the quads' own trees.
 
+Release 1.3 keeps the trunks and rebuilds the trees below them for power.
+The chip balances its own raster tree against the block's flat insertion
+delay of 3.490 ns, and the top's port budgets count from the mean arrivals
+at its registers (``clk_raster`` 3.174 ns, ``clk_acq`` 2.539 ns,
+``clk_reg`` 0.989 ns at the slow corner, run r33). Each of these figures
+must stay within 0.05 ns, so the delay that smaller buffers add is taken
+out of the depth of the gated branches and out of the delay buffers, and
+the top's balance keeps its registers where release 1.2 had them.
+
+5.4.1 Tree loads
+~~~~~~~~~~~~~~~~
+
+A leaf drives at most 8 sinks, the fanout limit of the kit's Liberty,
+which binds clock nets too. The loads that set the buffer sizes are listed
+below, at the typical corner, where the clock slew at a register's clock
+pin must stay within 150 ps.
+
+===========================  ==============================================================
+load                         figure
+===========================  ==============================================================
+scan flip-flop clock pin     2.9 fF
+leaf net                     8 clock pins and up to about 100 um of wire, the cluster
+                             diameter, about 40 fF in all
+x4 buffer                    3.7 fF input, drives a leaf net within the slew limit, with a
+                             quarter of the x16 buffer's internal energy
+x8 buffer                    8.6 fF input, drives up to 8 buffer inputs over 150 um
+                             between tree levels
+x16 buffer                   17.0 fF input, drives the trunk segments and each tree's
+                             root net
+===========================  ==============================================================
+
+5.4.2 Quad trees
+~~~~~~~~~~~~~~~~
+
+A quad holds 2,669 flip-flops, 36 clock gates and four SRAM clock pins.
+The tree builder of release 1.2 gave every level an x16 buffer and built
+an H-tree below each clock gate, so a gate with 64 registers had 25
+buffers where 9 serve. Its trees are rebuilt as follows.
+
+==============================  ===========================================================
+part                            tree
+==============================  ===========================================================
+ports' own trees                the tree builder from the clock pins, root x16, tree
+                                levels x8, leaves x4, clusters of 8 within 100 um, buffers
+                                at most 150 um apart
+clock gates                     sinks of the ports' trees, clustered by four within 100 um
+                                so that no gate hangs on a leaf net that spans the quad
+busy gated branches             a gate that passes at least 45% of the clock's edges on the
+                                workload and drives at most 100 registers gets a compact
+                                tree: one x8 driver after the gate and x4 leaves of at most
+                                8 registers grouped by location
+other gated branches            the tree builder, sized as the ports' trees; a gate under
+                                25% of the clock's edges keeps x16 buffers throughout
+SRAM clock pins                 off the tree while it is built, then each on the nearest
+                                ungated leaf net of its clock
+gate alignment                  each gate moves up its tree until its registers are clocked
+                                at most 0.1 ns after the ungated registers of its clock; a
+                                step that leaves them more than 0.15 ns before gets a delay
+                                cell of about 0.23 ns ahead of the gate
+snapshot gate                   moves up until the snapshot copies are clocked at most 0.1
+                                ns after the counters that they copy
+tree window                     at the tree stage the quad's raster registers must lie within
+                                1.48 to 2.18 ns of the clock pin at the slow corner, or the
+                                stage fails
+==============================  ===========================================================
+
+One level of the tree builder's gate tree is 0.3 to 0.5 ns at the slow
+corner, so the alignment's delay cells are the only way to place a branch
+between two levels. They stand ahead of the gate and toggle at every clock
+edge, and the power estimate counts them. The tree window follows from
+release 1.2, whose quad read 1.50 to 2.06 ns at the tree stage. Flat, its
+earliest register stood at 2.85 ns and its latest at about 3.37 ns, under
+the top's latest at 3.49 ns. A quad register 0.17 ns later than release
+1.2's latest moves the flat insertion delay past 3.54 ns, and one 0.06 ns
+earlier than its earliest takes the flat skew past 0.7 ns. The window keeps
+about 0.05 ns inside both.
+
+The quiet branches keep their x16 buffers because the routed quad must
+stay within a point of its 52% utilization, which bounds the buffer area
+that the trees can give back (section 5.1). Their gates pass the window
+entries, the drain queues, the second drain capture, the snapshot and the
+width register, under a quarter of the edges, so that area costs little
+power, while the compact trees of the busy branches and the smaller
+buffers of the ports' trees give back the most power for each square
+micron. The workload's share of edges through each gate is taken from
+sign-off's power check of run r33 and is listed in the flow's clock
+script.
+
+5.4.3 Top trees
+~~~~~~~~~~~~~~~
+
+The trunks, their x16 buffers, the H to the quads' clock pins and the
+branch down the centre channel stay as release 1.2 built them. Below the
+strip's root the top holds 2,487 raster flip-flops, 2,058 of them behind
+clock gates, 6 acquisition and 164 register-clock flip-flops, and 27 clock
+gates (release 1.2's netlist). The top has no utilization
+target, so every gated branch that passes at least 5% of its clock's edges
+gets a compact tree as in the quad (the drain's receive entries, the
+output buffer and the held register write data). The snapshot, capture
+and start-time gates pass under 1% of the edges and hold the top's latest
+registers, which set the block's insertion delay, so they keep release
+1.2's x16 trees. The strip's own trees and the ``clk_reg`` tree take x16
+roots, x8 tree levels and x4 leaves, and the gates align with the strip's
+ungated registers as in the quad.
+
+The strip's raster and acquisition registers are then balanced behind the
+quads' clock pins by delay cells ahead of the strip's root, 1.55 ns for
+``clk_raster`` and 1.15 ns for ``clk_acq`` at the slow corner, as in
+release 1.2, so that the top's mean arrivals stay where the chip's port
+budgets count from. The flat insertion delay and skew are judged on the
+routed databases of both levels, since the tree stage models a quad by its
+timing view.
+
 5.5 Power
 ---------
 

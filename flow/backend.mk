@@ -71,19 +71,10 @@ $(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_ECO_SPEF)/parasitics/s
                          flow/dcr_quad/parasitics.tcl
 	$(call backend_stage,eco,9_eco)
 
-# Release 1.2's final database is release 1.1's with the gap limit patch
-# (flow/release.mk)
-ifeq ($(RELEASE_FROM),eco)
-$(QUAD_BUILD)/final.odb: export ECO_BASE_DB = $(BASE_QUAD)/final.odb
-$(QUAD_BUILD)/final.odb: $(BASE_QUAD)/final.gds $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
-                         flow/stages/function_eco.tcl flow/dcr_quad/function_eco.tcl
-	$(call backend_stage,function_eco,final)
-else
 $(QUAD_BUILD)/final.odb: export FINISH_FROM = $(QUAD_ROUTED)
 $(QUAD_BUILD)/final.odb: $(QUAD_BUILD)/$(QUAD_ROUTED).odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                          flow/stages/finish.tcl
 	$(call backend_stage,finish,final)
-endif
 
 $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.odb flow/stages/stream.py
 	$(PYTHON_EXE) flow/stages/stream.py $(QUAD_BUILD)/final.def $@ dcr_quad $(QUAD_LEFS) \
@@ -144,15 +135,12 @@ quad-final-pictures: $(QUAD_BUILD)/final.odb flow/lib/picture.py flow/lib/placem
 	$(PYTHON_EXE) flow/lib/picture.py placement $(QUAD_BUILD)/images/final.shapes $(QUAD_BUILD)/images/final_place.png
 	$(PYTHON_EXE) flow/lib/picture.py layers $(QUAD_BUILD)/final.def $(QUAD_BUILD)/images/final_layers.png $(QUAD_LEFS)
 
-# The gap limit ECO's cells beside the write side's registers, in magenta
-# (the buffer beside acq_alive_reg lies outside the window)
-ECO_WINDOW := 727 1235 847 1295
+# The quad's clock cells by size: x4 cyan, x8 yellow, x16 red, gates
+# magenta, delay cells white
+.PHONY: quad-clock-picture
 
-.PHONY: quad-eco-picture
-
-quad-eco-picture: $(QUAD_BUILD)/final.odb flow/lib/picture.py flow/lib/placement_shapes.tcl
+quad-clock-picture: $(QUAD_BUILD)/final.odb flow/lib/picture.py flow/lib/placement_shapes.tcl
 	@mkdir -p $(QUAD_BUILD)/images
-	PICTURE_DB=$< PICTURE_SHAPES=$(QUAD_BUILD)/images/eco.shapes PICTURE_WINDOW="$(ECO_WINDOW)" PICTURE_MARK='eco_*' \
-	    $(OPENROAD) flow/lib/placement_shapes.tcl > $(QUAD_BUILD)/logs/eco_picture.log 2>&1
-	$(PYTHON_EXE) flow/lib/picture.py placement $(QUAD_BUILD)/images/eco.shapes $(QUAD_BUILD)/images/eco_place.png
-
+	PICTURE_DB=$< PICTURE_SHAPES=$(QUAD_BUILD)/images/clock.shapes PICTURE_CLOCK=1 \
+	    $(OPENROAD) flow/lib/placement_shapes.tcl > $(QUAD_BUILD)/logs/clock_picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py placement $(QUAD_BUILD)/images/clock.shapes $(QUAD_BUILD)/images/clock_place.png

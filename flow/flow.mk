@@ -74,7 +74,7 @@ quad-place:        $(QUAD_BUILD)/5_place.odb
 QUAD_CI    := build/quad/ci
 QUAD_BAD    = $(QUAD_BUILD)/defects
 CHECK_RUN  := LEVEL_SETUP=$(QUAD_SETUP) $(OPENROAD) scripts/check_floorplan.tcl
-DEFECTS    := macro_stack pin_sides reserved_tracks scan_flops macro_halos
+DEFECTS    := macro_stack pin_sides reserved_tracks scan_flops macro_halos utilization
 
 .PHONY: check-floorplan check-floorplan-defects ci-flow
 
@@ -99,24 +99,9 @@ check-floorplan-defects: $(FLOORPLAN_DB) tests/cases/floorplan_defects.tcl
 
 # Synthesis to placement of the quad in a clean folder, then the floorplan
 # checks on the good database and on the defects
-# Release 1.2's quad is release 1.1's placement with the ECO's eight
-# cells, so with RELEASE_FROM=eco the checks read release 1.1's placement,
-# built by its own sources, while the current RTL goes through the flow to
-# global placement for the early sign-off.
-ifeq ($(RELEASE_FROM),eco)
-ci-flow: $(BASE_SRC)/Makefile
-	rm -rf $(QUAD_CI) $(BASE_SRC)/$(QUAD_CI)
-	$(MAKE) -C $(BASE_SRC) QUAD_BUILD=$(QUAD_CI) quad-place > $(BASE_SRC)/ci_place.log 2>&1 & base=$$!; \
-	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) QUAD_BUILD=$(QUAD_CI) quad-global-place; current=$$?; \
-	    wait $$base; base_status=$$?; tail -5 $(BASE_SRC)/ci_place.log; \
-	    [ $$current -eq 0 ] && [ $$base_status -eq 0 ]
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) QUAD_BUILD=$(QUAD_CI) FLOORPLAN_DB=$(BASE_SRC)/$(QUAD_CI)/5_place.odb \
-	    check-floorplan check-floorplan-defects
-else
 ci-flow:
 	rm -rf $(QUAD_CI)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) QUAD_BUILD=$(QUAD_CI) check-floorplan check-floorplan-defects
-endif
 
 # ----------------------------------------------------------------------------
 # Pictures

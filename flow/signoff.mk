@@ -32,7 +32,7 @@ SIGNOFF_COMMON := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard verif/*) $(wil
 # Quad
 # ----------------------------------------------------------------------------
 
-$(QUAD_SIGNOFF_DIR)/report.json: build/quad/final.gds build/quad/final.odb build/quad/1_synth.v \
+$(QUAD_SIGNOFF_DIR)/report.json: build/quad/final.gds build/quad/final.odb build/quad/1_synth.v $(BASE_QUAD)/2_floorplan.odb \
                                  signoff/dcr_quad.toml signoff/dcr_quad.limits.toml designs/dcr_quad.json \
                                  flow/constraints/dcr_quad.sdc $(SIGNOFF_COMMON)
 	$(call signoff_level,dcr_quad,$(QUAD_SIGNOFF_DIR))
@@ -57,7 +57,7 @@ quad-extract: $(QUAD_EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef
 # ----------------------------------------------------------------------------
 
 # The top's run reads the quad's report, views and GDS
-$(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/top/1_synth.v \
+$(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/top/1_synth.v $(BASE_TOP)/2_floorplan.odb \
                                 $(QUAD_SIGNOFF_DIR)/report.json $(QUAD_LEF) $(QUAD_LIBS) \
                                 signoff/dcr_top.toml signoff/dcr_top.limits.toml designs/dcr_top.json \
                                 flow/constraints/dcr_top.sdc $(SIGNOFF_COMMON)
@@ -74,7 +74,7 @@ top-signoff: $(TOP_SIGNOFF_DIR)/report.json
 OWN_CHECKS := check-rules check-rules-defects top-check-rules check-outline check-outline-defect \
               top-check-pin-order top-check-pin-order-defect \
               flat-timing flat-timing-defect scan-shift scan-shift-defect close-latency \
-              gap-limit gap-limit-release-1-1 $(if $(filter eco,$(RELEASE_FROM)),check-base)
+              gap-limit gap-limit-release-1-1
 
 # Both levels to a verdict, then every own check side by side, with a
 # summary at the end. A check without a status file counts as failed.
@@ -92,7 +92,6 @@ signoff:
 	    wait $$quad; quad_status=$$?; cat $(SIGNOFF_LOGS)/quad-signoff.make.log; \
 	    [ $$top -eq 0 ] && [ $$quad_status -eq 0 ]
 	$(MAKE) top-signoff
-	$(if $(filter eco,$(RELEASE_FROM)),$(MAKE) --no-print-directory eco-report)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for check in $(OWN_CHECKS); do \
 	    rm -f $(SIGNOFF_LOGS)/$$check.status; \

@@ -103,12 +103,7 @@ PIN_ORDER_BAD  = $(TOP_BUILD)/defects
 
 .PHONY: top-check-pin-order top-check-pin-order-defect
 
-# Release 1.2's top is release 1.1's, floorplan included
-ifeq ($(RELEASE_FROM),eco)
-TOP_PIN_ORDER_DB ?= $(BASE_TOP)/2_floorplan.odb
-else
 TOP_PIN_ORDER_DB ?= $(TOP_BUILD)/2_floorplan.odb
-endif
 
 top-check-pin-order: $(TOP_PIN_ORDER_DB)
 	@mkdir -p $(TOP_BUILD)/reports

@@ -62,19 +62,10 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_ECO_SPEF)/parasitics/slow
 TOP_ECO    ?= 1
 TOP_ROUTED  = $(if $(filter 1,$(TOP_ECO)),9_eco,8_route)
 
-# Release 1.2 keeps release 1.1's routed top unchanged (flow/release.mk).
-# Only the quad's GDS under it is new.
-ifeq ($(RELEASE_FROM),eco)
-$(TOP_BUILD)/final.odb: $(BASE_TOP)/final.gds
-	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	cp $(BASE_TOP)/final.def $(BASE_TOP)/final.v $(TOP_BUILD)/
-	cp $(BASE_TOP)/final.odb $@
-else
 $(TOP_BUILD)/final.odb: export FINISH_FROM = $(TOP_ROUTED)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
                         flow/stages/top_finish.tcl flow/dcr_top/trunks.tcl
 	$(call top_backend_stage,top_finish,final)
-endif
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(wildcard $(QUAD_GDS)) flow/stages/top_stream.py
 	$(PYTHON_EXE) flow/stages/top_stream.py $(TOP_BUILD)/final.def $@ dcr_top $(QUAD_GDS) $(TOP_LEFS) \

@@ -15,13 +15,19 @@ synth = "build/quad/1_synth.v"
 odb   = "build/quad/final.odb"
 gds   = "build/quad/final.gds"
 
-# Release 1.2 is release 1.1's routed quad with the gap limit patch
-# (DR-26), and files.synth is the netlist synthesized from the new RTL
+# Release 1.3 is built anew from the current RTL with new clock trees.
+# Its interface is held to the floorplan that release 1.2's database was
+# built from, that of release 1.1, built from the repository's history.
 [frozen]
-start  = "build/base/build/quad/final.odb"
-keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_list_write.acq_alive_reg_9251"]
-reason = "the patch replaces the tie cell on acq_alive_reg's D pin with the gap limit logic"
+start  = "build/base/build/quad/2_floorplan.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the clock trees of release 1.3 replace the placement, the netlist and the trees below the same interface"
+
+# Power of the clock trees of release 1.3, 16% below release 1.2's
+# 25.61 mW on the same workload and corner
+[[goal]]
+figure = "power_mw"
+max    = 21.5
 
 # The gap limit of DR-26 through the record ports, at the top level as the
 # system testbench runs the quad

@@ -16,12 +16,21 @@ synth = "build/top/1_synth.v"
 odb   = "build/top/final.odb"
 gds   = "build/top/final.gds"
 
-# Release 1.2 keeps release 1.1's routed top. Only the quads' views and
-# GDS beneath it change. The start is release 1.1's DEF, since sign-off
-# refuses a start that is the final database's own file.
+# Release 1.3 is built anew with new clock trees below the same trunks.
+# Its interface is held to the floorplan that release 1.2's top was built
+# from, that of release 1.1, built from the repository's history.
 [frozen]
-start = "build/base/build/top/final.def"
-keep  = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start  = "build/base/build/top/2_floorplan.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the clock trees of release 1.3 replace the placement, the netlist and the trees below the same interface"
+
+# The top's own power, 20% below release 1.2's 11.93 mW on the same
+# workload and corner. The block's power_mw counts each quad's own figure,
+# so it is recorded but not bounded here.
+[[goal]]
+figure = "top_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 9.5
 
 # The gap limit of DR-26 through the record ports
 [[extra_bench]]

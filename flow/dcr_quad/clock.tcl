@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 # The kit's fanout limit of 8 binds clock nets too
 set clock_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root       sg13g2_buf_16
+set tree_buffer      sg13g2_buf_8
+set leaf_buffer      sg13g2_buf_4
 set cluster_size     8
 set cluster_diameter 100
 set buffer_distance  150
@@ -36,23 +38,134 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Workload activity of the gated branches
+# ----------------------------------------------------------------------------
+
+# Clock edges through each gate over the bench's workload, as a share of its
+# clock's edges (sign-off power check of run r33), for the tree-stage power
+# estimate. The first matching pattern applies.
+set clock_ports {clk_raster clk_acq}
+set gate_activity {
+    u_column_queue.u_column_gate*   0.96
+    u_compare.u_boundary_gate*      0.49
+    u_compare.u_width_gate*         0.00
+    u_decoder.u_group_gate*         0.30
+    u_drain.g_queue*                0.12
+    u_drain.u_capture_a_gate*       0.29
+    u_drain.u_capture_b_gate*       0.20
+    u_drain.u_output_gate*          0.49
+    u_list_read.u_data_gate*        0.30
+    u_list_write.u_data_gate*       0.35
+    u_list_write.u_input_gate*      0.35
+    u_merge.g_register?\[0*        0.60
+    u_merge.g_register*             0.49
+    u_status.u_snapshot_gate*       0.01
+    u_window.g_entry*u_flag_gate*   0.55
+    u_window.g_entry*u_gate*        0.15
+}
+
+# ----------------------------------------------------------------------------
+# Busy gated branches
+# ----------------------------------------------------------------------------
+
+# A branch whose gate passes at least compact_activity of the clock's
+# edges and drives at most compact_sinks registers gets a compact tree:
+# one driver after the gate and leaves of at most cluster_size registers,
+# grouped by location. A larger branch spreads over strip A, where one
+# driver for its leaves gave 0.2 ns of spread, so it is left to the tree
+# builder with the other gated branches and the ports' own trees.
+set compact_activity 0.45
+set compact_sinks    100
+set quiet_activity   0.25
+set compact_buffers  {sg13g2_buf_4 sg13g2_buf_8}
+set compact_driver   sg13g2_buf_8
+
+proc gate_share {name} {
+    foreach {pattern activity} $::gate_activity {
+        if {[string match $pattern $name]} {
+            return $activity
+        }
+    }
+    error "no workload activity for the gate $name"
+}
+
+set tree_nets {}
+set quiet_nets {}
+set compact_gates {}
+set index 0
+foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    set net [$gclk getNet]
+    set share [gate_share [$inst getName]]
+    if {$share < $quiet_activity} {
+        lappend quiet_nets [$net getName]
+    }
+    if {$share < $compact_activity || [llength [fanout_tree_loads $net]] > $compact_sinks} {
+        lappend tree_nets [$net getName]
+        continue
+    }
+    set leaves [fanout_tree $net $cluster_size $compact_buffers gtree_$index]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [fanout_tree_loads $net] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [fanout_tree_point $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $compact_driver \
+        -location [list [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]]] \
+        -buffer_name gtree_${index}_driver -net_name gtree_${index}_driver_net
+    lappend compact_gates [$inst getName]
+    puts [format "Compact branch %s: %d buffers and a driver" [$inst getName] $leaves]
+    incr index
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
-# Non-default rules on the tree's root nets stop timing repair after the
-# tree (ODB-0445), so the tree is built without them
+# One tree build for the ports' own trees and the other gated branches,
+# with the clock gates clustered by location so that no gate hangs on a
+# leaf that spans the quad. Non-default rules on the tree's root nets stop
+# timing repair after the tree (ODB-0445), so the tree is built without
+# them. A second tree build in the same session fails its buffer
+# characterization (CTS-0065).
 clock_tree_synthesis \
-    -buf_list                     $clock_buffers \
-    -root_buf                     $clock_root \
+    -clk_nets                      [join [concat $clock_ports $tree_nets] " "] \
+    -buf_list                      $clock_buffers \
+    -root_buf                      $clock_root \
+    -tree_buf                      $tree_buffer \
+    -sink_clustering_buffer        $leaf_buffer \
     -sink_clustering_enable \
-    -sink_clustering_size         $cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter \
-    -distance_between_buffers     $buffer_distance \
-    -apply_ndr                    none
+    -sink_clustering_size          $cluster_size \
+    -sink_clustering_max_diameter  $cluster_diameter \
+    -macro_clustering_size         4 \
+    -macro_clustering_max_diameter $cluster_diameter \
+    -distance_between_buffers      $buffer_distance \
+    -apply_ndr                     none
+
+# Quiet branches pass under a quarter of the clock's edges, so their
+# buffers draw little. They keep x16 buffers throughout, as the stock tree
+# built them, and their area holds the routed quad inside its utilization
+# window.
+set quiet_buffers 0
+foreach net_name $quiet_nets {
+    foreach entry [clock_tree_cells [$block findNet $net_name] quiet] {
+        lassign $entry inst tree kind
+        if {$kind ne "buffer" || $tree ne "quiet" || [[$inst getMaster] getName] eq $clock_root} continue
+        $inst swapMaster [[ord::get_db] findMaster $clock_root]
+        incr quiet_buffers
+    }
+}
+puts "Quiet branches: $quiet_buffers buffers sized $clock_root"
 
 # Root buffers of gated clocks that the tree builder left above the fanout
 # limit are split under buffers of their own
-split_wide_clock_nets $cluster_size sg13g2_buf_16 clksplit
+split_wide_clock_nets $cluster_size $tree_buffer clksplit
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on leaf nets
@@ -118,3 +231,35 @@ set aligned_branches {
      0.1}
 }
 
+# Each gate moves up the tree until its registers are clocked no more than
+# 0.1 ns after the registers that feed them, or the ungated registers of
+# its clock where no register does. Aligned on all ungated registers
+# instead, the merge registers came 0.43 ns before the window's late
+# select registers that feed them, and setup into them read -0.178 ns
+# after routing (run r35). One level of the tree is 0.3 to 0.5 ns at the
+# slow corner, so a step that leaves them more than 0.15 ns before their
+# sources gets a delay cell of about 0.23 ns ahead of the gate.
+set align_delay sg13g2_dlygate4sd1_1
+
+# Raster registers at the slow corner after alignment, in ns behind the
+# clock pin (specification, section 5.4.2)
+set tree_window {clk_raster {1.48 2.18}}
+
+set ungated_pins {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    lassign [clock_source $iterm] port gated
+    if {$port ne "" && !$gated} {
+        dict lappend ungated_pins $port "[$inst getName]/CLK"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+    set gate [$inst getName]
+    if {$gate eq "u_status.u_snapshot_gate.u_cell"} continue
+    lassign [clock_source [$inst findITerm CLK]] port gated
+    set sinks [branch_register_pins [[$inst findITerm GCLK] getNet]]
+    lappend aligned_branches [list $gate $port $sinks [branch_source_pins $sinks $port [dict get $ungated_pins $port]] \
+        0.1 -0.15 $align_delay]
+}

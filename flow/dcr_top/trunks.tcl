@@ -6,19 +6,14 @@
 set trunk_clocks {clk_raster clk_acq}
 
 # Delay of the top's own registers behind the quads' clock pins at the slow
-# corner, as the tree stage estimates it. It stands for the depth of the
-# quad's own tree, so that the quads' registers and the top's are clocked
-# together: the middle of the routed quad's insertion range (run r09,
-# 1.645 to 2.147 ns on clk_raster, 1.025 to 1.280 ns on clk_acq), less
-# what the extracted top adds to its tree's estimate. Flat timing of run
-# r25 found the top's raster registers at 3.22 to 3.66 ns and the quads'
-# at 2.80 to 3.30 ns (skew 0.888 ns), with 1.75 ns asked, so clk_raster
-# asked 0.40 ns less, which centred the top's range on the quads'. The
-# quad's deeper tree of run r31 put its registers at 2.85 to 3.42 ns and
-# the top's at 2.68 to 3.13 ns (skew 0.744 ns) with 1.35 ns asked, so
-# clk_raster asks 0.20 ns more.
-set branch_delay(clk_raster) 1.55
-set branch_delay(clk_acq)    1.15
+# corner, as the tree stage estimates it. The top's mean arrivals, from
+# which the chip's port budgets count, come from release 1.2's tree stage,
+# which reached 1.635 ns on clk_raster and 1.071 ns on clk_acq (run r32),
+# so the balance asks for those and the top's registers stay where they
+# were whatever the quads' trees do. Release 1.1 asked for 1.55 and 1.15
+# ns with steps of 0.23 ns at the finest (history in runs r25 and r31).
+set branch_delay(clk_raster) 1.635
+set branch_delay(clk_acq)    1.071
 
 # A placed quad's views time every pin from the clock pin with no tree
 # inside, so hold from the quads into the top reads a whole tree depth too
@@ -104,9 +99,25 @@ proc leave_quad_hold {} {
 # ----------------------------------------------------------------------------
 
 # Arrivals at the quads' clock pins and at the top's own registers. At the
-# slow corner a quad's registers are taken to follow its pin by the branch
-# delay, so the chip's insertion and skew stay estimates until the routed
-# quad's views are in.
+# slow corner a quad's registers follow its pin by the routed quad's own
+# register arrivals, which its slow view's session writes beside the view,
+# so the chip's insertion and skew are estimates from the tree stage.
+proc quad_register_arrivals {clock} {
+    set file $::env(QUAD_VIEWS)/dcr_quad_slow_arrivals.txt
+    if {![file isfile $file]} {
+        error "no register arrivals of the routed quad in $file"
+    }
+    set source [open $file]
+    foreach line [split [read $source] \n] {
+        if {[lindex $line 0] eq $clock} {
+            close $source
+            return [lrange $line 1 3]
+        }
+    }
+    close $source
+    error "no $clock register arrivals in $file"
+}
+
 proc report_branches {stage} {
     set quads [quads_west_to_east]
     foreach clock $::trunk_clocks {
@@ -118,11 +129,11 @@ proc report_branches {stage} {
             puts [format "%s: %s at %s, quad pins %.3f to %.3f ns, own registers %.3f to %.3f ns (mean %.3f)" \
                 $stage $clock $corner $quad_min $quad_max $own_min $own_max $own_mean]
             if {$corner ne "slow"} continue
-            set depth $::branch_delay($clock)
-            set latest   [expr {max($own_max, $quad_max + $depth)}]
-            set earliest [expr {min($own_min, $quad_min + $depth)}]
-            puts [format "%s: %s at slow with quad trees of %.2f ns, insertion up to %.3f ns, skew %.3f ns" \
-                $stage $clock $depth $latest [expr {$latest - $earliest}]]
+            lassign [quad_register_arrivals $clock] inner_min inner_mean inner_max
+            set latest   [expr {max($own_max, $quad_max + $inner_max)}]
+            set earliest [expr {min($own_min, $quad_min + $inner_min)}]
+            puts [format "%s: %s at slow with the quads' registers %.3f to %.3f ns behind their pins, insertion up to %.3f ns, skew %.3f ns" \
+                $stage $clock $inner_min $inner_max $latest [expr {$latest - $earliest}]]
         }
     }
 }

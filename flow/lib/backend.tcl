@@ -63,15 +63,86 @@ proc mean_clock_arrival_at {pins clock} {
     return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
+# Clock pins of the registers below a gated clock net, through buffers
+proc branch_register_pins {net} {
+    set pins {}
+    foreach iterm [fanout_tree_loads $net] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$inst findITerm A] eq $iterm} {
+            # The tree builder's dummy loads drive nothing
+            if {[$output getNet] ne "NULL"} {
+                lappend pins {*}[branch_register_pins [$output getNet]]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins "[$inst getName]/CLK"
+        }
+    }
+    return $pins
+}
+
+# Clock pins of the registers of one clock that feed a branch's registers
+# through their data pins, the branch's own registers left out; fallback
+# where none
+proc branch_source_pins {sinks clock fallback} {
+    set data_pins {}
+    set own {}
+    foreach name $sinks {
+        set inst [string range $name 0 end-4]
+        dict set own $name 1
+        set pin [sta::find_pin $inst/D]
+        if {$pin ne "NULL"} {
+            lappend data_pins $pin
+        }
+    }
+    set sources {}
+    if {[llength $data_pins]} {
+        sta::worst_slack_cmd max
+        foreach pin [get_fanin -to $data_pins -startpoints_only -flat] {
+            set name [get_full_name $pin]
+            if {![string match */CLK $name] || [dict exists $own $name]} continue
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {[dict exists $arrivals $clock]} {
+                lappend sources $name
+            }
+        }
+    }
+    if {![llength $sources]} {
+        return $fallback
+    }
+    return $sources
+}
+
+set aligned_delays 0
+
+# Pins by pattern, or by exact name where the name holds escaped brackets
+proc clock_pin_list {names} {
+    set pins {}
+    foreach name $names {
+        if {[string first "\\" $name] >= 0} {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} {
+                error "no pin $name"
+            }
+            lappend pins $pin
+        } else {
+            lappend pins {*}[get_pins $name]
+        }
+    }
+    return $pins
+}
+
 # Moves a clock gate's input up its clock tree, one buffer at a time, until
 # the registers behind the gate are clocked no more than limit ns after the
-# registers that feed them. The tree builder places a gate as one sink among
+# registers that feed them. A step that leaves them more than earliest ns
+# before them is made up with delay cells ahead of the gate, or taken back
+# where no delay cell is named. The tree builder places a gate as one sink among
 # the registers, so the gate and its own subtree come on top of a leaf.
-proc align_gated_branch {gate clock sinks sources limit} {
+proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cell ""}} {
     set block      [ord::get_db_block]
     set clock_pin  [[$block findInst $gate] findITerm CLK]
-    set sink_pins  [get_pins $sinks]
-    set source_pins [get_pins $sources]
+    set sink_pins   [clock_pin_list $sinks]
+    set source_pins [clock_pin_list $sources]
     for {set step 0} {$step < 8} {incr step} {
         set late [expr {[mean_clock_arrival_at $sink_pins $clock] - [mean_clock_arrival_at $source_pins $clock]}]
         puts [format "Gated branch %s: %.3f ns after its sources, %d steps up" $gate $late $step]
@@ -84,16 +155,57 @@ proc align_gated_branch {gate clock sinks sources limit} {
                 set driver $iterm
             }
         }
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        # The nearest net up the tree with a load to spare
+        set upper NULL
+        for {set level 0} {$level < 3} {incr level} {
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$net getITerms]] <= 8} {
+                set upper $net
+                break
+            }
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+        }
+        if {$upper eq "NULL"} {
             return $step
         }
-        set upper [[[$driver getInst] findITerm A] getNet]
-        if {[llength [$upper getITerms]] > 8} {
-            return $step
-        }
+        set lower [$clock_pin getNet]
         $clock_pin disconnect
         $clock_pin connect $upper
         estimate_parasitics -placement
+
+        # A step that leaves the branch earlier than earliest gets delay
+        # cells ahead of the gate, or without a delay cell is taken back
+        if {$earliest ne ""} {
+            set moved [expr {[mean_clock_arrival_at $sink_pins $clock] - [mean_clock_arrival_at $source_pins $clock]}]
+            if {$moved < $earliest && $delay_cell eq ""} {
+                puts [format "Gated branch %s: %.3f ns after its sources one step up, step taken back" $gate $moved]
+                $clock_pin disconnect
+                $clock_pin connect $lower
+                estimate_parasitics -placement
+                return $step
+            }
+            set delays 0
+            while {$moved < $earliest && $delays < 3} {
+                set name align_[incr ::aligned_delays]
+                set box [[$block findInst $gate] getBBox]
+                insert_buffer -buffer_cell $delay_cell -load_pins [list $gate/CLK] \
+                    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                    -buffer_name $name -net_name ${name}_net
+                estimate_parasitics -placement
+                incr delays
+                set moved [expr {[mean_clock_arrival_at $sink_pins $clock] - [mean_clock_arrival_at $source_pins $clock]}]
+                puts [format "Gated branch %s: %.3f ns after its sources one step up with %d %s" $gate $moved $delays $delay_cell]
+            }
+            if {$delays} {
+                return [expr {$step + 1}]
+            }
+        }
     }
     return $step
 }
@@ -128,6 +240,36 @@ proc report_clock_tree {stage} {
         }
     }
     close $out
+    foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+        set means {}
+        foreach corner $::timing_corners {
+            lappend means [format %.3f [mean_clock_arrival $clock $corner]]
+        }
+        puts [format "%s: %s mean arrival at the registers %s ns at %s" $stage $clock \
+            [join $means " and "] [join $::timing_corners " and "]]
+    }
+}
+
+# Register arrivals of a clock at the slow corner against the level's tree
+# window, which the stage fails outside of
+proc check_tree_window {stage clock low high} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0] rise 1]
+        if {[dict exists $arrivals $clock slow]} {
+            lappend times [sta::time_sta_ui [dict get $arrivals $clock slow]]
+        }
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set verdict [expr {$earliest >= $low && $latest <= $high ? "within" : "outside"}]
+    puts [format "%s: %s registers at slow %.3f to %.3f ns, %s the tree window %.2f to %.2f ns" \
+        $stage $clock $earliest $latest $verdict $low $high]
+    if {$verdict eq "outside"} {
+        error "$clock registers outside the tree window"
+    }
 }
 
 # Setup and hold at each corner
@@ -155,3 +297,102 @@ set antenna_diode {sg13g2_antennanp A}
 
 # Decap cells break the kit's Metal1 spacing (M1.b), so fill is plain
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Clock tree power
+# ----------------------------------------------------------------------------
+
+# Clock cells below one net, by tree: the port's own tree, or the gate
+# that a branch hangs from. Buffers and delay cells continue the walk.
+proc clock_tree_cells {net tree} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set gclk [$inst findITerm GCLK]
+        if {$gclk ne "NULL" && [$iterm getMTerm] eq [[$inst findITerm CLK] getMTerm]} {
+            lappend cells [list $inst $tree gate]
+            if {[$gclk getNet] ne "NULL"} {
+                lappend cells {*}[clock_tree_cells [$gclk getNet] [$inst getName]]
+            }
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$inst findITerm A] ne $iterm} continue
+        if {[string match sg13g2_dlygate* $master]} {
+            set kind delay
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set kind buffer
+        } else {
+            continue
+        }
+        lappend cells [list $inst $tree $kind]
+        if {[$output getNet] ne "NULL"} {
+            lappend cells {*}[clock_tree_cells [$output getNet] $tree]
+        }
+    }
+    return $cells
+}
+
+# Clock cells by tree and master, with their power at the typical corner.
+# Each gate's output is given its share of the clock's edges on the
+# workload (gate_activity of the level, by gate name pattern), which the
+# power analysis carries through the branch below it; the ports' own trees
+# toggle at every edge.
+proc report_clock_power {stage} {
+    set block [ord::get_db_block]
+    set scene [sta::find_scene typ]
+    set entries {}
+    foreach port $::clock_ports {
+        set net [[$block findBTerm $port] getNet]
+        set period [get_property [get_clocks $port] period]
+        foreach entry [clock_tree_cells $net $port] {
+            lassign $entry inst tree kind
+            lappend entries [list $port {*}$entry]
+            if {$kind ne "gate"} continue
+            set share ""
+            foreach {pattern activity} $::gate_activity {
+                if {[string match $pattern [$inst getName]]} {
+                    set share $activity
+                    break
+                }
+            }
+            if {$share eq ""} {
+                error "no workload activity for the gate [$inst getName]"
+            }
+            set_power_activity -pins [get_pins [$inst getName]/GCLK] -activity [expr {2 * $share}] -duty 0.5
+        }
+    }
+
+    set out [open $::report_dir/${stage}_clock_power.txt w]
+    set total 0.0
+    set count {}
+    set mw {}
+    foreach entry $entries {
+        lassign $entry port inst tree kind
+        if {$kind eq "gate"} {
+            set group "$port gates"
+        } elseif {$tree ne $port} {
+            set group "$port gated"
+        } else {
+            set group $port
+        }
+        set master [[$inst getMaster] getName]
+        set power [expr {1e3 * [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]}]
+        dict incr count $group,$master
+        if {![dict exists $mw $group,$master]} {
+            dict set mw $group,$master 0.0
+        }
+        dict set mw $group,$master [expr {[dict get $mw $group,$master] + $power}]
+        set total [expr {$total + $power}]
+        puts $out [format "%-12s %-48s %-22s %.4f" $port $tree $master $power]
+    }
+    close $out
+    foreach key [lsort [dict keys $count]] {
+        lassign [split $key ,] group master
+        puts [format "%s: clock cells %-18s %-22s %4d  %.3f mW" $stage $group $master \
+            [dict get $count $key] [dict get $mw $key]]
+    }
+    puts [format "%s: clock cells %.3f mW at typical, gated branches at their workload activity" $stage $total]
+}

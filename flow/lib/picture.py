@@ -27,6 +27,12 @@ KINDS = {
     "buffer": (4, 0xC04040, 0xC04040),
     "pin":    (5, 0xFFFFFF, 0xFFFFFF),
     "marked": (6, 0xFF40FF, 0xFFFFFF),
+    "other":  (7, 0x303030, 0x303030),
+    "clock_x4":    (8, 0x40E0E0, 0x40E0E0),
+    "clock_x8":    (9, 0xF0F040, 0xF0F040),
+    "clock_x16":   (10, 0xFF4040, 0xFF4040),
+    "clock_gate":  (11, 0xFF40FF, 0xFF40FF),
+    "clock_delay": (12, 0xFFFFFF, 0xFFFFFF),
 }
 
 

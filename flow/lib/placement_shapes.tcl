@@ -19,6 +19,34 @@ set mark ""
 if {[info exists ::env(PICTURE_MARK)]} {
     set mark $::env(PICTURE_MARK)
 }
+
+# With PICTURE_CLOCK set, the clock trees' cells are drawn by size over
+# the other cells in grey. Tree cells are known by the names that the tree
+# builder and the flow's clock scripts give them.
+set clock_picture [expr {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) ne ""}]
+set clock_names {clkbuf_* clksplit_* delaybuf_* gtree_* align_* clk_raster_* clk_acq_*}
+proc clock_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+        return clock_gate
+    }
+    set tree 0
+    foreach pattern $::clock_names {
+        if {[string match $pattern [$inst getName]]} {
+            set tree 1
+        }
+    }
+    if {!$tree} {
+        return ""
+    }
+    switch -glob $master {
+        sg13g2_buf_4   { return clock_x4 }
+        sg13g2_buf_8   { return clock_x8 }
+        sg13g2_buf_16  { return clock_x16 }
+        sg13g2_dlygate* { return clock_delay }
+    }
+    return ""
+}
 puts $out "die $window_x0 $window_y0 $window_x1 $window_y1"
 
 proc clipped {box} {
@@ -38,7 +66,12 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "CORE_SPACER"} continue
     set box [clipped [$inst getBBox]]
     if {$box eq ""} continue
-    if {$mark ne "" && [string match $mark [$inst getName]]} {
+    if {$clock_picture} {
+        set kind [clock_kind $inst]
+        if {$kind eq ""} {
+            set kind [expr {[$master isBlock] ? "macro" : "other"}]
+        }
+    } elseif {$mark ne "" && [string match $mark [$inst getName]]} {
         set kind marked
     } elseif {[$master isBlock]} {
         set kind macro

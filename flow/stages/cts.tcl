@@ -20,7 +20,6 @@ set_thread_count $place_threads
 # Trees
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
 source [file dirname $::env(LEVEL_SETUP)]/clock.tcl
 detailed_placement
 
@@ -37,7 +36,13 @@ if {[info exists aligned_branches]} {
 }
 
 report_clock_tree 7_cts_tree
+report_clock_power 7_cts_tree
 report_corners 7_cts_tree
+if {[info exists tree_window]} {
+    dict for {clock window} $tree_window {
+        check_tree_window 7_cts_tree $clock {*}$window
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Repair at both corners
@@ -71,6 +76,7 @@ check_supplies
 
 estimate_parasitics -placement
 report_clock_tree 7_cts
+report_clock_power 7_cts
 report_cells 7_cts
 report_timing 7_cts
 report_corners 7_cts

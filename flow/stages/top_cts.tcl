@@ -26,7 +26,6 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # Trees
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
 source [file dirname $::env(LEVEL_SETUP)]/clock.tcl
 detailed_placement
 
@@ -36,6 +35,7 @@ read_sdc $sdc_file
 leave_quad_hold
 estimate_parasitics -placement
 report_clock_tree 7_cts_tree
+report_clock_power 7_cts_tree
 report_branches 7_cts_tree
 report_corners 7_cts_tree
 
@@ -64,6 +64,7 @@ check_supplies
 
 estimate_parasitics -placement
 report_clock_tree 7_cts
+report_clock_power 7_cts
 report_branches 7_cts
 report_cells 7_cts
 report_timing 7_cts

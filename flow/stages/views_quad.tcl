@@ -127,4 +127,26 @@ if {$::env(VIEW_KIND) eq "lef"} {
     }
     write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
     puts "Timing model at $corner: $view_dir/${design}_$corner.lib"
+
+    # Register arrivals behind each clock pin, least, mean and greatest in
+    # ns, for the top's estimate of the chip's insertion delay and skew
+    if {$routed} {
+        sta::worst_slack_cmd max
+        set times {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+            set pin [sta::find_pin "[$inst getName]/CLK"]
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            dict for {clock corners} $arrivals {
+                dict lappend times $clock [sta::time_sta_ui [lindex [dict values $corners] 0]]
+            }
+        }
+        set out [open $view_dir/${design}_${corner}_arrivals.txt w]
+        dict for {clock values} $times {
+            puts $out [format "%s %.4f %.4f %.4f" $clock [tcl::mathfunc::min {*}$values] \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+        }
+        close $out
+        puts "Register arrivals at $corner: $view_dir/${design}_${corner}_arrivals.txt"
+    }
 }

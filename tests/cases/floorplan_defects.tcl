@@ -32,4 +32,11 @@ set flop [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] d
 $flop setLocation [expr {[$tile_b xMax] + 480}] [expr {[$tile_b yMax] + 3780}]
 $flop setPlacementStatus PLACED
 
+# Logic area outside the utilization window: 150 unplaced scan flip-flops,
+# 9,525 um2, 1.3 points of the rows
+set master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+for {set index 0} {$index < 150} {incr index} {
+    odb::dbInst_create $block $master defect_extra_flop_$index
+}
+
 write_db $::env(BAD_DB)
