@@ -212,21 +212,20 @@ DR-47  high      the trial tree put the quad's raster        a tree window of 1.
                  against 1.503 to 2.060 for release 1.2:     fails the tree stage; the 231-register
                  the quad's latest register lands near 3.75  boundary branch goes back to the tree
                  ns flat and the flat skew near 0.87 ns      builder (specification 5.4.2)
-DR-48  high      gate alignment returned without a word      a step that overshoots gets a delay cell      run r34 (T13 onwards: every branch within
-                 when no net up the tree had a load to       of about 0.23 ns ahead of the gate; the       its limits, logged); the tree window of
-                 spare, and the drain queues stayed 0.37     search goes up to three levels for a net      DR-47
-                 ns late and the compare boundary 0.21 ns    with a spare load
-                 late, which moves the capture clock of
-                 the boundary-to-flag paths 0.43 ns early
+DR-48  high      gate alignment returned without a word      each branch aligns with the registers that    runs r34 (T18: every branch logged within
+                 when no net up the tree had a load to       feed it, held within 0.1 ns of the ungated    its limits) and r35, whose routed trial
+                 spare, and the drain queues stayed 0.37     registers; an early branch or a step that     read -0.018 ns on boundary to flag and
+                 ns late and the compare boundary 0.21 ns    overshoots gets delay cells of about 0.23     0.530 ns of port skew with the earlier
+                 late, which moves the capture clock of      ns ahead of the gate; the search goes up to   rule; release run r36
+                 the boundary-to-flag paths 0.43 ns early    three levels, and a miss is logged
 DR-49  high      the top's balance stopped within 0.115 ns   the balance asks for the offsets that         runs r34 (TOP3) and r35 (sign-off mean
                  of 1.55 ns, while the 3.174 ns mean rests   release 1.2's tree stage reached (1.635 and   arrivals)
                  on the 1.635 ns that release 1.2 reached    1.071 ns) and has an x2 buffer as its
                                                              finest step, 0.10 ns
-DR-50  medium    aligning the top's snapshot gate can move   all top gates align as in the quad: at the    runs r34 (TOP2 against TOP3) and r35 (flat
-                 the block's latest register, and so the     tree stage this kept the top's latest         insertion)
-                 flat insertion, by a tree level             register 0.05 ns from release 1.2's, and
-                                                             leaving the snapshot where the tree builder
-                                                             put it left it 0.14 ns later
+DR-50  medium    aligning the top's snapshot gate can move   release 1.3 keeps release 1.2's strip trees:  runs r34 (TOP2 against TOP3) and r35 (flat
+                 the block's latest register, and so the     in the routed trial of the new top trees the  insertion 3.811 ns with the new top trees)
+                 flat insertion, by a tree level             latest register moved 0.32 ns and the flat
+                                                             skew read 1.099 ns (specification 5.4.3)
 DR-51  medium    an SRAM clock joins the nearest ungated     not changed: the hold repair mends each       run r35 (hold at the fast corner at the
                  leaf by distance only, which can leave      input at both corners, as in releases 1.1     SRAM inputs)
                  its inputs 0.15 ns early at fast and about  and 1.2

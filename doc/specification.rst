@@ -647,7 +647,10 @@ south strip               196.56 um, 50 rows, the rest of the height
 ========================  ==================================================================
 
 The routed quad of run r09 holds 377,651 um2 of cells on 723,659 um2 of
-rows, 52.2%.
+rows, 52.2%. Release 1.3's smaller clock trees grow the placed cell area
+without buffers by 1.238 to the routed area (run r35), where release 1.0's
+grew the synthesized area by 1.27. The floorplan check holds the placement
+to the 52% target over that growth, within one point.
 
 Partition origins lie on a 15.12 um grid in y, the least common multiple
 of the 3.78 um row and of 1.68 um, four Metal5 tracks, so that every
@@ -794,9 +797,11 @@ other gated branches            the tree builder, sized as the ports' trees; a g
 SRAM clock pins                 off the tree while it is built, then each on the nearest
                                 ungated leaf net of its clock
 gate alignment                  each gate moves up its tree until its registers are clocked
-                                at most 0.1 ns after the ungated registers of its clock; a
-                                step that leaves them more than 0.15 ns before gets a delay
-                                cell of about 0.23 ns ahead of the gate
+                                at most 0.1 ns after their reference, the mean of the
+                                registers that feed their data pins held within 0.1 ns of
+                                the clock's ungated registers; a branch more than 0.15 ns
+                                before its reference gets delay cells of about 0.23 ns
+                                ahead of the gate
 snapshot gate                   moves up until the snapshot copies are clocked at most 0.1
                                 ns after the counters that they copy
 tree window                     at the tree stage the quad's raster registers must lie within
@@ -804,9 +809,12 @@ tree window                     at the tree stage the quad's raster registers mu
                                 stage fails
 ==============================  ===========================================================
 
-One level of the tree builder's gate tree is 0.3 to 0.5 ns at the slow
-corner, so the alignment's delay cells are the only way to place a branch
-between two levels. They stand ahead of the gate and toggle at every clock
+A branch clocked with the registers that feed it keeps the data paths into
+it balanced, and the band around the ungated registers keeps a chain of
+branches (the drain's capture, queue and output registers) from drifting
+late one after the other. One level of the tree builder's gate tree is
+0.3 to 0.5 ns at the slow corner, so the alignment's delay cells are the
+only way to place a branch between two levels. They stand ahead of the gate and toggle at every clock
 edge, and the power estimate counts them. The tree window follows from
 release 1.2, whose quad read 1.50 to 2.06 ns at the tree stage. Flat, its
 earliest register stood at 2.85 ns and its latest at about 3.37 ns, under
@@ -830,26 +838,33 @@ script.
 ~~~~~~~~~~~~~~~
 
 The trunks, their x16 buffers, the H to the quads' clock pins and the
-branch down the centre channel stay as release 1.2 built them. Below the
-strip's root the top holds 2,487 raster flip-flops, 2,058 of them behind
-clock gates, 6 acquisition and 164 register-clock flip-flops, and 27 clock
-gates (release 1.2's netlist). The top has no utilization
-target, so every gated branch that passes at least 5% of its clock's edges
-gets a compact tree as in the quad (the drain's receive entries, the
-output buffer and the held register write data). The snapshot, capture
-and start-time gates pass under 1% of the edges and hold the top's latest
-registers, which set the block's insertion delay, so they keep release
-1.2's x16 trees. The strip's own trees and the ``clk_reg`` tree take x16
-roots, x8 tree levels and x4 leaves, and the gates align with the strip's
-ungated registers as in the quad.
+branch down the centre channel stay as release 1.2 built them, and so do
+the strip's trees below them. Below the strip's root the top holds 2,487
+raster flip-flops, 2,058 of them behind clock gates, 6 acquisition and 164
+register-clock flip-flops, and 27 clock gates (release 1.2's netlist).
 
-The strip's raster and acquisition registers are then balanced behind the
-quads' clock pins by delay cells ahead of the strip's root, 1.55 ns for
-``clk_raster`` and 1.15 ns for ``clk_acq`` at the slow corner, as in
-release 1.2, so that the top's mean arrivals stay where the chip's port
-budgets count from. The flat insertion delay and skew are judged on the
-routed databases of both levels, since the tree stage models a quad by its
-timing view.
+The quad's tree plan was tried at the top in run r35: x4 leaves and x8
+levels under x16 roots, compact trees for every gate that passes at least
+5% of its clock's edges, and gates aligned with their sources. It read
+9.22 mW of the top's own power, but the strip's ungated registers are
+sparse and the tree builder's leaves over them span up to 1.6 mm, which an
+x4 buffer drives at 383 ps of clock slew at typical. After routing, the
+compact receive branches also came 0.3 ns later than the tree stage
+estimated with its Metal4 and Metal5 clock wire values. The top's latest
+register moved 0.32 ns past release 1.2's and the flat skew reached
+1.099 ns, so release 1.3 keeps release 1.2's strip trees, and the top's
+power target stays open with the figures of run r35.
+
+The strip's raster and acquisition registers are balanced behind the
+quads' clock pins by delay cells ahead of the strip's root, in steps down
+to an x2 buffer of about 0.10 ns. The balance asks for 1.635 ns on
+``clk_raster`` and 1.071 ns on ``clk_acq`` at the slow corner, the offsets
+that release 1.2's tree stage reached, so that the top's mean arrivals
+stay where the chip's port budgets count from. The tree stage estimates
+the chip's insertion delay and skew from the quads' clock pins and the
+routed quad's own register arrivals, which the quad's view sessions write
+beside the views. The flat figures are judged on the routed databases of
+both levels.
 
 5.5 Power
 ---------

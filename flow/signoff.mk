@@ -113,3 +113,23 @@ signoff:
 	done; \
 	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed; $$levels of 2 levels not signed off"; \
 	[ $$failed -eq 0 ] && [ $$levels -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Clock power by tree
+# ----------------------------------------------------------------------------
+
+# Each level's clock cells by tree and size with their power at the typical
+# corner, on sign-off's own extraction of the routed database
+.PHONY: clock-power
+
+clock-power: $(QUAD_EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef $(TOP_SIGNOFF_DIR)/report.json
+	@mkdir -p build/checks/clock_power
+	LEVEL_SETUP=flow/dcr_quad/setup.tcl BUILD_DIR=build/checks/clock_power POWER_DB=build/quad/final.odb \
+	    POWER_SPEF_DIR=$(QUAD_EXTRACT_DIR)/parasitics $(OPENROAD) scripts/clock_power.tcl \
+	    > build/checks/clock_power/dcr_quad.log 2>&1 || { tail -5 build/checks/clock_power/dcr_quad.log; exit 1; }
+	LEVEL_SETUP=flow/dcr_top/setup.tcl BUILD_DIR=build/checks/clock_power QUAD_VIEWS=$(QUAD_VIEWS) POWER_DB=build/top/final.odb \
+	    POWER_SPEF_DIR=$(TOP_SIGNOFF_DIR)/parasitics $(OPENROAD) scripts/clock_power.tcl \
+	    > build/checks/clock_power/dcr_top.log 2>&1 || { tail -5 build/checks/clock_power/dcr_top.log; exit 1; }
+	@for level in dcr_quad dcr_top; do \
+	    echo "$$level"; grep '^routed:' build/checks/clock_power/$$level.log || { echo "no clock power table for $$level"; exit 1; }; \
+	done

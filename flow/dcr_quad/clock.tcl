@@ -105,20 +105,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [$net getName]
         continue
     }
-    set leaves [fanout_tree $net $cluster_size $compact_buffers gtree_$index]
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm [fanout_tree_loads $net] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lassign [fanout_tree_point $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $pins]
-    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $compact_driver \
-        -location [list [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]]] \
-        -buffer_name gtree_${index}_driver -net_name gtree_${index}_driver_net
+    set leaves [compact_branch $net $cluster_size $compact_buffers $compact_driver gtree_$index]
     lappend compact_gates [$inst getName]
     puts [format "Compact branch %s: %d buffers and a driver" [$inst getName] $leaves]
     incr index
@@ -232,13 +219,16 @@ set aligned_branches {
 }
 
 # Each gate moves up the tree until its registers are clocked no more than
-# 0.1 ns after the registers that feed them, or the ungated registers of
-# its clock where no register does. Aligned on all ungated registers
-# instead, the merge registers came 0.43 ns before the window's late
-# select registers that feed them, and setup into them read -0.178 ns
-# after routing (run r35). One level of the tree is 0.3 to 0.5 ns at the
-# slow corner, so a step that leaves them more than 0.15 ns before their
-# sources gets a delay cell of about 0.23 ns ahead of the gate.
+# 0.1 ns after their reference, the registers that feed them, held within
+# 0.1 ns of the clock's ungated registers. Aligned on all ungated
+# registers, the merge registers came 0.43 ns before the window's late
+# select registers that feed them (setup -0.178 ns after routing in the
+# trial of run r34). Aligned on their sources alone, the drain's capture,
+# queue and output branches drifted 0.6 ns late one after the other and
+# the quad's spread reached 0.885 ns (run r35). One level of the tree is
+# 0.3 to 0.5 ns at the slow corner, so a branch more than 0.15 ns before
+# its reference, at the start or after a step, gets delay cells of about
+# 0.23 ns ahead of the gate.
 set align_delay sg13g2_dlygate4sd1_1
 
 # Raster registers at the slow corner after alignment, in ns behind the
@@ -260,6 +250,7 @@ foreach inst [$block getInsts] {
     if {$gate eq "u_status.u_snapshot_gate.u_cell"} continue
     lassign [clock_source [$inst findITerm CLK]] port gated
     set sinks [branch_register_pins [[$inst findITerm GCLK] getNet]]
-    lappend aligned_branches [list $gate $port $sinks [branch_source_pins $sinks $port [dict get $ungated_pins $port]] \
-        0.1 -0.15 $align_delay]
+    set ungated [dict get $ungated_pins $port]
+    lappend aligned_branches [list $gate $port $sinks [branch_source_pins $sinks $port $ungated] \
+        0.1 -0.15 $align_delay $ungated 0.1]
 }

@@ -29,10 +29,13 @@ set die_width          870.72
 set core_margin_y      3.78
 set target_utilization 0.52
 
-# Cell area after the clock tree, scan and repair over the synthesized
-# area (run r08: 373,188 um2 after the tree over 296,638 um2, and about 1%
-# more for diodes and hold repair after routing)
-set area_growth        1.27
+# Routed cell area over the placed cell area without buffers, which the
+# floorplan check holds the placement to at the 52% target. Release 1.3's
+# trees gave 377,403 um2 routed over 304,878 um2 placed (run r35), 1.238,
+# so the placement window is 42.0% plus or minus one point. The outline
+# was sized at RTL freeze with release 1.0's x16 trees, 1.27 over the
+# synthesized area (run r08: 373,188 um2 after the tree over 296,638 um2).
+set area_growth        1.238
 set macro_halo_x       4.80
 set macro_halo_y       7.56
 set macro_gap_y        3.78

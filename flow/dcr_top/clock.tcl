@@ -7,8 +7,6 @@ set block [ord::get_db_block]
 # The kit's fanout limit of 8 binds clock nets too
 set clock_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root       sg13g2_buf_16
-set tree_buffer      sg13g2_buf_8
-set leaf_buffer      sg13g2_buf_4
 set cluster_size     8
 set cluster_diameter 100
 set buffer_distance  150
@@ -179,8 +177,8 @@ foreach inst $trunk_insts {
 # ----------------------------------------------------------------------------
 
 # Clock edges through each gate over the bench's workload, as a share of its
-# clock's edges (sign-off power check of run r33). The first matching
-# pattern applies.
+# clock's edges (sign-off power check of run r33), for the power estimate.
+# The first matching pattern applies.
 set clock_ports {clk_raster clk_acq clk_reg}
 set gate_activity {
     u_drain.g_quad*u_receive*       0.12
@@ -192,139 +190,47 @@ set gate_activity {
     u_snapshot.u_gate_*             0.01
 }
 
-proc gate_share {name} {
-    foreach {pattern activity} $::gate_activity {
-        if {[string match $pattern $name]} {
-            return $activity
-        }
-    }
-    error "no workload activity for the gate $name"
-}
-
-# ----------------------------------------------------------------------------
-# Gated branches
-# ----------------------------------------------------------------------------
-
-# Every branch whose gate passes at least compact_activity of its clock's
-# edges gets a compact tree: one driver after the gate and leaves of at
-# most cluster_size registers, grouped by location. The snapshot and
-# configuration branches hardly toggle and hold the top's latest
-# registers, which set the block's insertion delay, so they keep the
-# tree builder's x16 trees of release 1.2.
-set compact_activity 0.05
-set compact_buffers  {sg13g2_buf_4 sg13g2_buf_8}
-set compact_driver   sg13g2_buf_8
-
-set tree_nets [lmap net $strip_nets {$net getName}]
-lappend tree_nets [[[$block findBTerm clk_reg] getNet] getName]
-set quiet_nets {}
-set compact_gates {}
-set index 0
-foreach inst [$block getInsts] {
-    set gclk [$inst findITerm GCLK]
-    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
-    set net [$gclk getNet]
-    if {[gate_share [$inst getName]] < $compact_activity} {
-        lappend tree_nets [$net getName]
-        lappend quiet_nets [$net getName]
-        continue
-    }
-    set leaves [fanout_tree $net $cluster_size $compact_buffers gtree_$index]
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm [fanout_tree_loads $net] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lassign [fanout_tree_point $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $pins]
-    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $compact_driver \
-        -location [list [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]]] \
-        -buffer_name gtree_${index}_driver -net_name gtree_${index}_driver_net
-    lappend compact_gates [$inst getName]
-    puts [format "Compact branch %s: %d buffers and a driver" [$inst getName] $leaves]
-    incr index
-}
-
 # ----------------------------------------------------------------------------
 # Strip trees
 # ----------------------------------------------------------------------------
 
+# Release 1.3 keeps release 1.2's strip trees. Sized trees with compact
+# branches read 9.22 mW of the top's own power in the routed trial of run
+# r35, but x4 leaves over the strip's sparse registers put its latest
+# register 0.32 ns after release 1.2's and the flat skew at 1.099 ns.
+
 # The register clock has no trunk and gets its tree from the port. Every
 # net behind a clock gate must be listed to get a tree of its own.
+set tree_nets [lmap net $strip_nets {$net getName}]
+lappend tree_nets [[[$block findBTerm clk_reg] getNet] getName]
+foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    lappend tree_nets [[$gclk getNet] getName]
+}
+
 # Non-default rules on the tree's root nets stop timing repair after the
 # tree (ODB-0445), so the tree is built without them. The net names go in
 # as plain words, since the tree builder does not read Tcl list braces.
 clock_tree_synthesis \
-    -clk_nets                      [join $tree_nets " "] \
-    -buf_list                      $clock_buffers \
-    -root_buf                      $clock_root \
-    -tree_buf                      $tree_buffer \
-    -sink_clustering_buffer        $leaf_buffer \
+    -clk_nets                     [join $tree_nets " "] \
+    -buf_list                     $clock_buffers \
+    -root_buf                     $clock_root \
     -sink_clustering_enable \
-    -sink_clustering_size          $cluster_size \
-    -sink_clustering_max_diameter  $cluster_diameter \
-    -macro_clustering_size         4 \
-    -macro_clustering_max_diameter $cluster_diameter \
-    -distance_between_buffers      $buffer_distance \
-    -apply_ndr                     none
-
-# Quiet branches and the register clock's tree back to the x16 buffers
-# that the stock tree gave them. The register clock's tree is small, and
-# its mean arrival counts for the register port's budgets.
-set quiet_buffers 0
-foreach net_name [concat $quiet_nets [list [[[$block findBTerm clk_reg] getNet] getName]]] {
-    foreach entry [clock_tree_cells [$block findNet $net_name] quiet] {
-        lassign $entry inst tree kind
-        if {$kind ne "buffer" || $tree ne "quiet" || [[$inst getMaster] getName] eq $clock_root} continue
-        $inst swapMaster [[ord::get_db] findMaster $clock_root]
-        incr quiet_buffers
-    }
-}
-puts "Quiet branches: $quiet_buffers buffers sized $clock_root"
+    -sink_clustering_size         $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter \
+    -distance_between_buffers     $buffer_distance \
+    -apply_ndr                    none
 
 # Root buffers of gated clocks that the tree builder left above the fanout
 # limit are split before the branches are balanced
-split_wide_clock_nets $cluster_size $tree_buffer clksplit
-
-# ----------------------------------------------------------------------------
-# Gated branches aligned with the strip's registers
-# ----------------------------------------------------------------------------
-
-# Each gate moves up the tree until its registers are clocked no more than
-# 0.1 ns after the registers that feed them, or the ungated registers of
-# its clock where no register does, as in the quad. One level of the tree
-# is 0.3 to 0.5 ns at the slow corner, so a step that leaves them more
-# than 0.15 ns before their sources gets a delay cell of about 0.23 ns
-# ahead of the gate.
-set align_delay sg13g2_dlygate4sd1_1
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set ungated_pins {}
-foreach inst [$block getInsts] {
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-    lassign [clock_source $iterm] port gated
-    if {$port ne "" && !$gated} {
-        dict lappend ungated_pins $port "[$inst getName]/CLK"
-    }
-}
-foreach inst [$block getInsts] {
-    if {[$inst findITerm GCLK] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
-    set gate [$inst getName]
-    lassign [clock_source [$inst findITerm CLK]] port gated
-    set sinks [branch_register_pins [[$inst findITerm GCLK] getNet]]
-    align_gated_branch $gate $port $sinks [branch_source_pins $sinks $port [dict get $ungated_pins $port]] \
-        0.1 -0.15 $align_delay
-}
+split_wide_clock_nets $cluster_size sg13g2_buf_16 clksplit
 
 # ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay cells go in ahead of the strip's root until its registers' mean

@@ -63,6 +63,28 @@ proc mean_clock_arrival_at {pins clock} {
     return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
+# A compact tree below a gate's output net: leaves of at most size loads
+# grouped by location, then one driver of its own at their centre, so that
+# the gate drives one input. Returns the number of buffers below the driver.
+proc compact_branch {net size buffers driver prefix} {
+    set leaves [fanout_tree $net $size $buffers $prefix]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [fanout_tree_loads $net] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [fanout_tree_point $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    set x [ord::dbu_to_microns [expr {int($sum_x / $count)}]]
+    set y [ord::dbu_to_microns [expr {int($sum_y / $count)}]]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $driver -location [list $x $y] \
+        -buffer_name ${prefix}_driver -net_name ${prefix}_driver_net
+    return $leaves
+}
+
 # Clock pins of the registers below a gated clock net, through buffers
 proc branch_register_pins {net} {
     set pins {}
@@ -133,22 +155,32 @@ proc clock_pin_list {names} {
 }
 
 # Moves a clock gate's input up its clock tree, one buffer at a time, until
-# the registers behind the gate are clocked no more than limit ns after the
-# registers that feed them. A step that leaves them more than earliest ns
-# before them is made up with delay cells ahead of the gate, or taken back
-# where no delay cell is named. The tree builder places a gate as one sink among
-# the registers, so the gate and its own subtree come on top of a leaf.
-proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cell ""}} {
-    set block      [ord::get_db_block]
-    set clock_pin  [[$block findInst $gate] findITerm CLK]
+# the registers behind the gate are clocked no more than limit ns after
+# their reference, the mean of the registers that feed them. With anchors,
+# the reference is held within band ns of the anchors' mean, so that a
+# chain of branches cannot drift from the clock's own registers. A branch
+# more than earliest ns before its reference, at the start or after a
+# step, gets delay cells ahead of the gate; without a delay cell such a
+# step is taken back. The tree builder places a gate as one sink among the
+# registers, so the gate and its own subtree come on top of a leaf.
+proc branch_lateness {sink_pins source_pins anchor_pins band clock} {
+    set reference [mean_clock_arrival_at $source_pins $clock]
+    if {[llength $anchor_pins]} {
+        set anchor [mean_clock_arrival_at $anchor_pins $clock]
+        set reference [expr {min(max($reference, $anchor - $band), $anchor + $band)}]
+    }
+    return [expr {[mean_clock_arrival_at $sink_pins $clock] - $reference}]
+}
+
+proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cell ""} {anchors {}} {band 0.1}} {
+    set block       [ord::get_db_block]
+    set clock_pin   [[$block findInst $gate] findITerm CLK]
     set sink_pins   [clock_pin_list $sinks]
     set source_pins [clock_pin_list $sources]
-    for {set step 0} {$step < 8} {incr step} {
-        set late [expr {[mean_clock_arrival_at $sink_pins $clock] - [mean_clock_arrival_at $source_pins $clock]}]
-        puts [format "Gated branch %s: %.3f ns after its sources, %d steps up" $gate $late $step]
-        if {$late <= $limit} {
-            return $step
-        }
+    set anchor_pins [clock_pin_list $anchors]
+    set late [branch_lateness $sink_pins $source_pins $anchor_pins $band $clock]
+    puts [format "Gated branch %s: %.3f ns after its reference" $gate $late]
+    for {set step 0} {$step < 8 && $late > $limit} {incr step} {
         set driver NULL
         foreach iterm [[$clock_pin getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -172,42 +204,39 @@ proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cel
             }
         }
         if {$upper eq "NULL"} {
-            return $step
+            puts [format "Gated branch %s: no net up the tree with a load to spare, %.3f ns late" $gate $late]
+            break
         }
         set lower [$clock_pin getNet]
         $clock_pin disconnect
         $clock_pin connect $upper
         estimate_parasitics -placement
-
-        # A step that leaves the branch earlier than earliest gets delay
-        # cells ahead of the gate, or without a delay cell is taken back
-        if {$earliest ne ""} {
-            set moved [expr {[mean_clock_arrival_at $sink_pins $clock] - [mean_clock_arrival_at $source_pins $clock]}]
-            if {$moved < $earliest && $delay_cell eq ""} {
-                puts [format "Gated branch %s: %.3f ns after its sources one step up, step taken back" $gate $moved]
-                $clock_pin disconnect
-                $clock_pin connect $lower
-                estimate_parasitics -placement
-                return $step
-            }
-            set delays 0
-            while {$moved < $earliest && $delays < 3} {
-                set name align_[incr ::aligned_delays]
-                set box [[$block findInst $gate] getBBox]
-                insert_buffer -buffer_cell $delay_cell -load_pins [list $gate/CLK] \
-                    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-                    -buffer_name $name -net_name ${name}_net
-                estimate_parasitics -placement
-                incr delays
-                set moved [expr {[mean_clock_arrival_at $sink_pins $clock] - [mean_clock_arrival_at $source_pins $clock]}]
-                puts [format "Gated branch %s: %.3f ns after its sources one step up with %d %s" $gate $moved $delays $delay_cell]
-            }
-            if {$delays} {
-                return [expr {$step + 1}]
-            }
+        set moved [branch_lateness $sink_pins $source_pins $anchor_pins $band $clock]
+        if {$earliest ne "" && $moved < $earliest && $delay_cell eq ""} {
+            puts [format "Gated branch %s: %.3f ns one step up, step taken back" $gate $moved]
+            $clock_pin disconnect
+            $clock_pin connect $lower
+            estimate_parasitics -placement
+            break
         }
+        set late $moved
+        puts [format "Gated branch %s: %.3f ns after its reference, %d steps up" $gate $late [expr {$step + 1}]]
     }
-    return $step
+
+    # Delay cells ahead of the gate for a branch that is early
+    set delays 0
+    while {$earliest ne "" && $delay_cell ne "" && $late < $earliest && $delays < 3} {
+        set name align_[incr ::aligned_delays]
+        set box [[$block findInst $gate] getBBox]
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $gate/CLK] \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name $name -net_name ${name}_net
+        estimate_parasitics -placement
+        incr delays
+        set late [branch_lateness $sink_pins $source_pins $anchor_pins $band $clock]
+        puts [format "Gated branch %s: %.3f ns after its reference with %d %s" $gate $late $delays $delay_cell]
+    }
+    return $late
 }
 
 # ----------------------------------------------------------------------------
