@@ -55,7 +55,7 @@ trial  trees                                           area (um2)   mW     clk_r
 =====  ==============================================  ===========  =====  ===============  =====
 base   release 1.2: x16 everywhere                     390,954      10.64  1.503 to 2.060   0.330
 T1     root x16, levels x8, leaves x4                  379,072      7.44   1.579 to 2.278   0.422
-T2     x8 everywhere                                   371,916      (5.35)  1.570 to 2.088  0.385
+T2     x8 everywhere                                   371,916      5.35   1.570 to 2.088   0.385
 T3     root x16, levels and leaves x4                  378,419      6.87   1.864 to 2.657   0.348
 T6     T1, compact trees for gates at 45% and over     372,182      5.47   1.517 to 2.344   0.421
 T9     T6, gates clustered in fours, quiet gates x16   375,350      5.66   1.502 to 2.387   0.381
