@@ -804,8 +804,16 @@ gate alignment                  each gate moves up its tree until its registers 
                                 ahead of the gate
 snapshot gate                   moves up until the snapshot copies are clocked at most 0.1
                                 ns after the counters that they copy
+registers on tree nets          a register that the tree builder hangs on a net of the
+                                tree's upper levels, beside the next level's buffers or
+                                gates, gets an x4 leaf of its own, so that every register
+                                sits at the depth of a leaf
+leaf floor                      a raster leaf whose earliest register lies under 1.60 ns of
+                                the clock pin at the slow corner after alignment gets a
+                                delay cell ahead of its driver, the longest of 0.23 and
+                                0.10 ns that the shortfall needs
 tree window                     at the tree stage the quad's raster registers must lie within
-                                1.48 to 2.18 ns of the clock pin at the slow corner, or the
+                                1.58 to 2.18 ns of the clock pin at the slow corner, or the
                                 stage fails
 ==============================  ===========================================================
 
@@ -820,8 +828,17 @@ release 1.2, whose quad read 1.50 to 2.06 ns at the tree stage. Flat, its
 earliest register stood at 2.85 ns and its latest at about 3.37 ns, under
 the top's latest at 3.49 ns. A quad register 0.17 ns later than release
 1.2's latest moves the flat insertion delay past 3.54 ns, and one 0.06 ns
-earlier than its earliest takes the flat skew past 0.7 ns. The window keeps
-about 0.05 ns inside both.
+earlier than its earliest takes the flat skew past 0.7 ns. The window first
+stood at 1.48 ns, about 0.05 ns inside release 1.2's earliest register.
+In run r36 the tree stage read 1.602 ns at its earliest register, inside
+that window, yet after routing that register, u_window.accepted_word_reg,
+was the quad's earliest by 0.12 ns against release 1.2 and the flat skew
+read 0.733 ns. The tree builder had hung it and two more registers on a
+net of the tree's fourth level, a level above the leaves. The routed
+quad's register arrivals beside its slow view began 0.41 ns under the
+tree stage's earliest, where release 1.2's began about 0.2 ns under it. Those registers now get leaves of their own,
+and the window's lower bound and the leaf floor rise by 0.1 ns to keep
+the margin that the estimate lacks.
 
 The quiet branches keep their x16 buffers because the routed quad must
 stay within a point of its 52% utilization, which bounds the buffer area

@@ -88,9 +88,21 @@ r32  quad   make signoff from an  +0.024     0.000     +0.008  0         0    21
 r32  top    same make signoff     +0.314     0.000     +0.030  0         0    11,392      282,083      ``r32_release_run.rst``
 r33  quad   gap limit ECO on      +0.024     0.000     +0.008  0         0    21,906      390,167      ``r33_gap_limit_eco.rst``
             r32's quad, make
-            signoff from an empty
-            build folder,
+            signoff from an
+            empty build folder,
             release 1.2
 r33  top    same make signoff     +0.314     0.000     +0.030  0         0    11,392      282,083      ``r33_gap_limit_eco.rst``
             (r32's top)
+r34  quad   tree stage, trials    +0.340     0.000     +0.049  -         -    21,717      375,343      ``r34_clock_tree_trials.rst``
+            T1 to T19 (T16 row)
+r34  top    tree stage, trials    +0.118     0.000     +0.051  -         -    8,893       246,067      ``r34_clock_tree_trials.rst``
+            TOP0 to TOP7 (TOP4)
+r35  quad   routed trial of the   -0.018     -0.028    +0.011  0         0    21,955      377,403      ``r35_clock_tree_trial.rst``
+            new trees, sign-off
+r35  top    routed trial, sign-   +0.222     0.000     +0.009  0         0    -           260,980      ``r35_clock_tree_trial.rst``
+            off by hand
+r36  quad   make signoff, first   +0.075     0.000     +0.018  0         0    not kept    378,177      ``r36_release_attempt.rst``
+            release attempt
+r36  top    same run, flat skew   +0.470     0.000     +0.010  0         0    not kept    281,802      ``r36_release_attempt.rst``
+            0.733 ns
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

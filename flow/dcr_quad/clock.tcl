@@ -231,9 +231,23 @@ set aligned_branches {
 # 0.23 ns ahead of the gate.
 set align_delay sg13g2_dlygate4sd1_1
 
+# Registers that the tree builder left on a tree net, beside the next
+# level's buffers, get a leaf buffer of their own (specification, section
+# 5.4.2)
+set tree_register_leaf $leaf_buffer
+
+# Raster leaves whose earliest register lies under the floor at the slow
+# corner, after alignment, get a delay cell ahead of their driver. The
+# routed quad of run r36 put its earliest raster register 0.12 ns before
+# release 1.2's (flat skew 0.733 ns), and the estimate places gated
+# leaves 0.16 to 0.22 ns later than the routed extraction does (run r35),
+# so the floor stands 0.12 ns above the window's former 1.48 ns bound.
+set leaf_floor       {clk_raster 1.60}
+set leaf_floor_cells {sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.10}
+
 # Raster registers at the slow corner after alignment, in ns behind the
 # clock pin (specification, section 5.4.2)
-set tree_window {clk_raster {1.48 2.18}}
+set tree_window {clk_raster {1.58 2.18}}
 
 set ungated_pins {}
 foreach inst [$block getInsts] {

@@ -239,6 +239,135 @@ proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cel
     return $late
 }
 
+# Registers that the tree builder hung on a tree net, beside the buffers
+# or gates of the next level, are clocked a whole level early: at the tree
+# stage of run r36 u_window.accepted_word_reg stood at 1.60 ns on a level-4
+# net, and after routing it was the quad's earliest raster register, which
+# set the flat skew of 0.733 ns. Such registers get a leaf buffer of their
+# own at their centre, as the other registers have, at most size to a
+# buffer. Returns the number of buffers added.
+proc leaf_tree_registers {clocks buffer size} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[lindex [clock_source $iterm] 0] ni $clocks} continue
+        set tree 0
+        foreach load [fanout_tree_loads $net] {
+            set load_inst [$load getInst]
+            set name [[$load getMTerm] getName]
+            # The tree builder's dummy loads drive nothing and make no level
+            set output [$load_inst findITerm X]
+            if {($name eq "A" && $output ne "NULL" && [$output getNet] ne "NULL")
+                || ($name eq "CLK" && [$load_inst findITerm GCLK] ne "NULL")} {
+                set tree 1
+                break
+            }
+        }
+        if {$tree} {
+            dict lappend nets [$net getName] $iterm
+        }
+    }
+    set added 0
+    dict for {name iterms} $nets {
+        set points [lmap iterm $iterms {concat [fanout_tree_point $iterm] [list $iterm]}]
+        foreach group [fanout_tree_bisect $points $size] {
+            set sum_x 0
+            set sum_y 0
+            set pins {}
+            foreach point $group {
+                lassign $point x y iterm
+                incr sum_x $x
+                incr sum_y $y
+                lappend pins "[[$iterm getInst] getName]/CLK"
+            }
+            set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+            set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+            set label tree_leaf_[incr ::tree_leaves]
+            insert_buffer -net $name -load_pins $pins -buffer_cell $buffer -location [list $x $y] \
+                -buffer_name $label -net_name ${label}_net
+            puts [format "Registers on tree net %s: %d on the leaf %s" $name [llength $pins] $label]
+            incr added
+        }
+    }
+    return $added
+}
+set tree_leaves 0
+
+# Leaf nets of a clock whose earliest register lies under floor ns at the
+# slow corner get a delay cell ahead of their driver, a buffer or a clock
+# gate, chosen from cells (master and delay at slow, longest first) as the
+# longest that the shortfall needs; at most rounds cells a leaf. Run r36's
+# routed quad put its earliest raster registers 0.12 ns before release
+# 1.2's and the flat skew at 0.733 ns, while the tree window's lower bound
+# held at the tree stage: the estimate places the leaves of gated branches
+# 0.16 to 0.22 ns later than the routed extraction does (run r35).
+# Returns the number of cells added.
+proc raise_early_leaves {clock floor cells {rounds 2}} {
+    set block [ord::get_db_block]
+    set smallest [lindex $cells end]
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        sta::worst_slack_cmd max
+        set leaves {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+            set iterm [$inst findITerm CLK]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0] rise 1]
+            if {![dict exists $arrivals $clock slow]} continue
+            set time [sta::time_sta_ui [dict get $arrivals $clock slow]]
+            set name [$net getName]
+            if {![dict exists $leaves $name] || $time < [dict get $leaves $name]} {
+                dict set leaves $name $time
+            }
+        }
+        set raised 0
+        dict for {name earliest} $leaves {
+            set missing [expr {$floor - $earliest}]
+            if {$missing <= 0} continue
+            set net [$block findNet $name]
+            set input NULL
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                set input [$driver findITerm A]
+                if {$input eq "NULL"} {
+                    set input [$driver findITerm CLK]
+                }
+            }
+            if {$input eq "NULL"} {
+                error "leaf net $name of $clock has no buffer or gate to delay"
+            }
+            set cell [lindex $cells end-1]
+            foreach {candidate delay} $cells {
+                if {$delay <= $missing + $smallest / 2} {
+                    set cell $candidate
+                    break
+                }
+            }
+            set inst [$input getInst]
+            set box [$inst getBBox]
+            set label raise_[incr ::raised_leaves]
+            insert_buffer -buffer_cell $cell -load_pins [list [$inst getName]/[[$input getMTerm] getName]] \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name $label -net_name ${label}_net
+            puts [format "Early leaf %s of %s: earliest register %.3f ns, %s ahead of %s" \
+                $name $clock $earliest $cell [$inst getName]]
+            incr raised
+        }
+        if {!$raised} break
+        incr added $raised
+        estimate_parasitics -placement
+    }
+    return $added
+}
+set raised_leaves 0
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

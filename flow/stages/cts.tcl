@@ -28,10 +28,25 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Registers on tree nets get leaves of their own
+if {[info exists tree_register_leaf]} {
+    set count [leaf_tree_registers $clock_ports $tree_register_leaf $cluster_size]
+    puts "7_cts_tree: $count leaf buffers for registers on tree nets"
+    estimate_parasitics -placement
+}
+
 # Gated branches that must not lag the registers that feed them
 if {[info exists aligned_branches]} {
     foreach branch $aligned_branches {
         align_gated_branch {*}$branch
+    }
+}
+
+# Leaves whose registers come before the level's floor
+if {[info exists leaf_floor]} {
+    dict for {clock floor} $leaf_floor {
+        set count [raise_early_leaves $clock $floor $leaf_floor_cells]
+        puts "7_cts_tree: $clock leaves raised to the floor of $floor ns with $count delay cells"
     }
 }
 
