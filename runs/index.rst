@@ -105,4 +105,9 @@ r36  quad   make signoff, first   +0.075     0.000     +0.018  0         0    no
             release attempt
 r36  top    same run, flat skew   +0.470     0.000     +0.010  0         0    not kept    281,802      ``r36_release_attempt.rst``
             0.733 ns
+r37  quad   routed trial of the   +0.120     0.000     +0.027  0         -    22,014      378,326      ``r37_quad_fix_top_trials.rst``
+            leaf fix, sign-off
+            timing and power
+r37  top    tree stage, trials    -          -         -       -         -    -           -            ``r37_quad_fix_top_trials.rst``
+            T0 to T3
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

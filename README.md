@@ -12,20 +12,16 @@ clock starts and stops captures and reads counters.
 
 ![dcr_top routed (run r33), four quads along the north edge, the top's logic in the south strip](runs/img/r33_top_final.png)
 
-Release 1.2 is **signed off**. It adds one function to release 1.1: a
-quad whose gap of dropped time reaches 2^33 ticks now loses its stream
-and sets LOST, where release 1.1 repaired the gap modulo 2^33 and shifted
-that quad's columns against the others' with no flag (DR-26). The change
-is a functional ECO on release 1.1's routed quad, so release 1.1's closure
-is kept. One `make signoff` of commit ad3da72 from an empty build folder
-(run r33) gives SIGNOFF PASS at `dcr_quad` and at `dcr_top`, with
-`frozen` and `equiv` among the checks, and `signoff run --release` passes
-at both levels on that build. Every own check of the project passes on
-the same run: flat timing across both levels, the manufacturability rule
-check of both routed databases, the outline, the pin order, scan shift
-through every chain, the close latency, the gap limit test and the check
-that the base is release 1.1 bit for bit. The hand-off views were built
-from that run.
+Release 1.2 (commit ad3da72, run r33) is the block's **signed-off**
+release. Release 1.3, which rebuilds both levels by the whole flow from
+release 1.2's RTL with clock trees sized for power (specification,
+section 5.4), is **not signed off**. Its first release run (r36) gave
+SIGNOFF PASS at `dcr_quad` at 20.94 mW against 25.61 mW in release 1.2
+and a target of 21.5 mW, but SIGNOFF OPEN at `dcr_top`, whose own power
+of 11.77 mW misses its 9.5 mW target, and the flat raster skew read
+0.733 ns against at most 0.7 ns. The quad's fix for that skew and a
+sized top tree are in trials (run r37); section Release 1.3 gives the
+state of each item.
 
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
 once. The quad's raster pipeline was therefore redesigned at the same
@@ -70,6 +66,96 @@ listed below. Slack is sign-off's, at the slow corner with maximum RC.
 | quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL (the routed quad is release 1.1's, 16,382 at its synthesis, with the ECO) | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,952 cells synthesized | sign-off |
 
+## Release 1.3 (in progress, not signed off)
+
+Release 1.3 keeps release 1.2's function, RTL, outline, pins, trunks and
+constraints and rebuilds both levels by the whole flow, with the clock
+trees sized for power (specification, section 5.4). `make signoff` now
+builds that path. Sign-off's `frozen` check holds each level's ports,
+pins, pin order and outline to the floorplans that release 1.2's
+databases were built on, those of release 1.1, which `make signoff`
+builds from commit e3d88fc in `build/base` (`flow/release.mk`).
+
+The quad's trees (specification, section 5.4.2): the ports' own trees
+take x8 levels and x4 leaves under an x16 root; a gate that passes at
+least 45% of the clock's edges on the workload and drives at most 100
+registers gets a compact tree of one x8 driver and x4 leaves; gates under
+25% of the edges keep x16 buffers, since the routed quad must stay within
+a point of its 52% utilization (DR-43, DR-53). Every gate is aligned with
+the registers that feed its branch, held within 0.1 ns of the clock's
+ungated registers, with delay cells of about 0.23 ns where a tree level
+is too coarse. Registers that the tree builder hangs on an upper tree
+net get a leaf of their own, and the tree stage fails if the raster
+registers leave a window derived from release 1.2's flat figures (DR-47,
+DR-55). The plan was reviewed before and during the work (DR-43 to
+DR-55), tried at the tree stage (run r34) and through routing (runs r35,
+r36 and r37).
+
+### State of each item
+
+| item | state | run |
+|---|---|---|
+| quad power, at most 21.5 mW | met: 20.94 mW (r36), 20.96 mW (r37's quad) | r36, r37 |
+| quad sign-off | SIGNOFF PASS, 30 checks, `frozen` 4 of 4 | r36 |
+| top own power, at most 9.5 mW | open: 11.77 mW with release 1.2's strip trees (r36); trees sized by slew read about 9.36 to 9.83 mW at the tree stage (estimates, not routed), and each ended 0.065 to 0.116 ns late on the raster balance, so they stay out of the flow; two attempts of three | r35, r36, r37 |
+| top sign-off | SIGNOFF OPEN on the power goal alone, 30 checks passed | r36 |
+| flat raster skew, at most 0.7 ns | failed in r36 (0.733 ns); the quad's fix puts its routed raster registers at 1.311 to 1.819 ns behind the pin, against release 1.2's 1.305 to 1.821, and flat timing has not run on it | r36, r37 |
+| top hold, at least release 1.2's +0.030 ns | open: +0.010 ns (r36), listed | r36 |
+| one `make signoff` from an empty build folder | not done: r36 was two makes in one clone | r36 |
+| `signoff run --release`, `make handoff` | not run | |
+| extra-rule DRC | quad 0 markers (r36); the top's run did not finish | r36 |
+
+The quad's clock cells by tree and size, with their power at the typical
+corner on sign-off's extraction (`make clock-power`), release 1.2's from
+the same script on run r33's quad:
+
+| tree | release 1.2 (r33) | mW | r36 | mW |
+|---|---|---|---|---|
+| `clk_raster`, own tree | 153 x16, 2 x8 | 4.21 | 9 x16, 46 x8, 101 x4, 40 delay cells | 2.33 |
+| `clk_acq`, own tree | 56 x16 | 1.30 | 6 x16, 50 x8 | 0.88 |
+| raster gated branches | 564 x16, 3 x8 | 4.45 | 285 x16, 98 x8, 92 x4 | 2.19 |
+| acquisition gated branches | 38 x16 | 0.33 | 18 x16, 20 x8 | 0.26 |
+| clock gates | 36 | 0.25 | 36 | 0.25 |
+| all | 811 x16, 5 x8 | 10.54 | 318 x16, 214 x8, 193 x4, 40 delay cells | 5.92 |
+
+![the quad's clock cells by size (run r36): x4 cyan, x8 yellow, x16 red, gates magenta, delay cells white](runs/img/r36_quad_clock.png)
+
+Sign-off's power on the bench's workload at the typical corner, by
+group (mW):
+
+| group | quad r33 | quad r36 | top r33 | top r36 |
+|---|---|---|---|---|
+| clock | 10.46 | 5.82 | 6.70 | 6.50 |
+| sequential | 7.31 | 7.27 | 4.06 | 4.06 |
+| combinational | 1.84 | 1.85 | 1.18 | 1.21 |
+| macro | 6.00 | 6.00 | 102.43 (four quads) | 83.75 (four quads) |
+| own power | 25.61 | 20.94 | 11.93 | 11.77 |
+| target | | at most 21.5 | | at most 9.5 |
+
+The margins (ns; sign-off and flat timing at the slow corner, hold at
+the worst corner):
+
+| figure | release 1.2 (r33) | r36 |
+|---|---|---|
+| quad setup | +0.024 | +0.075 |
+| quad recovery | +0.025 | +0.083 |
+| quad hold | +0.008 | +0.018 |
+| top setup | +0.314 | +0.470 |
+| top hold | +0.030 | +0.010 |
+| flat setup, func | +0.060 | +0.076 |
+| flat hold | +0.007 | +0.010 |
+| flat insertion delay | 3.490 | 3.464 |
+| flat skew | 0.640 | 0.733 (fails) |
+| `clk_raster` mean arrival | 3.174 | 3.155 |
+| `clk_acq` mean arrival | 2.539 | 2.493 |
+| `clk_reg` mean arrival | 0.989 | 0.986 |
+
+The attempts at the top's power target, with their figures and causes,
+are in run records r35 (the quad's plan at the top, routed) and r37
+(release 1.2's tree sized by slew, tree stage). `signoff/pending` lists
+the goal with both.
+
+
 ## Release 1.2
 
 Release 1.2 is commit ad3da72, built by run r33 with one `make signoff`
@@ -88,15 +174,17 @@ unchanged but for one comment. `verif/dcr_gap_limit_tb.sv` drives the
 overload through the record ports (`make gap-limit`), and it fails on
 release 1.1's RTL at the LOST check (`make gap-limit-release-1-1`).
 
-`make signoff` obtains release 1.1 from the repository's own history: it
-extracts commit e3d88fc with `git archive` into `build/base` and builds
-both levels there with that commit's own Makefile. `check-base` then holds
-the base's quad DEF and netlist and the top's DEF and netlist to the
-SHA-256 of run r32's, and they match. The quad's final database is
-`flow/stages/function_eco.tcl` with the edits of
-`flow/dcr_quad/function_eco.tcl` on that routed quad. The top's database
-is release 1.1's, and only the quad's views and GDS under it are new.
-`RELEASE_FROM=flow` builds both levels from the current sources instead.
+Release 1.2's `make signoff` obtained release 1.1 from the repository's
+own history: it extracted commit e3d88fc with `git archive` into
+`build/base`, built both levels there with that commit's own Makefile,
+held them to run r32's SHA-256 (`check-base`) and ran the gap limit ECO
+(`flow/stages/function_eco.tcl` with `flow/dcr_quad/function_eco.tcl`)
+on that routed quad. Those files left the release path with release 1.3
+and stand in the history. Release 1.2 is rebuilt from its own commit in a
+work tree, which keeps the history that it needs:
+
+    git worktree add ../luzern-dcr-1.2 ad3da72
+    make -C ../luzern-dcr-1.2 signoff
 
 The ECO's figures, as sign-off's `frozen` check counted them against
 release 1.1's quad, and its slack before and after on sign-off's own
@@ -130,14 +218,10 @@ the quad is a black box judged by its own run. The same configurations
 on run r32's GDS gave 0 markers at both levels, so no marker stands in
 release 1.1's layers.
 
-A full build of release 1.2 from its own sources (`RELEASE_FROM=flow`)
-is not the release and was not run to the end. The changed RTL
-synthesizes 0.7% larger (16,526 cells against 16,382), since ABC maps the
-whole quad anew, and its placement reads 42.13% without buffers, over the
-floorplan check's window of 40.94% plus one point. CI's floorplan check
-therefore reads release 1.1's placement, which release 1.2 keeps, and the
-current RTL goes through the flow to global placement for the early
-sign-off.
+A full build of release 1.2's RTL by the flow was not part of release
+1.2. Its placement read 42.13% without buffers, over the floorplan check's
+window of the time (40.94% plus one point), which release 1.3's smaller
+trees move (section 5.1 of the specification).
 
 ## Release 1.1
 
@@ -167,7 +251,7 @@ waited on it.
 | `model/` | reference model used by the testbench |
 | `tb/` | system testbench and the quad's close-latency harness |
 | `verif/` | the quad's pipeline assertions, the tile change harness and the gap limit test |
-| `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and ECO scripts (the gap limit ECO in `flow/dcr_quad/function_eco.tcl`), constraints, release 1.1's base (`flow/release.mk`) |
+| `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and ECO scripts, constraints, the base floorplans that `[frozen]` compares with (`flow/release.mk`) |
 | `signoff/` | sign-off configurations, the extra-rule DRC configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and run records |
@@ -187,12 +271,12 @@ The test command, which CI runs, is:
 
 It runs, side by side: `signoff run --only lock,design,bench,coverage,mutants`
 at both levels (the gap limit test is an extra bench of both), the quad's
-flow from synthesis to global placement with the early sign-off of each
+flow from synthesis to placement with the early sign-off of each
 level, the floorplan check (and that check's own failure on a database
-with known defects) on release 1.1's placement, which release 1.2 keeps
-and which CI builds from commit e3d88fc, the close-latency harness, the
-tile change harness, the four-state reset check and the gap limit test
-with its failure on release 1.1's RTL. CI therefore needs the
+with known defects, the utilization window among them) on the current
+RTL's placement, the close-latency harness, the tile change harness, the
+four-state reset check and the gap limit test with its failure on
+release 1.1's RTL, which it takes from commit e3d88fc. CI therefore needs the
 repository's history. It took 8 minutes 17 seconds (497 s) with an empty `HOME` in a fresh
 clone of commit 9b6ed76, the release 1.2 records' commit, on the 15-core
 machine with nothing beside it.
@@ -206,22 +290,21 @@ a manifest of the views (3 minutes 49 seconds for run r33, whose manifest
 is `runs/r33_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
-`make signoff` builds release 1.1's two levels from synthesis to GDS
-from commit e3d88fc (above), holds them to run r32's SHA-256, runs the
-gap limit ECO on the quad and streams the top's GDS again with the new
-quad in it. It then runs `signoff run --record` on each level in both
-modes (the quad's run beside the top's GDS; the top against the quad's
-own report, views and GDS), writes the ECO's slack by register family
-before and after (`scripts/eco_slack.tcl`), then, side by side, the rule
-checks, the outline check, the top's pin order check, flat timing, scan
-shift, each with its test on a bad input, the close latency, the gap
-limit test and the base check, and prints one line for each. Both levels'
-DRC runs the kit's main rules only (`[decks] extra_rules = false`), as a
-release run does for blocks of over 10,000 cells; `signoff/extra_rules/`
-holds the configurations that add the extra rules, which run r33 ran
-once on each level. It took 1 hour 6 minutes 35 seconds from an empty
-build folder on the 15-core machine (run r33), with CI and a DRC run
-beside it for part of the time. A build folder
+`make signoff` builds both levels by the whole flow from synthesis to
+GDS, and release 1.1's floorplans from commit e3d88fc in `build/base`,
+which sign-off's `frozen` check compares with (`flow/release.mk`). It then
+runs `signoff run --record` on each level in both modes (the quad's run
+beside the top's flow; the top against the quad's own report, views and
+GDS), then, side by side, the rule checks, the outline check, the top's
+pin order check, flat timing, scan shift, each with its test on a bad
+input, the close latency and the gap limit test, and prints one line for
+each. Both levels' DRC runs the kit's main rules only (`[decks]
+extra_rules = false`), as a release run does for blocks of over 10,000
+cells; `signoff/extra_rules/` holds the configurations that add the
+extra rules. Release 1.2's `make signoff`, which rebuilt release 1.1 bit
+for bit and ran the gap limit ECO on it, took 1 hour 6 minutes 35
+seconds (run r33); release 1.3's first make took 1 hour 0 minutes 18
+seconds to the top's ECO stage (run r36, which stopped there). A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
 only the stages whose inputs a later commit changed.
