@@ -244,8 +244,8 @@ DR-54  low       the specification said that a late step is  the specification s
                  are the tree builder's, while the script    counts the delay cells
                  adds delay cells
 DR-55  high      the tree builder hung three quad registers  registers on an upper tree net get a leaf     runs r36 (flat skew 0.733 ns) and r37 (routed
-                 on nets of its fourth level, beside the     of their own; a raster leaf under 1.60 ns at  raster arrivals 1.311 to 1.819 ns); flat
-                 next level's buffers; the earliest routed   slow gets a delay cell; the tree window       timing not yet run on the fix
+                 on nets of its fourth level, beside the     of their own; a raster leaf under 1.60 ns at  raster arrivals 1.311 to 1.819 ns, flat
+                 next level's buffers; the earliest routed   slow gets a delay cell; the tree window       skew 0.638 ns on its routed trial)
                  raster register then stood 0.12 ns before   starts at 1.58 ns (specification 5.4.2)
                  release 1.2's and the flat skew read 0.733
                  ns, while the tree window held

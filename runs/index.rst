@@ -110,4 +110,7 @@ r37  quad   routed trial of the   +0.120     0.000     +0.027  0         -    22
             timing and power
 r37  top    tree stage, trials    -          -         -       -         -    -           -            ``r37_quad_fix_top_trials.rst``
             T0 to T3
+r37  both   flat timing on the    +0.121     0.000     +0.027  0         -    -           -            ``r37_quad_fix_top_trials.rst``
+            routed trial, skew
+            0.638 ns
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -4,9 +4,10 @@ r37: the quad's early registers, and sized top trees at the tree stage
 
 Run r37 is a trial run in the main checkout, from an empty build folder.
 It rebuilt the quad through routing with the fix for run r36's flat skew
-(commit dc69856) and judged it with part of sign-off, then tried sized
-top trees at the tree stage on that quad's views. Nothing in it is a
-release run, and the flat timing did not run.
+(commit dc69856) and judged it with part of sign-off, tried sized top
+trees at the tree stage on that quad's views, and then built the top with
+release 1.2's strip trees through routing for one flat timing run.
+Nothing in it is a release run.
 
 Quad
 ====
@@ -60,9 +61,37 @@ mean clk_raster (ns)       1.908       1.863       1.861
 =========================  ==========  ==========  ==========
 
 Not run on this quad: the function, layout, rule and scan checks of
-sign-off, the project's own checks, and flat timing. The flat skew that
-the fix gives is therefore not measured; by the routed arrivals above,
-the quad's earliest raster register now stands where release 1.2's did.
+sign-off, and the project's own checks other than flat timing (below).
+
+Flat timing on the fixed quad
+=============================
+
+The top was then built through routing, ECO and fill with release 1.2's
+strip trees (the flow of commit 8cd89c3) on this quad's views, its
+parasitics extracted by ``signoff run signoff/dcr_top.toml --only
+parasitics``, and ``make flat-timing`` run on both levels' netlists and
+sign-off's extraction (the quad's from ``build/signoff/dcr_quad.extract``).
+The top's flow read, after its ECO stage::
+
+    Branch clk_raster: 1 delay cells, own registers 1.636 ns behind the quads' clock pins at slow, 1.64 ns wanted
+    9_eco: slow corner, setup WNS 0.110 ns, hold WNS 0.152 ns
+    9_eco: fast corner, setup WNS 2.704 ns, hold WNS 0.040 ns
+
+Flat timing passed every item::
+
+    PASS  setup       func slow: WNS 0.121 ns, TNS 0.000 ns
+    PASS  hold        func slow: WNS 0.077 ns, TNS 0.000 ns
+    PASS  insertion   func slow: 3.489 ns at u_snapshot.copy_dropped[118]_reg/CLK, at most 5.1 ns
+    PASS  skew        func slow: 0.638 ns, earliest 2.851 ns at u_quad3/u_window.g_entry[4].entry[8]_reg/CLK, at most 0.7 ns
+    PASS  hold        func fast: WNS 0.027 ns, TNS 0.000 ns
+    PASS  setup       shift slow: WNS 1.243 ns, TNS 0.000 ns
+    PASS  hold        shift fast: WNS 0.027 ns, TNS 0.000 ns
+
+Against release 1.2 (run r33: skew 0.640 ns, insertion 3.490 ns, setup
++0.060 ns, hold +0.007 ns) the skew, the insertion delay and both
+margins are held or better, and the earliest register is again at 2.85
+ns. The top's sign-off did not run on this build, so its power, hold
+and mean arrivals are not measured here.
 
 Top: sized trees at the tree stage
 ==================================

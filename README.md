@@ -19,9 +19,10 @@ section 5.4), is **not signed off**. Its first release run (r36) gave
 SIGNOFF PASS at `dcr_quad` at 20.94 mW against 25.61 mW in release 1.2
 and a target of 21.5 mW, but SIGNOFF OPEN at `dcr_top`, whose own power
 of 11.77 mW misses its 9.5 mW target, and the flat raster skew read
-0.733 ns against at most 0.7 ns. The quad's fix for that skew and a
-sized top tree are in trials (run r37); section Release 1.3 gives the
-state of each item.
+0.733 ns against at most 0.7 ns. The quad's fix for that skew passed
+flat timing in a routed trial (run r37: 0.638 ns); sized top trees were
+tried at the tree stage. Section Release 1.3 gives the state of each
+item.
 
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
 once. The quad's raster pipeline was therefore redesigned at the same
@@ -99,7 +100,7 @@ r36 and r37).
 | quad sign-off | SIGNOFF PASS, 30 checks, `frozen` 4 of 4 | r36 |
 | top own power, at most 9.5 mW | open: 11.77 mW with release 1.2's strip trees (r36); trees sized by slew read about 9.36 to 9.83 mW at the tree stage (estimates, not routed), and each ended 0.065 to 0.116 ns late on the raster balance, so they stay out of the flow; two attempts of three | r35, r36, r37 |
 | top sign-off | SIGNOFF OPEN on the power goal alone, 30 checks passed | r36 |
-| flat raster skew, at most 0.7 ns | failed in r36 (0.733 ns); the quad's fix puts its routed raster registers at 1.311 to 1.819 ns behind the pin, against release 1.2's 1.305 to 1.821, and flat timing has not run on it | r36, r37 |
+| flat raster skew, at most 0.7 ns | failed in r36 (0.733 ns); with the quad's fix, flat timing on r37's routed trial reads 0.638 ns, insertion 3.489 ns, setup +0.121 ns, hold +0.027 ns (not a release run) | r36, r37 |
 | top hold, at least release 1.2's +0.030 ns | open: +0.010 ns (r36), listed | r36 |
 | one `make signoff` from an empty build folder | not done: r36 was two makes in one clone | r36 |
 | `signoff run --release`, `make handoff` | not run | |
