@@ -855,33 +855,60 @@ script.
 ~~~~~~~~~~~~~~~
 
 The trunks, their x16 buffers, the H to the quads' clock pins and the
-branch down the centre channel stay as release 1.2 built them, and so do
-the strip's trees below them. Below the strip's root the top holds 2,487
-raster flip-flops, 2,058 of them behind clock gates, 6 acquisition and 164
-register-clock flip-flops, and 27 clock gates (release 1.2's netlist).
+branch down the centre channel stay as release 1.2 built them. Below the
+strip's root the top holds 2,487 raster flip-flops, 2,058 of them behind
+clock gates, 6 acquisition and 164 register-clock flip-flops, and 27
+clock gates (release 1.2's netlist). The tree builder builds the strip's
+trees as in release 1.2, with x16 buffers at every level; the flow then
+sizes them (run r38):
+
+- Leaves first, each buffer below the trunks takes the smallest size
+  whose loads see at most 0.150 ns of clock slew at the slow corner, with
+  the tree's wires estimated on Metal2 and Metal3, where they route. The
+  limit is 150 ps at typical. Only leaves take an x4; a level above takes
+  at least an x8, since x4 levels made the raster branch 0.19 ns later
+  than its balance can correct (a late branch cannot be balanced).
+- The branches behind a gate that opens in at most 10% of its clock's
+  edges on the workload and whose registers reach within 0.05 ns of the
+  clock's latest register, on the tree stage's estimate before sizing,
+  keep x8 and x16 buffers: the output entries (7%) and the snapshot
+  copies (1%). Sized like the rest they were the top's latest registers,
+  0.149 ns past the raster mean against 0.107 ns with release 1.2's trees
+  (run r37), and the latest register sets the chip's insertion delay and
+  skew.
+- The x8 buffers above the leaves of the ports' own trees then take an
+  x4, leaves' parents first, while the raster branch stays at least
+  0.02 ns short of its wanted delay and the latest register within
+  0.110 ns of the mean.
+- A gated branch whose registers begin more than 0.263 ns before its
+  clock's mean (release 1.2's distance) gets the smallest cell ahead of
+  its gate that lifts it to that bound: the snapshot's cycle counter, 32
+  registers, takes an x4.
 
 The quad's tree plan was tried at the top in run r35: x4 leaves and x8
 levels under x16 roots, compact trees for every gate that passes at least
 5% of its clock's edges, and gates aligned with their sources. It read
-9.22 mW of the top's own power, but the strip's ungated registers are
-sparse and the tree builder's leaves over them span up to 1.6 mm, which an
-x4 buffer drives at 383 ps of clock slew at typical. After routing, the
-compact receive branches also came 0.3 ns later than the tree stage
-estimated with its Metal4 and Metal5 clock wire values. The top's latest
-register moved 0.32 ns past release 1.2's and the flat skew reached
-1.099 ns, so release 1.3 keeps release 1.2's strip trees, and the top's
-power target stays open with the figures of run r35.
+9.22 mW of the top's own power, but x4 leaves sized on the trunks' Metal4
+and Metal5 wire values over the strip's sparse registers read 383 ps of
+clock slew at typical, and the compact receive branches came 0.3 ns later
+than the tree stage estimated. The flat skew reached 1.099 ns.
 
 The strip's raster and acquisition registers are balanced behind the
-quads' clock pins by delay cells ahead of the strip's root, in steps down
-to an x2 buffer of about 0.10 ns. The balance asks for 1.635 ns on
-``clk_raster`` and 1.071 ns on ``clk_acq`` at the slow corner, the offsets
-that release 1.2's tree stage reached, so that the top's mean arrivals
-stay where the chip's port budgets count from. The tree stage estimates
-the chip's insertion delay and skew from the quads' clock pins and the
-routed quad's own register arrivals, which the quad's view sessions write
-beside the views. The flat figures are judged on the routed databases of
-both levels.
+quads' clock pins by cells ahead of the strip's root. Each round inserts
+one cell, tries it in seven sizes (x16, x8, x4 and x2 buffers and three
+delay cells) and keeps the size that leaves the branch nearest its wanted
+delay without passing it by more than 0.01 ns; every placed cell is then
+tried again in each size. The balance asks for 1.071 ns on ``clk_acq``,
+release 1.2's offset. On ``clk_raster`` it asks for 1.543 ns: release
+1.2's tree stage reached 1.635 ns, but the sized trees route later behind
+the tree stage's estimate than x16 trees, by 0.092 ns on the routed mean
+arrival in run r38's first routed trial, and the top's mean arrivals must
+stay within 0.05 ns of release 1.2's (3.174 ns raster, 2.539 ns
+acquisition, 0.989 ns register clock), where the chip's port budgets
+count from. The tree stage estimates the chip's insertion delay and skew
+from the quads' clock pins and the routed quad's own register arrivals,
+which the quad's view sessions write beside the views. The flat figures
+are judged on the routed databases of both levels.
 
 5.5 Power
 ---------

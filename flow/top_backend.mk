@@ -111,3 +111,13 @@ top-final-pictures: $(TOP_BUILD)/final.odb flow/lib/picture.py flow/lib/placemen
 	    $(OPENROAD) flow/lib/placement_shapes.tcl > $(TOP_BUILD)/logs/final_pictures.log 2>&1
 	$(PYTHON_EXE) flow/lib/picture.py placement $(TOP_BUILD)/images/final.shapes $(TOP_BUILD)/images/final_place.png
 	$(PYTHON_EXE) flow/lib/picture.py layers $(TOP_BUILD)/final.def $(TOP_BUILD)/images/final_layers.png $(TOP_LEFS)
+
+# The top's clock cells by size: x4 cyan, x8 yellow, x16 red, gates
+# magenta, delay cells white
+.PHONY: top-clock-picture
+
+top-clock-picture: $(TOP_BUILD)/final.odb flow/lib/picture.py flow/lib/placement_shapes.tcl
+	@mkdir -p $(TOP_BUILD)/images
+	PICTURE_DB=$< PICTURE_SHAPES=$(TOP_BUILD)/images/clock.shapes PICTURE_CLOCK=1 \
+	    $(OPENROAD) flow/lib/placement_shapes.tcl > $(TOP_BUILD)/logs/clock_picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py placement $(TOP_BUILD)/images/clock.shapes $(TOP_BUILD)/images/clock_place.png

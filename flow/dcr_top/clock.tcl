@@ -194,10 +194,12 @@ set gate_activity {
 # Strip trees
 # ----------------------------------------------------------------------------
 
-# Release 1.3 keeps release 1.2's strip trees. Sized trees with compact
-# branches read 9.22 mW of the top's own power in the routed trial of run
-# r35, but x4 leaves over the strip's sparse registers put its latest
-# register 0.32 ns after release 1.2's and the flat skew at 1.099 ns.
+# The tree builder builds the strip's trees as in release 1.2, and the
+# sections after it size them for power (run r38). Sized trees with
+# compact branches read 9.22 mW of the top's own power in the routed trial
+# of run r35, but x4 leaves over the strip's sparse registers put its
+# latest register 0.32 ns after release 1.2's and the flat skew at 1.099
+# ns; release 1.3 keeps the tree builder's branches.
 
 # The register clock has no trunk and gets its tree from the port. Every
 # net behind a clock gate must be listed to get a tree of its own.
@@ -227,39 +229,412 @@ clock_tree_synthesis \
 split_wide_clock_nets $cluster_size sg13g2_buf_16 clksplit
 
 # ----------------------------------------------------------------------------
+# Tree buffers sized by slew, the latest quiet branches held
+# ----------------------------------------------------------------------------
+
+# The tree builder gives every buffer below the trunks an x16, which drew
+# 6.50 of the top's own 11.77 mW in run r36. Each buffer below the trunks,
+# leaves first, takes the smallest size whose loads see at most sized_slew
+# of clock slew at the slow corner, with the tree's wires estimated on
+# Metal2 and Metal3, where they route (run r35 estimated them on the
+# trunks' layers and its x4 leaves read 383 ps at typical after routing).
+# Only leaves take an x4: with x4 levels too, the raster branch of run
+# r38's trials stood 0.19 ns past its wanted delay with no balance cell,
+# and a late branch cannot be balanced.
+#
+# A smaller buffer delays the registers below it, and the balance below
+# then puts the mean of a clock's own registers back where the chip
+# expects it, so what sizing must not do is move its latest registers
+# further past that mean: they set the chip's insertion delay and skew.
+# Sized alone, the trees of run r37 (trial T3) put the output entries'
+# registers 0.149 ns past the raster mean, against 0.107 ns unsized. The
+# branches behind a clock gate whose registers lie within held_window of
+# the clock's latest register therefore take x8 and x16 only, if the gate
+# opens in at most held_activity of the clock's edges on the workload, so
+# that holding them costs little power; a busier late branch is sized with
+# the rest. In run r38's tree stage this left the latest raster register
+# 0.105 ns past the mean.
+set sized_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The clock-slew limit is 150 ps at typical; at the slow corner, where the
+# sizing reads it, the same loads see more, so 0.150 ns at slow stays below
+# the limit with room for the routed wires (checked by sign-off's clocks
+# and electrical checks on the routed top)
+set sized_slew    0.150
+set leaf_only     sg13g2_buf_4
+set held_window   0.050
+set held_activity 0.10
+set held_buffers  {sg13g2_buf_8 sg13g2_buf_16}
+
+proc load_slew {inst} {
+    set worst 0.0
+    set net [[$inst findITerm X] getNet]
+    # The tree builder's dummy loads drive nothing
+    if {$net eq "NULL"} {
+        return $worst
+    }
+    foreach iterm [fanout_tree_loads $net] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Clock pins of the registers below a tree cell, through buffers, delay
+# cells and clock gates
+proc tree_register_pins {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    set pins {}
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return $pins
+    }
+    foreach iterm [fanout_tree_loads [$output getNet]] {
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} continue
+        if {[$load findITerm GCLK] ne "NULL"} {
+            if {[$iterm getMTerm] eq [[$load findITerm CLK] getMTerm]} {
+                lappend pins {*}[tree_register_pins $load]
+            }
+        } elseif {[$master isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [$load getName]/CLK
+            }
+        } elseif {[$load findITerm X] ne "NULL" && [$load findITerm A] eq $iterm} {
+            lappend pins {*}[tree_register_pins $load]
+        }
+    }
+    return $pins
+}
+
+# A leaf drives registers or gates only, no buffer
+proc clock_leaf {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach load [fanout_tree_loads $net] {
+        if {[[$load getMTerm] getName] eq "A"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc gate_share {gate} {
+    foreach {pattern activity} $::gate_activity {
+        if {[string match $pattern $gate]} {
+            return $activity
+        }
+    }
+    error "no workload activity for the gate $gate"
+}
+
+# The branches to hold are found on the tree stage's own estimate, with the
+# clock wires on Metal4 and Metal5: on it, as in run r37's routed flat
+# timing, the latest raster registers are the snapshot copies behind their
+# gates. On the Metal2 and Metal3 estimate used for slew the far registers
+# of the ungated tree come last instead.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sized {}
+set held_trees {}
+set sized_cells {}
+foreach port $clock_ports {
+    set own [own_clock_pins $port]
+    set latest [tcl::mathfunc::max {*}[lmap pin $own {clock_arrival $pin slow}]]
+    set cells {}
+    foreach entry [clock_tree_cells [[$block findBTerm $port] getNet] $port] {
+        lassign $entry inst tree kind
+        if {$kind eq "gate"} {
+            set pins [tree_register_pins $inst]
+            if {[llength $pins] == 0} continue
+            set tree_latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin slow}]]
+            set share [gate_share [$inst getName]]
+            set held [expr {$tree_latest >= $latest - $held_window && $share <= $held_activity}]
+            if {$held} {
+                lappend held_trees [$inst getName]
+            }
+            puts [format "Tree %s: branch of %s %s, %d registers up to %.3f ns at slow (latest %.3f ns), gate open at %.2f of the edges" \
+                $port [$inst getName] [expr {$held ? "held" : "sized"}] [llength $pins] $tree_latest $latest $share]
+        } elseif {$kind eq "buffer" && $inst ni $trunk_insts} {
+            lappend sized_cells [list $inst $tree]
+        }
+    }
+}
+set_wire_rc -clock -layers {Metal2 Metal3}
+estimate_parasitics -placement
+foreach entry [lreverse $sized_cells] {
+    lassign $entry inst tree
+    set original [$inst getMaster]
+    set leaf [clock_leaf $inst]
+    set sizes $sized_buffers
+    if {$tree in $held_trees} {
+        set sizes $held_buffers
+    }
+    foreach master $sizes {
+        if {$master eq $leaf_only && !$leaf} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        if {[load_slew $inst] <= $sized_slew} break
+    }
+    if {[load_slew $inst] > $sized_slew && [$inst getMaster] ne $original} {
+        $inst swapMaster $original
+    }
+    if {$tree in $held_trees} {
+        dict incr sized "[[$inst getMaster] getName] held"
+    } else {
+        dict incr sized [[$inst getMaster] getName]
+    }
+}
+set worst 0.0
+foreach port $clock_ports {
+    foreach entry [clock_tree_cells [[$block findBTerm $port] getNet] $port] {
+        lassign $entry inst tree kind
+        if {$kind eq "buffer" && $inst ni $trunk_insts && $tree ni $held_trees} {
+            set worst [expr {max($worst, [load_slew $inst])}]
+        }
+    }
+}
+puts [format "Tree buffers sized by slew: %s, worst load slew %.3f ns at slow on Metal2 and Metal3" \
+    [join [lmap {master count} $sized {string cat $count " " $master}] ", "] $worst]
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+# ----------------------------------------------------------------------------
+# Upper levels of the ports' own trees, within the balance's room
+# ----------------------------------------------------------------------------
+
+# The x8 buffers above the leaves of a port's own tree toggle at every
+# edge. Each may still take an x4, leaves' parents first, while the
+# branch stays short of its wanted delay by at least upper_room, so that
+# the balance can still place it, and its latest register stays within
+# upper_spread of the mean (0.107 ns with release 1.2's trees). In run
+# r38's tree stage 22 of them took an x4, for 0.15 mW.
+set upper_room   0.020
+set upper_spread 0.110
+set upper_taken  0
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+foreach clock $trunk_clocks {
+    set quad_pins [lmap quad $quads {string cat [$quad getName]/$clock}]
+    set own_pins [own_clock_pins $clock]
+    foreach entry [lreverse $sized_cells] {
+        lassign $entry inst tree
+        if {$tree ne $clock || [clock_leaf $inst] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        set_wire_rc -clock -layers {Metal2 Metal3}
+        estimate_parasitics -placement
+        set slew [load_slew $inst]
+        set_wire_rc -clock -layers {Metal4 Metal5}
+        estimate_parasitics -placement
+        set quad_mean [lindex [spread [lmap pin $quad_pins {clock_arrival $pin slow}]] 1]
+        lassign [spread [lmap pin $own_pins {clock_arrival $pin slow}]] low mean high
+        if {$slew > $sized_slew || $quad_mean + $branch_delay($clock) - $mean < $upper_room || $high - $mean > $upper_spread} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            continue
+        }
+        incr upper_taken
+    }
+    estimate_parasitics -placement
+}
+puts "Upper levels: $upper_taken x8 buffers of the ports' own trees became x4"
+
+# ----------------------------------------------------------------------------
+# Clock cells added ahead of an input
+# ----------------------------------------------------------------------------
+
+# A cell ahead of the root, on the root's place, which detailed placement
+# then legalizes
+proc add_balance_cell {root name} {
+    return [add_clock_cell [$root findITerm A] $name]
+}
+
+# A cell ahead of a clock input, on its instance's place
+proc add_clock_cell {input name} {
+    set root [$input getInst]
+    set net [$input getNet]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    $input connect $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation {*}[$root getLocation]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A cell's input net takes its loads back, and the cell and its own net go
+proc remove_balance_cell {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# ----------------------------------------------------------------------------
+# Early branches
+# ----------------------------------------------------------------------------
+
+# Sizing slows the deep branches more than the shallow ones, so once the
+# balance has put the mean back, a shallow branch stands earlier than it
+# did: in this attempt's first trial the snapshot's cycle counter, 32
+# registers behind one gate, stood 0.36 ns before the raster mean, where
+# release 1.2's trees had it 0.26 ns before (trial T0 of run r37: 2.725
+# against 2.988 ns). The earliest register sets the chip's skew as much as
+# the latest, so a gated branch whose registers begin more than
+# early_offset before its clock's mean gets one cell ahead of its gate,
+# the smallest that brings its earliest register to that bound without
+# passing the clock's latest register.
+set early_offset 0.263
+set early_cells {
+    sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set raised 0
+foreach port $trunk_clocks {
+    set own [own_clock_pins $port]
+    lassign [spread [lmap pin $own {clock_arrival $pin slow}]] own_min own_mean own_max
+    set floor [expr {$own_mean - $early_offset}]
+    foreach entry [clock_tree_cells [[$block findBTerm $port] getNet] $port] {
+        lassign $entry gate tree kind
+        if {$kind ne "gate"} continue
+        set pins [tree_register_pins $gate]
+        if {[llength $pins] == 0} continue
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin slow}]]
+        if {$earliest >= $floor} continue
+        set inst [add_clock_cell [$gate findITerm CLK] ${port}_raise_[incr raised]]
+        set chosen ""
+        foreach master $early_cells {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            lassign [spread [lmap pin $pins {clock_arrival $pin slow}]] low mean high
+            if {$high > $own_max} break
+            set chosen $master
+            set chosen_low $low
+            if {$low >= $floor} break
+        }
+        if {$chosen eq ""} {
+            remove_balance_cell $inst
+            estimate_parasitics -placement
+            puts [format "Early branch %s: registers from %.3f ns, %.3f ns before the %s mean, no cell fits" \
+                [$gate getName] $earliest [expr {$own_mean - $earliest}] $port]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $chosen]
+        estimate_parasitics -placement
+        puts [format "Early branch %s: registers from %.3f ns, %.3f ns before the %s mean; %s ahead of the gate, from %.3f ns" \
+            [$gate getName] $earliest [expr {$own_mean - $earliest}] $port $chosen $chosen_low]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
+
+# Cells tried ahead of the strip's root, each in place, and how near the
+# wanted delay the balance must come. Release 1.2's balance took the
+# longest listed delay that fits, but a cell ahead of an x16 root delays
+# the branch by more than its listed delay, and every sized trial of run
+# r37 ended 0.065 to 0.116 ns late. Each round now inserts one cell, tries
+# every size in place, and keeps the one that leaves the branch nearest its
+# wanted delay, or takes the cell out if none comes nearer.
+set balance_trials {
+    sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+set balance_tolerance 0.010
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay cells go in ahead of the strip's root until its registers' mean
-# arrival lies the branch delay behind the quads' clock pins
+proc branch_shortfall {clock quad_pins own_pins} {
+    set quad_mean [lindex [spread [lmap pin $quad_pins {clock_arrival $pin slow}]] 1]
+    set own_mean  [lindex [spread [lmap pin $own_pins {clock_arrival $pin slow}]] 1]
+    return [expr {$quad_mean + $::branch_delay($clock) - $own_mean}]
+}
+
+# Cells go in ahead of the strip's root until its registers' mean arrival
+# lies the branch delay behind the quads' clock pins
 foreach clock $trunk_clocks {
     set quad_pins [lmap quad $quads {string cat [$quad getName]/$clock}]
     set own_pins [own_clock_pins $clock]
     set root [$block findInst ${clock}_strip]
-    set smallest [lindex $balance_cells end]
-    set added 0
-    for {set round 0} {$round < 24} {incr round} {
-        set quad_mean [lindex [spread [lmap pin $quad_pins {clock_arrival $pin slow}]] 1]
-        set own_mean  [lindex [spread [lmap pin $own_pins {clock_arrival $pin slow}]] 1]
-        set missing [expr {$quad_mean + $branch_delay($clock) - $own_mean}]
-        if {$missing < $smallest / 2} break
-        set cell [lindex $balance_cells end-1]
-        foreach {candidate delay} $balance_cells {
-            if {$delay <= $missing + $smallest / 2} {
-                set cell $candidate
-                break
+    set added {}
+    set missing [branch_shortfall $clock $quad_pins $own_pins]
+    for {set round 0} {$round < 12 && $missing > $balance_tolerance} {incr round} {
+        set inst [add_balance_cell $root ${clock}_balance_$round]
+        # The nearest size that does not pass the wanted delay by more than
+        # the tolerance, so that the next round can still add a finer step;
+        # failing that, the nearest size
+        set best ""
+        set best_left $missing
+        set over ""
+        set over_left $missing
+        foreach master $balance_trials {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set left [branch_shortfall $clock $quad_pins $own_pins]
+            if {$left >= -$balance_tolerance} {
+                if {abs($left) < abs($best_left)} {
+                    set best $master
+                    set best_left $left
+                }
+            } elseif {abs($left) < abs($over_left)} {
+                set over $master
+                set over_left $left
             }
         }
-        set box [$root getBBox]
-        insert_buffer -buffer_cell $cell -load_pins [sta::find_pin ${clock}_strip/A] \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name ${clock}_balance_$round -net_name ${clock}_balance_$round
+        if {$best eq ""} {
+            set best $over
+        }
+        if {$best eq ""} {
+            remove_balance_cell $inst
+            estimate_parasitics -placement
+            break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
         estimate_parasitics -placement
-        incr added
+        set missing [branch_shortfall $clock $quad_pins $own_pins]
+        lappend added $best
     }
-    puts [format "Branch %s: %d delay cells, own registers %.3f ns behind the quads' clock pins at slow, %.2f ns wanted" \
-        $clock $added [expr {$own_mean - $quad_mean}] $branch_delay($clock)]
+    # The steps are coarse, about 0.06 ns for the smallest, so each cell is
+    # then tried again in every size with the others as they stand, twice
+    # over, for the combination nearest the wanted delay
+    for {set pass 0} {$pass < 2 && [llength $added] > 0} {incr pass} {
+        for {set index 0} {$index < [llength $added]} {incr index} {
+            set inst [$block findInst ${clock}_balance_$index]
+            set best [lindex $added $index]
+            set best_left $missing
+            foreach master $balance_trials {
+                if {$master eq [lindex $added $index]} continue
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set left [branch_shortfall $clock $quad_pins $own_pins]
+                if {abs($left) < abs($best_left)} {
+                    set best $master
+                    set best_left $left
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            estimate_parasitics -placement
+            set missing [branch_shortfall $clock $quad_pins $own_pins]
+            lset added $index $best
+        }
+    }
+    puts [format "Branch %s: %d delay cells (%s), own registers %.3f ns behind the quads' clock pins at slow, %.3f ns wanted" \
+        $clock [llength $added] [join $added " "] [expr {$branch_delay($clock) - $missing}] $branch_delay($clock)]
 }

@@ -9,10 +9,19 @@ set trunk_clocks {clk_raster clk_acq}
 # corner, as the tree stage estimates it. The top's mean arrivals, from
 # which the chip's port budgets count, come from release 1.2's tree stage,
 # which reached 1.635 ns on clk_raster and 1.071 ns on clk_acq (run r32),
-# so the balance asks for those and the top's registers stay where they
-# were whatever the quads' trees do. Release 1.1 asked for 1.55 and 1.15
+# so the balance asked for those and the top's registers stayed where they
+# were whatever the quads' trees did. Release 1.1 asked for 1.55 and 1.15
 # ns with steps of 0.23 ns at the finest (history in runs r25 and r31).
-set branch_delay(clk_raster) 1.635
+#
+# Release 1.3's sized trees route later behind their estimate than release
+# 1.2's x16 trees: in run r38's routed trial, a tree stage at 1.631 ns
+# (mean 2.977 ns) gave a mean raster arrival of 3.266 ns at sign-off, where
+# release 1.2's trees go from 2.993 to 3.188 ns (clean run of commit
+# bf32145), and the flat insertion delay read 3.572 ns. The raster balance
+# therefore asks for 0.092 ns less, so that the routed mean comes back to
+# release 1.2's 3.174 ns. The acquisition branch read 2.511 ns against
+# 2.539 ns and keeps its delay.
+set branch_delay(clk_raster) 1.543
 set branch_delay(clk_acq)    1.071
 
 # A placed quad's views time every pin from the clock pin with no tree
