@@ -22,7 +22,8 @@ levels, before design work, which found DR-43 to DR-46. A second reader
 worked the written tree plan (specification, section 5.4) through the
 longest and shortest branches, hold at the SRAMs and the snapshot copies,
 the top's balance, the clock slew, scan shift and the fanout limit, with
-the tree-stage figures of run r34, and found DR-47 to DR-54. The directed test of the gap
+the tree-stage figures of run r34, and found DR-47 to DR-54. The top's trees of run r38 were
+judged against routed trials, which found DR-56 to DR-58. The directed test of the gap
 limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
@@ -249,4 +250,22 @@ DR-55  high      the tree builder hung three quad registers  registers on an upp
                  raster register then stood 0.12 ns before   starts at 1.58 ns (specification 5.4.2)
                  release 1.2's and the flat skew read 0.733
                  ns, while the tree window held
+DR-56  high      each sized top tree of run r37 ended 0.065  each balance round inserts one cell, tries    run r38 (tree stage within 0.006 ns in A2 to
+                 to 0.116 ns past its raster balance, since  seven sizes in place and keeps the nearest    A4, routed mean 3.164 ns in trial 2) and
+                 a cell ahead of the x16 strip root delays   that passes the wanted delay by at most 0.01  release run r39
+                 it by more than its listed delay, against   ns, then retries every cell; cells are taken
+                 0.05 ns on the chip's mean arrival          out in the database (specification 5.4.3);
+                                                             supersedes DR-49's fix
+DR-57  high      sized trees route later behind the tree     the raster balance asks for 1.543 ns in       run r38 (routed trial 2: mean 3.164 ns, flat
+                 stage's estimate than x16 trees: run r38's  place of 1.635 ns, from that trial's offset   insertion 3.537 ns, skew 0.686 ns) and
+                 first routed trial read the raster mean     (specification 5.4.3); the top's ECO repairs  release run r39
+                 0.092 ns past 3.174 ns, flat insertion      hold to 0.04 ns
+                 3.572 ns and flat skew 0.721 ns
+DR-58  medium    sizing slows deep branches more than        quiet branches within 0.05 ns of the latest   run r38 (tree stage: latest 0.105 ns past
+                 shallow ones: the output entries stood      register keep x8 and x16 buffers; a branch    the mean, earliest 0.257 ns before it) and
+                 0.149 ns past the raster mean (run r37,     more than 0.263 ns before the mean gets a     release run r39 (flat timing)
+                 T3) and the snapshot's cycle counter 0.36   cell ahead of its gate; the upper levels' x4
+                 ns before it, where release 1.2 had 0.107   step keeps the latest within 0.110 ns of the
+                 and 0.26 ns                                 mean (specification 5.4.3); supersedes
+                                                             DR-50's fix
 =====  ========  ==========================================  ============================================  ============================================

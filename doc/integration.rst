@@ -4,13 +4,13 @@ luzern-dcr integration notes
 
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
-needs beyond the interface document. Release 1.2 is signed off at both
-levels by run r33. Its top is release 1.1's routed top (run r32) with the
-gap limit ECO in each quad. The figures below that name run r33 were
-measured in that run; those that name run r32 were not measured again.
-The views described here were built by ``make handoff`` from the top's
-layout of run r33 and that run's sign-off
-(``runs/r33_handoff_manifest.txt``).
+needs beyond the interface document. Release 1.3 is signed off at both
+levels by run r39, which rebuilt both levels by the whole flow from
+release 1.2's RTL with clock trees sized for power. The figures below
+that name run r39 were measured in that run; those that name run r32 or
+r33 were not measured again. The views described here were built by
+``make handoff`` from the top's layout of run r39 and that run's sign-off
+(``runs/r39_handoff_manifest.txt``).
 
 1 Views
 =======
@@ -40,7 +40,7 @@ view                            contents
 ``MANIFEST``                    size, SHA-256 and source of every view
 ==============================  ==========================================================
 
-The timing models of run r33 were written with the same timing views of
+The timing models of run r39 were written with the same timing views of
 the quad that the top's sign-off read. The manifest of the views is kept
 with the run records.
 
@@ -68,8 +68,8 @@ rule reports   Each names its block and passes every rule with a count of 0.
 
 The model and the top's own timing come from the same timer and the same
 parasitics, so the 20 ps tolerance only covers the linear interpolation of
-an output table at the port's own wire load. The models of run r33 matched
-to 2.6 ps at most at the slow corner. In run r19 the fast model offered as
+an output table at the port's own wire load. The models of run r39 matched
+to 2.6 ps at most at the slow corner (run r33: 2.6 ps as well). In run r19 the fast model offered as
 the slow one was off by up to 3.9 ns, and a model written with estimated
 wires and ideal clocks by 0.10 ns or more on every arc. A change of a few
 picoseconds in a quad's timing view passes this check, so the manifest
@@ -123,7 +123,7 @@ TopMetal2                   both          4.00 um from 2.00
 Every fourth Metal5 track, at y = k x 1.68 um from the block's origin, is
 kept free of signals, straps and pins over the whole outline for the
 chip's acquisition-to-display routes. There are 1,073 such tracks, from
-y = 0 to y = 1,800.96 um. The rule checks of run r33 found no shape of
+y = 0 to y = 1,800.96 um. The rule checks of run r39 found no shape of
 the top or of a quad within 0.31 um (a minimum-width wire plus the
 minimum spacing) of any of them.
 
@@ -137,11 +137,11 @@ routing layer is obstructed over the whole outline.
 
 Sign-off's DRC runs the kit's main rules at each level. The kit's extra
 rules, which a release run leaves out for blocks of over 10,000 cells,
-were run once on release 1.2's GDS of each level (run r33): 862 rules
+were run once on release 1.3's GDS of each level (run r39): 862 rules
 against the main set's 590, with no marker at the quad and none at the
-top, where each quad is a black box judged by its own run. The same runs on release 1.1's GDS (run
-r32) found no marker either, so no open item stands in release 1.1's
-layers. Density and fill are the chip's (``[decks] density`` was not
+top, where each quad is a black box judged by its own run. The same runs
+found no marker on release 1.2's GDS (run r33) or release 1.1's (run
+r32). Density and fill are the chip's (``[decks] density`` was not
 run).
 
 3 Pins
@@ -194,18 +194,20 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.490 ns      flat timing, run r33
+clk_raster insertion delay from the pin,   5.1 ns       3.537 ns      flat timing, run r39
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.640 ns      flat timing, run r33
-clk_raster mean arrival at the registers                3.174 ns      sign-off of the top, run r33
-clk_raster skew, as sign-off reports it                 0.416 ns      sign-off of the top, run r33
-clk_raster skew at the port registers      0.5 ns       0.162 ns      sign-off of the top, run r33
-clk_acq mean arrival at the registers                   2.539 ns      sign-off of the top, run r33
-clk_reg mean arrival at the registers                   0.989 ns      sign-off of the top, run r33
+clk_raster skew over the same registers    0.7 ns       0.686 ns      flat timing, run r39
+clk_raster mean arrival at the registers                3.164 ns      sign-off of the top, run r39
+clk_raster skew, as sign-off reports it                 0.539 ns      sign-off of the top, run r39
+clk_raster skew at the port registers      0.5 ns       0.237 ns      sign-off of the top, run r39
+clk_acq mean arrival at the registers                   2.582 ns      sign-off of the top, run r39
+clk_reg mean arrival at the registers                   1.014 ns      sign-off of the top, run r39
 =========================================  ===========  ============  =====================================
 
-The chip balances its own raster tree against the 3.490 ns insertion
-delay, so that the block's registers and the analog-channel rasterizer
+Release 1.3 holds release 1.2's clock interface: the insertion delay
+and the three mean arrivals lie within 0.05 ns of release 1.2's (3.490,
+3.174, 2.539 and 0.989 ns; run r33). The chip balances its own raster tree
+against the 3.490 ns insertion delay, so that the block's registers and the analog-channel rasterizer
 see the same edge.
 
 5 Port timing
@@ -250,8 +252,21 @@ and hold constraints and as clock-to-output delays with an output load
 table. They carry no on-chip variation and no clock uncertainty, which
 the chip adds itself. The model figures at the slow corner are listed below
 (run r32, outputs at their own wire load). The slow model of run r33
-differs from run r32's by at most 0.017 ns in any table value, so the
-ranges hold to that.
+differed from run r32's by at most 0.017 ns in any table value. Release
+1.3's trees and its new placement and repair of the top move the models
+further, so the table below is not release 1.3's: ``scripts/compare_liberty.py``
+compared run r39's three models table by table with those that ``make
+handoff`` built from the clean make of commit bf32145 (run r38, release
+1.2's trees by the same flow; run r33's models were not rebuilt). All 2,641
+tables are in both. The largest differences at the slow corner, by port
+group, are 0.61 ns on the ``reg_addr`` and 0.53 ns on the ``reg_wdata``
+setup constraints, 0.43 ns on their hold constraints, 0.43 ns on the
+``col_data`` and ``scan_out`` clock-to-output delays, 0.40 ns on
+``reg_rdata``, 0.32 ns on the ``rst_reg_n`` setup constraint, and at most 0.21 ns
+elsewhere. The block meets its SDC budgets of section 5.1 in both runs
+(sign-off's ``sdc`` and ``slack`` checks), which are the contract; a chip
+that times against the models must take run r39's. The table's ranges
+were not measured again on run r39's models.
 
 =====================================  ==================  ==================  ====================
 ports                                  setup (ns)          hold (ns)           clock to output (ns)
@@ -282,18 +297,19 @@ northmost of each 5 um wide. The chip's grid must feed both ends of every
 strap, at the west and east edges.
 
 The power of the testbench's sustained workload at the typical corner is
-given below (sign-off of the top, run r33). It is an estimate, since the
+given below (sign-off of the top, run r39; release 1.2's run r33 in the
+second column). It is an estimate, since the
 quads' share is taken from the quad's timing views rather than from the
 quads' layout.
 
-===========================  ============
-part                         power (mW)
-===========================  ============
-four quads                   102.4
-top logic, clock tree        6.7
-top logic, other             5.2
-whole block on VDD           114.4
-===========================  ============
+===========================  ============  ============
+part                         r33 (mW)      r39 (mW)
+===========================  ============  ============
+four quads                   102.4         83.8
+top logic, clock tree        6.7           4.2
+top logic, other             5.2           5.2
+whole block on VDD           114.4         93.2
+===========================  ============  ============
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 since their drops add. Each level's share and its measured drop, with the
@@ -303,8 +319,8 @@ to the strap ends is not part of this budget.
 =======  ===========  ==========  ====================================
 level    share        measured    source
 =======  ===========  ==========  ====================================
-quad     2.0%         0.15%       sign-off of the quad, run r33
-top      1.0%         0.09%       sign-off of the top, run r33, estimate
+quad     2.0%         0.12%       sign-off of the quad, run r39
+top      1.0%         0.09%       sign-off of the top, run r39, estimate
 =======  ===========  ==========  ====================================
 
 7 Resets and start
@@ -356,9 +372,9 @@ through and every clock gate is enabled. In functional use both controls
 are held at 0, ``scan_in`` is ignored and ``scan_out`` must not be used.
 
 The chains are listed below. Their lengths are from the scan stage of each
-level in run r32, whose netlists release 1.2 keeps but for the ECO's
-gates, and the scan shift script shifted a pattern through every chain of
-both routed netlists of run r33.
+level in run r39, equal to those of run r32, and the scan shift script
+shifted a pattern through every chain of both routed netlists of run
+r39.
 
 ==================  ==========  ==============  =========================================
 chains              clock       flip-flops      contents
@@ -373,7 +389,7 @@ chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode the
-top's sign-off (run r33) met setup with 2.823 ns and hold with 0.030 ns of
+top's sign-off (run r39) met setup with 2.946 ns and hold with 0.032 ns of
 slack.
 
 9 Front end and compositor

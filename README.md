@@ -10,19 +10,17 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r33), four quads along the north edge, the top's logic in the south strip](runs/img/r33_top_final.png)
+![dcr_top routed (run r39), four quads along the north edge, the top's logic in the south strip](runs/img/r39_top_final.png)
 
-Release 1.2 (commit ad3da72, run r33) is the block's **signed-off**
-release. Release 1.3, which rebuilds both levels by the whole flow from
-release 1.2's RTL with clock trees sized for power (specification,
-section 5.4), is **not signed off**. Its first release run (r36) gave
-SIGNOFF PASS at `dcr_quad` at 20.94 mW against 25.61 mW in release 1.2
-and a target of 21.5 mW, but SIGNOFF OPEN at `dcr_top`, whose own power
-of 11.77 mW misses its 9.5 mW target, and the flat raster skew read
-0.733 ns against at most 0.7 ns. The quad's fix for that skew passed
-flat timing in a routed trial (run r37: 0.638 ns); sized top trees were
-tried at the tree stage. Section Release 1.3 gives the state of each
-item.
+Release 1.3 (commit ed7b8c6, run r39) is the block's **signed-off**
+release. It keeps release 1.2's function, RTL, outline, pins and clock
+interface and sizes the clock trees of both levels for power: a quad draws
+20.96 mW (release 1.2: 25.61 mW, target at most 21.5 mW) and the top's own
+logic 9.39 mW (11.93 mW, target at most 9.5 mW). One `make signoff` from
+an empty build folder in a fresh clone gave SIGNOFF PASS at both levels
+with every own check passing, and `signoff run --release` passed at both
+levels. Release 1.2 (commit ad3da72, run r33) stays buildable from its
+commit (section Release 1.2).
 
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
 once. The quad's raster pipeline was therefore redesigned at the same
@@ -42,40 +40,46 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r33 are
+The targets of the specification against the figures of run r39 are
 listed below. Slack is sign-off's, at the slow corner with maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.024 ns, recovery +0.025 ns, hold +0.008 ns (fast corner) | sign-off |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.314 ns, hold +0.030 ns | sign-off |
-| whole block, flat timing | 8.474 ns | setup WNS +0.060 ns in func mode and +0.754 ns in shift mode at slow, hold +0.007 ns at fast | flat timing |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.120 ns, recovery +0.198 ns, hold +0.027 ns (fast corner) | sign-off |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.361 ns, hold +0.032 ns | sign-off |
+| whole block, flat timing | 8.474 ns | setup WNS +0.121 ns in func mode and +1.222 ns in shift mode at slow, hold +0.027 ns at fast | flat timing |
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 52.91% of the core less macros and halos, routed (21,906 cells, 390,167 um2) | outline check |
+| quad utilization | 52% | 51.30% of the core less macros and halos, routed (22,014 cells, 378,326 um2) | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
-| raster insertion delay | at most 5.1 ns | 3.490 ns, flat timing | flat timing |
-| raster skew | at most 0.7 ns | 0.640 ns over every raster register, flat timing | flat timing |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.151%, top 0.091% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
+| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.537 ns, flat timing | flat timing |
+| raster skew | at most 0.7 ns | 0.686 ns over every raster register, flat timing | flat timing |
+| quad power | at most 21.5 mW | 20.96 mW on the bench's workload at typical | sign-off goal |
+| top's own power | at most 9.5 mW | 9.39 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
+| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.164, `clk_acq` 2.582, `clk_reg` 1.014 ns | sign-off of the top |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.124%, top 0.089% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.1%, top 99.7% and 98.7% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 19 of 30 and 20 (26 of 30 at the release run, which leaves the gap limit test out) | sign-off |
-| quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL (the routed quad is release 1.1's, 16,382 at its synthesis, with the ECO) | sign-off |
+| quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL, 22,014 placed after scan, trees and repair | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,952 cells synthesized | sign-off |
 
-## Release 1.3 (in progress, not signed off)
+## Release 1.3
 
-Release 1.3 keeps release 1.2's function, RTL, outline, pins, trunks and
-constraints and rebuilds both levels by the whole flow, with the clock
-trees sized for power (specification, section 5.4). `make signoff` now
-builds that path. Sign-off's `frozen` check holds each level's ports,
-pins, pin order and outline to the floorplans that release 1.2's
-databases were built on, those of release 1.1, which `make signoff`
-builds from commit e3d88fc in `build/base` (`flow/release.mk`).
+Release 1.3 is commit ed7b8c6, built by run r39 with one `make signoff`
+from an empty build folder in a fresh clone (1 hour 41 minutes 57 seconds, with trial runs beside it; run r38's clean make of the commit before took 72 minutes 9 seconds), followed by
+`signoff run --release` at both levels and `make handoff HANDOFF_RUN=r39`
+(`runs/r39_handoff_manifest.txt`). It keeps release 1.2's function, RTL,
+outline, pins, trunks and constraints and rebuilds both levels by the
+whole flow, with the clock trees sized for power (specification, section
+5.4). Sign-off's `frozen` check holds each level's ports, pins, pin order
+and outline to the floorplans that release 1.2's databases were built on,
+those of release 1.1, which `make signoff` builds from commit e3d88fc in
+`build/base` (`flow/release.mk`).
 
 The quad's trees (specification, section 5.4.2): the ports' own trees
 take x8 levels and x4 leaves under an x16 root; a gate that passes at
@@ -88,73 +92,104 @@ ungated registers, with delay cells of about 0.23 ns where a tree level
 is too coarse. Registers that the tree builder hangs on an upper tree
 net get a leaf of their own, and the tree stage fails if the raster
 registers leave a window derived from release 1.2's flat figures (DR-47,
-DR-55). The plan was reviewed before and during the work (DR-43 to
-DR-55), tried at the tree stage (run r34) and through routing (runs r35,
-r36 and r37).
+DR-55).
 
-### State of each item
+The top's trees (specification, section 5.4.3): the tree builder's x16
+trees are sized by slew, leaves first, with x4 on leaves only; the quiet
+branches whose registers come last (the output entries and snapshot
+copies) keep x8 and x16; the ports' own upper levels take x4 while the
+raster balance has room; an early gated branch gets a cell ahead of its
+gate; and the strip's balance tries seven sizes in place and asks for
+1.543 ns on `clk_raster`, the offset that keeps the routed mean arrival at
+release 1.2's 3.174 ns (DR-56 to DR-58). The plans were reviewed before
+and during the work (DR-43 to DR-58), tried at the tree stage (runs r34,
+r37, r38) and through routing (runs r35 to r38). The three attempts at the
+top's target are in records r35, r37 and r38.
 
-| item | state | run |
+### Targets of release 1.3
+
+Every target of release 1.3 with its figure in run r39:
+
+| item | release 1.2 (r33) | release 1.3 (r39) |
 |---|---|---|
-| quad power, at most 21.5 mW | met: 20.94 mW (r36), 20.96 mW (r37's quad) | r36, r37 |
-| quad sign-off | SIGNOFF PASS, 30 checks, `frozen` 4 of 4 | r36 |
-| top own power, at most 9.5 mW | open: 11.77 mW with release 1.2's strip trees (r36); trees sized by slew read about 9.36 to 9.83 mW at the tree stage (estimates, not routed), and each ended 0.065 to 0.116 ns late on the raster balance, so they stay out of the flow; two attempts of three | r35, r36, r37 |
-| top sign-off | SIGNOFF OPEN on the power goal alone, 30 checks passed | r36 |
-| flat raster skew, at most 0.7 ns | failed in r36 (0.733 ns); with the quad's fix, flat timing on r37's routed trial reads 0.638 ns, insertion 3.489 ns, setup +0.121 ns, hold +0.027 ns (not a release run) | r36, r37 |
-| top hold, at least release 1.2's +0.030 ns | open: +0.010 ns (r36), listed | r36 |
-| one `make signoff` from an empty build folder | not done: r36 was two makes in one clone | r36 |
-| `signoff run --release`, `make handoff` | not run | |
-| extra-rule DRC | quad 0 markers (r36); the top's run did not finish | r36 |
+| quad power, at most 21.5 mW | 25.61 mW | 20.96 mW, met |
+| top's own power, at most 9.5 mW | 11.93 mW | 9.39 mW, met (third attempt; records r35, r37, r38) |
+| quad sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31; `frozen` 4 of 4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` 32; `frozen` 4 of 4 |
+| own checks | 15 of 15 | 14 of 14 (release 1.2's ECO base check left the release path) |
+| flat insertion delay, within 0.05 ns of 3.490 ns | 3.490 ns | 3.537 ns |
+| flat skew, at most 0.7 ns | 0.640 ns | 0.686 ns |
+| mean arrivals, within 0.05 ns | 3.174, 2.539, 0.989 ns | 3.164, 2.582, 1.014 ns |
+| quad utilization, 52% within one point | 52.91% | 51.30% |
+| extra-rule DRC | 0 markers at both levels | 0 markers at both levels |
 
-The quad's clock cells by tree and size, with their power at the typical
-corner on sign-off's extraction (`make clock-power`), release 1.2's from
-the same script on run r33's quad:
+The flat insertion delay (0.047 ns of 0.05 ns), the flat skew (0.014 ns
+under its limit) and the acquisition mean (0.043 ns of 0.05 ns) hold
+with little to spare; the latest register is a sized receive branch of
+the drain (specification, section 5.4.3).
 
-| tree | release 1.2 (r33) | mW | r36 | mW |
+The clock cells by tree and size, with their power at the typical corner
+on sign-off's extraction (`make clock-power`; release 1.2's from the same
+script on run r33's quad, and the top's release 1.2 trees from the clean
+make of commit bf32145 in run r38):
+
+| level, tree | release 1.2 | mW | release 1.3 (r39) | mW |
 |---|---|---|---|---|
-| `clk_raster`, own tree | 153 x16, 2 x8 | 4.21 | 9 x16, 46 x8, 101 x4, 40 delay cells | 2.33 |
-| `clk_acq`, own tree | 56 x16 | 1.30 | 6 x16, 50 x8 | 0.88 |
-| raster gated branches | 564 x16, 3 x8 | 4.45 | 285 x16, 98 x8, 92 x4 | 2.19 |
-| acquisition gated branches | 38 x16 | 0.33 | 18 x16, 20 x8 | 0.26 |
-| clock gates | 36 | 0.25 | 36 | 0.25 |
-| all | 811 x16, 5 x8 | 10.54 | 318 x16, 214 x8, 193 x4, 40 delay cells | 5.92 |
+| quad, `clk_raster` own tree | 153 x16, 2 x8 | 4.21 | 9 x16, 46 x8, 103 x4, 40 delay cells | 2.35 |
+| quad, `clk_acq` own tree | 56 x16 | 1.30 | 6 x16, 50 x8 | 0.89 |
+| quad, raster gated branches | 564 x16, 3 x8 | 4.45 | 285 x16, 98 x8, 93 x4 | 2.19 |
+| quad, acquisition gated branches | 38 x16 | 0.33 | 18 x16, 20 x8 | 0.26 |
+| quad, clock gates | 36 | 0.25 | 36 | 0.24 |
+| quad, all | 811 x16, 5 x8 | 10.54 | 318 x16, 214 x8, 196 x4, 40 delay cells | 5.93 |
+| top, `clk_raster` own tree (trunks included) | 119 x16, 1 x8, 1 delay cell | 3.88 | 17 x16, 35 x8, 69 x4 | 2.51 |
+| top, raster gated branches | 717 x16 | 1.86 | 433 x8, 284 x4 | 0.90 |
+| top, `clk_acq` (trunk included) | 17 x16, 2 delay cells | 0.55 | 15 x16, 3 x4, 1 delay cell | 0.53 |
+| top, `clk_reg` and its gated branches | 53 x16 | 0.37 | 36 x8, 17 x4 | 0.18 |
+| top, clock gates | 27 | 0.08 | 27 | 0.07 |
+| top, all | 906 x16, 1 x8, 3 delay cells | 6.72 | 32 x16, 504 x8, 373 x4, 1 delay cell | 4.19 |
 
-![the quad's clock cells by size (run r36): x4 cyan, x8 yellow, x16 red, gates magenta, delay cells white](runs/img/r36_quad_clock.png)
+The quad's release 1.2 column is run r33's quad; the top's is the clean
+make of commit bf32145 (run r38), release 1.2's trees by the same flow.
+The top's x4 count includes the x4 ahead of the snapshot's cycle counter
+gate.
+
+![the quad's clock cells by size (run r36; r39's quad tree adds three x4 leaf buffers for registers on upper tree nets, DR-55): x4 cyan, x8 yellow, x16 red, gates magenta, delay cells white](runs/img/r36_quad_clock.png)
+
+![the top's clock cells by size (run r39): x4 cyan, x8 yellow, x16 red, gates magenta, delay cells white](runs/img/r39_top_clock.png)
 
 Sign-off's power on the bench's workload at the typical corner, by
 group (mW):
 
-| group | quad r33 | quad r36 | top r33 | top r36 |
+| group | quad r33 | quad r39 | top r33 | top r39 |
 |---|---|---|---|---|
-| clock | 10.46 | 5.82 | 6.70 | 6.50 |
-| sequential | 7.31 | 7.27 | 4.06 | 4.06 |
-| combinational | 1.84 | 1.85 | 1.18 | 1.21 |
-| macro | 6.00 | 6.00 | 102.43 (four quads) | 83.75 (four quads) |
-| own power | 25.61 | 20.94 | 11.93 | 11.77 |
+| clock | 10.46 | 5.83 | 6.70 | 4.17 |
+| sequential | 7.31 | 7.27 | 4.06 | 4.03 |
+| combinational | 1.84 | 1.86 | 1.18 | 1.19 |
+| macro | 6.00 | 6.00 | 102.43 (four quads) | 83.82 (four quads) |
+| own power | 25.61 | 20.96 | 11.93 | 9.39 |
 | target | | at most 21.5 | | at most 9.5 |
 
 The margins (ns; sign-off and flat timing at the slow corner, hold at
-the worst corner):
+the worst corner), before and after:
 
-| figure | release 1.2 (r33) | r36 |
+| figure | release 1.2 (r33) | release 1.3 (r39) |
 |---|---|---|
-| quad setup | +0.024 | +0.075 |
-| quad recovery | +0.025 | +0.083 |
-| quad hold | +0.008 | +0.018 |
-| top setup | +0.314 | +0.470 |
-| top hold | +0.030 | +0.010 |
-| flat setup, func | +0.060 | +0.076 |
-| flat hold | +0.007 | +0.010 |
-| flat insertion delay | 3.490 | 3.464 |
-| flat skew | 0.640 | 0.733 (fails) |
-| `clk_raster` mean arrival | 3.174 | 3.155 |
-| `clk_acq` mean arrival | 2.539 | 2.493 |
-| `clk_reg` mean arrival | 0.989 | 0.986 |
+| quad setup | +0.024 | +0.120 |
+| quad recovery | +0.025 | +0.198 |
+| quad hold | +0.008 | +0.027 |
+| top setup | +0.314 | +0.361 |
+| top hold | +0.030 | +0.032 |
+| flat setup, func | +0.060 | +0.121 |
+| flat setup, shift | +0.754 | +1.222 |
+| flat hold | +0.007 | +0.027 |
 
-The attempts at the top's power target, with their figures and causes,
-are in run records r35 (the quad's plan at the top, routed) and r37
-(release 1.2's tree sized by slew, tree stage). `signoff/pending` lists
-the goal with both.
+Every margin is equal to or better than release 1.2's.
+
+Sign-off's DRC with the kit's extra rules ran once on release 1.3's GDS
+of each level (`signoff/extra_rules/`, `--only drc`, an `--out` of its
+own): 862 rules, 0 markers at the quad (605 s)
+and 0 at the top (1,041 s), where the quad is a black box judged by its
+own run.
 
 
 ## Release 1.2
@@ -287,8 +322,8 @@ and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF, SDC, the team's pin order file and the rule reports of both routed
 databases), checks each against the routed database, checks the placed
 pins against the pin order (`flow/dcr_top/pin_order.txt`) and then writes
-a manifest of the views (3 minutes 49 seconds for run r33, whose manifest
-is `runs/r33_handoff_manifest.txt`). `make handoff-defects` shows each of
+a manifest of the views (5 minutes 39 seconds for run r39, whose manifest
+is `runs/r39_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
 `make signoff` builds both levels by the whole flow from synthesis to
@@ -302,10 +337,11 @@ input, the close latency and the gap limit test, and prints one line for
 each. Both levels' DRC runs the kit's main rules only (`[decks]
 extra_rules = false`), as a release run does for blocks of over 10,000
 cells; `signoff/extra_rules/` holds the configurations that add the
-extra rules. Release 1.2's `make signoff`, which rebuilt release 1.1 bit
-for bit and ran the gap limit ECO on it, took 1 hour 6 minutes 35
-seconds (run r33); release 1.3's first make took 1 hour 0 minutes 18
-seconds to the top's ECO stage (run r36, which stopped there). A build folder
+extra rules. Release 1.3's `make signoff` took 72 minutes 9 seconds
+for the commit before the release (run r38) and 1 hour 41 minutes 57
+seconds for the release commit with trial runs beside it (run r39);
+release 1.2's, which rebuilt release 1.1 bit for bit and ran the gap
+limit ECO on it, took 1 hour 6 minutes 35 seconds (run r33). A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
 only the stages whose inputs a later commit changed.
