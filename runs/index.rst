@@ -113,4 +113,14 @@ r37  top    tree stage, trials    -          -         -       -         -    - 
 r37  both   flat timing on the    +0.121     0.000     +0.027  0         -    -           -            ``r37_quad_fix_top_trials.rst``
             routed trial, skew
             0.638 ns
+r38  both   clean make of         +0.247     0.000     +0.040  0         0    11,410      282,635      ``r38_top_power_attempt3.rst``
+            bf32145, top OPEN
+            on power 11.97 mW
+r38  top    routed trial 2 of     +0.361     0.000     +0.032  0         -    -           -            ``r38_top_power_attempt3.rst``
+            sized trees, 9.39
+            mW, flat skew 0.686
+r39  quad   release 1.3, make     +0.120     0.000     +0.027  0         0    22,014      378,326      ``r39_release_run.rst``
+            signoff, --release
+r39  top    same make signoff,    +0.361     0.000     +0.032  0         0    11,489      261,555      ``r39_release_run.rst``
+            --release, handoff
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================
