@@ -102,7 +102,8 @@ raster balance has room; an early gated branch gets a cell ahead of its
 gate; and the strip's balance tries seven sizes in place and asks for
 1.543 ns on `clk_raster`, the offset that keeps the routed mean arrival at
 release 1.2's 3.174 ns (DR-56 to DR-58). The plans were reviewed before
-and during the work (DR-43 to DR-58), tried at the tree stage (runs r34,
+and during the work (DR-43 to DR-55), the top's routed trials found
+DR-56 to DR-58, and the trees were tried at the tree stage (runs r34,
 r37, r38) and through routing (runs r35 to r38). The three attempts at the
 top's target are in records r35, r37 and r38.
 
@@ -116,7 +117,7 @@ Every target of release 1.3 with its figure in run r39:
 | top's own power, at most 9.5 mW | 11.93 mW | 9.39 mW, met (third attempt; records r35, r37, r38) |
 | quad sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31; `frozen` 4 of 4 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` 32; `frozen` 4 of 4 |
-| own checks | 15 of 15 | 14 of 14 (release 1.2's ECO base check left the release path) |
+| own checks | 15 of 15 | 14 of 14 (release 1.2's make ran one more, on its ECO base) |
 | flat insertion delay, within 0.05 ns of 3.490 ns | 3.490 ns | 3.537 ns |
 | flat skew, at most 0.7 ns | 0.640 ns | 0.686 ns |
 | mean arrivals, within 0.05 ns | 3.174, 2.539, 0.989 ns | 3.164, 2.582, 1.014 ns |
@@ -126,7 +127,11 @@ Every target of release 1.3 with its figure in run r39:
 The flat insertion delay (0.047 ns of 0.05 ns), the flat skew (0.014 ns
 under its limit) and the acquisition mean (0.043 ns of 0.05 ns) hold
 with little to spare; the latest register is a sized receive branch of
-the drain (specification, section 5.4.3).
+the drain (specification, section 5.4.3). Open: the timing-model range
+table of the integration notes (section 5.2) is still run r32's; r39's
+models were compared table by table with those of release 1.2's trees
+built by the same flow, and differ by up to 0.61 ns on the register
+port's setup constraints, for a cause not traced (run r39).
 
 The clock cells by tree and size, with their power at the typical corner
 on sign-off's extraction (`make clock-power`; release 1.2's from the same
