@@ -17,6 +17,8 @@ include flow/backend.mk
 include flow/top_backend.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/spares.mk
+include flow/metal_eco.mk
 
 TOP_CI := build/top/ci
 
@@ -52,7 +54,7 @@ gap-limit:
 gap-limit-release-1-1:
 	rm -rf build/gap_limit_r11
 	mkdir -p build/gap_limit_r11
-	git archive $(BASE_COMMIT) rtl | tar -x -C build/gap_limit_r11
+	git archive $(RELEASE_1_1_COMMIT) rtl | tar -x -C build/gap_limit_r11
 	@if RTL_DIR=build/gap_limit_r11/rtl BUILD_DIR=build/gap_limit_r11/run scripts/gap_limit.sh \
 	    > build/gap_limit_r11/run.log 2>&1; then \
 	    echo "gap_limit.sh passed release 1.1's RTL"; exit 1; fi

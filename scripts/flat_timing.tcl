@@ -261,6 +261,29 @@ if {$mode eq "func" && $corner eq "slow"} {
     verdict skew [expr {$skew <= $max_skew}] \
         [format "func slow: %.3f ns, earliest %.3f ns at %s, at most %.1f ns" \
             $skew $earliest_time $earliest_pin $max_skew]
+
+    # Clock interface: the insertion delay against its references. The
+    # mean arrivals are sign-off's own figures, bounded as the top's goals.
+    set figures [dict create insertion $latest_time]
+
+    set interface_file [expr {[info exists ::env(FLAT_INTERFACE)] ? $::env(FLAT_INTERFACE) : "flow/dcr_top/clock_interface.tcl"}]
+    if {[catch {source $interface_file} message] || ![info exists clock_interface]} {
+        fail "clock interface not read from $interface_file"
+    }
+    if {![llength $clock_interface] || [llength $clock_interface] % 4} {
+        fail "clock interface in $interface_file is not a list of figure, reference, window, source"
+    }
+    foreach {figure reference window source} $clock_interface {
+        if {![dict exists $figures $figure] || ![string is double -strict $reference]
+            || ![string is double -strict $window]} {
+            fail "unknown clock interface entry $figure $reference $window"
+        }
+        set value [dict get $figures $figure]
+        set offset [expr {$value - $reference}]
+        verdict interface [expr {abs($offset) <= $window + 1e-9}] \
+            [format "func slow: %s %.3f ns, %+.3f ns from %s's %.3f ns, within %.2f ns" \
+                $figure $value $offset $source $reference $window]
+    }
 }
 
 # ----------------------------------------------------------------------------

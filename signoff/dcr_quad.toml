@@ -15,13 +15,14 @@ synth = "build/quad/1_synth.v"
 odb   = "build/quad/final.odb"
 gds   = "build/quad/final.gds"
 
-# Release 1.3 is built anew from the current RTL with new clock trees.
-# Its interface is held to the floorplan that release 1.2's database was
-# built from, that of release 1.1, built from the repository's history.
+# Release 1.4 is release 1.3's routed and repaired database with islands
+# of spare cells added before fill: no cell of it moves or changes, and the
+# clock trees stay as they are. Fill comes after the spare cells.
 [frozen]
-start  = "build/base/build/quad/2_floorplan.odb"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the clock trees of release 1.3 replace the placement, the netlist and the trees below the same interface"
+start  = "build/quad/9_eco.odb"
+keep   = ["placement", "clock_tree", "netlist", "ports", "pins", "pin_order", "outline"]
+except = ["spare*"]
+reason = "spare cells go into free sites of the routed and repaired database, tied off, with their own tie nets"
 
 # Power of the clock trees of release 1.3, 16% below release 1.2's
 # 25.61 mW on the same workload and corner

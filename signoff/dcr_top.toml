@@ -16,13 +16,14 @@ synth = "build/top/1_synth.v"
 odb   = "build/top/final.odb"
 gds   = "build/top/final.gds"
 
-# Release 1.3 is built anew with new clock trees below the same trunks.
-# Its interface is held to the floorplan that release 1.2's top was built
-# from, that of release 1.1, built from the repository's history.
+# Release 1.4 is release 1.3's routed and repaired database with islands
+# of spare cells added before fill: no cell of it moves or changes, and the
+# clock trees stay as they are. Fill comes after the spare cells.
 [frozen]
-start  = "build/base/build/top/2_floorplan.odb"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the clock trees of release 1.3 replace the placement, the netlist and the trees below the same interface"
+start  = "build/top/9_eco.odb"
+keep   = ["placement", "clock_tree", "netlist", "ports", "pins", "pin_order", "outline"]
+except = ["spare*"]
+reason = "spare cells go into free sites of the routed and repaired database, tied off, with their own tie nets"
 
 # The top's own power, 20% below release 1.2's 11.93 mW on the same
 # workload and corner. The block's power_mw counts each quad's own figure,
@@ -31,6 +32,25 @@ reason = "the clock trees of release 1.3 replace the placement, the netlist and 
 figure = "top_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 9.5
+
+# Mean arrival of each clock at the top's registers, where the chip's port
+# budgets count from: within 0.05 ns of release 1.2's 3.174, 2.539 and
+# 0.989 ns (run r33), and within 0.01 ns of release 1.3's 3.164, 2.582
+# and 1.014 ns (run r39), whichever is narrower
+[[goal]]
+figure = "clock_arrival_clk_raster_func_slow_1p08V_125C_ns"
+min    = 3.154
+max    = 3.174
+
+[[goal]]
+figure = "clock_arrival_clk_acq_func_slow_1p08V_125C_ns"
+min    = 2.572
+max    = 2.589
+
+[[goal]]
+figure = "clock_arrival_clk_reg_func_slow_1p08V_125C_ns"
+min    = 1.004
+max    = 1.024
 
 # The gap limit of DR-26 through the record ports
 [[extra_bench]]

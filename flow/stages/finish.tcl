@@ -12,6 +12,10 @@ set ::clock_tree_built 1
 load_database $::env(FINISH_FROM)
 set_thread_count $route_threads
 
+# The quad before its spare cells is also finished, as base_final, for the
+# views that the top is built against
+set finish_to [expr {[info exists ::env(FINISH_TO)] ? $::env(FINISH_TO) : "final"}]
+
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
@@ -26,9 +30,9 @@ check_supplies
 # ----------------------------------------------------------------------------
 
 # Written ahead of extraction, which drops the router's patches
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db      $build_dir/$finish_to.odb
+write_def     $build_dir/$finish_to.def
+write_verilog $build_dir/$finish_to.v
 
 # ----------------------------------------------------------------------------
 # Extraction and reports
@@ -36,12 +40,12 @@ write_verilog $build_dir/final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/$finish_to.spef
+read_spef $build_dir/$finish_to.spef
 
-report_cells final
-report_timing final
-report_corners final
-report_clock_tree final
-check_antennas -report_file $report_dir/final_antenna.rpt
+report_cells $finish_to
+report_timing $finish_to
+report_corners $finish_to
+report_clock_tree $finish_to
+check_antennas -report_file $report_dir/${finish_to}_antenna.rpt
 check_constrained
