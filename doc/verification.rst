@@ -236,10 +236,36 @@ passes, so the check does not cover a missing reset of that domain; the
 reason was not examined.
 
 The scan shift simulation (``make scan-shift``) passes through all 20
-chains of the routed netlists of runs r09 and r10, and fails as intended
-on a flip-flop whose scan enable is tied low and on a cut chain
-(``make scan-shift-defect``). Flat timing of the whole chip
-(``make flat-timing``) is reported in run r10.
+chains of the routed netlists of runs r09 and r10. Before it simulates,
+``scripts/scan_chains.tcl`` traces every chain and fails on each
+flip-flop or latch that is on no chain, by name, unless that cell is a
+tied-off spare. A spare is tied off when its instance name begins with
+``spare``, every data, scan, clock, set and reset input of its master is
+on a constant or on a net that a tie cell alone drives, and no output
+reaches another pin or a port. Tied-off spares are counted apart, and the
+log gives their number (``spare flip-flops: N, tied off``). Spares inside
+a quad are counted once for each instance in the top's run. A spare that
+has been stitched into a chain counts as an ordinary member of that chain.
+
+``make scan-shift-defect`` derives the cases below from the quad's routed
+netlist and fails unless each gives the result shown, with the cause named
+in the log.
+
+==============  ==========================================================  ===============================
+case            change to the netlist                                       result
+==============  ==========================================================  ===============================
+enable          scan enable of a chained flip-flop tied low                 fail, bits wrong on its chain
+broken          scan input of the next chained flip-flop tied low           fail, chain cut (0 successors)
+spares          two tied-off spare flip-flops, a spare inverter and a       pass, the netlist's own spares
+                tie cell added                                              and the two added counted
+spare_output    as spares, one spare's Q drives the spare inverter          fail, that spare named
+spare_clock     as spares, one spare's clock on the clock net of the first  fail, that spare named
+                chained flip-flop
+unnamed         as spares, one tied-off flip-flop not named as a spare      fail, that flip-flop named
+==============  ==========================================================  ===============================
+
+Flat timing of the whole chip (``make flat-timing``) is reported in run
+r10.
 
 6 Raster pipeline assertions
 ============================

@@ -29,6 +29,7 @@ SPEF_slow     := slow_1p08V_125C
 SPEF_fast     := fast_1p32V_m40C
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 FLAT_BAD_SPEF := tests/cases/flat_timing_no_parasitics.spef
+FLAT_SHIFTED_INTERFACE := tests/cases/clock_interface_shifted.tcl
 
 # One session: mode, corner, top SPEF, quad SPEF, log
 define flat_session
@@ -65,7 +66,11 @@ flat-timing-defect:
 	    echo "flat_timing passed without the top's SPEF"; exit 1; fi
 	@grep '^FAIL  flat_timing: missing or empty input .*absent.spef' $(FLAT_OUT)/defect/absent.log \
 	    || { echo "flat_timing did not report the missing SPEF"; tail -5 $(FLAT_OUT)/defect/absent.log; exit 1; }
-	@echo "flat_timing rejected quads without parasitics and a missing SPEF"
+	@if FLAT_INTERFACE=$(FLAT_SHIFTED_INTERFACE) $(call flat_session,func,slow,$(FLAT_TOP_PARASITICS)/$(SPEF_slow).spef,$(FLAT_QUAD_PARASITICS)/$(SPEF_slow).spef,$(FLAT_OUT)/defect/shifted.log); then \
+	    echo "flat_timing passed a clock interface outside its window"; exit 1; fi
+	@grep -q '^FAIL  interface   func slow: insertion' $(FLAT_OUT)/defect/shifted.log \
+	    || { echo "flat_timing did not report the shifted clock interface"; tail -5 $(FLAT_OUT)/defect/shifted.log; exit 1; }
+	@echo "flat_timing rejected quads without parasitics, a missing SPEF and a shifted clock interface"
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -115,16 +120,37 @@ scan-shift-quad:
 scan-shift-top:
 	scripts/scan_shift.sh $(SCAN_OUT)/top $(SCAN_TOP_NETLIST) $(SCAN_QUAD_NETLIST)
 
-# The check must fail on a flip-flop that does not shift and on a cut chain
-scan-shift-defect: tests/cases/scan_defects.tcl
-	@mkdir -p $(SCAN_OUT)/defect
-	tclsh tests/cases/scan_defects.tcl $(SCAN_QUAD_NETLIST) $(SCAN_OUT)/defect
-	@if scripts/scan_shift.sh $(SCAN_OUT)/defect/enable $(SCAN_OUT)/defect/enable.v > $(SCAN_OUT)/defect/enable.log 2>&1; then \
+# The check must fail on a flip-flop that does not shift, on a cut chain and
+# on a flip-flop off the chains that is not a tied-off spare, and must pass
+# tied-off spares
+SCAN_DEFECT := $(SCAN_OUT)/defect
+
+scan-shift-defect: tests/cases/scan_defects.tcl scripts/scan_chains.tcl
+	@mkdir -p $(SCAN_DEFECT)
+	tclsh tests/cases/scan_defects.tcl $(SCAN_QUAD_NETLIST) $(SCAN_DEFECT)
+	@if scripts/scan_shift.sh $(SCAN_DEFECT)/enable $(SCAN_DEFECT)/enable.v > $(SCAN_DEFECT)/enable.log 2>&1; then \
 	    echo "scan_shift passed a flip-flop with its scan enable tied low"; exit 1; fi
-	@grep -E '^chain .* bits wrong' $(SCAN_OUT)/defect/enable.log \
-	    || { echo "scan_shift did not report the wrong bits"; tail -5 $(SCAN_OUT)/defect/enable.log; exit 1; }
-	@if scripts/scan_shift.sh $(SCAN_OUT)/defect/broken $(SCAN_OUT)/defect/broken.v > $(SCAN_OUT)/defect/broken.log 2>&1; then \
+	@grep -E '^chain .* bits wrong' $(SCAN_DEFECT)/enable.log \
+	    || { echo "scan_shift did not report the wrong bits"; tail -5 $(SCAN_DEFECT)/enable.log; exit 1; }
+	@if scripts/scan_shift.sh $(SCAN_DEFECT)/broken $(SCAN_DEFECT)/broken.v > $(SCAN_DEFECT)/broken.log 2>&1; then \
 	    echo "scan_shift passed a cut chain"; exit 1; fi
-	@grep -E '^FAIL  chain .* 0 successors' $(SCAN_OUT)/defect/broken.log \
-	    || { echo "scan_shift did not report the cut chain"; tail -5 $(SCAN_OUT)/defect/broken.log; exit 1; }
-	@echo "scan_shift rejected a flip-flop that does not shift and a cut chain"
+	@grep -E '^FAIL  chain .* 0 successors' $(SCAN_DEFECT)/broken.log \
+	    || { echo "scan_shift did not report the cut chain"; tail -5 $(SCAN_DEFECT)/broken.log; exit 1; }
+	@scripts/scan_shift.sh $(SCAN_DEFECT)/spares $(SCAN_DEFECT)/spares.v > $(SCAN_DEFECT)/spares.log 2>&1 \
+	    || { echo "scan_shift failed a netlist with tied-off spares"; tail -5 $(SCAN_DEFECT)/spares.log; exit 1; }
+	@grep -xF -f $(SCAN_DEFECT)/spares.expected $(SCAN_DEFECT)/spares.log \
+	    || { echo "scan_shift did not count the tied-off spares"; tail -5 $(SCAN_DEFECT)/spares.log; exit 1; }
+	@if scripts/scan_shift.sh $(SCAN_DEFECT)/spare_output $(SCAN_DEFECT)/spare_output.v > $(SCAN_DEFECT)/spare_output.log 2>&1; then \
+	    echo "scan_shift passed a spare flip-flop whose output is connected"; exit 1; fi
+	@grep -E '^FAIL  spare_t0_flop1: .*Q drives' $(SCAN_DEFECT)/spare_output.log \
+	    || { echo "scan_shift did not name the connected spare"; tail -5 $(SCAN_DEFECT)/spare_output.log; exit 1; }
+	@if scripts/scan_shift.sh $(SCAN_DEFECT)/spare_clock $(SCAN_DEFECT)/spare_clock.v > $(SCAN_DEFECT)/spare_clock.log 2>&1; then \
+	    echo "scan_shift passed a spare flip-flop on a clock net"; exit 1; fi
+	@grep -E '^FAIL  spare_t0_flop0: .*CLK on' $(SCAN_DEFECT)/spare_clock.log \
+	    || { echo "scan_shift did not name the clocked spare"; tail -5 $(SCAN_DEFECT)/spare_clock.log; exit 1; }
+	@if scripts/scan_shift.sh $(SCAN_DEFECT)/unnamed $(SCAN_DEFECT)/unnamed.v > $(SCAN_DEFECT)/unnamed.log 2>&1; then \
+	    echo "scan_shift passed a tied-off flip-flop not named as a spare"; exit 1; fi
+	@grep -E '^FAIL  tied_t0_flop0: .* on no chain' $(SCAN_DEFECT)/unnamed.log \
+	    || { echo "scan_shift did not name the flip-flop off the chains"; tail -5 $(SCAN_DEFECT)/unnamed.log; exit 1; }
+	@echo "scan_shift rejected a flip-flop that does not shift, a cut chain, a connected spare,"
+	@echo "a clocked spare and an unnamed tied-off flip-flop, and passed tied-off spares"

@@ -28,6 +28,19 @@ set passing {
 set scan_flop_cells  {sg13g2_sdf*}
 set plain_flop_cells {sg13g2_df* sg13g2_dlh* sg13g2_dll*}
 
+# Inputs of each flip-flop and latch master, and the kit's output pins
+set flop_inputs {
+    sg13g2_sdfbbp_*   {D SCD SCE CLK RESET_B SET_B}
+    sg13g2_sdfrbp*    {D SCD SCE CLK RESET_B}
+    sg13g2_dfrbp*     {D CLK RESET_B}
+    sg13g2_dlhq_*     {D GATE}
+    sg13g2_dlhr*      {D GATE RESET_B}
+    sg13g2_dllr*      {D GATE_N RESET_B}
+}
+set flop_outputs {Q Q_N}
+set tie_cells    {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set cell_outputs {X Y Z Q Q_N GCLK L_HI L_LO}
+
 set scan_in_port  scan_in
 set scan_out_port scan_out
 
@@ -238,25 +251,28 @@ if {[llength $tops] != 1} {
 }
 set top [lindex $tops 0]
 
-# Scan and plain flip-flops over the whole hierarchy
-proc count_flops {module} {
-    set scan 0
-    set plain 0
+# Scan and plain flip-flops over the whole hierarchy, each as
+# {full_name module name type pins scan}
+proc list_flops {module prefix} {
+    set flops {}
     foreach instance [dict get $::instances $module] {
         lassign $instance type name pins
         if {$type in $::modules} {
-            lassign [count_flops $type] below_scan below_plain
-            incr scan $below_scan
-            incr plain $below_plain
+            lappend flops {*}[list_flops $type "$prefix$name/"]
         } elseif {[matches $type $::scan_flop_cells]} {
-            incr scan
+            lappend flops [list $prefix$name $module $name $type $pins 1]
         } elseif {[matches $type $::plain_flop_cells]} {
-            incr plain
+            lappend flops [list $prefix$name $module $name $type $pins 0]
         }
     }
-    return [list $scan $plain]
+    return $flops
 }
-lassign [count_flops $top] scan_total plain_total
+set flops [list_flops $top ""]
+set scan_total 0
+foreach flop $flops {
+    incr scan_total [lindex $flop 5]
+}
+set plain_total [expr {[llength $flops] - $scan_total}]
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -382,9 +398,140 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 
-set off_chain [expr {$scan_total - [dict size $chained]}]
-puts "scan flip-flops: $scan_total in $top, [dict size $chained] on chains, $off_chain on none; flip-flops and latches without scan: $plain_total"
-if {$off_chain || $plain_total} {
+# ----------------------------------------------------------------------------
+# Flip-flops off the chains
+# ----------------------------------------------------------------------------
+
+# Every pin of each net bit in a module, as {instance type pin}, built only
+# for modules that hold spare flip-flops
+set net_pins {}
+proc pins_on {module bit} {
+    if {![dict exists $::net_pins $module]} {
+        set index {}
+        foreach instance [dict get $::instances $module] {
+            lassign $instance type name pins
+            dict for {pin expression} $pins {
+                foreach net [expression_bits $module $expression] {
+                    dict lappend index $net [list $name $type $pin]
+                }
+            }
+        }
+        dict set ::net_pins $module $index
+    }
+    if {[dict exists $::net_pins $module $bit]} {
+        return [dict get $::net_pins $module $bit]
+    }
+    return {}
+}
+
+proc port_bit {module bit} {
+    regexp {^([^\[]+)} $bit -> base
+    return [dict exists $::ports $module $base]
+}
+
+# Why a net bit is not a tie net, or "" when a tie cell alone drives it
+proc tie_fault {module bit} {
+    if {$bit eq "CONSTANT"} {
+        return ""
+    }
+    if {[port_bit $module $bit]} {
+        return "port $bit"
+    }
+    set ties 0
+    foreach entry [pins_on $module $bit] {
+        lassign $entry name type pin
+        if {[dict exists $::tie_cells $type] && [dict get $::tie_cells $type] eq $pin} {
+            incr ties
+        } elseif {$type eq "ASSIGN"} {
+            if {$pin eq "Y"} {
+                return "net $bit, driven by an assign"
+            }
+        } elseif {$type in $::modules} {
+            if {![dict exists $::ports $type $pin] || [dict get $::ports $type $pin] ne "input"} {
+                return "net $bit, driven by $name"
+            }
+        } elseif {![string match sg13g2_* $type] || $pin in $::cell_outputs} {
+            return "net $bit, driven by $name"
+        }
+    }
+    if {$ties != 1} {
+        return "net $bit, $ties tie cells"
+    }
+    return ""
+}
+
+# A spare is tied off when every input of its master sits on a constant or
+# a net that a tie cell alone drives, and every output reaches nothing.
+# Anything else off a chain may be live logic that no shift ever tests.
+proc spare_faults {module type pins} {
+    set inputs {}
+    foreach {pattern names} $::flop_inputs {
+        if {[string match $pattern $type]} {
+            set inputs $names
+            break
+        }
+    }
+    if {![llength $inputs]} {
+        return [list "inputs of $type not known"]
+    }
+    set causes {}
+    foreach pin $inputs {
+        if {![dict exists $pins $pin] || [string trim [dict get $pins $pin]] eq ""} {
+            dict lappend causes unconnected $pin
+            continue
+        }
+        foreach bit [expression_bits $module [dict get $pins $pin]] {
+            set fault [tie_fault $module $bit]
+            if {$fault ne ""} {
+                dict lappend causes "on $fault" $pin
+            }
+        }
+    }
+    set faults {}
+    dict for {cause input_pins} $causes {
+        lappend faults "[join $input_pins /] $cause"
+    }
+    foreach pin $::flop_outputs {
+        if {![dict exists $pins $pin] || [string trim [dict get $pins $pin]] eq ""} continue
+        foreach bit [expression_bits $module [dict get $pins $pin]] {
+            set loads [expr {[llength [pins_on $module $bit]] - 1}]
+            if {$bit eq "CONSTANT" || [port_bit $module $bit] || $loads} {
+                lappend faults "$pin drives $bit ([expr {$loads == 1 ? "1 load" : "$loads loads"}])"
+            }
+        }
+    }
+    return $faults
+}
+
+set spare_count 0
+set off_chain {}
+foreach flop $flops {
+    lassign $flop full module name type pins scan
+    if {[dict exists $chained $full]} continue
+    if {[string match spare* $name]} {
+        set faults [spare_faults $module $type $pins]
+        if {![llength $faults]} {
+            incr spare_count
+            continue
+        }
+        lappend off_chain "$full: spare $type on no chain, not tied off: [join $faults {, }]"
+    } elseif {$scan} {
+        lappend off_chain "$full: $type on no chain"
+    } else {
+        lappend off_chain "$full: $type without scan"
+    }
+}
+foreach line [lrange $off_chain 0 19] {
+    puts "FAIL  $line"
+}
+if {[llength $off_chain] > 20} {
+    puts "FAIL  and [expr {[llength $off_chain] - 20}] more flip-flops off the chains"
+}
+
+puts "scan flip-flops: $scan_total in $top, [dict size $chained] on chains; flip-flops and latches without scan: $plain_total"
+puts "spare flip-flops: $spare_count, tied off"
+puts "flip-flops off the chains that fail: [llength $off_chain]"
+if {[llength $off_chain]} {
     incr failures
 }
 

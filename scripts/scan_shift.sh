@@ -6,7 +6,8 @@
 # Usage: scripts/scan_shift.sh OUT_DIR NETLIST [NETLIST ...]
 # The first netlist holds the top module, the others the modules it
 # instantiates (the quad's, under dcr_top). The run fails when a chain is
-# broken, a flip-flop is on no chain, or a bit leaves a chain wrong or late.
+# broken, a flip-flop other than a tied-off spare is on no chain, or a bit
+# leaves a chain wrong or late.
 
 set -u
 cd "$(dirname "$0")/.."
