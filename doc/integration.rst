@@ -250,36 +250,52 @@ SDC's, which the chip can read for the same ports.
 The timing models give the same ports against the clock pins, as setup
 and hold constraints and as clock-to-output delays with an output load
 table. They carry no on-chip variation and no clock uncertainty, which
-the chip adds itself. The model figures at the slow corner are listed below
-(run r32, outputs at their own wire load). The slow model of run r33
-differed from run r32's by at most 0.017 ns in any table value. Release
-1.3's trees and its new placement and repair of the top move the models
-further, so the table below is not release 1.3's: ``scripts/compare_liberty.py``
-compared run r39's three models table by table with those that ``make
-handoff`` built from the clean make of commit bf32145 (run r38, release
-1.2's trees by the same flow; run r33's models were not rebuilt). All 2,641
-tables are in both. The largest differences at the slow corner, by port
-group, are 0.61 ns on the ``reg_addr`` and 0.53 ns on the ``reg_wdata``
-setup constraints, 0.43 ns on their hold constraints, 0.43 ns on the
-``col_data`` and ``scan_out`` clock-to-output delays, 0.40 ns on
-``reg_rdata``, 0.32 ns on the ``rst_reg_n`` setup constraint, and at most 0.21 ns
-elsewhere. The block meets its SDC budgets of section 5.1 in both runs
-(sign-off's ``sdc`` and ``slack`` checks), which are the contract; a chip
-that times against the models must take run r39's. The table's ranges
-were not measured again on run r39's models.
+the chip adds itself. Each corner's model is written in a session of its
+own, with only that corner loaded. The ranges of the release's models by
+port group and clock are given below. ``make model-table`` writes them
+from the hand-off models with ``scripts/model_table.py``.
 
-=====================================  ==================  ==================  ====================
-ports                                  setup (ns)          hold (ns)           clock to output (ns)
-=====================================  ==================  ==================  ====================
-``recQ_valid``                         -0.433 to -0.353    0.875 to 0.940
-``recQ_data``                          -1.674 to -0.859    0.952 to 1.777
-``rec_armed``                                                                  4.421 to 4.652
-``col_ready``                          -0.998 to -0.401    1.574 to 1.979
-``col_valid``, ``col_data``                                                    3.634 to 4.322
-``reg_req``, ``reg_we``,               -0.024 to 6.004     -2.314 to 0.133
-``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``                                                     1.550 to 2.199
-=====================================  ==================  ==================  ====================
+.. include:: generated/model_table.rst
+
+Release 1.2's trees, built by the same flow (commit bf32145), gave
+models that differ from release 1.3's by up to 0.61 ns at the slow
+corner (run r40). Both tops were placed identically, and every path
+traced keeps its cells and sizes. Two causes move the arcs.
+
+- The sized ``clk_reg`` tree reaches the register port's flip-flops 0.007
+  to 0.088 ns later (median 0.080 ns), which lowers their setup
+  constraints and raises their hold constraints and output delays by that
+  amount. The raster clock reaches the column output registers about
+  0.11 ns earlier.
+- Most of the change comes from the routing of long nets. The register
+  port's input buffers and read gates are x1 and x2 cells that drive 650
+  to 880 um of wire between the west edge and the register logic. The
+  wires are as long in both builds, but a neighbouring wire on the
+  adjacent track adds or removes up to 0.1 pF of coupling.
+
+The traced arcs at the slow corner are listed below, from release 1.2's
+trees to release 1.3's.
+
+==========================  =======================  ==============  ===================================================
+arc                         register                 (ns)            cause
+==========================  =======================  ==============  ===================================================
+``reg_addr[1]`` setup       ``reg_rdata[11]_reg``    4.357 to 5.120  read gate (``sg13g2_nand2_1``) on 830 um, coupling
+                                                                     0.088 to 0.183 pF
+``reg_wdata[4]`` setup      ``col_width[0]_reg``     2.047 to 1.515  x1 port buffer on 850 um of Metal3, 0.253 to
+                                                                     0.182 pF
+``reg_addr[7]`` hold        ``reg_ack_reg``          -2.000 to       x1 port buffer on 780 um, 0.162 to 0.107 pF
+                                                     -1.573
+``reg_rdata[8]`` output     ``reg_rdata[8]_reg``     1.705 to 2.096  flip-flop output on 650 um of Metal3, coupling
+                                                                     0.006 to 0.079 pF
+``col_data[143]`` output    ``col_data[143]_reg``    4.193 to 3.709  clock 0.155 ns earlier, output buffer moved 55 um
+                                                                     by the tree stage's legalization in release 1.2
+``scan_out[5]`` output      ``u_quad1`` chain        5.619 to 6.043  ``sg13g2_buf_2`` on 1,230 um, 0.204 to 0.374 pF
+==========================  =======================  ==============  ===================================================
+
+These port arcs can therefore move by a few tenths of a nanosecond
+whenever the top is routed again, and a chip must time against each
+release's own models. The SDC budgets of section 5.1 are the contract,
+and both builds meet them (sign-off's ``sdc`` and ``slack`` checks).
 
 A negative setup constraint means the data may arrive after the edge at
 the pin, because the edge reaches the registers later. The hold
