@@ -32,7 +32,7 @@ SIGNOFF_COMMON := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard verif/*) $(wil
 # Quad
 # ----------------------------------------------------------------------------
 
-$(QUAD_SIGNOFF_DIR)/report.json: build/quad/final.gds build/quad/final.odb build/quad/1_synth.v $(BASE_QUAD)/2_floorplan.odb \
+$(QUAD_SIGNOFF_DIR)/report.json: build/quad/final.gds build/quad/final.odb build/quad/1_synth.v build/quad/9_eco.odb \
                                  signoff/dcr_quad.toml signoff/dcr_quad.limits.toml designs/dcr_quad.json \
                                  flow/constraints/dcr_quad.sdc $(SIGNOFF_COMMON)
 	$(call signoff_level,dcr_quad,$(QUAD_SIGNOFF_DIR))
@@ -47,6 +47,21 @@ $(QUAD_EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef: build/quad/final.odb signof
 	    test -s $(QUAD_EXTRACT_DIR)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
 	done
 
+# The same for the quad before its spare cells, whose views the top is
+# built against (flow/top.mk), from a copy of the configuration that names
+# that database
+QUAD_BASE_EXTRACT := build/quad/base_parasitics
+
+$(QUAD_BASE_EXTRACT)/parasitics/slow_1p08V_125C.spef: build/quad/base_final.odb signoff/dcr_quad.toml
+	@mkdir -p $(SIGNOFF_LOGS) build/quad
+	sed -e 's|^odb *=.*|odb   = "build/quad/base_final.odb"|' signoff/dcr_quad.toml > build/quad/base_signoff.toml
+	@grep -q '^odb   = "build/quad/base_final.odb"' build/quad/base_signoff.toml || { echo "no odb entry in the quad's configuration"; exit 1; }
+	signoff run build/quad/base_signoff.toml --only parasitics --out $(QUAD_BASE_EXTRACT) \
+	    > $(SIGNOFF_LOGS)/dcr_quad_base_extract.log 2>&1 || { tail -5 $(SIGNOFF_LOGS)/dcr_quad_base_extract.log; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	    test -s $(QUAD_BASE_EXTRACT)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
+	done
+
 .PHONY: quad-signoff quad-extract
 
 quad-signoff: $(QUAD_SIGNOFF_DIR)/report.json
@@ -57,7 +72,7 @@ quad-extract: $(QUAD_EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef
 # ----------------------------------------------------------------------------
 
 # The top's run reads the quad's report, views and GDS
-$(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/top/1_synth.v $(BASE_TOP)/2_floorplan.odb \
+$(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/top/1_synth.v build/top/9_eco.odb \
                                 $(QUAD_SIGNOFF_DIR)/report.json $(QUAD_LEF) $(QUAD_LIBS) \
                                 signoff/dcr_top.toml signoff/dcr_top.limits.toml designs/dcr_top.json \
                                 flow/constraints/dcr_top.sdc $(SIGNOFF_COMMON)
@@ -68,13 +83,36 @@ $(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/to
 top-signoff: $(TOP_SIGNOFF_DIR)/report.json
 
 # ----------------------------------------------------------------------------
+# Interface against release 1.3
+# ----------------------------------------------------------------------------
+
+# Each level's final database against release 1.3's floorplan, by
+# sign-off's frozen check alone (ports, pins, pin order, outline)
+INTERFACE_DIR := build/signoff/interface
+
+.PHONY: interface-release-1-3
+
+interface-release-1-3: build/quad/final.odb build/top/final.odb $(BASE_QUAD)/2_floorplan.odb $(BASE_TOP)/2_floorplan.odb
+	@mkdir -p $(INTERFACE_DIR)
+	@failed=0; \
+	for level in dcr_quad dcr_top; do \
+	    signoff run signoff/$${level}_interface.toml --only frozen --out $(INTERFACE_DIR)/$$level \
+	        > $(INTERFACE_DIR)/$$level.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(INTERFACE_DIR)/$$level.log || tail -5 $(INTERFACE_DIR)/$$level.log; \
+	    grep -q '^SIGNOFF PARTIAL' $(INTERFACE_DIR)/$$level.log && grep -q '^PASS .*frozen' $(INTERFACE_DIR)/$$level.log \
+	        || { echo "$$level: frozen against release 1.3's floorplan did not pass"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS := check-rules check-rules-defects top-check-rules check-outline check-outline-defect \
               top-check-pin-order top-check-pin-order-defect \
               flat-timing flat-timing-defect scan-shift scan-shift-defect close-latency \
-              gap-limit gap-limit-release-1-1
+              gap-limit gap-limit-release-1-1 interface-release-1-3 check-spares check-spares-defect \
+              model-table-defects
 
 # Both levels to a verdict, then every own check side by side, with a
 # summary at the end. A check without a status file counts as failed.

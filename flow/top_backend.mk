@@ -13,7 +13,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(QUAD_LEF)
 
 # Stage lines worth seeing in the make output
-TOP_BACKEND_LINES := ^Scan |^Tie cell|^Trunk|^Branch|^Hold across|^Quad diodes|^Gate diodes|^Total  |Number of violations|^\[INFO ANT-0002\]
+TOP_BACKEND_LINES := ^Scan |^Tie cell|^Trunk|^Branch|^Hold across|^Quad diodes|^Gate diodes|^Spares:|^Total  |Number of violations|^\[INFO ANT-0002\]
 
 define top_backend_stage
 	$(call top_stage,$(1),$(2))
@@ -57,13 +57,18 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_ECO_SPEF)/parasitics/slow
                         flow/dcr_top/parasitics.tcl
 	$(call top_backend_stage,eco,9_eco)
 
-# The finish stage starts from the ECO's database, or with TOP_ECO=0 from
-# the routed one
+# The spare cells go into the ECO's database, or with TOP_ECO=0 into the
+# routed one, and the finish stage fills around them
 TOP_ECO    ?= 1
 TOP_ROUTED  = $(if $(filter 1,$(TOP_ECO)),9_eco,8_route)
 
-$(TOP_BUILD)/final.odb: export FINISH_FROM = $(TOP_ROUTED)
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
+$(TOP_BUILD)/10_spares.odb: export SPARES_FROM = $(TOP_ROUTED)
+$(TOP_BUILD)/10_spares.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
+                            flow/lib/spares.tcl flow/stages/spares.tcl flow/dcr_top/spares.tcl
+	$(call top_backend_stage,spares,10_spares)
+
+$(TOP_BUILD)/final.odb: export FINISH_FROM = 10_spares
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_spares.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
                         flow/stages/top_finish.tcl flow/dcr_top/trunks.tcl
 	$(call top_backend_stage,top_finish,final)
 
@@ -72,12 +77,13 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(wildcard $(QUAD_GDS)) flow/stag
 	    > $(TOP_BUILD)/logs/final_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
 	@grep -E '^GDS:|^Quad' $(TOP_BUILD)/logs/final_gds.log
 
-.PHONY: top-scan top-cts top-route top-eco top-final top-gds
+.PHONY: top-scan top-cts top-route top-eco top-spares top-final top-gds
 
 top-scan:  $(TOP_BUILD)/6_scan.odb
 top-cts:   $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-eco:   $(TOP_BUILD)/9_eco.odb
+top-spares: $(TOP_BUILD)/10_spares.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 

@@ -33,6 +33,7 @@ KINDS = {
     "clock_x16":   (10, 0xFF4040, 0xFF4040),
     "clock_gate":  (11, 0xFF40FF, 0xFF40FF),
     "clock_delay": (12, 0xFFFFFF, 0xFFFFFF),
+    "spare":       (13, 0x00FF80, 0x00FF80),
 }
 
 

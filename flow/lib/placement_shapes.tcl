@@ -47,6 +47,11 @@ proc clock_kind {inst} {
     }
     return ""
 }
+
+# With PICTURE_SPARES set, the spare cells are drawn bright over the other
+# cells in grey
+set spare_picture [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""}]
+
 puts $out "die $window_x0 $window_y0 $window_x1 $window_y1"
 
 proc clipped {box} {
@@ -69,6 +74,12 @@ foreach inst [$block getInsts] {
     if {$clock_picture} {
         set kind [clock_kind $inst]
         if {$kind eq ""} {
+            set kind [expr {[$master isBlock] ? "macro" : "other"}]
+        }
+    } elseif {$spare_picture} {
+        if {[string match spare_* [$inst getName]]} {
+            set kind spare
+        } else {
             set kind [expr {[$master isBlock] ? "macro" : "other"}]
         }
     } elseif {$mark ne "" && [string match $mark [$inst getName]]} {

@@ -1,0 +1,62 @@
+# ============================================================================
+# spares.mk: spare-cell checks and pictures of both levels
+# ============================================================================
+
+SPARES_RUN := $(OPENROAD) scripts/check_spares.tcl
+SPARES_LIB := scripts/check_spares.tcl flow/lib/spares.tcl flow/lib/rules.tcl flow/lib/backend.tcl
+SPARES_BAD  = $(QUAD_BUILD)/spare_defects
+
+# Island contents and tie-off, both bounds, reserved areas and the free
+# clock, branch and reset connections of each island
+define check_spares
+	@mkdir -p $(1)/reports
+	CHECK_DB=$(1)/final.odb LEVEL_SETUP=$(2) SPARES_REPORT=$(1)/reports/spares.txt $(SPARES_RUN) \
+	    > $(1)/reports/check_spares.txt 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|^Free connection|^check_spares|Error' $(1)/reports/check_spares.txt; exit $$status
+endef
+
+.PHONY: check-spares quad-check-spares top-check-spares check-spares-defect
+
+check-spares: quad-check-spares top-check-spares
+
+quad-check-spares: $(QUAD_BUILD)/final.odb $(SPARES_LIB) flow/dcr_quad/spares.tcl
+	$(call check_spares,$(QUAD_BUILD),$(QUAD_SETUP))
+
+top-check-spares: $(TOP_BUILD)/final.odb $(SPARES_LIB) flow/dcr_top/spares.tcl
+	$(call check_spares,$(TOP_BUILD),$(TOP_SETUP))
+
+# The check must reject the quad with the islands near one point removed,
+# and name the cell that the gap leaves farthest from an island
+check-spares-defect: $(QUAD_BUILD)/final.odb $(SPARES_LIB) flow/dcr_quad/spares.tcl tests/cases/spare_gap.tcl
+	@mkdir -p $(SPARES_BAD)
+	GOOD_DB=$< BAD_DB=$(SPARES_BAD)/spare_gap.odb GAP_CELL=$(SPARES_BAD)/farthest.txt LEVEL_SETUP=$(QUAD_SETUP) \
+	    $(OPENROAD) tests/cases/spare_gap.tcl > $(SPARES_BAD)/spare_gap.log 2>&1 \
+	    || { tail -20 $(SPARES_BAD)/spare_gap.log; exit 1; }
+	@grep '^Gap:' $(SPARES_BAD)/spare_gap.log
+	@if CHECK_DB=$(SPARES_BAD)/spare_gap.odb LEVEL_SETUP=$(QUAD_SETUP) SPARES_REPORT=$(SPARES_BAD)/spares.txt \
+	    $(SPARES_RUN) > $(SPARES_BAD)/check.log 2>&1; then \
+	    echo "check_spares passed a database with a gap in its islands"; exit 1; fi
+	@grep '^FAIL  cell_reach ' $(SPARES_BAD)/check.log | grep -qF -- "$$(cat $(SPARES_BAD)/farthest.txt) at" \
+	    || { echo "check_spares did not name $$(cat $(SPARES_BAD)/farthest.txt) beyond reach"; grep '^FAIL' $(SPARES_BAD)/check.log; exit 1; }
+	@grep '^FAIL' $(SPARES_BAD)/check.log
+	@echo "check_spares rejected the gap and named $$(cat $(SPARES_BAD)/farthest.txt)"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Spare cells bright green over the other cells in grey
+define spare_picture
+	@mkdir -p $(1)/images $(1)/logs
+	PICTURE_DB=$(1)/final.odb PICTURE_SHAPES=$(1)/images/spares.shapes PICTURE_SPARES=1 \
+	    $(OPENROAD) flow/lib/placement_shapes.tcl > $(1)/logs/spare_picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py placement $(1)/images/spares.shapes $(1)/images/spares_place.png
+endef
+
+.PHONY: quad-spare-picture top-spare-picture
+
+quad-spare-picture: $(QUAD_BUILD)/final.odb flow/lib/picture.py flow/lib/placement_shapes.tcl
+	$(call spare_picture,$(QUAD_BUILD))
+
+top-spare-picture: $(TOP_BUILD)/final.odb flow/lib/picture.py flow/lib/placement_shapes.tcl
+	$(call spare_picture,$(TOP_BUILD))
