@@ -8,9 +8,11 @@
 # Placed or routed databases serve alike. The run fails when a check fails
 # or cannot be judged.
 
+# The quad's SRAM halos, kept apart from the top's setup, which has a
+# quad_halo_y of its own for the halo around the quads
 source flow/dcr_quad/setup.tcl
-set quad_halo_x $macro_halo_x
-set quad_halo_y $macro_halo_y
+set sram_halo_x $macro_halo_x
+set sram_halo_y $macro_halo_y
 source flow/dcr_top/setup.tcl
 
 # ----------------------------------------------------------------------------
@@ -115,10 +117,10 @@ foreach inst [$quad getInsts] {
     if {[$master isBlock]} {
         incr macros
         lappend kept_out [list \
-            [expr {max([um $quad [$box xMin]] - $quad_halo_x, $core_x0)}] \
-            [expr {max([um $quad [$box yMin]] - $quad_halo_y, $core_y0)}] \
-            [expr {min([um $quad [$box xMax]] + $quad_halo_x, $core_x1)}] \
-            [expr {min([um $quad [$box yMax]] + $quad_halo_y, $core_y1)}]]
+            [expr {max([um $quad [$box xMin]] - $sram_halo_x, $core_x0)}] \
+            [expr {max([um $quad [$box yMin]] - $sram_halo_y, $core_y0)}] \
+            [expr {min([um $quad [$box xMax]] + $sram_halo_x, $core_x1)}] \
+            [expr {min([um $quad [$box yMax]] + $sram_halo_y, $core_y1)}]]
         continue
     }
     if {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue

@@ -22,6 +22,13 @@ with every own check passing, and `signoff run --release` passed at both
 levels. Release 1.2 (commit ad3da72, run r33) stays buildable from its
 commit (section Release 1.2).
 
+Release 1.4, which adds spare cells to both levels for metal-only changes
+after first silicon, is in progress and **not signed off**. Its flow is
+in this commit, but `make signoff` stops at the quad's spare-cell stage,
+whose tie nets do not yet route without violations (section Release 1.4,
+run r41). Release 1.3 is built from its own commit:
+`git clone <this repository> rel13 && cd rel13 && git checkout ed7b8c6 && make signoff`.
+
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
 once. The quad's raster pipeline was therefore redesigned at the same
 function (specification, sections 2.4 and 2.5; run r30): a decode stage
@@ -51,7 +58,7 @@ listed below. Slack is sign-off's, at the slow corner with maximum RC.
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 51.30% of the core less macros and halos, routed (22,014 cells, 378,326 um2) | outline check |
+| quad utilization | 52% | 52.12% of the core less macros and their own halos, routed (22,014 cells, 378,326 um2; run r40). Run r39's 51.30% was measured with the top's 3.78 um halo in place of the quad's 7.56 um, a fault of the outline check found and fixed in run r41 | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
 | raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.537 ns, flat timing | flat timing |
