@@ -23,7 +23,18 @@ worked the written tree plan (specification, section 5.4) through the
 longest and shortest branches, hold at the SRAMs and the snapshot copies,
 the top's balance, the clock slew, scan shift and the fanout limit, with
 the tree-stage figures of run r34, and found DR-47 to DR-54. The top's trees of run r38 were
-judged against routed trials, which found DR-56 to DR-58. The directed test of the gap
+judged against routed trials, which found DR-56 to DR-58. The plan of
+release 1.4 (spare cells and metal-only changes) was read by a reviewer
+new to it before it was taken up, which found DR-59 to DR-63. A second
+reader, who had no part in the plan, worked the new specification section
+7 and the top's tree plan (section 5.4.3) through a close-loop fix from
+the nearest island at the slow corner, hold at the fast corner into a
+spare flip-flop on a gated leaf, a new net across an SRAM strip and the
+reserved Metal5 tracks, a spare flip-flop made functional under full
+scan, tie nets and padding of islands between routed cells, and the
+latest raster register against the skew limit, on the placed and routed
+quad of run r40, and found DR-64 to DR-72. The trials of the spare-cell
+stage in run r41 found DR-73 and DR-74. The directed test of the gap
 limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
@@ -268,4 +279,78 @@ DR-58  medium    sizing slows deep branches more than        quiet branches with
                  ns before it, where release 1.2 had 0.107   step keeps the latest within 0.110 ns of the
                  and 0.26 ns                                 mean (specification 5.4.3); supersedes
                                                              DR-50's fix
+DR-59  high      spare flip-flops left off the chains fail   the scan chain check counts ``spare*``        ``make scan-shift-defect`` (tied spares
+                 the scan chain check, whose defect case is  flip-flops apart only while clock, reset,     pass; an output or a clock connected
+                 a flip-flop with scan enable tied low, and  scan enable and both data pins are tied and   fails; a tied flip-flop not named as a
+                 a fix that uses one off every chain would   the output drives nothing; a fix stitches a   spare fails)
+                 pass every other check                      used one into a chain of its domain
+                                                             (specification 7.4)
+DR-60  high      rebuilding a level for spare cells moves    spare cells go into the routed and repaired   run r41 (first attempt: ``frozen`` 8 of 8 at the top,
+                 the clock interface, which had 0.003 ns     database before fill; the top is built        wiring of every existing net unchanged);
+                 (insertion) and 0.007 ns (``clk_acq``       against the quad's views from before its      run r40 (views before the spares equal
+                 mean) left                                  spares; ``frozen`` keeps placement, clock     release 1.3's byte for byte)
+                                                             tree and netlist against that database
+DR-61  high      sizing the quad's quiet branches resizes    the quiet branches keep release 1.3's         run r41 (``frozen`` clock_tree)
+                 the window-entry branch that sets the flat  buffers; the plan drops their sizing
+                 skew's earliest register (2.851 ns, 0.014
+                 ns from the limit)
+DR-62  medium    a spare flip-flop finds no free clock load  every island holds an x4 buffer for a new     ``scripts/check_spares.tcl`` (free
+                 under the fanout limit of 8, and a          leaf and a delay cell; the spacing check      connections by island); rehearsal of run
+                 metal-only change cannot add a buffer       gives each island's distance to free loads    r41
+                                                             (specification 7.3)
+DR-63  medium    one 150 um bound lets an island lie too     a second bound of 40 um on the registers of   ``scripts/check_spares.tcl`` and
+                 far for a fix on the quad's tightest paths  the close loop, the capture control and the   ``make check-spares-defect``
+                                                             register port (specification 7.2)
+DR-64  high      full islands at every 40 um register need   full islands cover the 150 um bound only;     run r41 (spare stage, quad utilization)
+                 64 to 76 islands in the quad, 4.7% of its   satellites of six cells cover the 40 um
+                 cell area, and take the routed quad past    bound; the stage fails outside the window
+                 its 53% limit                               (specification 7.1, 7.2)
+DR-65  high      the plan's wire figure (0.1 fF and 0.6 to   the fitted 0.215 fF a micron (1.6 to 2.0 ps   rehearsal of run r41 (changed paths'
+                 0.9 ps a micron) is half the flow's own;    a micron on an x1 driver); a close-loop fix   slack)
+                 80 um of new net costs 0.13 to 0.16 ns      drives its new net from a spare cell, and
+                 against the 0.096 ns above the quad's       the ECO stage times every sink of a tapped
+                 floor                                       net (specification 7.2)
+DR-66  high      the 40 um bound measured to an island's     the bound is measured to the nearest spare    ``scripts/check_spares.tcl``
+                 centre leaves the spare flip-flop 23 to 62  flip-flop, inverter and two-input gate
+                 um away, a tapped ``sg13g2_nand2_1`` 0.08   (specification 7.2)
+                 to 0.20 ns slower
+DR-67  high      no check held the clock interface: a spare  the flat timing check holds the insertion     ``make flat-timing-defect`` (a shifted
+                 flip-flop on the latest register's x4 leaf  delay within 0.05 ns of release 1.2's and     reference fails); goals of
+                 adds 3.8 ps and moves the insertion past    0.01 ns of release 1.3's, and the top's       ``signoff/dcr_top.toml``; run r41
+                 3.540 ns; a seventh ``clk_acq`` register    sign-off bounds the three mean arrivals as
+                 moves the acquisition mean past 2.589 ns    goals; leaves within 0.05 ns of the latest
+                                                             and the top's ``clk_acq`` leaves take no new
+                                                             load; the spare stage compares every other
+                                                             net's wiring (specification 7.3)
+DR-68  medium    the column and drain output gates have no   such a branch takes the island's x4 buffer    ``scripts/check_spares.tcl`` (free
+                 free leaf, free raster leaves lie 94 to     as a new leaf on the gate's output or a       connections by island)
+                 235 um from close-loop islands, and a new   leaves' parent, timed against the tree
+                 x4 leaf one stage early moves the flat      window and the flat earliest and latest
+                 skew past 0.7 ns                            registers (specification 7.3)
+DR-69  medium    one delay cell per island does not cover a  two delay cells in each full island; the ECO  rehearsal of run r41
+                 spare stitched into scan: three short       stage checks hold at fast in both modes
+                 paths at fast (launch at 0.869 ns into a
+                 leaf at 1.079 ns reads -0.02 ns)
+DR-70  medium    stitching a spare into a chain loads the    stitch only between members with 0.15 ns of   rehearsal of run r41
+                 earlier member's functional output: 63 to   setup slack on their outputs and fast
+                 92 um on an ``sg13g2_sdfrbpq_1`` costs      arrivals within 0.1 ns of the spare's
+                 0.07 to 0.10 ns                             (specification 7.4)
+DR-71  low       the top's 2% cannot meet its 150 um bound   the islands take what the bounds need, and    run r41 (the top's island count)
+                 (at least 19 islands over 3,604 um), and    only the rows of the trunk buffers are
+                 a whole north margin as trunk rows leaves   reserved (specification 7.2)
+                 its cells uncovered
+DR-72  medium    the top's tree rules act on the tree        the top is built against views that equal     run r40 (views from before the spares
+                 stage's estimate, where the latest          release 1.3's byte for byte, so its trees     equal release 1.3's); flat timing's
+                 register reads 0.105 ns past the mean       are release 1.3's; the flat insertion and     interface verdicts
+                 against 0.373 ns routed, so a rebuild       mean arrivals are checked (DR-67)
+                 could pass them and still miss the skew
+DR-73  high      tie nets of spare cells placed in a routed  the signal nets beside spare cells are        run r41 (top: 0 violations; quad: 4 shorts
+                 database do not route around the nets       routed again with the tie nets, clock nets    and 1 antenna violation, open in
+                 already there: 97 and 8 Metal2 shorts       never, and no spare lies under clock Metal2   ``signoff/pending``)
+                 after 8 passes (run r41)                    (specification 7.2)
+DR-74  medium    the outline check measured the quad with    the check keeps the quad's own halo apart     ``make check-outline-defect``; run r41
+                 the top's 3.78 um halo around the quads in  from the top's setup; release 1.3's quad
+                 place of the SRAMs' 7.56 um, on 11,577 um2  reads 52.12%
+                 of free area too many (51.30% against
+                 52.12%)
 =====  ========  ==========================================  ============================================  ============================================

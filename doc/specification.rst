@@ -952,3 +952,176 @@ limit's eight cells to it and removes one tie cell as an ECO (run r33:
 21,906 cells of 390,167 um2, 52.91%). Its RTL alone synthesizes to
 16,526 cells, since the synthesis maps the whole quad anew. The top synthesizes to
 4,952 cells (run r13). No logic was added to reach a planned size.
+
+7 Spare cells and metal-only changes
+====================================
+
+Both levels carry spare cells, so that a fault found after first silicon
+can be fixed by a change of the metal layers alone. They are added to
+each level's routed and repaired database (``9_eco.odb``) before fill, in
+sites that are free in it. No cell of the release moves and no clock
+tree changes, so that the clock interface of section 5.4 stands. The
+top is built against the quad's views from before its spare cells
+(``base_final.odb``, the release's quad without spares, with fill),
+which equal release 1.3's views byte for byte (run r40).
+
+7.1 Island contents
+-------------------
+
+A fix after first silicon most likely touches the close loop of the quad
+(section 2.4), the capture control or the register port of the top, or
+the drain. Such a fix is a missed condition (an inverter and a two-input
+gate), a term added to a flag (an and-or-invert), a changed select (a
+multiplexer) or one more cycle of state (a flip-flop). Every flip-flop of
+the quad is an ``sg13g2_sdfrbpq_1``, and the top adds 57 of drive 2.
+Full islands cover the whole level, and satellites stand beside the
+registers of the close loop, the capture control and the register port.
+Their cells are listed below.
+
+==========  ========================  ======  =========  ==========================================
+role        cell                      island  satellite  use
+==========  ========================  ======  =========  ==========================================
+inv         sg13g2_inv_1              2       2          inversions, a constant 1 from a tie net
+nand        sg13g2_nand2_1            2       1          two-input logic
+nor         sg13g2_nor2_1             2       1          two-input logic
+aoi         sg13g2_a21oi_1            1       1          a term added to a flag
+mux         sg13g2_mux2_1             1                  a changed select
+buf         sg13g2_buf_8              1                  a new net of more than about 150 um
+leaf        sg13g2_buf_4              1                  a new clock leaf
+delay       sg13g2_dlygate4sd3_1      2                  hold on new paths
+flop        sg13g2_sdfrbpq_1          2       1          one more cycle of state
+tie         sg13g2_tielo              8       3          the inputs beside it, at most 8
+==========  ========================  ======  =========  ==========================================
+
+The cells stand in short units in a row, each with a tie cell of its own
+between or beside the cells that it ties, so that a tie net spans only a
+few tracks. Every input of a spare cell is on a tie net and every output
+is left unconnected. A spare flip-flop has its clock, reset, scan enable,
+data and scan data pins tied low, so it is held in reset and drives
+nothing. Spare instances are named ``spare_i<n>_<role>`` in full islands
+and ``spare_s<n>_<role>`` in satellites.
+
+Sign-off's structure check needs no entry for them. Their outputs drive
+no net and their inputs are driven by tie cells, so no net is undriven,
+unread or driven twice (run r41).
+
+7.2 Amount and spacing
+----------------------
+
+Two bounds set where the spare cells stand.
+
+- Every standard cell of a level lies within 150 um, in a straight line,
+  of the centre of a full island.
+- Every listed register lies within 40 um, in Manhattan measure, of a
+  spare flip-flop, a spare inverter and a spare two-input gate. The
+  list is the quad's close-loop registers (entry flags and their selects,
+  reached flags, the open column's state, ``close_done``, the room and
+  force registers) and the top's capture control and register port.
+
+Routed wires of the quad load their drivers by about 0.215 fF a micron
+of Steiner length at the slow corner (``flow/dcr_quad/parasitics.tcl``,
+fitted to sign-off's extraction), which is 1.6 to 2.0 ps a micron on an
+x1 driver. A new net of 40 um there and 40 um back therefore adds 0.13
+to 0.16 ns, more than the 0.096 ns between the quad's worst setup slack
+(+0.120 ns) and its floor (+0.024 ns). A fix on the close loop's worst
+paths therefore drives a new net from a spare cell rather than loading
+an existing driver with it, and the ECO stage times every sink of a net
+that it taps. The comparator array's 231 boundary registers are not
+listed, since they only shift at a close and span about 380 by 470 um.
+
+The islands take what the bounds need, not a set share of the area. The
+quad's routed utilization with the spare cells counted must stay inside
+its window of 52% plus or minus one point (section 5.1), and the stage
+fails outside it. A spare cell takes only a site that holds no cell,
+that no padded neighbour claims, that lies outside every SRAM halo,
+placement blockage and trunk row, whose area holds no routed wire or via
+on Metal1, over whose tied pins a Metal2 track is free, and under which
+no clock net runs on Metal2. The padding rule of section 5.3 applies to
+the spare cells as to any cell. The tie nets are routed together with
+the signal nets whose Metal1 or Metal2 lies beside a spare cell, which
+lose their wires and keep their global routes. No clock net is routed
+again, and every other net keeps its wiring, which the stage compares
+net by net. A full island holds 322.96 um2 of cells and a satellite
+119.75 um2. The stage is
+``flow/stages/spares.tcl``, and ``scripts/check_spares.tcl`` checks both
+bounds, the tie-off and the reserved areas on the final database.
+
+7.3 Free connections
+--------------------
+
+A metal-only change cannot add a buffer, and the trees stay as they
+are. A spare flip-flop therefore needs a clock leaf with a load free
+under the fanout limit of 8, and a reset net likewise. The spacing
+check gives each island's distance to the nearest such net:
+
+- an ungated leaf of each clock;
+- a gated leaf of each busy gated branch;
+- each reset net that reaches registers.
+
+A leaf whose registers lie within 0.05 ns of the level's latest
+register does not count, since a new load there moves the insertion
+delay, nor does any ``clk_acq`` leaf of the top, whose mean arrival has
+0.007 ns of room. Where no free leaf lies near, or a branch has none (the
+quad's column and drain output gates), the island's x4 buffer becomes a
+new leaf on a free load of the leaves' parent net or the gate's output,
+and the new register is timed against the tree window of section 5.4.2
+and the flat earliest and latest raster registers. A new leaf one stage
+early costs hold, which the island's two delay cells cover at the fast
+corner.
+
+7.4 Tie-off and scan
+--------------------
+
+Spare flip-flops stay outside the scan chains. The scan chain check
+counts a flip-flop named ``spare*`` on its own only while its clock,
+reset, scan enable, data and scan data pins are tied and its output
+drives nothing, and fails on any other flip-flop off a chain. A fix
+that makes a spare flip-flop functional stitches it into a chain of its
+own clock domain by metal: between two neighbouring members whose fast
+clock arrivals lie within 0.1 ns of the spare's and whose outputs have
+at least 0.15 ns of setup slack, since the stitch loads the earlier
+member's output. Its scan enable and reset go to the domain's nets, and
+the chain tables of the integration notes grow by one.
+
+7.5 Metal-only change
+---------------------
+
+A metal-only change may alter connections, wires and vias on Metal1 and
+above. It may not alter any instance's master, place or orientation, the
+filler cells, any layer below Metal1 or the power grid. This flow adds no
+metal fill, so no fill is taken out for a new wire.
+
+A change is written as the connections of spare cells
+(``eco/*.tcl``). The ECO stage (``flow/stages/metal_eco.tcl``) maps each
+spare role that the change asks for onto the nearest unused spare of
+that cell, by Manhattan distance from the logic that it connects to. It
+frees the spare's inputs from their tie nets, connects them, rewires the
+sinks that the change names, routes again only the nets whose pins
+changed, with the clock trunks held, and times every changed path at
+both corners and in both modes. An antenna violation fails the stage,
+since a diode would be a new cell. The result is judged by sign-off with
+a configuration of its own:
+
+- ``frozen`` keeps ``base_layers``, ports, pins, pin order and outline
+  against the base release's routed database;
+- ``equiv`` compares the changed netlist with the changed RTL,
+  resynthesized, and ``rtl`` with that RTL.
+
+The project writes no layer comparison of its own. The stage is
+rehearsed at both levels on a change that no release carries (section
+7.6).
+
+7.6 Rehearsal
+-------------
+
+The ECO stage is rehearsed at both levels on changes that no release
+carries, each a patch in ``eco/`` with the same logic in spare cells.
+The quad's lies in the close loop: a register on the boundaries' gated
+clock records whether the last shift was a close and masks the forced
+close that follows it. The top's lies in the capture control: a register
+on the configuration's gated clock flips at every start, and CYCLES bit
+31 carries its inverse. Each takes a spare flip-flop clocked from a
+gated branch, an inverter and a two-input gate, and is visible at the
+level's ports. ``make metal-eco-rehearsal`` runs the stage on the level's
+routed database with spare cells and then sign-off with a configuration
+of its own, with the quad's setup judged against its floor of +0.024 ns.

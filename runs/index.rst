@@ -123,4 +123,13 @@ r39  quad   release 1.3, make     +0.120     0.000     +0.027  0         0    22
             signoff, --release
 r39  top    same make signoff,    +0.361     0.000     +0.032  0         0    11,489      261,555      ``r39_release_run.rst``
             --release, handoff
+r40  both   clean make of         +0.120     0.000     +0.027  0         0    22,014      378,326      ``r40_release_1_3_rebuilt.rst``
+            67fc28d, equals r39,
+            quad (top +0.361)
+r41  quad   spare stage, second   +0.360     -         +0.023  -         -    22,713      388,352      ``r41_spare_trials.rst``
+            attempt, 4 shorts,
+            flow's own slack
+r41  top    spare stage, second   +0.142     -         +0.007  -         0    12,466      275,341      ``r41_spare_trials.rst``
+            attempt, closed,
+            flow's own slack
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -75,6 +75,57 @@ listed below. Slack is sign-off's, at the slow corner with maximum RC.
 | quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL, 22,014 placed after scan, trees and repair | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,952 cells synthesized | sign-off |
 
+## Release 1.4, in progress
+
+Release 1.4 adds spare cells to both levels, so that a fault found after
+first silicon can be fixed by a metal-only change, with a scripted
+metal-only ECO stage and a rehearsal of it, and traces the differences of
+the top's timing models. It keeps release 1.3's function, placement,
+clock trees, outline, pins and clock interface. The plan is section 7 of
+the specification; its review added DR-59 to DR-72. It is **not built
+and not signed off**: `make signoff` of this commit stops at the quad's
+spare-cell stage.
+
+What is in place, and the run that showed it:
+
+- Release 1.3 rebuilt from an empty build folder (run r40): SIGNOFF PASS
+  at both levels, 0 of 14 own checks failed, `runs/signoff.csv`
+  unchanged, hand-off models equal to r39's by SHA-256.
+- The top is built against the quad's views from before its spare cells,
+  which equal release 1.3's byte for byte; built that way, the top's
+  routed and repaired database equals release 1.3's byte for byte (run
+  r41). Sign-off's `frozen` keeps placement, clock tree and netlist
+  (spare cells aside) against the database before the spare stage, and a
+  second configuration per level keeps ports, pins, pin order and
+  outline against release 1.3's floorplans.
+- The clock interface is checked: flat timing holds the insertion delay
+  within 0.05 ns of release 1.2's 3.490 ns and 0.01 ns of release 1.3's
+  3.537 ns, and the top's goals bound the three mean arrivals likewise.
+- The scan chain check counts tied-off spare flip-flops apart, with three
+  new defect cases.
+- The spare-cell stage, its spacing check and the hand-off list of spare
+  cells. The top's stage closes: 26 full islands and 45 satellites, 977
+  cells, 13,786 um2 (5.27% of its cell area), 0 router violations, 466
+  neighbouring signal nets routed again, flow's setup +0.165 to +0.142
+  ns and hold +0.022 to +0.007 ns (run r41).
+- The timing models' differences are traced (run r40): the sized
+  `clk_reg` tree adds about 0.08 ns, and most of the rest is coupling on
+  the register port's long nets, driven by x1 and x2 cells. The
+  integration notes' model table is now written from the models by
+  `scripts/model_table.py`.
+- The outline check measured the quad with the top's halo; fixed, it
+  reads 52.12% for release 1.3's quad, where r39 reported 51.30%.
+
+What is open (`signoff/pending`, run r41):
+
+- The quad's spare stage ends with 4 Metal2 shorts and 1 antenna
+  violation, and its 10,026 um2 of spare cells take the quad to 53.50%,
+  over its 53.0% limit.
+- The 40 um bound is missed: 65 of 91 close-loop registers of the quad
+  and 93 of 269 registers of the top's capture control and register port.
+- Sign-off has not judged either level with spare cells, except `frozen`,
+  `structure`, `equiv` and `rtl` on the top's first trial, which passed.
+
 ## Release 1.3
 
 Release 1.3 is commit ed7b8c6, built by run r39 with one `make signoff`
@@ -299,6 +350,7 @@ waited on it.
 | `model/` | reference model used by the testbench |
 | `tb/` | system testbench and the quad's close-latency harness |
 | `verif/` | the quad's pipeline assertions, the tile change harness and the gap limit test |
+| `eco/` | the metal-only ECO rehearsal's RTL patches and spare-cell changes, which no release carries |
 | `flow/` | Tcl flow library, per-block setup, floorplan, power, clock and ECO scripts, constraints, the base floorplans that `[frozen]` compares with (`flow/release.mk`) |
 | `signoff/` | sign-off configurations, the extra-rule DRC configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
