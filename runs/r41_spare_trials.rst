@@ -226,8 +226,12 @@ clocks, ir     pass                                        pass
 
 The N-well spacing markers lie among the spare cells of the trial
 databases, so they come from the spare placement, not from the metal
-change, which ``frozen`` shows left every base layer alone; whether the
-spare stage's own placement gives them was not checked. The quad's
+change, which ``frozen`` shows left every base layer alone. Sign-off's
+``drc`` on the second attempt's quad, finished with its four router
+shorts, passed (3 of 3 items, 243 s, no N-well marker), so the spare
+stage's own placement does not give them; the deck's rules do not
+include shorts between two nets, which stay open in the stage's own
+verdict. The quad's
 setup miss of 0.003 ns is on a close-loop path against the floor of
 +0.024 ns: the flip-flop was taken 421 um from its logic, since that
 trial had no satellite near the close loop. Scan shift and the
