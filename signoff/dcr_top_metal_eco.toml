@@ -1,0 +1,104 @@
+# ============================================================================
+# dcr_top_metal_eco.toml: sign-off of the top's metal-only ECO rehearsal
+# ============================================================================
+include = "signoff/dcr_top.limits.toml"
+design  = "build/metal_eco/top/dcr_top.json"
+patience = 4
+
+# The kit's main rules only, as for the release
+[decks]
+extra_rules = false
+
+# The netlist of the patched RTL, and the stage's database and GDS
+[files]
+synth = "build/metal_eco/top/1_synth.v"
+odb   = "build/metal_eco/top/final.odb"
+gds   = "build/metal_eco/top/final.gds"
+
+[frozen]
+start  = "build/top/final.odb"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only ECO: the change is made by rewiring spare cells of the released database, so every cell, fill cell and pin stays where it is"
+
+# The release's goal for the top's own power
+[[goal]]
+figure = "top_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 9.5
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/dcr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/dcr_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" }
+
+# The release's quads: their views, layout and sign-off
+[[macro]]
+name   = "dcr_quad"
+lef    = "build/quad/views/dcr_quad.lef"
+gds    = "build/quad/final.gds"
+lib    = { slow = "build/quad/views/dcr_quad_slow.lib", fast = "build/quad/views/dcr_quad_fast.lib", typical = "build/quad/views/dcr_quad_typ.lib" }
+report = "build/signoff/dcr_quad/report.json"
+
+# ----------------------------------------------------------------------------
+# Structure and clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[31]"]
+reason = "no register has a bit 31 to write: START_TIME holds bits 30 to 0 and the others fewer (interface, register table)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_arm.blocked_reg", "u_arm.rec_armed_reg", "u_arm.u_sync_acknowledge.stage[0]_reg", "u_capture.arm_request_reg",
+          "u_capture.lost[*]_reg", "u_capture.overflow[*]_reg", "u_capture.running_reg", "u_capture.stopping_reg",
+          "u_registers.run_reg", "u_registers.snapshot_request_reg", "u_snapshot.acknowledge_reg"]
+reason = "arm and snapshot handshakes and single-bit status flags, each into a synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reset_reg.first_reg", "u_reset_reg.second_reg"]
+reason = "register-clock reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_raster_n"]
+to     = ["u_reset_raster.first_reg", "u_reset_raster.second_reg"]
+reason = "raster reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_acq_n"]
+to     = ["u_reset_acq.first_reg", "u_reset_acq.second_reg"]
+reason = "acquisition reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot.copy_closed[*]_reg", "u_snapshot.copy_consumed[*]_reg", "u_snapshot.copy_cycles[*]_reg",
+          "u_snapshot.copy_dropped[*]_reg"]
+to     = ["u_registers.reg_rdata[*]_reg"]
+reason = "snapshot counters held from the acknowledge until the next request; the register clock reads them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.held_groups[*]_reg", "u_registers.held_start_time[*]_reg", "u_registers.held_col_width[*]_reg"]
+to     = ["u_capture.groups[*]_reg", "u_capture.cfg_start_time[*]_reg", "u_capture.cfg_col_width[*]_reg"]
+reason = "settings held while RUN is 1; the raster clock takes them only on the synchronized run request"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted by the layout flow"
