@@ -136,20 +136,21 @@ metal-eco-top-signoff: $(METAL_ECO_TOP)/final.gds $(METAL_ECO_TOP)/1_synth.v $(M
 metal-eco-quad-checks: $(METAL_ECO_QUAD)/final.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_OUT=$(METAL_ECO_QUAD)/scan \
 	    SCAN_QUAD_NETLIST=$(METAL_ECO_QUAD)/final.v SCAN_TOP_NETLIST=$(TOP_BUILD)/final.v
-	$(call metal_eco_xcheck,$(METAL_ECO_QUAD)/xcheck,$(METAL_ECO_QUAD_XCHECK_FILES),$(METAL_ECO_QUAD)/scan/quad,)
+	$(call metal_eco_xcheck,$(METAL_ECO_QUAD)/xcheck,$(METAL_ECO_QUAD_XCHECK_FILES),$(METAL_ECO_QUAD)/scan/quad)
+	$(METAL_ECO_QUAD)/xcheck/scripts/xcheck.sh
 
 metal-eco-top-checks: $(METAL_ECO_TOP)/final.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_OUT=$(METAL_ECO_TOP)/scan \
 	    SCAN_QUAD_NETLIST=$(QUAD_BUILD)/final.v SCAN_TOP_NETLIST=$(METAL_ECO_TOP)/final.v
-	$(call metal_eco_xcheck,$(METAL_ECO_TOP)/xcheck,$(METAL_ECO_TOP_XCHECK_FILES),$(METAL_ECO_TOP)/scan/top,)
+	$(call metal_eco_xcheck,$(METAL_ECO_TOP)/xcheck,$(METAL_ECO_TOP_XCHECK_FILES),$(METAL_ECO_TOP)/scan/top)
+	$(METAL_ECO_TOP)/xcheck/scripts/xcheck.sh
 
 # scripts/xcheck.sh compiles rtl/*.v of the folder above its own. A folder
 # with links to the script and the testbench and the netlists in its rtl/
 # runs it on gates: the kit's cell models without their timing checks, as
 # scan_shift.sh writes them, and the testbench's clock gate model in place
 # of the kit's. The files are numbered, since both levels' netlists are
-# final.v. Arguments: folder, files for rtl/, scan shift folder, and the
-# reset that the run leaves out.
+# final.v. Arguments: folder, files for rtl/, scan shift folder.
 define metal_eco_xcheck
 	rm -rf $(1)
 	mkdir -p $(1)/rtl $(1)/scripts
@@ -159,30 +160,31 @@ define metal_eco_xcheck
 	awk '/^module sg13g2_slgcp_1 /{skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
 	    $(3)/sg13g2_stdcell_shift.v > $(1)/rtl/sg13g2_stdcell_cells.v
 	cp $(STDCELL_VERILOG)/sg13g2_udp.v $(1)/rtl/
-	$(1)/scripts/xcheck.sh $(4)
 endef
 
 METAL_ECO_QUAD_XCHECK_FILES = $(patsubst rtl/%,$(METAL_ECO_QUAD)/rtl/%,$(TOP_RTL)) $(METAL_ECO_QUAD)/final.v
 
 metal-eco-quad-xcheck: $(METAL_ECO_QUAD)/final.odb $(METAL_ECO_QUAD)/rtl.patched
-	$(call metal_eco_xcheck,$(METAL_ECO_QUAD)/xcheck,$(METAL_ECO_QUAD_XCHECK_FILES),$(METAL_ECO_QUAD)/scan/quad,)
+	$(call metal_eco_xcheck,$(METAL_ECO_QUAD)/xcheck,$(METAL_ECO_QUAD_XCHECK_FILES),$(METAL_ECO_QUAD)/scan/quad)
+	$(METAL_ECO_QUAD)/xcheck/scripts/xcheck.sh
 
 METAL_ECO_TOP_XCHECK_FILES = $(METAL_ECO_TOP)/final.v $(QUAD_BUILD)/final.v
 
 metal-eco-top-xcheck: $(METAL_ECO_TOP)/final.odb
-	$(call metal_eco_xcheck,$(METAL_ECO_TOP)/xcheck,$(METAL_ECO_TOP_XCHECK_FILES),$(METAL_ECO_TOP)/scan/top,)
+	$(call metal_eco_xcheck,$(METAL_ECO_TOP)/xcheck,$(METAL_ECO_TOP_XCHECK_FILES),$(METAL_ECO_TOP)/scan/top)
+	$(METAL_ECO_TOP)/xcheck/scripts/xcheck.sh
 
-# The gate-level run must fail without the raster reset, on col_valid
-metal-eco-xcheck-defect: $(METAL_ECO_TOP)/final.odb
-	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -s metal-eco-top-xcheck-raster > $(METAL_ECO_TOP)/xcheck_defect.log 2>&1; then \
-	    echo "xcheck passed the changed top without its raster reset"; exit 1; fi
-	@grep -m 1 'XCHECK .*col_valid is' $(METAL_ECO_TOP)/xcheck_defect.log \
-	    || { echo "xcheck failed without the raster reset, but not on col_valid"; tail -5 $(METAL_ECO_TOP)/xcheck_defect.log; exit 1; }
-	@echo "xcheck on the changed top's netlist rejected a run without the raster reset"
-
-.PHONY: metal-eco-top-xcheck-raster
-metal-eco-top-xcheck-raster: $(METAL_ECO_TOP)/final.odb
-	$(call metal_eco_xcheck,$(METAL_ECO_TOP)/xcheck_raster,$(METAL_ECO_TOP_XCHECK_FILES),$(METAL_ECO_TOP)/scan/top,raster)
+# The gate-level run under the top's RTL must fail without the raster
+# reset, on col_valid. On the top's netlist it passes without any one
+# reset (the cells' models resolve the unknown state), so it is no test
+# of a missing reset there.
+metal-eco-xcheck-defect: $(METAL_ECO_QUAD)/final.odb $(METAL_ECO_QUAD)/rtl.patched
+	$(call metal_eco_xcheck,$(METAL_ECO_QUAD)/xcheck_raster,$(METAL_ECO_QUAD_XCHECK_FILES),$(METAL_ECO_QUAD)/scan/quad)
+	@if $(METAL_ECO_QUAD)/xcheck_raster/scripts/xcheck.sh raster > $(METAL_ECO_QUAD)/xcheck_defect.log 2>&1; then \
+	    echo "xcheck passed the changed quad without the raster reset"; exit 1; fi
+	@grep -m 1 'XCHECK .*col_valid is' $(METAL_ECO_QUAD)/xcheck_defect.log \
+	    || { echo "xcheck failed without the raster reset, but not on col_valid"; tail -5 $(METAL_ECO_QUAD)/xcheck_defect.log; exit 1; }
+	@echo "xcheck on the changed quad's netlist rejected a run without the raster reset"
 
 # ----------------------------------------------------------------------------
 # Stage check

@@ -180,10 +180,14 @@ patch is in any release.
 - Top: a register ``start_toggle`` on the configuration's gated clock
   flips at every start, and CYCLES bit 31 carries its inverse.
 
-The last runs used trial databases with spare cells that were placed for
-the rehearsal's own test in its folder, not the spare stage's final
-databases, which came later; the spare cells therefore carry other names
-(``spare_i1_*``, ``spare_t1_*``, ``spare_t2_*``). The stage's lines of
+The runs that reached sign-off used release 1.3's databases with test
+islands cut into them for the rehearsal (fill taken out where they
+stand), not the spare stage's databases; the spare cells therefore carry
+other names (``spare_i1_*``, ``spare_t1_*``, ``spare_t2_*``). On the
+spare stage's first-attempt databases the ECO stage refused its result:
+the top read 12 to 35 router violations (0 with island i13, which holds
+one of that attempt's shorts, left out), and the quad 99 after 46
+minutes, when the run was stopped. The stage's lines of
 the quad::
 
     ECO: close_shift                on spare_i1_flop0         sg13g2_sdfrbpq_1         421.0 um from its logic
@@ -225,17 +229,27 @@ clocks, ir     pass                                        pass
 =============  ==========================================  ==========================================
 
 The N-well spacing markers lie among the spare cells of the trial
-databases, so they come from the spare placement, not from the metal
+databases, in the gaps where fill was taken out for the test islands and
+not put back, so they come from the test databases, not from the metal
 change, which ``frozen`` shows left every base layer alone. Sign-off's
 ``drc`` on the second attempt's quad, finished with its four router
 shorts, passed (3 of 3 items, 243 s, no N-well marker), so the spare
 stage's own placement does not give them; the deck's rules do not
 include shorts between two nets, which stay open in the stage's own
-verdict. The quad's
-setup miss of 0.003 ns is on a close-loop path against the floor of
-+0.024 ns: the flip-flop was taken 421 um from its logic, since that
-trial had no satellite near the close loop. Scan shift and the
-four-state check on the changed netlists were not recorded in this run.
+verdict.
+
+The quad's slack check also failed on hold at fast, -0.018 ns
+(``u_window.g_entry[7].flag[0]_reg`` to ``u_compare.boundary[164]_reg/SCD``,
+a stitched scan path), and its setup miss of 0.003 ns is on a close-loop
+path against the floor of +0.024 ns, with the flip-flop 421 um from its
+logic. The same two misses came with the new clock leaf on two levels of
+the boundary branch, and an earlier version of the stage, with the leaf
+one level below the gate, read +0.115 ns setup and +0.022 ns hold, so
+the cause is not isolated. Scan shift passed on the changed quad (chain
+1 785 flip-flops long) and on the changed top (20 chains, longest
+1,245), and the four-state check passed on both. That check passes on
+the top's netlist even with a reset left out, so it catches no missing
+reset at the top; its defect target uses the quad level.
 
 What is open
 ============

@@ -433,22 +433,17 @@ proc eco_flop {name d gate reset_like {near {}}} {
         puts [format "ECO: %s clocked on leaf %s of %s, %.1f um away" \
             $name [$clock_net getName] $gate [um $distance]]
     } else {
-        # The new leaf hangs on the highest net of the branch with room, so
-        # that its load delays the branch as a whole rather than one subtree
-        # against its neighbours: a leaf on a third-level net cost a trial
-        # of the quad 0.018 ns of hold into the boundary registers
+        # The new leaf hangs on a net of the level above the leaves where
+        # one has room, so that the flop sits at the depth of its peers
         set leaf [spare_in_island $island leaf0 $::leaf_master $point "$name leaf"]
-        set upper_net ""
-        foreach net $branch {
-            if {[llength [eco_loads $net]] < $::max_fanout} {
-                set upper_net $net
-                break
-            }
+        set upper [eco_nets_with_room $branch A [eco_point $leaf]]
+        if {![llength $upper]} {
+            set upper [eco_nets_with_room $branch "" [eco_point $leaf]]
         }
-        if {$upper_net eq ""} {
+        if {![llength $upper]} {
             error "ECO: no net of the branch below $gate has a load to spare"
         }
-        set distance [lindex [eco_nets_with_room [list $upper_net] "" [eco_point $leaf]] 0 0]
+        lassign [lindex $upper 0] distance upper_net
         eco_connect_iterm [eco_iterm $leaf A] $upper_net
         set clock_net [eco_new_net eco_${name}_clock]
         eco_connect_iterm [eco_iterm $leaf X] $clock_net
