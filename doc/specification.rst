@@ -978,20 +978,26 @@ Full islands cover the whole level, and satellites stand beside the
 registers of the close loop, the capture control and the register port.
 Their cells are listed below.
 
-==========  ========================  ======  =========  ==========================================
-role        cell                      island  satellite  use
-==========  ========================  ======  =========  ==========================================
-inv         sg13g2_inv_1              2       2          inversions, a constant 1 from a tie net
-nand        sg13g2_nand2_1            2       1          two-input logic
-nor         sg13g2_nor2_1             2       1          two-input logic
-aoi         sg13g2_a21oi_1            1       1          a term added to a flag
-mux         sg13g2_mux2_1             1                  a changed select
-buf         sg13g2_buf_8              1                  a new net of more than about 150 um
-leaf        sg13g2_buf_4              1                  a new clock leaf
-delay       sg13g2_dlygate4sd3_1      2                  hold on new paths
-flop        sg13g2_sdfrbpq_1          2       1          one more cycle of state
-tie         sg13g2_tielo              8       3          the inputs beside it, at most 8
-==========  ========================  ======  =========  ==========================================
+==========  ========================  =========  ==========  =========  ==========  ========================================
+role        cell                      top        top         quad       quad        use
+                                      island     satellite   island     satellite
+==========  ========================  =========  ==========  =========  ==========  ========================================
+inv         sg13g2_inv_1              2          2           2          1           inversions, a constant 1 from a tie net
+nand        sg13g2_nand2_1            2          1           1          1           two-input logic
+nor         sg13g2_nor2_1             2          1           1                      two-input logic
+aoi         sg13g2_a21oi_1            1          1           1                      a term added to a flag
+mux         sg13g2_mux2_1             1                      1                      a changed select
+buf         sg13g2_buf_8              1                      1                      a new net of more than about 150 um
+leaf        sg13g2_buf_4              1                      1                      a new clock leaf
+delay       sg13g2_dlygate4sd3_1      2                      2                      hold on new paths
+flop        sg13g2_sdfrbpq_1          2          1           1          1           one more cycle of state
+tie         sg13g2_tielo              8          3           4          2           the inputs beside it, at most 8
+area        um2                       322.96     119.75      215.91     90.72
+==========  ========================  =========  ==========  =========  ==========  ========================================
+
+The quad's islands are smaller because its utilization window leaves
+about 6,390 um2 above the routed quad's 52.12%, which 24 islands of the
+top's make-up and 19 satellites overran by 3,600 um2 (run r41).
 
 The cells stand in short units in a row, each with a tie cell of its own
 between or beside the cells that it ties, so that a tie net spans only a
@@ -1035,14 +1041,24 @@ its window of 52% plus or minus one point (section 5.1), and the stage
 fails outside it. A spare cell takes only a site that holds no cell,
 that no padded neighbour claims, that lies outside every SRAM halo,
 placement blockage and trunk row, whose area holds no routed wire or via
-on Metal1, over whose tied pins a Metal2 track is free, and under which
-no clock net runs on Metal2. The padding rule of section 5.3 applies to
-the spare cells as to any cell. The tie nets are routed together with
-the signal nets whose Metal1 or Metal2 lies beside a spare cell, which
-lose their wires and keep their global routes. No clock net is routed
-again, and every other net keeps its wiring, which the stage compares
-net by net. A full island holds 322.96 um2 of cells and a satellite
-119.75 um2. The stage is
+on Metal1, over whose tied pins a Metal2 track is free, under which no
+clock net runs on Metal2, and beside which no net to a port runs on
+Metal1 or Metal2. The padding rule of section 5.3 applies to the spare
+cells as to any cell. The tie nets are routed together with the signal
+nets whose Metal1 or Metal2 lies beside a spare cell, which lose their
+wires and keep their global routes. No clock net and no net to a port is
+routed again, and every other net keeps its wiring, which the stage
+compares net by net.
+
+A rerouted net must not take much more of the tracks beside the clock
+wires than it had: the stage measures each one's run on the track next
+to a clock wire (Metal2 to Metal5) before and after, and allows 20 um
+more. A net over that, or one that the router leaves with a violation or
+an antenna ratio over the rule, is kept for another round. The stage
+then starts again from the database as found, with no spare beside
+those nets, for at most three rounds. Satellites take only the area
+that the full islands leave under the quad's limit, aimed at 52.95%.
+The stage is
 ``flow/stages/spares.tcl``, and ``scripts/check_spares.tcl`` checks both
 bounds, the tie-off and the reserved areas on the final database.
 

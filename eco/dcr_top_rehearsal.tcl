@@ -7,8 +7,8 @@
 #   copy_cycles[31] <= ~start_toggle      (in place of cycle_count[31])
 # The toggle's own inverse is a NOR whose second input stays on its
 # tie-low net. A NAND with capture_start would put a ninth load on that
-# net, and one with cfg_snapshot reroutes a net that runs to all four
-# quads through the crowded capture rows (31 DRC violations in a trial).
+# net, and one with cfg_snapshot would reroute a net that runs to all four
+# quads.
 
 set toggle [eco_flop start_toggle {} u_capture.u_gate_config.u_cell {u_capture.cfg_start_time[0]_reg} \
                 {u_capture.u_gate_config.u_cell u_snapshot.copy_cycles[31]_reg}]

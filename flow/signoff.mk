@@ -111,7 +111,7 @@ interface-release-1-3: build/quad/final.odb build/top/final.odb $(BASE_QUAD)/2_f
 OWN_CHECKS := check-rules check-rules-defects top-check-rules check-outline check-outline-defect \
               top-check-pin-order top-check-pin-order-defect \
               flat-timing flat-timing-defect scan-shift scan-shift-defect close-latency \
-              gap-limit gap-limit-release-1-1 interface-release-1-3 check-spares check-spares-defect \
+              gap-limit gap-limit-release-1-1 interface-release-1-3 check-spares check-spares-defect check-spares-timing-defect \
               model-table-defects
 
 # Both levels to a verdict, then every own check side by side, with a

@@ -4,10 +4,12 @@
 
 # Run from the project root as
 #   CHECK_DB=build/quad/final.odb LEVEL_SETUP=flow/dcr_quad/setup.tcl \
-#   SPARES_REPORT=build/quad/reports/spares.txt \
+#   BUILD_DIR=build/quad SPARES_REPORT=build/quad/reports/spares.txt \
 #   openroad -no_init -exit scripts/check_spares.tcl
-# Every check prints its count, and the run fails on any miss or on a
-# check that finds nothing to judge.
+# The top also needs QUAD_VIEWS. CHECK_SPEF names the parasitics when they
+# do not stand beside the database as final.spef. Every check prints its
+# count, and the run fails on any miss or on a check that finds nothing to
+# judge.
 
 source flow/lib/kit.tcl
 source $::env(LEVEL_SETUP)
@@ -17,6 +19,16 @@ source flow/lib/spares.tcl
 source [file dirname $::env(LEVEL_SETUP)]/spares.tcl
 
 read_db $::env(CHECK_DB)
+
+# Timing views go in after the database, since a corner left without its
+# Liberty stops read_db. A fault there fails only the free connections,
+# which need clock arrivals.
+set timing_fault ""
+if {![info exists ::env(BUILD_DIR)]} {
+    set timing_fault "BUILD_DIR is not set, so no timing views were read"
+} elseif {[catch {source flow/lib/load.tcl} message]} {
+    set timing_fault "timing views not read: $message"
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -295,19 +307,161 @@ proc gate_busy {gate} {
     error "no workload activity for the clock gate $gate in $::spare_clock_script"
 }
 
+# Clock arrivals at the slow corner in the functional mode, on the
+# parasitics that the finish stage extracted beside the database
+set settings_file [file dirname $::env(LEVEL_SETUP)]/spares.tcl
+set connection_faults {}
+if {$timing_fault ne ""} {
+    lappend connection_faults $timing_fault
+}
+foreach name {spare_late_window spare_excluded_clocks} {
+    if {![info exists $name]} {
+        lappend connection_faults "no $name in $settings_file"
+    }
+}
+if {[info exists spare_late_window] && (![string is double -strict $spare_late_window] || $spare_late_window < 0)} {
+    lappend connection_faults "spare_late_window $spare_late_window is not a time in ns"
+}
+
+set spef_file [file rootname $::env(CHECK_DB)].spef
+if {[info exists ::env(CHECK_SPEF)]} {
+    set spef_file $::env(CHECK_SPEF)
+}
+set timing_read 0
+if {$timing_fault eq ""} {
+    if {![file isfile $spef_file] || [file size $spef_file] == 0} {
+        lappend connection_faults "no parasitics in $spef_file"
+    } else {
+        set ::clock_tree_built 1
+        set ::env(SIGNOFF_MODE) func
+        if {[catch {
+            source $rc_script
+            read_sdc $sdc_file
+            set_propagated_clock [all_clocks]
+            read_spef $spef_file
+        } message]} {
+            lappend connection_faults "constraints or parasitics not read: $message"
+        } else {
+            set timing_read 1
+        }
+    }
+}
+
+# Drivers with loads but without parasitics show a SPEF of another
+# database or a cut one
+if {$timing_read} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set unannotated {}
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set port [get_ports -quiet $name]
+            if {$port ne ""} {
+                set pin [sta::get_port_pin $port]
+            }
+        }
+        if {$pin eq ""} {
+            lappend unannotated $name
+            continue
+        }
+        foreach vertex [$pin vertices] {
+            set edges [$vertex out_edge_iterator]
+            while {[$edges has_next]} {
+                if {[[$edges next] role] eq "wire"} {
+                    lappend unannotated $name
+                }
+            }
+            $edges finish
+        }
+    }
+    set unannotated [lsort -unique $unannotated]
+    if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+        lappend connection_faults "parasitic annotation report not understood"
+    } elseif {[llength $unannotated]} {
+        lappend connection_faults "[llength $unannotated] loaded drivers without parasitics in $spef_file, such as [lrange $unannotated 0 2]"
+        set timing_read 0
+    }
+}
+
+if {$timing_read && [info exists spare_excluded_clocks]} {
+    set level_clocks [lmap object [all_clocks] {get_name $object}]
+    foreach clock $spare_excluded_clocks {
+        if {$clock ni $level_clocks} {
+            lappend connection_faults "excluded clock $clock is not a clock of the level ([join $level_clocks {, }])"
+        }
+    }
+}
+if {$timing_read} {
+    sta::worst_slack_cmd max
+}
+
+# Latest register arrival of each leaf and of the level, and the clocks
+# that reach each leaf
+set leaves {}
+set leaf_latest {}
+set leaf_clocks {}
+set latest {}
+set unclocked {}
+foreach inst [$block getInsts] {
+    if {[spare_is_spare $inst] || ![spare_is_register $inst]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set name [[$clock_pin getNet] getName]
+    dict set leaves $name [$clock_pin getNet]
+    if {!$timing_read} continue
+
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    set arrivals {}
+    if {$pin ne "" && $pin ne "NULL"} {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    }
+    set time ""
+    dict for {clock corners} $arrivals {
+        if {![dict exists $corners slow]} continue
+        dict lappend leaf_clocks $name $clock
+        set value [sta::time_sta_ui [dict get $corners slow]]
+        if {$time eq "" || $value > $time} {
+            set time $value
+        }
+        if {![llength $latest] || $value > [lindex $latest 0]} {
+            set latest [list $value [$inst getName] $clock]
+        }
+    }
+    if {$time eq ""} {
+        lappend unclocked [$inst getName]
+    } elseif {![dict exists $leaf_latest $name] || $time > [dict get $leaf_latest $name]} {
+        dict set leaf_latest $name $time
+    }
+}
+if {[llength $unclocked]} {
+    lappend connection_faults "no clock arrival at slow for [llength $unclocked] registers, such as [lrange $unclocked 0 2]"
+}
+if {$timing_read && ![llength $latest]} {
+    lappend connection_faults "no register with a clock arrival at slow"
+}
+
+# A new load on a leaf whose registers lie within the window of the
+# level's latest register moves the insertion delay, and an excluded
+# clock has no room in its mean arrival. Such leaves do not count.
+set judged [expr {![llength $connection_faults]}]
+if {$judged} {
+    lassign $latest latest_time latest_register latest_clock
+    set window_start [expr {$latest_time - $spare_late_window}]
+    puts [format "Free connection latest register: %s on %s at %.3f ns at slow, leaves from %.3f ns left out, excluded clocks {%s}" \
+        $latest_register $latest_clock $latest_time $window_start [join $spare_excluded_clocks { }]]
+}
+
 # Nets of each kind that have a load free under the fanout limit of 8,
 # kept as the centres of their pins
 set limit 8
 set kinds {}
 set totals {}
+set late_leaves {}
+set excluded_leaves {}
 set unknown_gates {}
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[spare_is_spare $inst] || ![spare_is_register $inst]} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    dict set leaves [[$clock getNet] getName] [$clock getNet]
-}
 dict for {name net} $leaves {
     set origin [leaf_origin $net]
     if {![llength $origin]} continue
@@ -324,8 +478,21 @@ dict for {name net} $leaves {
     }
     if {![dict exists $kinds $kind]} {
         dict set kinds $kind {}
+        dict set late_leaves $kind 0
+        dict set excluded_leaves $kind 0
     }
     dict incr totals $kind
+    if {$judged} {
+        set excluded [lmap clock [dict get $leaf_clocks $name] {expr {$clock in $spare_excluded_clocks ? $clock : [continue]}}]
+        if {[llength $excluded]} {
+            dict incr excluded_leaves $kind
+            continue
+        }
+        if {[dict get $leaf_latest $name] >= $window_start} {
+            dict incr late_leaves $kind
+            continue
+        }
+    }
     if {[sink_count $net] < $limit} {
         dict lappend kinds $kind $net
     }
@@ -381,6 +548,12 @@ foreach root $spare_reset_roots {
 
 set out [open $::env(SPARES_REPORT) w]
 puts $out "Nearest net with a load free under the fanout limit of $limit, by kind, in um from each island's centre"
+if {$judged} {
+    puts $out [format "Clock leaves from %.3f ns at slow (latest register %s at %.3f ns) and of clocks {%s} left out" \
+        $window_start $latest_register $latest_time [join $spare_excluded_clocks { }]]
+} else {
+    puts $out "Clock leaves not judged against the latest register: [join $connection_faults {, }]"
+}
 puts $out ""
 set index 0
 foreach kind [dict keys $kinds] {
@@ -416,14 +589,22 @@ dict for {island centre} [spare_island_centres $islands] {
 }
 close $out
 
-# A kind whose every net is at the fanout limit is a finding: a fix there
-# takes a new leaf (a spare x4 buffer on the gate's output) or, for a
-# reset, a connection at the synchronizer output
+# A kind whose every net is at the fanout limit or left out is a finding:
+# a fix there takes a new leaf (a spare x4 buffer on the gate's output)
+# or, for a reset, a connection at the synchronizer output
 set findings {}
 dict for {kind nets} $kinds {
+    set total [dict get $totals $kind]
+    set full $total
+    set excluded ""
+    if {$judged && [dict exists $late_leaves $kind]} {
+        set excluded [format ", %d left out within %.3f ns of the latest register, %d on an excluded clock" \
+            [dict get $late_leaves $kind] $spare_late_window [dict get $excluded_leaves $kind]]
+        set full [expr {$total - [dict get $late_leaves $kind] - [dict get $excluded_leaves $kind]}]
+    }
     if {![llength $nets]} {
         lappend findings $kind
-        puts "Free connection $kind: none free, [dict get $totals $kind] nets all at $limit sinks"
+        puts "Free connection $kind: none free of $total nets$excluded, $full at $limit sinks"
         continue
     }
     set values [dict get $distances $kind]
@@ -431,10 +612,12 @@ dict for {kind nets} $kinds {
     foreach value $values {
         incr sum $value
     }
-    puts [format "Free connection %s: %d of %d nets free, nearest from each island at most %s um, mean %s um" \
-        $kind [llength $nets] [dict get $totals $kind] [um [tcl::mathfunc::max {*}$values]] [um [expr {$sum / [llength $values]}]]]
+    puts [format "Free connection %s: %d of %d nets free%s, nearest from each island at most %s um, mean %s um" \
+        $kind [llength $nets] $total $excluded [um [tcl::mathfunc::max {*}$values]] [um [expr {$sum / [llength $values]}]]]
 }
-set missing [concat [lmap kind [dict keys $totals] {expr {[dict get $totals $kind] ? [continue] : "$kind without a net"}}] [lmap gate [lsort -unique $unknown_gates] {string cat "gate " $gate " without activity"}] \
+set missing [concat $connection_faults \
+    [lmap kind [dict keys $totals] {expr {[dict get $totals $kind] ? [continue] : "$kind without a net"}}] \
+    [lmap gate [lsort -unique $unknown_gates] {string cat "gate " $gate " without activity"}] \
     [lmap root $missing_roots {string cat "no reset net " $root}]]
 if {![dict size $kinds] || ![dict size $centres]} {
     verdict free_connections 1 "no islands or no clock, branch or reset kind found"

@@ -8,13 +8,18 @@
 
 # Role and master of each cell of a full island. The flip-flops take the
 # level's most used scan flip-flop (scan_flop), found in the database.
+#
+# The quad's islands are smaller than the top's. Its utilization window
+# (at most 53.0%, section 5.1 of the specification) leaves about 6,390 um2
+# above the routed quad's 52.12%, which the top's island of 322.96 um2
+# with two flip-flops and eight tie cells took 24 times over (10,026 um2
+# with its satellites in run r41). A quad island keeps one flip-flop, one
+# NAND and one NOR, and ties up to eight inputs to each tie cell.
 set spare_roles {
     inv0    sg13g2_inv_1
     inv1    sg13g2_inv_1
     nand0   sg13g2_nand2_1
-    nand1   sg13g2_nand2_1
     nor0    sg13g2_nor2_1
-    nor1    sg13g2_nor2_1
     aoi0    sg13g2_a21oi_1
     mux0    sg13g2_mux2_1
     buf0    sg13g2_buf_8
@@ -22,7 +27,6 @@ set spare_roles {
     delay0  sg13g2_dlygate4sd3_1
     delay1  sg13g2_dlygate4sd3_1
     flop0   scan_flop
-    flop1   scan_flop
 }
 
 # Every input of a spare sits on a tie-low net, at most this many to a tie
@@ -33,31 +37,24 @@ set spare_tie_loads 8
 # The cells stand in rows as units, each with a tie cell (tie) of its own
 # between or beside the cells that it ties off. The routed nets around an
 # island are not moved, and tie nets that spanned the island found no free
-# tracks in the dense parts of the rows, so each stays a few tracks long.
+# tracks in the dense parts of the rows, so each stays a few cells long.
 set spare_units {
     {tie flop0}
-    {tie flop1}
-    {buf0 tie leaf0}
+    {delay0 buf0 tie leaf0 delay1}
     {aoi0 tie mux0}
-    {nand0 tie nand1}
-    {nor0 tie nor1}
-    {inv0 tie inv1}
-    {delay0 tie delay1}
+    {inv0 nand0 tie nor0 inv1}
 }
 
-# Satellites hold what a fix near a listed register needs
+# Satellites hold what a fix near a listed register needs: a flip-flop,
+# an inverter and a two-input gate
 set spare_satellite_roles {
     inv0    sg13g2_inv_1
-    inv1    sg13g2_inv_1
     nand0   sg13g2_nand2_1
-    nor0    sg13g2_nor2_1
-    aoi0    sg13g2_a21oi_1
     flop0   scan_flop
 }
 set spare_satellite_units {
     {tie flop0}
-    {nand0 tie nor0}
-    {inv0 aoi0 tie inv1}
+    {inv0 tie nand0}
 }
 
 # ----------------------------------------------------------------------------
@@ -118,6 +115,10 @@ set spare_trunk_rows  0
 set spare_utilization_floor 0.510
 set spare_utilization       0.530
 
+# Satellites stop at this utilization, so that the full islands' cells
+# landing a little larger than planned keep the quad under the limit
+set spare_utilization_aim   0.5295
+
 # ----------------------------------------------------------------------------
 # Free connections
 # ----------------------------------------------------------------------------
@@ -127,6 +128,11 @@ set spare_utilization       0.530
 # workload, by the script's own table
 set spare_clock_script flow/dcr_quad/clock.tcl
 set spare_quiet        {quiet_activity <}
+
+# Clock leaves within this many ns of the latest register take no new
+# load
+set spare_late_window     0.05
+set spare_excluded_clocks {}
 
 # Reset nets that reach the registers, from the ports
 set spare_reset_roots $reset_tree_ports

@@ -113,5 +113,10 @@ set spare_utilization       1.0
 set spare_clock_script flow/dcr_top/clock.tcl
 set spare_quiet        {held_activity <=}
 
+# Clock leaves within this many ns of the latest register take no new
+# load, nor does any clk_acq leaf (0.007 ns of room)
+set spare_late_window     0.05
+set spare_excluded_clocks {clk_acq}
+
 # Reset nets that reach the registers, behind the synchronizers
 set spare_reset_roots $reset_tree_nets

@@ -32,6 +32,23 @@ if {[info exists ::env(SPARES_TIMING)]} {
         }
         puts "Timing: $corner $delay $worst"
     }
+
+    # Earliest, latest and mean register arrival of each clock at slow
+    sta::worst_slack_cmd max
+    set times {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0] rise 1]
+        dict for {clock corners} $arrivals {
+            if {[dict exists $corners slow]} {
+                dict lappend times $clock [sta::time_sta_ui [dict get $corners slow]]
+            }
+        }
+    }
+    dict for {clock values} $times {
+        puts [format "Clock: %s %.4f %.4f %.4f" $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
     exit
 }
 
@@ -62,7 +79,14 @@ proc timing_result {run} {
         }
         lappend slacks $slack
     }
-    return $slacks
+    set clocks {}
+    foreach {line clock earliest latest mean} [regexp -all -inline -line {^Clock: (\S+) (\S+) (\S+) (\S+)$} $text] {
+        dict set clocks $clock [list $earliest $latest $mean]
+    }
+    if {![dict size $clocks]} {
+        error "no clock arrivals in $log"
+    }
+    return [list {*}$slacks $clocks]
 }
 
 source flow/lib/rules.tcl
@@ -433,6 +457,55 @@ dict for {name flag} $clock_nets {
 }
 set sites [spare_site_counts]
 puts "Spares: sites free [dict get $sites .] with $clock_shapes Metal2 shapes of the clock network kept clear"
+
+# Nor beside the Metal1 or Metal2 of a net that reaches a port: such nets
+# run in the crowded pin fields at the edge, where routed again they
+# shorted other rerouted nets (run r41), so they keep their wiring
+set metal2_layer [[ord::get_db_tech] findLayer Metal2]
+set crowd_reach [expr {[$metal2_layer getPitch] + [$metal2_layer getWidth]}]
+set pinned_nets {}
+set pinned_names {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]]} continue
+    if {[llength [$net getBTerms]]} {
+        lappend pinned_nets $net
+        dict set pinned_names [$net getName] 1
+    }
+}
+# A later round also keeps clear the nets that an earlier round's router
+# could not reroute cleanly, read from its list
+set round [expr {[info exists ::env(SPARES_ROUND)] ? $::env(SPARES_ROUND) : 1}]
+set avoid_file $build_dir/10_spares_avoid.txt
+if {$round == 1} {
+    file delete $avoid_file
+} else {
+    set source [open $avoid_file]
+    foreach name [split [string trim [read $source]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of $avoid_file is not in the database"
+        }
+        if {![dict exists $pinned_names $name]} {
+            lappend pinned_nets $net
+            dict set pinned_names $name 1
+        }
+    }
+    close $source
+    puts "Spares: round $round, [llength $pinned_nets] nets kept clear with those of the rounds before"
+}
+
+set pinned_shapes 0
+foreach net $pinned_nets {
+    foreach shape [net_shapes $net {Metal1 Metal2}] {
+        lassign $shape layer x0 y0 x1 y1
+        foreach index [spare_row_range [expr {$y0 - $crowd_reach}] [expr {$y1 + $crowd_reach}]] {
+            spare_mark $index [expr {$x0 - $crowd_reach}] [expr {$x1 + $crowd_reach}] m {. r}
+        }
+        incr pinned_shapes
+    }
+}
+set sites [spare_site_counts]
+puts "Spares: sites free [dict get $sites .] with $pinned_shapes Metal1 and Metal2 shapes kept clear of [llength $pinned_nets] nets to ports or kept by earlier rounds"
 set sites [spare_site_counts]
 puts [format "Spares: sites free %d, cells %d, padding %d, reserved %d, under Metal1 wiring %d (%d shapes)" \
     [dict get $sites .] [dict get $sites X] [dict get $sites p] [dict get $sites r] [dict get $sites m] [llength $wiring]]
@@ -682,7 +755,22 @@ set candidates [candidate_centres s 2 $spare_grid_pitch $spare_grid_rows]
 lassign [spare_cover $open $candidates [expr {$register_reach - $register_margin}]] centres missed
 puts [format "Spares: %d of %d registers beyond %.0f um of a spare flip-flop, inverter or gate of the full islands, %d satellites for them, %d left beyond every candidate" \
     [llength $open] [llength $registers] [um $register_reach] [llength $centres] [llength $missed]]
+# Satellites take only what the utilization limit leaves after the full
+# islands, aimed a little below it, in the order that the cover chose
+# them: each reaches registers that the later ones were chosen around
+proc satellite_fits {} {
+    if {$::spare_utilization >= 1.0} {
+        return 1
+    }
+    set fits [expr {[standard_area $::block] + $::island_area(s) <= $::spare_utilization_aim * $::free_area}]
+    if {!$fits} {
+        incr ::satellites_left_out
+    }
+    return $fits
+}
+set satellites_left_out 0
 foreach centre $centres {
+    if {![satellite_fits]} continue
     build_island s [format spare_s%02d $satellite] {*}$centre
     incr satellite
 }
@@ -791,7 +879,7 @@ while {[llength $open]} {
             set best_count $count
         }
     }
-    if {$best eq ""} {
+    if {$best eq "" || ![satellite_fits]} {
         lappend left [lindex $open 0]
         set open [lrange $open 1 end]
         continue
@@ -803,7 +891,7 @@ while {[llength $open]} {
         $block findInst [lindex $entry 0]
     }]
 }
-puts "Spares: $added satellites added for registers still beyond [um $register_reach] um, [llength $left] registers that no satellite brings within it"
+puts "Spares: $added satellites added for registers still beyond [um $register_reach] um, [llength $left] registers that no satellite brings within it, $satellites_left_out satellites left out for the utilization limit"
 
 global_connect
 puts [format "Spares: %d cells placed, the farthest %.2f um from the point that it was placed for" \
@@ -846,7 +934,18 @@ global_route -end_incremental -allow_congestion
 # The detailed router routes every net that has guides, and the routed
 # database keeps them for all its nets, so only the nets being routed keep
 # theirs. Its passes end at spare_route_passes.
-set spare_route_passes 10
+set spare_route_passes 16
+set spare_route_rounds 3
+
+# Rerouted wire beside one clock net: at most spare_clock_beside um, and
+# nets that add over spare_clock_watch um to one are kept in the next
+# round when timing moved. Register arrivals may move spare_clock_drift
+# ns, worst hold spare_hold_drift ns and worst setup spare_setup_drift ns.
+set spare_clock_beside 100.0
+set spare_clock_watch  20.0
+set spare_clock_drift  0.003
+set spare_hold_drift   0.003
+set spare_setup_drift  0.010
 
 # Guides of a net as {layer via_layer x0 y0 x1 y1 congested term jumper}
 proc guide_list {net} {
@@ -1006,12 +1105,74 @@ proc crowded_nets {reach} {
 # not reach it. The tie nets are therefore routed in one run together
 # with every existing signal net that could crowd their pins: those nets
 # lose their wiring and keep their guides from the database as found.
-set metal2 [[ord::get_db_tech] findLayer Metal2]
-set crowded [crowded_nets [expr {[$metal2 getPitch] + [$metal2 getWidth]}]]
+set crowded [crowded_nets $crowd_reach]
+foreach net $crowded {
+    if {[dict exists $pinned_names [$net getName]]} {
+        error "[$net getName], a net to a port, lies beside a spare cell"
+    }
+}
+# A rerouted net may take a free track beside a clock wire. In a trial
+# one long net of the top did so for several hundred um, added 15 fF to a
+# raster branch and moved its registers 0.02 ns, so the rerouted wire on
+# the tracks next to each clock net is measured before and after.
+set beside_layers {Metal2 Metal3 Metal4 Metal5}
+set beside_bin [ord::microns_to_dbu 20]
+set beside_shortest [ord::microns_to_dbu 1.0]
+array set clock_bins {}
+dict for {name flag} $clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach shape [net_shapes $net $beside_layers] {
+        lassign $shape layer x0 y0 x1 y1
+        if {max($x1 - $x0, $y1 - $y0) < $beside_shortest} continue
+        for {set bx [expr {$x0 / $beside_bin}]} {$bx <= $x1 / $beside_bin} {incr bx} {
+            for {set by [expr {$y0 / $beside_bin}]} {$by <= $y1 / $beside_bin} {incr by} {
+                lappend clock_bins($layer,$bx,$by) [list $x0 $y0 $x1 $y1 $name]
+            }
+        }
+    }
+}
+
+# Length in dbu that a net runs on the track next to each clock net
+proc clock_beside {net} {
+    set lengths {}
+    foreach shape [net_shapes $net $::beside_layers] {
+        lassign $shape layer x0 y0 x1 y1
+        if {max($x1 - $x0, $y1 - $y0) < $::beside_shortest} continue
+        set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+        set reach [expr {3 * [[[ord::get_db_tech] findLayer $layer] getPitch] / 2}]
+        set seen {}
+        for {set bx [expr {($x0 - $reach) / $::beside_bin}]} {$bx <= ($x1 + $reach) / $::beside_bin} {incr bx} {
+            for {set by [expr {($y0 - $reach) / $::beside_bin}]} {$by <= ($y1 + $reach) / $::beside_bin} {incr by} {
+                if {![info exists ::clock_bins($layer,$bx,$by)]} continue
+                foreach box $::clock_bins($layer,$bx,$by) {
+                    if {[dict exists $seen $box]} continue
+                    dict set seen $box 1
+                    lassign $box cx0 cy0 cx1 cy1 clock
+                    if {($cx1 - $cx0 >= $cy1 - $cy0) != $horizontal} continue
+                    if {$horizontal} {
+                        set apart [expr {abs(($cy0 + $cy1) - ($y0 + $y1)) / 2}]
+                        set overlap [expr {min($x1, $cx1) - max($x0, $cx0)}]
+                    } else {
+                        set apart [expr {abs(($cx0 + $cx1) - ($x0 + $x1)) / 2}]
+                        set overlap [expr {min($y1, $cy1) - max($y0, $cy0)}]
+                    }
+                    if {$apart > 0 && $apart <= $reach && $overlap > 0} {
+                        dict incr lengths $clock $overlap
+                    }
+                }
+            }
+        }
+    }
+    return $lengths
+}
+
 set rerouted {}
 set length_before {}
+set beside_before {}
 foreach net $crowded {
     dict set length_before [$net getName] [wire_length $net]
+    dict set beside_before [$net getName] [clock_beside $net]
     lappend rerouted [$net getName]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -1022,9 +1183,50 @@ puts "Spares: [llength $crowded] existing signal nets with Metal1 or Metal2 besi
 set route_report $report_dir/10_spares_drc.rpt
 set violations [route_nets [concat $tie_nets $crowded] $route_report]
 puts "Spares: detailed routing of [llength $tie_nets] tie nets and [llength $crowded] existing nets ends with $violations violations"
+set avoid {}
 if {$violations != 0} {
+    foreach violation [read_violations $route_report] {
+        foreach name [lindex $violation 1] {
+            if {![string match spare_* $name]} {
+                dict set avoid $name 1
+            }
+        }
+    }
     set listed [lmap violation [read_violations $route_report] {join $violation ": "}]
     lappend failures "$violations routing violations ($route_report): [lrange $listed 0 19]"
+}
+
+# Clock nets that now have more rerouted wire beside them than the limit
+# allows, and the nets that added it
+set gained {}
+set added_by {}
+foreach net $crowded {
+    set before [dict get $beside_before [$net getName]]
+    set after  [clock_beside $net]
+    foreach clock [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+        set change [expr {([dict exists $after $clock] ? [dict get $after $clock] : 0) \
+                          - ([dict exists $before $clock] ? [dict get $before $clock] : 0)}]
+        dict incr gained $clock $change
+        if {$change > 0} {
+            dict lappend added_by $clock [$net getName]
+        }
+    }
+}
+set beside_grown {}
+set beside_total 0
+dict for {clock change} $gained {
+    incr beside_total $change
+    if {[um $change] > $spare_clock_beside} {
+        lappend beside_grown [format "%s %+.1f um" $clock [um $change]]
+        foreach name [dict get $added_by $clock] {
+            dict set avoid $name 1
+        }
+    }
+}
+puts [format "Spares: clock nets have %+.1f um in all of rerouted wire beside them, %d of them more than %.0f um: %s" \
+    [um $beside_total] [llength $beside_grown] $spare_clock_beside [join [lrange $beside_grown 0 19] {, }]]
+if {[llength $beside_grown]} {
+    lappend failures "[llength $beside_grown] clock nets with more than $spare_clock_beside um of rerouted wire beside them"
 }
 
 set unrouted [lmap net $tie_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
@@ -1035,6 +1237,16 @@ if {[llength $unrouted]} {
 set antenna [check_antennas -report_file $report_dir/10_spares_antenna.rpt]
 puts "Spares: $antenna nets over the antenna rule"
 if {$antenna} {
+    set source [open $report_dir/10_spares_antenna.rpt]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^Net: (\S+)} $line -> name] && ![string match spare_* $name]} {
+            if {[$block findNet $name] eq "NULL"} {
+                set name [string map {\\ ""} $name]
+            }
+            dict set avoid $name 1
+        }
+    }
+    close $source
     lappend failures "$antenna antenna violations after the tie nets"
 }
 
@@ -1120,10 +1332,45 @@ puts [format "Spares: utilization with the level's own macro halos %.2f %% befor
 # under another name.
 report_cells 10_spares
 write_db $build_dir/10_spares_check.odb
-set slacks_before [timing_result $timing_before]
-set slacks_after  [timing_result [start_timing 10_spares_check]]
-foreach label {"setup, slow" "hold, fast"} before $slacks_before after $slacks_after {
+set slacks_before [lassign [timing_result $timing_before] setup_before hold_before]
+set slacks_after  [lassign [timing_result [start_timing 10_spares_check]] setup_after hold_after]
+set clocks_before [lindex $slacks_before 0]
+set clocks_after  [lindex $slacks_after 0]
+foreach label {"setup, slow" "hold, fast"} before [list $setup_before $hold_before] after [list $setup_after $hold_after] {
     puts [format "Spares: worst %s slack %.3f ns before, %.3f ns after, on extracted parasitics" $label $before $after]
+}
+
+# The clock interface and the margins must stay where they were. A drift
+# sends the stage round again without the nets that added more than the
+# watch length of wire beside a clock net.
+set drifts {}
+dict for {clock before} $clocks_before {
+    if {![dict exists $clocks_after $clock]} {
+        lappend drifts "$clock without arrivals"
+        continue
+    }
+    foreach label {earliest latest mean} old $before new [dict get $clocks_after $clock] {
+        puts [format "Spares: %s %s register at slow %.4f ns before, %.4f ns after" $clock $label $old $new]
+        if {abs($new - $old) > $spare_clock_drift} {
+            lappend drifts [format "%s %s %+.4f ns" $clock $label [expr {$new - $old}]]
+        }
+    }
+}
+if {$hold_after < $hold_before - $spare_hold_drift} {
+    lappend drifts [format "hold %+.3f ns" [expr {$hold_after - $hold_before}]]
+}
+if {$setup_after < $setup_before - $spare_setup_drift} {
+    lappend drifts [format "setup %+.3f ns" [expr {$setup_after - $setup_before}]]
+}
+if {[llength $drifts]} {
+    lappend failures "timing moved: [join $drifts {, }]"
+    dict for {clock change} $gained {
+        if {[um $change] > $spare_clock_watch} {
+            foreach name [dict get $added_by $clock] {
+                dict set avoid $name 1
+            }
+        }
+    }
 }
 
 # Utilization as scripts/check_outline.tcl measures it, from that script
@@ -1152,6 +1399,24 @@ if {$spare_utilization < 1.0} {
     }
 }
 
+# Routing misses on existing nets send the stage round again from the
+# database as found, with those nets kept clear of spares. Other misses,
+# or misses on tie nets alone, end it.
+set route_only [expr {[llength $failures] == [llength [lsearch -all -regexp $failures {routing violations|antenna violations|beside them|timing moved}]]}]
+if {[llength $failures] && $route_only && [dict size $avoid] && $round < $spare_route_rounds} {
+    set sink [open $avoid_file a]
+    puts $sink [join [dict keys $avoid] \n]
+    close $sink
+    puts "Spares: round $round ends with [join $failures {; }]"
+    puts "Spares: [dict size $avoid] nets kept clear in round [expr {$round + 1}]: [dict keys $avoid]"
+    file delete $build_dir/10_spares_check.odb
+    set log $build_dir/logs/10_spares_round[expr {$round + 1}].log
+    if {[catch {exec env SPARES_ROUND=[expr {$round + 1}] [info nameofexecutable] -no_init -exit $stage_script > $log 2>@1}]} {
+        error "spare cells: round [expr {$round + 1}] failed, see $log"
+    }
+    puts "Spares: round [expr {$round + 1}] wrote the database, see $log"
+    exit
+}
 if {[llength $failures]} {
     file rename -force $build_dir/10_spares_check.odb $build_dir/10_spares_failed.odb
     error "spare cells: [join $failures {; }]"
