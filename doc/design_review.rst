@@ -34,7 +34,7 @@ reserved Metal5 tracks, a spare flip-flop made functional under full
 scan, tie nets and padding of islands between routed cells, and the
 latest raster register against the skew limit, on the placed and routed
 quad of run r40, and found DR-64 to DR-72. The trials of the spare-cell
-stage in run r41 found DR-73 and DR-74. The directed test of the gap
+stage in run r41 found DR-73 and DR-74, and its trials before run r42 DR-75 to DR-78. The directed test of the gap
 limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
@@ -353,4 +353,26 @@ DR-74  medium    the outline check measured the quad with    the check keeps the
                  place of the SRAMs' 7.56 um, on 11,577 um2  reads 52.12%
                  of free area too many (51.30% against
                  52.12%)
+DR-75  high      the 40 um bound cannot be met by cells      open: the bound stays in the spacing check    ``make check-spares`` (register_reach); run
+                 added after routing: beside the close-loop  as a listed miss; meeting it needs spare      r42; ``signoff/pending``
+                 and register-port registers no free run of  cells placed with the cells before routing,
+                 sites is left for a spare flip-flop (35     which the kept placement of release 1.4
+                 sites with free Metal2 over five pins),     rules out
+                 and the quad's window leaves 6,390 um2, of
+                 which the 150 um cover takes 5,600
+DR-76  high      rerouted neighbouring nets take free        the stage measures the rerouted wire beside   run r42 (the top's second round moved no
+                 tracks beside clock wires: in the top's     each clock net (at most 100 um more) and      arrival more than 2.4 ps)
+                 first round one long net ran beside a       each clock's earliest, latest and mean
+                 raster branch, and the raster mean moved    register arrival (at most 3 ps), and starts
+                 23 ps, the latest register 44 ps and the    again without the nets that added it
+                 flow's hold 15 ps, past the clock           (specification 7.2)
+                 interface's 0.01 ns
+DR-77  medium    islands of the top's make-up took the quad  the quad's island holds one flip-flop, one    run r42 (52.94%)
+                 to 53.50% on the corrected outline check,   NAND, one NOR and four tie cells (215.91
+                 over the window's 53.0%                     um2), and satellites take only the area left
+                                                             under 52.95% (specification 7.1, 7.2)
+DR-78  medium    nets to ports, routed again in the pin      nets to ports keep their wiring and no spare  run r42 (0 violations, 0 antenna nets at
+                 fields at the edge, shorted other rerouted  stands beside them; a net left with a         both levels)
+                 nets (4 shorts in run r41), and a rerouted  violation is kept clear in the next round
+                 SRAM input net broke the antenna rule
 =====  ========  ==========================================  ============================================  ============================================

@@ -1050,13 +1050,16 @@ wires and keep their global routes. No clock net and no net to a port is
 routed again, and every other net keeps its wiring, which the stage
 compares net by net.
 
-A rerouted net must not take much more of the tracks beside the clock
-wires than it had: the stage measures each one's run on the track next
-to a clock wire (Metal2 to Metal5) before and after, and allows 20 um
-more. A net over that, or one that the router leaves with a violation or
-an antenna ratio over the rule, is kept for another round. The stage
-then starts again from the database as found, with no spare beside
-those nets, for at most three rounds. Satellites take only the area
+Rerouted nets must leave the clock nets as they were. The stage
+measures the rerouted wire on the tracks next to each clock net (Metal2
+to Metal5) before and after, and allows 100 um more on any one. It times
+the level before and after on extracted parasitics, and allows each
+clock's earliest, latest and mean register arrival at slow to move 3 ps,
+the worst hold slack to fall 3 ps and the worst setup slack 10 ps. A
+miss, a router violation or an antenna ratio over the rule starts the
+stage again from the database as found, for at most three rounds, with
+no spare beside the nets that caused it: the nets with the violation, or
+those that added more than 20 um beside a clock net. Satellites take only the area
 that the full islands leave under the quad's limit, aimed at 52.95%.
 The stage is
 ``flow/stages/spares.tcl``, and ``scripts/check_spares.tcl`` checks both

@@ -353,11 +353,13 @@ proc spare_flop_master {} {
     error "ECO: the database holds no spare flip-flop"
 }
 
-# The spare of a role in an island, for the flop's own leaf and delay cell
+# The spare of a role in an island, for the flop's own leaf, reset buffer
+# and delay cells. Satellites hold none of these, so a flop there takes
+# the nearest free spare of the master.
 proc spare_in_island {island role master point use} {
     set inst [$::block findInst spare_${island}_$role]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || ![spare_free $inst]} {
-        error "ECO: island $island has no free $role ($master) for $use"
+        return [spare_take $master $point $use]
     }
     spare_claim $inst $use [eco_distance $point [eco_point $inst]]
     return $inst
@@ -610,29 +612,33 @@ if {![llength $eco_flops]} {
     puts "ECO: the change uses no spare flip-flop"
 }
 
-# A flop whose data arrives too early at the fast corner takes the island's
-# delay cell on its data pin, judged on placement estimates
+# A flop whose data or scan data arrives too early at the fast corner
+# takes one of the island's delay cells on that pin, judged on placement
+# estimates. The stitched scan input of the quad's rehearsal read -0.051 ns
+# routed with no delay cell on it.
 estimate_parasitics -placement
 dict for {name inst} $eco_flops {
-    set d [[eco_iterm $inst D] getNet]
-    if {$d eq "NULL"} {
-        error "ECO: $name has no data"
+    foreach {pin role} {D delay0 SCD delay1} {
+        set net [[eco_iterm $inst $pin] getNet]
+        if {$net eq "NULL"} {
+            error "ECO: $name has no net on $pin"
+        }
+        set paths [find_timing_paths -to [get_pins [$inst getName]/$pin] -path_delay min -scenes fast -group_path_count 1]
+        if {![llength $paths]} {
+            error "ECO: no hold path to $name/$pin"
+        }
+        set hold [sta::time_sta_ui [[lindex $paths 0] slack]]
+        puts [format "ECO: %s/%s hold at fast %.3f ns on placement estimates" $name $pin $hold]
+        if {$hold >= $hold_margin} continue
+        set delay [spare_in_island [spare_island $inst] $role $delay_master [eco_point $inst] "$name $pin delay"]
+        eco_connect_iterm [eco_iterm $delay A] $net
+        set delayed [eco_new_net eco_${name}_[string tolower $pin]_delayed]
+        eco_connect_iterm [eco_iterm $delay X] $delayed
+        eco_connect_iterm [eco_iterm $inst $pin] $delayed
+        set paths [find_timing_paths -to [get_pins [$inst getName]/$pin] -path_delay min -scenes fast -group_path_count 1]
+        puts [format "ECO: %s/%s hold at fast %.3f ns with %s" $name $pin \
+            [sta::time_sta_ui [[lindex $paths 0] slack]] [$delay getName]]
     }
-    set paths [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -scenes fast -group_path_count 1]
-    if {![llength $paths]} {
-        error "ECO: no hold path to $name"
-    }
-    set hold [sta::time_sta_ui [[lindex $paths 0] slack]]
-    puts [format "ECO: %s hold at fast %.3f ns on placement estimates" $name $hold]
-    if {$hold >= $hold_margin} continue
-    set delay [spare_in_island [spare_island $inst] delay0 $delay_master [eco_point $inst] "$name delay"]
-    eco_connect_iterm [eco_iterm $delay A] $d
-    set delayed [eco_new_net eco_${name}_delayed]
-    eco_connect_iterm [eco_iterm $delay X] $delayed
-    eco_connect_iterm [eco_iterm $inst D] $delayed
-    set paths [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay min -scenes fast -group_path_count 1]
-    puts [format "ECO: %s hold at fast %.3f ns with %s" $name \
-        [sta::time_sta_ui [[lindex $paths 0] slack]] [$delay getName]]
 }
 
 metal_only_check "by the change"
