@@ -38,13 +38,17 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_B
 	$(call top_backend_stage,top_route,8_route)
 
 # Sign-off's parasitics of the routed top for its ECO, from a copy of the
-# top's configuration that names the routed database
+# top's configuration that names the routed database and the quad's views
+# from before its spare cells, which the top is built against. The final
+# quad's views do not exist yet at this point of a clean make.
 TOP_ECO_SPEF := $(TOP_BUILD)/eco_parasitics
 
-$(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/8_route.odb signoff/dcr_top.toml
+$(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/8_route.odb signoff/dcr_top.toml $(QUAD_BASE_LEF) $(QUAD_BASE_LIBS)
 	@mkdir -p $(TOP_BUILD)/logs
-	sed -e 's|^odb *=.*|odb   = "$(TOP_BUILD)/8_route.odb"|' signoff/dcr_top.toml > $(TOP_BUILD)/eco_signoff.toml
+	sed -e 's|^odb *=.*|odb   = "$(TOP_BUILD)/8_route.odb"|' -e 's|build/quad/views/|$(QUAD_BASE_VIEWS)/|g' \
+	    signoff/dcr_top.toml > $(TOP_BUILD)/eco_signoff.toml
 	@grep -q '^odb   = "$(TOP_BUILD)/8_route.odb"' $(TOP_BUILD)/eco_signoff.toml || { echo "no odb entry in the top's configuration"; exit 1; }
+	@if grep -q 'build/quad/views/' $(TOP_BUILD)/eco_signoff.toml; then echo "the top's ECO configuration still names the final quad views"; exit 1; fi
 	signoff run $(TOP_BUILD)/eco_signoff.toml --only parasitics --out $(TOP_ECO_SPEF) \
 	    > $(TOP_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_parasitics.log; exit 1; }
 	@for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
