@@ -4,13 +4,15 @@ luzern-dcr integration notes
 
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
-needs beyond the interface document. Release 1.3 is signed off at both
-levels by run r39, which rebuilt both levels by the whole flow from
-release 1.2's RTL with clock trees sized for power. The figures below
-that name run r39 were measured in that run; those that name run r32 or
-r33 were not measured again. The views described here were built by
-``make handoff`` from the top's layout of run r39 and that run's sign-off
-(``runs/r39_handoff_manifest.txt``).
+needs beyond the interface document. Release 1.4 is signed off at both
+levels by run r42. It is release 1.3 with spare cells added to both
+levels' routed databases (section 10), and its placement, clock trees,
+pins and clock interface are release 1.3's. The figures below that name
+run r39 were measured on release 1.3 and hold for release 1.4 unless a
+later run is named; those that name run r32 or r33 were not measured
+again. The views described here were built by ``make handoff`` from the
+top's layout of run r42 and that run's sign-off
+(``runs/r42_handoff_manifest.txt``).
 
 1 Views
 =======
@@ -416,3 +418,107 @@ The front end must start all four record streams from the edge of
 falls (interface document, section 1.3). The compositor may hold
 ``col_ready`` low at any time. A stop completes only after it has taken the
 last tile.
+
+10 Spare cells and metal-only changes
+=====================================
+
+Both levels carry spare cells, so that a fault found after first silicon
+can be fixed by a change of the metal layers alone. They were added to
+each level's routed and repaired database, after the timing ECO and
+before fill, in sites that were free there. No cell of release 1.3 moved
+and no clock tree changed, so the clock interface of section 4 stands.
+The figures of this section are from run r42.
+
+10.1 Islands
+------------
+
+Full islands cover each level, and satellites stand beside the
+registers where a fix is most likely: the quad's close loop, and the
+top's capture control and register port. The cells of each are listed
+below. The quad's islands are smaller, since its utilization window
+leaves about 6,390 um2 for them.
+
+========================  ==============================  ==========  =============  ===========  ==============
+cell                      use                             top island  top satellite  quad island  quad satellite
+========================  ==============================  ==========  =============  ===========  ==============
+``sg13g2_inv_1``          inversion, a constant 1         2           2              2            1
+``sg13g2_nand2_1``        two-input logic                 2           1              1            1
+``sg13g2_nor2_1``         two-input logic                 2           1              1
+``sg13g2_a21oi_1``        a term added to a flag          1           1              1
+``sg13g2_mux2_1``         a changed select                1                          1
+``sg13g2_buf_8``          a new net over 150 um, a reset  1                          1
+``sg13g2_buf_4``          a new clock leaf                1                          1
+``sg13g2_dlygate4sd3_1``  hold on a new path              2                          2
+``sg13g2_sdfrbpq_1``      one more cycle of state         2           1              1            1
+``sg13g2_tielo``          ties up to 8 inputs             8           3              4            2
+area (um2)                                                322.96      119.75         215.91       90.72
+========================  ==============================  ==========  =============  ===========  ==============
+
+Every input of a spare cell is tied low and every output is left open.
+A spare flip-flop is therefore held in reset, stays outside the scan
+chains and drives nothing. Spare instances are named
+``spare_i<n>_<role>`` in full islands and ``spare_s<n>_<role>`` in
+satellites. The hand-off view ``dcr_spares.txt`` lists every spare
+instance of both levels with its master and place.
+
+The islands of each level are summed up in the following table.
+
+=======================================  ================  ================
+figure                                   top               quad
+=======================================  ================  ================
+full islands, satellites                 27, 48            26, 4
+spare cells                              1,026             410
+spare area (um2)                         14,468.0          5,976.6
+share of the standard-cell area          5.53%             1.58%
+utilization, core less macros and halos  33.07% to 34.90%  52.12% to 52.94%
+farthest cell from a full island         149.50 um         149.85 um
+listed registers beyond 40 um            93 of 269         90 of 91
+signal nets routed again                 390               644
+=======================================  ================  ================
+
+Every standard cell lies within 150 um of a full island's centre. The
+second bound of the specification, a spare flip-flop, inverter and
+two-input gate within 40 um of each listed register, is not met. The
+routed rows beside those registers have no free run of sites for a
+spare flip-flop, and the quad's window leaves room for four satellites.
+A fix there takes the nearest spare and a longer wire, so its timing
+must be checked on the extracted change before it is accepted. An
+island's cells also spread where the rows are full, by up to 186 um
+from its centre at the quad.
+
+10.2 Free connections
+---------------------
+
+A metal-only change cannot add a buffer, so a spare flip-flop takes its
+clock from a leaf net with a load free under the fanout limit of 8, and
+its reset likewise. ``reports/spares.txt`` of each level gives the
+distance from each island to the nearest such net of each kind. Leaves
+whose registers lie within 0.05 ns of the level's latest register are
+left out, as is every ``clk_acq`` leaf of the top. The quad's column and
+drain output gates and two drain branches of the top (``g_quad[1]``,
+entries 1 and 3) have no free leaf, and the top's acquisition reset has
+no free load. There a fix takes the island's x4 buffer as a new leaf on the
+gate's output, and the new register must be timed against the flat
+skew and insertion delay.
+
+10.3 Making a change
+--------------------
+
+A change is written as the connections of spare cells, and
+``flow/stages/metal_eco.tcl`` applies it to a level's released
+database. It may change connections, wires and vias on Metal1 and above.
+It may not change any instance's master, place or orientation, the
+filler cells, any layer below Metal1 or the power grid. The stage maps
+each cell of the change onto the nearest free spare of that master,
+routes again only the nets whose pins changed, and times every changed
+path at both corners. A spare flip-flop is stitched into a chain of its
+own clock domain, and the chain tables of section 8 then grow by one.
+A delay cell of the island goes on its data or scan input where hold at
+the fast corner needs it. An antenna violation fails the stage, since a
+diode would be a new cell.
+
+The result is signed off with its own configuration. ``frozen`` keeps
+the base layers, ports, pins, pin order and outline of the released
+database, ``equiv`` compares the netlist with the changed RTL after
+synthesis, and ``rtl`` checks that RTL. The stage was rehearsed at both
+levels on changes that no release carries (run r42).

@@ -19,7 +19,13 @@ endef
 
 .PHONY: check-spares quad-check-spares top-check-spares check-spares-defect check-spares-timing-defect
 
-check-spares: quad-check-spares top-check-spares
+# Both levels reach a verdict, so that a miss at the quad does not hide
+# the top's
+check-spares:
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) quad-check-spares || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-check-spares || status=1; \
+	exit $$status
 
 quad-check-spares: $(QUAD_BUILD)/final.odb $(SPARES_LIB) flow/dcr_quad/spares.tcl
 	$(call check_spares,$(QUAD_BUILD),$(QUAD_SETUP))

@@ -10,10 +10,10 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r39), four quads along the north edge, the top's logic in the south strip](runs/img/r39_top_final.png)
+![dcr_top routed (run r42), four quads along the north edge, the top's logic in the south strip](runs/img/r42_top_final.png)
 
-Release 1.3 (commit ed7b8c6, run r39) is the block's **signed-off**
-release. It keeps release 1.2's function, RTL, outline, pins and clock
+Release 1.3 (commit ed7b8c6, run r39) is the last release that met every
+target of its own. It keeps release 1.2's function, RTL, outline, pins and clock
 interface and sizes the clock trees of both levels for power: a quad draws
 20.96 mW (release 1.2: 25.61 mW, target at most 21.5 mW) and the top's own
 logic 9.39 mW (11.93 mW, target at most 9.5 mW). One `make signoff` from
@@ -22,11 +22,15 @@ with every own check passing, and `signoff run --release` passed at both
 levels. Release 1.2 (commit ad3da72, run r33) stays buildable from its
 commit (section Release 1.2).
 
-Release 1.4, which adds spare cells to both levels for metal-only changes
-after first silicon, is in progress and **not signed off**. Its flow is
-in this commit, but `make signoff` stops at the quad's spare-cell stage,
-whose tie nets do not yet route without violations (section Release 1.4,
-run r41). Release 1.3 is built from its own commit:
+Release 1.4 (commit 7c4c9d0, run r42) adds spare cells to both levels,
+so that a fault found after first silicon can be fixed by a metal-only
+change, and a scripted stage that makes such a change. One `make signoff`
+from an empty build folder in a fresh clone gave SIGNOFF PASS at both
+levels@RELEASE_SHORT@. Two of its own targets are missed and listed in
+`signoff/pending`: no spare flip-flop lies within 40 um of most listed
+registers, and the top's setup slack (+0.306 ns) is under release 1.2's
+floor of +0.314 ns. Release 1.3 (commit ed7b8c6, run r39), which met
+every target, is built from its own commit:
 `git clone <this repository> rel13 && cd rel13 && git checkout ed7b8c6 && make signoff`.
 
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
@@ -47,84 +51,150 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r39 are
-listed below. Slack is sign-off's, at the slow corner with maximum RC.
+The targets of the specification against the figures of run r42 (release
+1.4) are listed below. Slack is sign-off's, at the slow corner with
+maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.120 ns, recovery +0.198 ns, hold +0.027 ns (fast corner) | sign-off |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.361 ns, hold +0.032 ns | sign-off |
-| whole block, flat timing | 8.474 ns | setup WNS +0.121 ns in func mode and +1.222 ns in shift mode at slow, hold +0.027 ns at fast | flat timing |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.130 ns, recovery +0.203 ns, hold +0.028 ns (fast corner) | sign-off |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.306 ns, hold +0.031 ns; setup is under release 1.2's floor of +0.314 ns (`signoff/pending`) | sign-off |
+| whole block, flat timing | 8.474 ns | setup WNS +0.163 ns in func mode and +1.227 ns in shift mode at slow, hold +0.028 ns at fast | flat timing |
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 52.12% of the core less macros and their own halos, routed (22,014 cells, 378,326 um2; run r40). Run r39's 51.30% was measured with the top's 3.78 um halo in place of the quad's 7.56 um, a fault of the outline check found and fixed in run r41 | outline check |
+| quad utilization | 52% | 52.94% of the core less macros and their own halos, routed, spare cells counted (22,424 cells, 384,303 um2); 52.12% before the spare cells | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
-| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.537 ns, flat timing | flat timing |
-| raster skew | at most 0.7 ns | 0.686 ns over every raster register, flat timing | flat timing |
+| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.539 ns, flat timing | flat timing |
+| raster skew | at most 0.7 ns | 0.689 ns over every raster register, flat timing | flat timing |
 | quad power | at most 21.5 mW | 20.96 mW on the bench's workload at typical | sign-off goal |
 | top's own power | at most 9.5 mW | 9.39 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
-| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.164, `clk_acq` 2.582, `clk_reg` 1.014 ns | sign-off of the top |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.124%, top 0.089% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
+| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.164, `clk_acq` 2.583, `clk_reg` 1.014 ns | sign-off of the top |
+| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | 150 um met at both levels; 40 um missed: quad 90 of 91 registers, top 93 of 269 beyond (`signoff/pending`) | spacing check |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.123%, top 0.086% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.1%, top 99.7% and 98.7% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 19 of 30 and 20 (26 of 30 at the release run, which leaves the gap limit test out) | sign-off |
-| quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL, 22,014 placed after scan, trees and repair | sign-off |
+| quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL, 22,014 placed after scan, trees and repair, 22,424 with the spare cells | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,952 cells synthesized | sign-off |
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 adds spare cells to both levels, so that a fault found after
-first silicon can be fixed by a metal-only change, with a scripted
-metal-only ECO stage and a rehearsal of it, and traces the differences of
-the top's timing models. It keeps release 1.3's function, placement,
-clock trees, outline, pins and clock interface. The plan is section 7 of
-the specification; its review added DR-59 to DR-72. It is **not built
-and not signed off**: `make signoff` of this commit stops at the quad's
-spare-cell stage.
+Release 1.4 is commit 7c4c9d0, built by run r42 with one `make signoff`
+from an empty build folder in a fresh clone (@MAKE_TIME@), followed by
+@RELEASE_LONG@. It adds spare cells to both levels for metal-only
+changes after first silicon (specification, section 7), a scripted
+metal-only ECO stage with a rehearsal at both levels, and the timing
+model table of the integration notes generated from the release's
+models. It keeps release 1.3's function, RTL, placement, clock trees,
+outline, pins and clock interface: sign-off's `frozen` kept placement,
+clock tree, netlist (spare cells aside), ports, pins, pin order and
+outline against each level's database before the spare cells with 0
+changes, and a second configuration per level kept ports, pins, pin
+order and outline against release 1.3's floorplans (own check
+`interface-release-1-3`, 4 of 4 at each level).
 
-What is in place, and the run that showed it:
+The spare cells go into each level's routed and repaired database as a
+stage of their own (`flow/stages/spares.tcl`), in free sites that hold
+no routed Metal1 and no clock Metal2. The tie nets are routed with the
+signal nets beside the spare cells, which lose their wires and keep
+their global routes; clock nets and nets to ports keep their wiring. The
+stage times the level before and after on extracted parasitics and
+starts again, without the nets that caused it, when a clock's register
+arrivals move more than 3 ps, hold falls more than 3 ps, or a net is
+left with a violation. The top's first round moved its raster mean
+arrival by 23 ps through coupling to a rerouted net, and its second
+round closed (DR-76).
 
-- Release 1.3 rebuilt from an empty build folder (run r40): SIGNOFF PASS
-  at both levels, 0 of 14 own checks failed, `runs/signoff.csv`
-  unchanged, hand-off models equal to r39's by SHA-256.
-- The top is built against the quad's views from before its spare cells,
-  which equal release 1.3's byte for byte; built that way, the top's
-  routed and repaired database equals release 1.3's byte for byte (run
-  r41). Sign-off's `frozen` keeps placement, clock tree and netlist
-  (spare cells aside) against the database before the spare stage, and a
-  second configuration per level keeps ports, pins, pin order and
-  outline against release 1.3's floorplans.
-- The clock interface is checked: flat timing holds the insertion delay
-  within 0.05 ns of release 1.2's 3.490 ns and 0.01 ns of release 1.3's
-  3.537 ns, and the top's goals bound the three mean arrivals likewise.
-- The scan chain check counts tied-off spare flip-flops apart, with three
-  new defect cases.
-- The spare-cell stage, its spacing check and the hand-off list of spare
-  cells. The top's stage closes: 26 full islands and 45 satellites, 977
-  cells, 13,786 um2 (5.27% of its cell area), 0 router violations, 466
-  neighbouring signal nets routed again, flow's setup +0.165 to +0.142
-  ns and hold +0.022 to +0.007 ns (run r41).
-- The timing models' differences are traced (run r40): the sized
-  `clk_reg` tree adds about 0.08 ns, and most of the rest is coupling on
-  the register port's long nets, driven by x1 and x2 cells. The
-  integration notes' model table is now written from the models by
-  `scripts/model_table.py`.
-- The outline check measured the quad with the top's halo; fixed, it
-  reads 52.12% for release 1.3's quad, where r39 reported 51.30%.
+| figure | quad | top |
+|---|---|---|
+| full islands, satellites | 26, 4 | 27, 48 |
+| spare cells | 410 | 1,026 |
+| by cell | 56 inv, 30 nand2, 26 nor2, 26 a21oi, 26 mux2, 26 buf_8, 26 buf_4, 52 dlygate4sd3, 30 sdfrbpq_1, 112 tielo | 150 inv, 102 nand2, 102 nor2, 75 a21oi, 27 mux2, 27 buf_8, 27 buf_4, 54 dlygate4sd3, 102 sdfrbpq_1, 360 tielo |
+| area | 5,976.6 um2, 1.58% of the cell area | 14,468.0 um2, 5.53% |
+| utilization, outline check | 52.12% to 52.94% | 33.07% to 34.90% |
+| farthest cell from a full island, at most 150 um | 149.85 um | 149.50 um |
+| listed registers beyond 40 um of a spare flip-flop, inverter and gate | 90 of 91 (worst 210.5 um) | 93 of 269 (worst 95.5 um) |
+| signal nets routed again | 644 | 390 (second round) |
 
-What is open (`signoff/pending`, run r41):
+The quad's islands hold one flip-flop, one NAND and one NOR fewer and four
+tie cells in place of eight (215.91 um2 against the top's 322.96 um2),
+since its window leaves about 6,390 um2 above the routed quad's 52.12%.
+Its satellites stop at four for that limit. The 40 um bound is missed
+at both levels. Beside those registers the routed rows have no free run
+of sites for a spare flip-flop, and meeting the bound needs spare cells
+placed before routing, which the kept placement rules out (DR-75). An
+island's cells also spread, by up to 186 um from its centre at the
+quad, where the rows are full.
 
-- The quad's spare stage ends with 4 Metal2 shorts and 1 antenna
-  violation, and its 10,026 um2 of spare cells take the quad to 53.50%,
-  over its 53.0% limit.
-- The 40 um bound is missed: 65 of 91 close-loop registers of the quad
-  and 93 of 269 registers of the top's capture control and register port.
-- Sign-off has not judged either level with spare cells, except `frozen`,
-  `structure`, `equiv` and `rtl` on the top's first trial, which passed.
+![the quad's spare cells (run r42), green over the placed cells](runs/img/r42_quad_spares.png)
+
+![the top's spare cells (run r42), green over the placed cells](runs/img/r42_top_spares.png)
+
+Power by group on the bench's workload at the typical corner (mW),
+before (run r40, equal to release 1.3's run r39) and after. The spare
+cells add only leakage.
+
+| group | quad r40 | quad r42 | top r40 | top r42 |
+|---|---|---|---|---|
+| clock | 5.831 | 5.833 | 4.173 | 4.175 |
+| sequential | 7.269 | 7.270 | 4.026 | 4.026 |
+| combinational | 1.855 | 1.855 | 1.192 | 1.190 |
+| leakage | 0.0067 | 0.0068 | 0.0032 | 0.0034 |
+| own power | 20.96 | 20.96 | 9.39 | 9.39 |
+| target | at most 21.5 | | at most 9.5 | |
+
+The margins (ns) of release 1.3 (run r39) and 1.4 (run r42):
+
+| figure | release 1.3 | release 1.4 | floor (release 1.2) |
+|---|---|---|---|
+| quad setup | +0.120 | +0.130 | +0.024 |
+| quad recovery | +0.198 | +0.203 | +0.025 |
+| quad hold | +0.027 | +0.028 | +0.008 |
+| top setup | +0.361 | +0.306, **under the floor** | +0.314 |
+| top hold | +0.032 | +0.031 | +0.030 |
+| flat setup, func | +0.121 | +0.163 | +0.060 |
+| flat setup, shift | +1.222 | +1.227 | +0.754 |
+| flat hold | +0.027 | +0.028 | +0.007 |
+| flat insertion delay | 3.537 ns | 3.539 ns, 0.049 ns from 3.490 ns | |
+| flat skew | 0.686 ns | 0.689 ns, limit 0.7 ns | |
+
+The top's setup and hold end worse than release 1.3's. Its worst path is
+release 1.3's (the drain's read pointer to the output's `col_data[128]`),
+none of whose nets was routed again. Its data arrives 0.055 ns later by
+coupling to signal nets that the spare stage routed beside it, and the
+stage's timing guard reads only the flow's worst path, which is another
+one. The flat insertion delay keeps 0.001 ns of its 0.05 ns.
+
+The metal-only ECO stage (`flow/stages/metal_eco.tcl`) takes a change
+written as the connections of spare cells (`eco/`), routes again only
+the nets that it changes, and is judged by sign-off with `frozen` keeping
+the base layers, ports, pins, pin order and outline, and with `equiv`
+and `rtl` against the changed RTL. `make metal-eco-rehearsal` applied a
+change at each level that no release carries:
+
+| figure | quad | top |
+|---|---|---|
+| change | a register on the boundaries' gated clock masks the forced close after a close | a register on the configuration's gated clock flips at each start, CYCLES bit 31 reads its inverse |
+@ECO_ROWS@
+
+The timing models of the hand-off were traced (run r40): the sized
+`clk_reg` tree adds about 0.08 ns, and most of the rest of the 0.61 ns
+is coupling on the register port's long nets, driven by x1 and x2 cells.
+The integration notes' model table (section 5.2) is generated from run
+r42's models by `scripts/model_table.py` (`make model-table`).
+
+@DRC@
+
+What is open, each in `signoff/pending`:
+
+- The 40 um bound of the spacing check, at both levels (DR-75).
+- The top's setup slack, +0.306 ns against the floor of +0.314 ns.
+
+![the quad's clock cells by size (run r42): x4 cyan, x8 yellow, x16 red, gates magenta, delay cells white](runs/img/r42_quad_clock.png)
 
 ## Release 1.3
 
