@@ -196,17 +196,17 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.537 ns      flat timing, run r39
+clk_raster insertion delay from the pin,   5.1 ns       3.539 ns      flat timing, run r42
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.686 ns      flat timing, run r39
-clk_raster mean arrival at the registers                3.164 ns      sign-off of the top, run r39
+clk_raster skew over the same registers    0.7 ns       0.689 ns      flat timing, run r42
+clk_raster mean arrival at the registers                3.164 ns      sign-off of the top, run r42
 clk_raster skew, as sign-off reports it                 0.539 ns      sign-off of the top, run r39
 clk_raster skew at the port registers      0.5 ns       0.237 ns      sign-off of the top, run r39
-clk_acq mean arrival at the registers                   2.582 ns      sign-off of the top, run r39
-clk_reg mean arrival at the registers                   1.014 ns      sign-off of the top, run r39
+clk_acq mean arrival at the registers                   2.583 ns      sign-off of the top, run r42
+clk_reg mean arrival at the registers                   1.014 ns      sign-off of the top, run r42
 =========================================  ===========  ============  =====================================
 
-Release 1.3 holds release 1.2's clock interface: the insertion delay
+Releases 1.3 and 1.4 hold release 1.2's clock interface: the insertion delay
 and the three mean arrivals lie within 0.05 ns of release 1.2's (3.490,
 3.174, 2.539 and 0.989 ns; run r33). The chip balances its own raster tree
 against the 3.490 ns insertion delay, so that the block's registers and the analog-channel rasterizer

@@ -132,4 +132,9 @@ r41  quad   spare stage, second   +0.360     -         +0.023  -         -    22
 r41  top    spare stage, second   +0.142     -         +0.007  -         0    12,466      275,341      ``r41_spare_trials.rst``
             attempt, closed,
             flow's own slack
+r42  quad   release 1.4, spare    +0.130     0.000     +0.028  0         0    22,424      384,303      ``r42_release_1_4.rst``
+            cells, make signoff,
+            metal-only rehearsal
+r42  top    same make signoff,    +0.306     0.000     +0.031  0         0    12,515      276,023      ``r42_release_1_4.rst``
+            setup under floor
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

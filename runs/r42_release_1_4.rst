@@ -8,7 +8,16 @@ model-table HANDOFF_RUN=r42``, the rehearsal of the metal-only ECO, the
 pictures, and sign-off's DRC with the kit's extra rules on both levels'
 GDS, each with an ``--out`` of its own.
 
-@MAKE@
+``make signoff`` took 1 h 47 min 21 s (6,441 s), with the metal-only
+rehearsal and a CI run beside it for part of the time. It printed::
+
+    SIGNOFF PASS dcr_quad: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS dcr_top: 30 passed; not applicable: lock, rebuilt, faults, record
+    FAIL  check-spares
+    1 of 19 own checks failed; 0 of 2 levels not signed off
+
+The spacing check failed on its 40 um bound alone. Every other own check
+passed, ``interface-release-1-3`` among them.
 
 Both levels are signed off. Two own checks are not met: the spacing
 check misses its 40 um bound at both levels, and the top's setup slack
@@ -146,14 +155,27 @@ Its free connections now leave out leaves near the latest register:
     Free connection latest register: u_column_queue.column_word\[1\]_reg on clk_raster at 2.030 ns at slow
     PASS  free_connections      0  25 kinds of free connection, 2 with none free (branch u_column_queue.u_column_gate.u_cell, branch u_drain.u_output_gate.u_cell)
 
-@RELEASE@
+``signoff run --release``: ``dcr_quad`` SIGNOFF PASS, 30 checks, and
+``dcr_top`` SIGNOFF PASS, 31 checks (622 s each, side by side; the
+quad's with ``--out build/signoff/dcr_quad.release``, so that the top's
+``levels`` read the make's own quad run). ``make handoff HANDOFF_RUN=r42``
+passed every view check (332 s; ``runs/r42_handoff_manifest.txt``, whose
+"uncommitted changes" are ``runs/signoff.csv`` as the runs' ``--record``
+wrote it, committed since), and ``make handoff-defects`` passed. The
+manifest names the new view ``dcr_spares.txt``. ``make model-table
+HANDOFF_RUN=r42`` wrote ``doc/generated/model_table.rst`` from r42's
+models.
+
+Extra-rule DRC (``signoff/extra_rules/``, ``--only drc``, own ``--out``):
+862 rules, 0 markers on the quad's GDS (591 s) and 0 on the top's (1,138
+s, the quad a black box judged by its own run).
 
 Metal-only ECO rehearsal
 ========================
 
 ``make metal-eco-rehearsal`` ran on the resumed build of commit
 c59952a, whose quad and top databases equal the release make's byte for
-byte (@EQUAL@). The quad's change is a register on the boundaries'
+byte (``final.odb``, ``10_spares.odb`` and ``final.def`` of both levels by SHA-256). The quad's change is a register on the boundaries'
 gated clock that masks the forced close after a close. The stage put it
 on spare cells and routed 15 nets again, 1,245 um of wire added in all:
 
@@ -183,7 +205,23 @@ Sign-off of the changed quad passed all 16 checks that it ran. Setup is
 changes. Scan shift passed, with chain 1 grown from 784 to 785
 flip-flops, and so did the four-state check.
 
-@TOPECO@
+The top's change is a register on the configuration's gated clock that
+flips at each start, whose inverse CYCLES bit 31 reads. The stage put it
+on a satellite's flip-flop and NOR, 82.3 and 6.4 um from its logic, and
+another satellite's inverter, 27.4 um away. A satellite holds no clock
+leaf or reset buffer, so those came from the nearest full islands, 214.8
+and 209.8 um away. It routed 14 nets again, 779 um of wire added in all::
+
+    ECO: start_toggle               through  spare_s08_flop0/Q            +6.944     +7.715     +0.546     +0.192
+    ECO: start_toggle               to       spare_s08_flop0/D            +7.331     +7.868     +0.649     +0.234
+    ECO: start_toggle               to       spare_s08_flop0/SCD          +7.680     +7.999     +0.164     +0.038
+
+Sign-off of the changed top passed all 16 checks that it ran, with setup
++0.306 ns and hold +0.031 ns, as the release's. ``frozen`` kept base
+layers, ports, pins, pin order and outline with 0 changes. Scan shift
+passed, with chain 16 grown from 1,244 to 1,245 flip-flops, and so did
+the four-state check, which is no test of a missing reset on the top's
+netlist (run r41). The rehearsal took 23 minutes for both levels.
 
 The system bench was left out, since each change is meant to alter what
 it sees.

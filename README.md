@@ -26,7 +26,7 @@ Release 1.4 (commit 7c4c9d0, run r42) adds spare cells to both levels,
 so that a fault found after first silicon can be fixed by a metal-only
 change, and a scripted stage that makes such a change. One `make signoff`
 from an empty build folder in a fresh clone gave SIGNOFF PASS at both
-levels@RELEASE_SHORT@. Two of its own targets are missed and listed in
+ levels, and `signoff run --release` passed at both levels. Two of its own targets are missed and listed in
 `signoff/pending`: no spare flip-flop lies within 40 um of most listed
 registers, and the top's setup slack (+0.306 ns) is under release 1.2's
 floor of +0.314 ns. Release 1.3 (commit ed7b8c6, run r39), which met
@@ -84,8 +84,11 @@ maximum RC.
 ## Release 1.4
 
 Release 1.4 is commit 7c4c9d0, built by run r42 with one `make signoff`
-from an empty build folder in a fresh clone (@MAKE_TIME@), followed by
-@RELEASE_LONG@. It adds spare cells to both levels for metal-only
+from an empty build folder in a fresh clone (1 hour 47 minutes 21 seconds, with the rehearsal and a CI run beside it), followed by
+`signoff run --release` at both levels (quad 30 checks, top 31, both SIGNOFF
+PASS), `make handoff HANDOFF_RUN=r42` (`runs/r42_handoff_manifest.txt`,
+which lists the spare cells as `dcr_spares.txt`) and `make model-table
+HANDOFF_RUN=r42`. It adds spare cells to both levels for metal-only
 changes after first silicon (specification, section 7), a scripted
 metal-only ECO stage with a rehearsal at both levels, and the timing
 model table of the integration notes generated from the release's
@@ -179,7 +182,18 @@ change at each level that no release carries:
 | figure | quad | top |
 |---|---|---|
 | change | a register on the boundaries' gated clock masks the forced close after a close | a register on the configuration's gated clock flips at each start, CYCLES bit 31 reads its inverse |
-@ECO_ROWS@
+| spare cells used | flip-flop 49.1 um from its logic, NOR 41.8 um and inverter 43.5 um (a satellite's); its clock leaf, reset buffer and scan-input delay cell from the same island, 157 to 168 um | flip-flop and NOR of a satellite, 82.3 and 6.4 um, inverter of another, 27.4 um; clock leaf and reset buffer from full islands, 215 and 210 um |
+| nets routed again, wire added | 15, 1,245 um | 14, 779 um |
+| changed paths, worst setup at slow and hold at fast | +2.373 ns, +0.323 ns | +6.944 ns, +0.038 ns |
+| sign-off, 16 checks | all pass; setup +0.129 ns against the floor of +0.024 ns, hold +0.028 ns | all pass; setup +0.306 ns, hold +0.031 ns |
+| `frozen` (base layers, ports, pins, pin order, outline) | 5 of 5, 0 changes | 5 of 5, 0 changes |
+| scan shift, four-state check | pass; chain 1 grows from 784 to 785 flip-flops | pass; chain 16 grows from 1,244 to 1,245 flip-flops |
+
+The rehearsal ran on the resumed build of commit c59952a, whose
+databases equal the release make's byte for byte, and left out the
+system bench, since each change is meant to alter what it sees. The
+four-state check passes the top's netlist even with a reset left out, so
+it is no test of a missing reset there (run r41).
 
 The timing models of the hand-off were traced (run r40): the sized
 `clk_reg` tree adds about 0.08 ns, and most of the rest of the 0.61 ns
@@ -187,7 +201,9 @@ is coupling on the register port's long nets, driven by x1 and x2 cells.
 The integration notes' model table (section 5.2) is generated from run
 r42's models by `scripts/model_table.py` (`make model-table`).
 
-@DRC@
+Sign-off's DRC with the kit's extra rules ran once on release 1.4's GDS
+of each level (`signoff/extra_rules/`, `--only drc`, an `--out` of its
+own): 862 rules, 0 markers at the quad (591 s) and at the top (1,138 s).
 
 What is open, each in `signoff/pending`:
 
@@ -462,21 +478,27 @@ is `runs/r39_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
 `make signoff` builds both levels by the whole flow from synthesis to
-GDS, and release 1.1's floorplans from commit e3d88fc in `build/base`,
-which sign-off's `frozen` check compares with (`flow/release.mk`). It then
-runs `signoff run --record` on each level in both modes (the quad's run
+GDS, with the spare-cell stage between each level's timing ECO and its
+fill. The top is built against the quad's views from before its spare
+cells. Release 1.3's floorplans are built from commit ed7b8c6 in
+`build/base`, against which the own check `interface-release-1-3`
+compares ports, pins, pin order and outline. The make then runs
+`signoff run --record` on each level in both modes (the quad's run
 beside the top's flow; the top against the quad's own report, views and
-GDS), then, side by side, the rule checks, the outline check, the top's
-pin order check, flat timing, scan shift, each with its test on a bad
-input, the close latency and the gap limit test, and prints one line for
-each. Both levels' DRC runs the kit's main rules only (`[decks]
-extra_rules = false`), as a release run does for blocks of over 10,000
-cells; `signoff/extra_rules/` holds the configurations that add the
-extra rules. Release 1.3's `make signoff` took 72 minutes 9 seconds
-for the commit before the release (run r38) and 1 hour 41 minutes 57
-seconds for the release commit with trial runs beside it (run r39);
-release 1.2's, which rebuilt release 1.1 bit for bit and ran the gap
-limit ECO on it, took 1 hour 6 minutes 35 seconds (run r33). A build folder
+GDS), with `frozen` holding each level to its database before the spare
+cells. Then, side by side, it runs the rule checks, the outline check,
+the top's pin order check, flat timing, scan shift, each with its test
+on a bad input, the close latency, the gap limit test, the interface
+check, the spacing check of the spare cells with its two defect tests,
+and the model table's defect test, and prints one line for each. Both
+levels' DRC runs the kit's main rules only (`[decks] extra_rules =
+false`), as a release run does for blocks of over 10,000 cells;
+`signoff/extra_rules/` holds the configurations that add the extra
+rules. Release 1.4's `make signoff` took 1 hour 47 minutes 21 seconds, with the rehearsal and a CI run beside it (run r42), and
+release 1.3's 72 minutes 9 seconds for the commit before its release
+(run r38). `make metal-eco-rehearsal` applies the rehearsal changes of
+`eco/` to the built levels and signs them off (23 minutes in run r42).
+A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
 only the stages whose inputs a later commit changed.
