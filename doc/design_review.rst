@@ -34,7 +34,8 @@ reserved Metal5 tracks, a spare flip-flop made functional under full
 scan, tie nets and padding of islands between routed cells, and the
 latest raster register against the skew limit, on the placed and routed
 quad of run r40, and found DR-64 to DR-72. The trials of the spare-cell
-stage in run r41 found DR-73 and DR-74, and its trials before run r42 DR-75 to DR-78. The directed test of the gap
+stage in run r41 found DR-73 and DR-74, its trials before run r42
+DR-75 to DR-78, and run r42's top DR-79. The directed test of the gap
 limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
@@ -375,4 +376,12 @@ DR-78  medium    nets to ports, routed again in the pin      nets to ports keep 
                  fields at the edge, shorted other rerouted  stands beside them; a net left with a         both levels)
                  nets (4 shorts in run r41), and a rerouted  violation is kept clear in the next round
                  SRAM input net broke the antenna rule
+DR-79  high      the spare stage timed each database on one  the stage times the functional mode on        run r43 (the top's fourth round moved setup
+                 OpenRCX extraction without sign-off's via   sign-off's extraction and holds every         4 ps, hold 0 ps)
+                 resistances and corner scaling, and read    endpoint near the worst; rerouted nets on or
+                 only the worst path: the top's column       beside a path that lost slack are kept
+                 output path read 0.3 ns early, the worst    clear, and later rounds protect the path and
+                 was a quad's scan enable, and the path      every net sharing its gcells (specification
+                 lost 0.055 ns unseen (+0.306 ns against     7.2)
+                 the +0.314 ns floor)
 =====  ========  ==========================================  ============================================  ============================================

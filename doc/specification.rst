@@ -1053,13 +1053,20 @@ compares net by net.
 Rerouted nets must leave the clock nets as they were. The stage
 measures the rerouted wire on the tracks next to each clock net (Metal2
 to Metal5) before and after, and allows 100 um more on any one. It times
-the level before and after on extracted parasitics, and allows each
-clock's earliest, latest and mean register arrival at slow to move 3 ps,
-the worst hold slack to fall 3 ps and the worst setup slack 10 ps. A
-miss, a router violation or an antenna ratio over the rule starts the
-stage again from the database as found, for at most three rounds, with
-no spare beside the nets that caused it: the nets with the violation, or
-those that added more than 20 um beside a clock net. Satellites take only the area
+the level before and after in the functional mode on sign-off's own
+extraction, one SPEF a corner, and allows each clock's earliest, latest
+and mean register arrival at slow to move 3 ps, the worst hold slack to
+fall 3 ps and the worst setup slack 10 ps. No other endpoint may end
+within 0.05 ns (hold) or 0.1 ns (setup) of the worst slack before the
+stage after losing more than that. A miss, a router violation or an
+antenna ratio over the rule starts the stage again from the database as
+found, for at most four rounds, with no spare beside the nets that
+caused it: the nets with the violation, those that added more than
+20 um beside a clock net, and those routed again on or beside a path
+that lost slack. The nets of such a path are then protected in every
+later round, together with every net whose global route shares a gcell
+with their wires on one layer, since a net routed again there can take
+the track beside the path. Satellites take only the area
 that the full islands leave under the quad's limit, aimed at 52.95%.
 The stage is
 ``flow/stages/spares.tcl``, and ``scripts/check_spares.tcl`` checks both

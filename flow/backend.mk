@@ -72,7 +72,11 @@ $(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_ECO_SPEF)/parasitics/s
 	$(call backend_stage,eco,9_eco)
 
 $(QUAD_BUILD)/10_spares.odb: export SPARES_FROM = $(QUAD_ROUTED)
-$(QUAD_BUILD)/10_spares.odb: $(QUAD_BUILD)/$(QUAD_ROUTED).odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
+# The stage times the database before and after it on sign-off's own
+# extraction, from a copy of the ECO's configuration
+$(QUAD_BUILD)/10_spares.odb: export SPARES_SIGNOFF = $(QUAD_BUILD)/eco_signoff.toml
+$(QUAD_BUILD)/10_spares.odb: $(QUAD_BUILD)/$(QUAD_ROUTED).odb $(QUAD_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
+                             $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                              flow/lib/spares.tcl flow/stages/spares.tcl flow/dcr_quad/spares.tcl
 	$(call backend_stage,spares,10_spares)
 

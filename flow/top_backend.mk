@@ -67,7 +67,11 @@ TOP_ECO    ?= 1
 TOP_ROUTED  = $(if $(filter 1,$(TOP_ECO)),9_eco,8_route)
 
 $(TOP_BUILD)/10_spares.odb: export SPARES_FROM = $(TOP_ROUTED)
-$(TOP_BUILD)/10_spares.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
+# The stage times the database before and after it on sign-off's own
+# extraction, from a copy of the ECO's configuration
+$(TOP_BUILD)/10_spares.odb: export SPARES_SIGNOFF = $(TOP_BUILD)/eco_signoff.toml
+$(TOP_BUILD)/10_spares.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
+                            $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
                             flow/lib/spares.tcl flow/stages/spares.tcl flow/dcr_top/spares.tcl
 	$(call top_backend_stage,spares,10_spares)
 

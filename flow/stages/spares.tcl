@@ -11,18 +11,44 @@ set stage_script [info script]
 
 # Run again as its own process with SPARES_TIMING naming a stage, the
 # script reports the worst setup slack at the slow corner and hold slack
-# at the fast one, on parasitics that OpenRCX extracts from the routed
-# wires. Extraction rewrites the wires without the router's patches, so
-# it never runs on the database that the stage writes.
+# at the fast one in the functional mode, and every endpoint near them
+# with the nets of its path. The flow's own mode also times the scan
+# enable at the raster clock, which made a quad's scan_en pin the top's
+# worst endpoint here, while sign-off times it only in shift mode. Hold
+# came out alike in both of sign-off's modes at both levels (run r42). Parasitics come from sign-off's own extraction of that database,
+# one SPEF a corner, from a copy of the level's configuration
+# (SPARES_SIGNOFF) that names it. A single OpenRCX extraction without
+# sign-off's via resistances and corner scaling read the top's
+# read_pointer to col_data[128] path 0.3 ns early in run r42, so the
+# 0.055 ns that the stage cost it went unseen.
 if {[info exists ::env(SPARES_TIMING)]} {
     set ::clock_tree_built 1
-    load_database $::env(SPARES_TIMING)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $build_dir/$::env(SPARES_TIMING)_timing.spef
-    read_spef $build_dir/$::env(SPARES_TIMING)_timing.spef
-    file delete $build_dir/$::env(SPARES_TIMING)_timing.spef
-    foreach {corner delay} {slow max fast min} {
+    set stage $::env(SPARES_TIMING)
+    set source [open $::env(SPARES_SIGNOFF)]
+    set config [read $source]
+    close $source
+    if {![regsub -line {^odb *=.*$} $config "odb   = \"$build_dir/$stage.odb\"" config]} {
+        error "no odb entry in $::env(SPARES_SIGNOFF)"
+    }
+    set sink [open $build_dir/${stage}_signoff.toml w]
+    puts -nonewline $sink $config
+    close $sink
+    set extract_dir $build_dir/${stage}_parasitics
+    if {[catch {exec signoff run $build_dir/${stage}_signoff.toml --only parasitics --out $extract_dir \
+            > $build_dir/logs/10_spares_parasitics_$stage.log 2>@1}]} {
+        error "sign-off's extraction of $stage failed, see $build_dir/logs/10_spares_parasitics_$stage.log"
+    }
+    load_database $stage
+    foreach corner {slow fast typ} {
+        set spef $extract_dir/parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner].spef
+        if {![file isfile $spef]} {
+            error "no parasitics $spef"
+        }
+        read_spef -corner $corner $spef
+    }
+
+    # Endpoints within the window of the worst, one path each
+    foreach {corner delay window} {slow max 0.5 fast min 0.1} {
         set worst ""
         foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
             set slack [get_property $path slack]
@@ -31,6 +57,19 @@ if {[info exists ::env(SPARES_TIMING)]} {
             }
         }
         puts "Timing: $corner $delay $worst"
+        set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 20000 \
+            -endpoint_path_count 1 -slack_max [expr {$worst + $window}]]
+        foreach path $paths {
+            set nets {}
+            foreach point [get_property $path points] {
+                set net [[get_property $point pin] net]
+                if {$net ne "NULL"} {
+                    lappend nets [[sta::sta_to_db_net $net] getName]
+                }
+            }
+            puts "Endpoint: $corner $delay [get_full_name [get_property $path endpoint]] [get_property $path slack] [lsort -unique $nets]"
+        }
+        puts "Window: $corner $delay $window [llength $paths]"
     }
 
     # Earliest, latest and mean register arrival of each clock at slow
@@ -55,7 +94,7 @@ if {[info exists ::env(SPARES_TIMING)]} {
 proc start_timing {stage} {
     set log $::build_dir/logs/10_spares_timing_$stage.log
     file mkdir [file dirname $log]
-    set pid [exec env SPARES_TIMING=$stage [info nameofexecutable] -no_init -exit $::stage_script > $log 2>@1 &]
+    set pid [exec env SPARES_TIMING=$stage SIGNOFF_SDC_MODE=func [info nameofexecutable] -no_init -exit $::stage_script > $log 2>@1 &]
     return [list $pid $log]
 }
 
@@ -79,6 +118,21 @@ proc timing_result {run} {
         }
         lappend slacks $slack
     }
+    set endpoints {}
+    foreach {corner delay} {slow max fast min} {
+        if {![regexp -line "^Window: $corner $delay (\\S+) (\\d+)$" $text -> window count]} {
+            error "no $delay endpoints at $corner in $log"
+        }
+        set listed [regexp -all -inline -line "^Endpoint: $corner $delay (\\S+) (\\S+) (.*)$" $text]
+        if {[llength $listed] != 4 * $count} {
+            error "[expr {[llength $listed] / 4}] of $count $delay endpoints at $corner in $log"
+        }
+        set entries {}
+        foreach {line pin slack nets} $listed {
+            dict set entries $pin [list $slack $nets]
+        }
+        dict set endpoints $corner [list $window $entries]
+    }
     set clocks {}
     foreach {line clock earliest latest mean} [regexp -all -inline -line {^Clock: (\S+) (\S+) (\S+) (\S+)$} $text] {
         dict set clocks $clock [list $earliest $latest $mean]
@@ -86,7 +140,7 @@ proc timing_result {run} {
     if {![dict size $clocks]} {
         error "no clock arrivals in $log"
     }
-    return [list {*}$slacks $clocks]
+    return [list {*}$slacks $clocks $endpoints]
 }
 
 source flow/lib/rules.tcl
@@ -440,6 +494,28 @@ proc net_shapes {net names} {
     return $shapes
 }
 
+# Rerouted wire is measured beside other nets on these layers
+set beside_layers {Metal2 Metal3 Metal4 Metal5}
+set beside_bin [ord::microns_to_dbu 20]
+set beside_shortest [ord::microns_to_dbu 1.0]
+
+# Wire index of a set of nets, in bins of beside_bin on each layer
+proc beside_index {index names} {
+    upvar #0 $index bins
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach shape [net_shapes $net $::beside_layers] {
+            lassign $shape layer x0 y0 x1 y1
+            if {max($x1 - $x0, $y1 - $y0) < $::beside_shortest} continue
+            for {set bx [expr {$x0 / $::beside_bin}]} {$bx <= $x1 / $::beside_bin} {incr bx} {
+                for {set by [expr {$y0 / $::beside_bin}]} {$by <= $y1 / $::beside_bin} {incr by} {
+                    lappend bins($layer,$bx,$by) [list $x0 $y0 $x1 $y1 $name]
+                }
+            }
+        }
+    }
+}
 # No spare stands under a clock net's Metal2, since its tie net would
 # meet the clock wire at the pin and the clock may not be routed again
 set clock_shapes 0
@@ -481,6 +557,7 @@ if {$round == 1} {
 } else {
     set source [open $avoid_file]
     foreach name [split [string trim [read $source]] \n] {
+        if {$name eq ""} continue
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "net $name of $avoid_file is not in the database"
@@ -492,6 +569,60 @@ if {$round == 1} {
     }
     close $source
     puts "Spares: round $round, [llength $pinned_nets] nets kept clear with those of the rounds before"
+}
+
+# Nets of paths that lost slack in an earlier round are kept clear, and
+# so is every net whose global route shares a gcell on one layer with
+# their wires. Such a net, routed again, can take a track beside the path
+# (in a trial a second neighbour took the track that the first had been
+# kept from).
+set protect_file $build_dir/10_spares_protect.txt
+
+# Whether a guide of the net on one layer overlaps a wire of a wire index
+proc shares_gcell {net index} {
+    upvar #0 $index bins
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer ni $::beside_layers} continue
+        set box [$guide getBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        for {set bx [expr {$x0 / $::beside_bin}]} {$bx <= $x1 / $::beside_bin} {incr bx} {
+            for {set by [expr {$y0 / $::beside_bin}]} {$by <= $y1 / $::beside_bin} {incr by} {
+                if {![info exists bins($layer,$bx,$by)]} continue
+                foreach wire $bins($layer,$bx,$by) {
+                    lassign $wire wx0 wy0 wx1 wy1
+                    if {$wx0 < $x1 && $wx1 > $x0 && $wy0 < $y1 && $wy1 > $y0} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+if {$round == 1} {
+    file delete $protect_file
+} elseif {[file exists $protect_file]} {
+    set source [open $protect_file]
+    set protected [lsearch -all -inline -not -exact [lsort -unique [split [string trim [read $source]] \n]] {}]
+    close $source
+    array set protect_bins {}
+    beside_index protect_bins $protected
+    set sharing 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets $name] || [dict exists $pinned_names $name]} continue
+        if {$name in $protected || [shares_gcell $net protect_bins]} {
+            lappend pinned_nets $net
+            dict set pinned_names $name 1
+            incr sharing
+        }
+    }
+    puts "Spares: round $round, [llength $protected] nets of paths that lost slack, $sharing nets on them or sharing their gcells kept clear"
 }
 
 set pinned_shapes 0
@@ -935,17 +1066,24 @@ global_route -end_incremental -allow_congestion
 # database keeps them for all its nets, so only the nets being routed keep
 # theirs. Its passes end at spare_route_passes.
 set spare_route_passes 16
-set spare_route_rounds 3
+set spare_route_rounds 4
 
 # Rerouted wire beside one clock net: at most spare_clock_beside um, and
 # nets that add over spare_clock_watch um to one are kept in the next
 # round when timing moved. Register arrivals may move spare_clock_drift
-# ns, worst hold spare_hold_drift ns and worst setup spare_setup_drift ns.
+# ns, and hold and setup, worst and near it, spare_hold_drift ns and
+# spare_setup_drift ns, and no other endpoint may come within
+# spare_hold_near or spare_setup_near ns of it by more. Rerouted nets
+# that run over spare_path_watch um beside a path that did so are kept in
+# the next round, and the path's nets are protected in every later one.
 set spare_clock_beside 100.0
 set spare_clock_watch  20.0
 set spare_clock_drift  0.003
 set spare_hold_drift   0.003
 set spare_setup_drift  0.010
+set spare_setup_near   0.100
+set spare_hold_near    0.050
+set spare_path_watch   5.0
 
 # Guides of a net as {layer via_layer x0 y0 x1 y1 congested term jumper}
 proc guide_list {net} {
@@ -1115,26 +1253,13 @@ foreach net $crowded {
 # one long net of the top did so for several hundred um, added 15 fF to a
 # raster branch and moved its registers 0.02 ns, so the rerouted wire on
 # the tracks next to each clock net is measured before and after.
-set beside_layers {Metal2 Metal3 Metal4 Metal5}
-set beside_bin [ord::microns_to_dbu 20]
-set beside_shortest [ord::microns_to_dbu 1.0]
 array set clock_bins {}
-dict for {name flag} $clock_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach shape [net_shapes $net $beside_layers] {
-        lassign $shape layer x0 y0 x1 y1
-        if {max($x1 - $x0, $y1 - $y0) < $beside_shortest} continue
-        for {set bx [expr {$x0 / $beside_bin}]} {$bx <= $x1 / $beside_bin} {incr bx} {
-            for {set by [expr {$y0 / $beside_bin}]} {$by <= $y1 / $beside_bin} {incr by} {
-                lappend clock_bins($layer,$bx,$by) [list $x0 $y0 $x1 $y1 $name]
-            }
-        }
-    }
-}
+beside_index clock_bins [dict keys $clock_nets]
 
-# Length in dbu that a net runs on the track next to each clock net
-proc clock_beside {net} {
+# Length in dbu that a net runs on the track next to each net of a wire
+# index, such as clock_bins
+proc beside_lengths {net index} {
+    upvar #0 $index bins
     set lengths {}
     foreach shape [net_shapes $net $::beside_layers] {
         lassign $shape layer x0 y0 x1 y1
@@ -1144,11 +1269,12 @@ proc clock_beside {net} {
         set seen {}
         for {set bx [expr {($x0 - $reach) / $::beside_bin}]} {$bx <= ($x1 + $reach) / $::beside_bin} {incr bx} {
             for {set by [expr {($y0 - $reach) / $::beside_bin}]} {$by <= ($y1 + $reach) / $::beside_bin} {incr by} {
-                if {![info exists ::clock_bins($layer,$bx,$by)]} continue
-                foreach box $::clock_bins($layer,$bx,$by) {
+                if {![info exists bins($layer,$bx,$by)]} continue
+                foreach box $bins($layer,$bx,$by) {
                     if {[dict exists $seen $box]} continue
                     dict set seen $box 1
-                    lassign $box cx0 cy0 cx1 cy1 clock
+                    lassign $box cx0 cy0 cx1 cy1 other
+                    if {$other eq [$net getName]} continue
                     if {($cx1 - $cx0 >= $cy1 - $cy0) != $horizontal} continue
                     if {$horizontal} {
                         set apart [expr {abs(($cy0 + $cy1) - ($y0 + $y1)) / 2}]
@@ -1158,13 +1284,17 @@ proc clock_beside {net} {
                         set overlap [expr {min($y1, $cy1) - max($y0, $cy0)}]
                     }
                     if {$apart > 0 && $apart <= $reach && $overlap > 0} {
-                        dict incr lengths $clock $overlap
+                        dict incr lengths $other $overlap
                     }
                 }
             }
         }
     }
     return $lengths
+}
+
+proc clock_beside {net} {
+    return [beside_lengths $net clock_bins]
 }
 
 set rerouted {}
@@ -1334,8 +1464,8 @@ report_cells 10_spares
 write_db $build_dir/10_spares_check.odb
 set slacks_before [lassign [timing_result $timing_before] setup_before hold_before]
 set slacks_after  [lassign [timing_result [start_timing 10_spares_check]] setup_after hold_after]
-set clocks_before [lindex $slacks_before 0]
-set clocks_after  [lindex $slacks_after 0]
+lassign $slacks_before clocks_before endpoints_before
+lassign $slacks_after  clocks_after  endpoints_after
 foreach label {"setup, slow" "hold, fast"} before [list $setup_before $hold_before] after [list $setup_after $hold_after] {
     puts [format "Spares: worst %s slack %.3f ns before, %.3f ns after, on extracted parasitics" $label $before $after]
 }
@@ -1362,6 +1492,35 @@ if {$hold_after < $hold_before - $spare_hold_drift} {
 if {$setup_after < $setup_before - $spare_setup_drift} {
     lappend drifts [format "setup %+.3f ns" [expr {$setup_after - $setup_before}]]
 }
+
+# No endpoint may end within the near window of the worst slack before
+# the stage having lost more than the drift, so a path just short of the
+# worst cannot take its place. An endpoint listed only after the stage is
+# taken to have stood at the edge of the listing window before it.
+set degraded_nets {}
+foreach {corner label drift near worst} [list slow setup $spare_setup_drift $spare_setup_near $setup_before \
+                                              fast hold  $spare_hold_drift  $spare_hold_near  $hold_before] {
+    lassign [dict get $endpoints_before $corner] window before
+    lassign [dict get $endpoints_after $corner] window after
+    set edge [expr {$worst + $window}]
+    set lost {}
+    dict for {pin entry} $after {
+        lassign $entry slack nets
+        set old [expr {[dict exists $before $pin] ? [lindex [dict get $before $pin] 0] : $edge}]
+        if {$slack < $worst + $near && $slack < $old - $drift} {
+            lappend lost [format "%s %.3f to %.3f ns" $pin $old $slack]
+            foreach name $nets {
+                dict set degraded_nets $name 1
+            }
+        }
+    }
+    puts [format "Spares: %s endpoints within %.2f ns of the worst: %d before, %d after, %d end within %.2f ns of it after losing more than %.3f ns: %s" \
+        $label $window [dict size $before] [dict size $after] [llength $lost] $near $drift [join [lrange $lost 0 9] {, }]]
+    if {[llength $lost]} {
+        lappend drifts "[llength $lost] $label endpoints"
+    }
+}
+
 if {[llength $drifts]} {
     lappend failures "timing moved: [join $drifts {, }]"
     dict for {clock change} $gained {
@@ -1370,6 +1529,34 @@ if {[llength $drifts]} {
                 dict set avoid $name 1
             }
         }
+    }
+
+    # Rerouted nets on a path that lost slack, or beside one of its nets
+    # for more than the watch length, keep their wiring next round
+    array set path_bins {}
+    beside_index path_bins [dict keys $degraded_nets]
+    set coupled {}
+    foreach name $rerouted {
+        if {[dict exists $degraded_nets $name]} {
+            dict set coupled $name 1
+            continue
+        }
+        set total 0
+        dict for {other length} [beside_lengths [$block findNet $name] path_bins] {
+            incr total $length
+        }
+        if {[um $total] > $spare_path_watch} {
+            dict set coupled $name 1
+        }
+    }
+    puts "Spares: [dict size $coupled] rerouted nets on or beside the [dict size $degraded_nets] nets of those paths: [lrange [dict keys $coupled] 0 19]"
+    foreach name [dict keys $coupled] {
+        dict set avoid $name 1
+    }
+    if {[dict size $degraded_nets]} {
+        set sink [open $protect_file a]
+        puts $sink [join [dict keys $degraded_nets] \n]
+        close $sink
     }
 }
 
@@ -1403,7 +1590,7 @@ if {$spare_utilization < 1.0} {
 # database as found, with those nets kept clear of spares. Other misses,
 # or misses on tie nets alone, end it.
 set route_only [expr {[llength $failures] == [llength [lsearch -all -regexp $failures {routing violations|antenna violations|beside them|timing moved}]]}]
-if {[llength $failures] && $route_only && [dict size $avoid] && $round < $spare_route_rounds} {
+if {[llength $failures] && $route_only && [dict size $avoid] + [dict size $degraded_nets] && $round < $spare_route_rounds} {
     set sink [open $avoid_file a]
     puts $sink [join [dict keys $avoid] \n]
     close $sink
