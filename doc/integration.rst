@@ -5,14 +5,14 @@ luzern-dcr integration notes
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
 needs beyond the interface document. Release 1.4 is signed off at both
-levels by run r42. It is release 1.3 with spare cells added to both
+levels by run r43. It is release 1.3 with spare cells added to both
 levels' routed databases (section 10), and its placement, clock trees,
 pins and clock interface are release 1.3's. The figures below that name
 run r39 were measured on release 1.3 and hold for release 1.4 unless a
 later run is named; those that name run r32 or r33 were not measured
 again. The views described here were built by ``make handoff`` from the
-top's layout of run r42 and that run's sign-off
-(``runs/r42_handoff_manifest.txt``).
+top's layout of run r43 and that run's sign-off
+(``runs/r43_handoff_manifest.txt``).
 
 1 Views
 =======
@@ -42,7 +42,7 @@ view                            contents
 ``MANIFEST``                    size, SHA-256 and source of every view
 ==============================  ==========================================================
 
-The timing models of run r39 were written with the same timing views of
+The timing models of run r43 were written with the same timing views of
 the quad that the top's sign-off read. The manifest of the views is kept
 with the run records.
 
@@ -70,7 +70,7 @@ rule reports   Each names its block and passes every rule with a count of 0.
 
 The model and the top's own timing come from the same timer and the same
 parasitics, so the 20 ps tolerance only covers the linear interpolation of
-an output table at the port's own wire load. The models of run r39 matched
+an output table at the port's own wire load. The models of run r43 matched
 to 2.6 ps at most at the slow corner (run r33: 2.6 ps as well). In run r19 the fast model offered as
 the slow one was off by up to 3.9 ns, and a model written with estimated
 wires and ideal clocks by 0.10 ns or more on every arc. A change of a few
@@ -196,14 +196,14 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.539 ns      flat timing, run r42
+clk_raster insertion delay from the pin,   5.1 ns       3.537 ns      flat timing, run r43
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.689 ns      flat timing, run r42
-clk_raster mean arrival at the registers                3.164 ns      sign-off of the top, run r42
-clk_raster skew, as sign-off reports it                 0.539 ns      sign-off of the top, run r39
-clk_raster skew at the port registers      0.5 ns       0.237 ns      sign-off of the top, run r39
-clk_acq mean arrival at the registers                   2.583 ns      sign-off of the top, run r42
-clk_reg mean arrival at the registers                   1.014 ns      sign-off of the top, run r42
+clk_raster skew over the same registers    0.7 ns       0.687 ns      flat timing, run r43
+clk_raster mean arrival at the registers                3.164 ns      sign-off of the top, run r43
+clk_raster skew, as sign-off reports it                 0.540 ns      sign-off of the top, run r43
+clk_raster skew at the port registers      0.5 ns       0.237 ns      sign-off of the top, run r43
+clk_acq mean arrival at the registers                   2.580 ns      sign-off of the top, run r43
+clk_reg mean arrival at the registers                   1.013 ns      sign-off of the top, run r43
 =========================================  ===========  ============  =====================================
 
 Releases 1.3 and 1.4 hold release 1.2's clock interface: the insertion delay
@@ -427,7 +427,8 @@ can be fixed by a change of the metal layers alone. They were added to
 each level's routed and repaired database, after the timing ECO and
 before fill, in sites that were free there. No cell of release 1.3 moved
 and no clock tree changed, so the clock interface of section 4 stands.
-The figures of this section are from run r42.
+The figures of this section are from run r43, whose quad equals run
+r42's.
 
 10.1 Islands
 ------------
@@ -466,14 +467,14 @@ The islands of each level are summed up in the following table.
 =======================================  ================  ================
 figure                                   top               quad
 =======================================  ================  ================
-full islands, satellites                 27, 48            26, 4
-spare cells                              1,026             410
-spare area (um2)                         14,468.0          5,976.6
-share of the standard-cell area          5.53%             1.58%
-utilization, core less macros and halos  33.07% to 34.90%  52.12% to 52.94%
-farthest cell from a full island         149.50 um         149.85 um
-listed registers beyond 40 um            93 of 269         90 of 91
-signal nets routed again                 390               644
+full islands, satellites                 28, 38            26, 4
+spare cells                              958               410
+spare area (um2)                         13,593.5          5,976.6
+share of the standard-cell area          5.20%             1.58%
+utilization, core less macros and halos  33.07% to 34.79%  52.12% to 52.94%
+farthest cell from a full island         146.99 um         149.85 um
+listed registers beyond 40 um            103 of 269        90 of 91
+signal nets routed again                 214               644
 =======================================  ================  ================
 
 Every standard cell lies within 150 um of a full island's centre. The
@@ -521,4 +522,4 @@ The result is signed off with its own configuration. ``frozen`` keeps
 the base layers, ports, pins, pin order and outline of the released
 database, ``equiv`` compares the netlist with the changed RTL after
 synthesis, and ``rtl`` checks that RTL. The stage was rehearsed at both
-levels on changes that no release carries (run r42).
+levels on changes that no release carries (run r43).

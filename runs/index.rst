@@ -137,4 +137,9 @@ r42  quad   release 1.4, spare    +0.130     0.000     +0.028  0         0    22
             metal-only rehearsal
 r42  top    same make signoff,    +0.306     0.000     +0.031  0         0    12,515      276,023      ``r42_release_1_4.rst``
             setup under floor
+r43  quad   release 1.4 again,    +0.130     0.000     +0.028  0         0    22,424      384,303      ``r43_release_1_4.rst``
+            timing guard fixed,
+            equals r42
+r43  top    same make signoff,    +0.357     0.000     +0.032  0         0    12,447      275,148      ``r43_release_1_4.rst``
+            fourth spare round
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -18,17 +18,17 @@ dcr_quad,wire_length_um,1.46749e+06
 dcr_top,bench_columns_per_cycle,1
 dcr_top,bench_cycles,5202
 dcr_top,bench_records_per_cycle,4
-dcr_top,cell_area_um2,276023
+dcr_top,cell_area_um2,275148
 dcr_top,core_area_um2,6.47156e+06
 dcr_top,die_area_um2,6.49556e+06
 dcr_top,excepted_endpoints,2362
 dcr_top,exceptions,20
-dcr_top,hold_slack_ns,0.03121
+dcr_top,hold_slack_ns,0.0317
 dcr_top,max_delays_ns,8
 dcr_top,period_ns,8.474
-dcr_top,power_mw,93.2191
-dcr_top,setup_slack_ns,0.306135
+dcr_top,power_mw,93.2175
+dcr_top,setup_slack_ns,0.357097
 dcr_top,synth_cells,4952
 dcr_top,timed_endpoints,14010
-dcr_top,top_power_mw,9.39163
-dcr_top,wire_length_um,1.19769e+06
+dcr_top,top_power_mw,9.39
+dcr_top,wire_length_um,1.19748e+06

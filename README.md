@@ -10,7 +10,7 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r42), four quads along the north edge, the top's logic in the south strip](runs/img/r42_top_final.png)
+![dcr_top routed (run r43), four quads along the north edge, the top's logic in the south strip](runs/img/r43_top_final.png)
 
 Release 1.3 (commit ed7b8c6, run r39) is the last release that met every
 target of its own. It keeps release 1.2's function, RTL, outline, pins and clock
@@ -22,14 +22,15 @@ with every own check passing, and `signoff run --release` passed at both
 levels. Release 1.2 (commit ad3da72, run r33) stays buildable from its
 commit (section Release 1.2).
 
-Release 1.4 (commit 7c4c9d0, run r42) adds spare cells to both levels,
+Release 1.4 (commit 5d40502, run r43) adds spare cells to both levels,
 so that a fault found after first silicon can be fixed by a metal-only
 change, and a scripted stage that makes such a change. One `make signoff`
 from an empty build folder in a fresh clone gave SIGNOFF PASS at both
- levels, and `signoff run --release` passed at both levels. Two of its own targets are missed and listed in
-`signoff/pending`: no spare flip-flop lies within 40 um of most listed
-registers, and the top's setup slack (+0.306 ns) is under release 1.2's
-floor of +0.314 ns. Release 1.3 (commit ed7b8c6, run r39), which met
+levels, and `signoff run --release` passed at both levels. One own
+target is missed and listed in `signoff/pending`: no spare flip-flop
+lies within 40 um of most listed registers (the spacing check fails).
+Run r42 built release 1.4 first, from commit 7c4c9d0, and its top ended
+under release 1.2's setup floor (run r43 gives the cause). Release 1.3 (commit ed7b8c6, run r39), which met
 every target, is built from its own commit:
 `git clone <this repository> rel13 && cd rel13 && git checkout ed7b8c6 && make signoff`.
 
@@ -51,28 +52,28 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r42 (release
+The targets of the specification against the figures of run r43 (release
 1.4) are listed below. Slack is sign-off's, at the slow corner with
 maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.130 ns, recovery +0.203 ns, hold +0.028 ns (fast corner) | sign-off |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.306 ns, hold +0.031 ns; setup is under release 1.2's floor of +0.314 ns (`signoff/pending`) | sign-off |
-| whole block, flat timing | 8.474 ns | setup WNS +0.163 ns in func mode and +1.227 ns in shift mode at slow, hold +0.028 ns at fast | flat timing |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.357 ns, hold +0.032 ns (fast corner) | sign-off |
+| whole block, flat timing | 8.474 ns | setup WNS +0.163 ns in func mode and +1.208 ns in shift mode at slow, hold +0.028 ns at fast | flat timing |
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
 | quad utilization | 52% | 52.94% of the core less macros and their own halos, routed, spare cells counted (22,424 cells, 384,303 um2); 52.12% before the spare cells | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
-| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.539 ns, flat timing | flat timing |
-| raster skew | at most 0.7 ns | 0.689 ns over every raster register, flat timing | flat timing |
+| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.537 ns, flat timing | flat timing |
+| raster skew | at most 0.7 ns | 0.687 ns over every raster register, flat timing | flat timing |
 | quad power | at most 21.5 mW | 20.96 mW on the bench's workload at typical | sign-off goal |
 | top's own power | at most 9.5 mW | 9.39 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
-| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.164, `clk_acq` 2.583, `clk_reg` 1.014 ns | sign-off of the top |
-| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | 150 um met at both levels; 40 um missed: quad 90 of 91 registers, top 93 of 269 beyond (`signoff/pending`) | spacing check |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.123%, top 0.086% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
+| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.164, `clk_acq` 2.580, `clk_reg` 1.013 ns | sign-off of the top |
+| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | 150 um met at both levels; 40 um missed: quad 90 of 91 registers, top 103 of 269 beyond (`signoff/pending`) | spacing check |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.123%, top 0.075% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
@@ -83,12 +84,12 @@ maximum RC.
 
 ## Release 1.4
 
-Release 1.4 is commit 7c4c9d0, built by run r42 with one `make signoff`
-from an empty build folder in a fresh clone (1 hour 47 minutes 21 seconds, with the rehearsal and a CI run beside it), followed by
+Release 1.4 is commit 5d40502, built by run r43 with one `make signoff`
+from an empty build folder in a fresh clone (1 hour 56 minutes 44 seconds, with a CI run beside it for part of the time), followed by
 `signoff run --release` at both levels (quad 30 checks, top 31, both SIGNOFF
-PASS), `make handoff HANDOFF_RUN=r42` (`runs/r42_handoff_manifest.txt`,
+PASS), `make handoff HANDOFF_RUN=r43` (`runs/r43_handoff_manifest.txt`,
 which lists the spare cells as `dcr_spares.txt`) and `make model-table
-HANDOFF_RUN=r42`. It adds spare cells to both levels for metal-only
+HANDOFF_RUN=r43`. It adds spare cells to both levels for metal-only
 changes after first silicon (specification, section 7), a scripted
 metal-only ECO stage with a rehearsal at both levels, and the timing
 model table of the integration notes generated from the release's
@@ -104,24 +105,29 @@ The spare cells go into each level's routed and repaired database as a
 stage of their own (`flow/stages/spares.tcl`), in free sites that hold
 no routed Metal1 and no clock Metal2. The tie nets are routed with the
 signal nets beside the spare cells, which lose their wires and keep
-their global routes; clock nets and nets to ports keep their wiring. The
-stage times the level before and after on extracted parasitics and
-starts again, without the nets that caused it, when a clock's register
-arrivals move more than 3 ps, hold falls more than 3 ps, or a net is
-left with a violation. The top's first round moved its raster mean
-arrival by 23 ps through coupling to a rerouted net, and its second
-round closed (DR-76).
+their global routes; clock nets and nets to ports keep their wiring.
+The stage times the level before and after in the functional mode on
+sign-off's own extraction. It starts again, without the nets that
+caused it, when a clock's register arrivals move more than 3 ps, the
+worst hold falls more than 3 ps or setup more than 10 ps, an endpoint
+ends near the worst after losing as much, or a net is left with a
+violation. The nets of a path that lost slack, and every net sharing
+their gcells, are then kept as routed in every later round. The top's
+first round moved its raster mean arrival by 26 ps through coupling to
+rerouted nets (DR-76), and its fourth round closed. In run r42 the guard
+read OpenRCX's extraction and the flow's worst path only, and the top's
+column output path lost 0.055 ns unseen (DR-79, run r43).
 
 | figure | quad | top |
 |---|---|---|
-| full islands, satellites | 26, 4 | 27, 48 |
-| spare cells | 410 | 1,026 |
-| by cell | 56 inv, 30 nand2, 26 nor2, 26 a21oi, 26 mux2, 26 buf_8, 26 buf_4, 52 dlygate4sd3, 30 sdfrbpq_1, 112 tielo | 150 inv, 102 nand2, 102 nor2, 75 a21oi, 27 mux2, 27 buf_8, 27 buf_4, 54 dlygate4sd3, 102 sdfrbpq_1, 360 tielo |
-| area | 5,976.6 um2, 1.58% of the cell area | 14,468.0 um2, 5.53% |
-| utilization, outline check | 52.12% to 52.94% | 33.07% to 34.90% |
-| farthest cell from a full island, at most 150 um | 149.85 um | 149.50 um |
-| listed registers beyond 40 um of a spare flip-flop, inverter and gate | 90 of 91 (worst 210.5 um) | 93 of 269 (worst 95.5 um) |
-| signal nets routed again | 644 | 390 (second round) |
+| full islands, satellites | 26, 4 | 28, 38 |
+| spare cells | 410 | 958 |
+| by cell | 56 inv, 30 nand2, 26 nor2, 26 a21oi, 26 mux2, 26 buf_8, 26 buf_4, 52 dlygate4sd3, 30 sdfrbpq_1, 112 tielo | 132 inv, 94 nand2, 94 nor2, 66 a21oi, 28 mux2, 28 buf_8, 28 buf_4, 56 dlygate4sd3, 94 sdfrbpq_1, 338 tielo |
+| area | 5,976.6 um2, 1.58% of the cell area | 13,593.5 um2, 5.20% |
+| utilization, outline check | 52.12% to 52.94% | 33.07% to 34.79% |
+| farthest cell from a full island, at most 150 um | 149.85 um | 146.99 um |
+| listed registers beyond 40 um of a spare flip-flop, inverter and gate | 90 of 91 (worst 210.5 um) | 103 of 269 (worst 100.3 um) |
+| signal nets routed again | 644 | 214 (fourth round) |
 
 The quad's islands hold one flip-flop, one NAND and one NOR fewer and four
 tie cells in place of eight (215.91 um2 against the top's 322.96 um2),
@@ -133,44 +139,46 @@ placed before routing, which the kept placement rules out (DR-75). An
 island's cells also spread, by up to 186 um from its centre at the
 quad, where the rows are full.
 
-![the quad's spare cells (run r42), green over the placed cells](runs/img/r42_quad_spares.png)
+![the quad's spare cells (run r43), green over the placed cells](runs/img/r43_quad_spares.png)
 
-![the top's spare cells (run r42), green over the placed cells](runs/img/r42_top_spares.png)
+![the top's spare cells (run r43), green over the placed cells](runs/img/r43_top_spares.png)
 
 Power by group on the bench's workload at the typical corner (mW),
 before (run r40, equal to release 1.3's run r39) and after. The spare
 cells add only leakage.
 
-| group | quad r40 | quad r42 | top r40 | top r42 |
+| group | quad r40 | quad r43 | top r40 | top r43 |
 |---|---|---|---|---|
-| clock | 5.831 | 5.833 | 4.173 | 4.175 |
+| clock | 5.831 | 5.833 | 4.173 | 4.172 |
 | sequential | 7.269 | 7.270 | 4.026 | 4.026 |
-| combinational | 1.855 | 1.855 | 1.192 | 1.190 |
+| combinational | 1.855 | 1.855 | 1.192 | 1.192 |
 | leakage | 0.0067 | 0.0068 | 0.0032 | 0.0034 |
 | own power | 20.96 | 20.96 | 9.39 | 9.39 |
 | target | at most 21.5 | | at most 9.5 | |
 
-The margins (ns) of release 1.3 (run r39) and 1.4 (run r42):
+The margins (ns) of release 1.3 (run r39) and 1.4 (run r43):
 
 | figure | release 1.3 | release 1.4 | floor (release 1.2) |
 |---|---|---|---|
 | quad setup | +0.120 | +0.130 | +0.024 |
 | quad recovery | +0.198 | +0.203 | +0.025 |
 | quad hold | +0.027 | +0.028 | +0.008 |
-| top setup | +0.361 | +0.306, **under the floor** | +0.314 |
-| top hold | +0.032 | +0.031 | +0.030 |
+| top setup | +0.361 | +0.357 | +0.314 |
+| top hold | +0.032 | +0.032 | +0.030 |
 | flat setup, func | +0.121 | +0.163 | +0.060 |
-| flat setup, shift | +1.222 | +1.227 | +0.754 |
+| flat setup, shift | +1.222 | +1.208 | +0.754 |
 | flat hold | +0.027 | +0.028 | +0.007 |
-| flat insertion delay | 3.537 ns | 3.539 ns, 0.049 ns from 3.490 ns | |
-| flat skew | 0.686 ns | 0.689 ns, limit 0.7 ns | |
+| flat insertion delay | 3.537 ns | 3.537 ns, 0.047 ns from 3.490 ns | |
+| flat skew | 0.686 ns | 0.687 ns, limit 0.7 ns | |
 
-The top's setup and hold end worse than release 1.3's. Its worst path is
-release 1.3's (the drain's read pointer to the output's `col_data[128]`),
-none of whose nets was routed again. Its data arrives 0.055 ns later by
-coupling to signal nets that the spare stage routed beside it, and the
-stage's timing guard reads only the flow's worst path, which is another
-one. The flat insertion delay keeps 0.001 ns of its 0.05 ns.
+Two figures end worse than release 1.3's. The top's setup (+0.357
+against +0.361 ns) is release 1.3's worst path, the drain's read pointer
+to the output's `col_data[128]`, 4 ps later by coupling to the nets that
+the spare stage routed again, within the stage's 10 ps. The flat setup
+in shift mode (+1.208 against +1.222 ns) is 0.45 ns above its floor. In
+run r42 the top's setup had ended at +0.306 ns, under the floor, on the
+same path (DR-79). The top's hold reads +0.0317 ns (release 1.3:
++0.0320). The flat insertion delay keeps 0.003 ns of its 0.05 ns.
 
 The metal-only ECO stage (`flow/stages/metal_eco.tcl`) takes a change
 written as the connections of spare cells (`eco/`), routes again only
@@ -182,15 +190,15 @@ change at each level that no release carries:
 | figure | quad | top |
 |---|---|---|
 | change | a register on the boundaries' gated clock masks the forced close after a close | a register on the configuration's gated clock flips at each start, CYCLES bit 31 reads its inverse |
-| spare cells used | flip-flop 49.1 um from its logic, NOR 41.8 um and inverter 43.5 um (a satellite's); its clock leaf, reset buffer and scan-input delay cell from the same island, 157 to 168 um | flip-flop and NOR of a satellite, 82.3 and 6.4 um, inverter of another, 27.4 um; clock leaf and reset buffer from full islands, 215 and 210 um |
-| nets routed again, wire added | 15, 1,245 um | 14, 779 um |
-| changed paths, worst setup at slow and hold at fast | +2.373 ns, +0.323 ns | +6.944 ns, +0.038 ns |
-| sign-off, 16 checks | all pass; setup +0.129 ns against the floor of +0.024 ns, hold +0.028 ns | all pass; setup +0.306 ns, hold +0.031 ns |
+| spare cells used | flip-flop 49.1 um from its logic, NOR 41.8 um and inverter 43.5 um (a satellite's); its clock leaf, reset buffer and scan-input delay cell from the same island, 157 to 168 um | flip-flop of a satellite, 86.5 um, NOR and inverter of two others, 8.3 and 11.0 um; clock from a gated leaf with a free load 15.8 um away, reset buffer from a full island, 133.0 um |
+| nets routed again, wire added | 15, 1,245 um | 12, 431 um |
+| changed paths, worst setup at slow and hold at fast | +2.373 ns, +0.323 ns | +6.968 ns, +0.205 ns |
+| sign-off, 16 checks | all pass; setup +0.129 ns against the floor of +0.024 ns, hold +0.028 ns | all pass; setup +0.357 ns, hold +0.032 ns |
 | `frozen` (base layers, ports, pins, pin order, outline) | 5 of 5, 0 changes | 5 of 5, 0 changes |
-| scan shift, four-state check | pass; chain 1 grows from 784 to 785 flip-flops | pass; chain 16 grows from 1,244 to 1,245 flip-flops |
+| scan shift, four-state check | pass; chain 1 grows from 784 to 785 flip-flops | pass; chain 17 grows from 1,243 to 1,244 flip-flops |
 
-The rehearsal ran on the resumed build of commit c59952a, whose
-databases equal the release make's byte for byte, and left out the
+The rehearsal ran on run r43's build, after the release runs and beside
+the hand-off (28 minutes), and left out the
 system bench, since each change is meant to alter what it sees. The
 four-state check passes the top's netlist even with a reset left out, so
 it is no test of a missing reset there (run r41).
@@ -199,18 +207,18 @@ The timing models of the hand-off were traced (run r40): the sized
 `clk_reg` tree adds about 0.08 ns, and most of the rest of the 0.61 ns
 is coupling on the register port's long nets, driven by x1 and x2 cells.
 The integration notes' model table (section 5.2) is generated from run
-r42's models by `scripts/model_table.py` (`make model-table`).
+r43's models by `scripts/model_table.py` (`make model-table`).
 
 Sign-off's DRC with the kit's extra rules ran once on release 1.4's GDS
 of each level (`signoff/extra_rules/`, `--only drc`, an `--out` of its
-own): 862 rules, 0 markers at the quad (591 s) and at the top (1,138 s).
+own): 862 rules, 0 markers at the quad (561 s) and at the top (1,099 s),
+in run r43.
 
 What is open, each in `signoff/pending`:
 
 - The 40 um bound of the spacing check, at both levels (DR-75).
-- The top's setup slack, +0.306 ns against the floor of +0.314 ns.
 
-![the quad's clock cells by size (run r42): x4 cyan, x8 yellow, x16 red, gates magenta, delay cells white](runs/img/r42_quad_clock.png)
+![the quad's clock cells by size (run r43): x4 cyan, x8 yellow, x16 red, gates magenta, delay cells white](runs/img/r43_quad_clock.png)
 
 ## Release 1.3
 
@@ -494,10 +502,10 @@ and the model table's defect test, and prints one line for each. Both
 levels' DRC runs the kit's main rules only (`[decks] extra_rules =
 false`), as a release run does for blocks of over 10,000 cells;
 `signoff/extra_rules/` holds the configurations that add the extra
-rules. Release 1.4's `make signoff` took 1 hour 47 minutes 21 seconds, with the rehearsal and a CI run beside it (run r42), and
+rules. Release 1.4's `make signoff` took 1 hour 56 minutes 44 seconds, with a CI run beside it for part of the time (run r43), and
 release 1.3's 72 minutes 9 seconds for the commit before its release
 (run r38). `make metal-eco-rehearsal` applies the rehearsal changes of
-`eco/` to the built levels and signs them off (23 minutes in run r42).
+`eco/` to the built levels and signs them off (28 minutes in run r43).
 A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
