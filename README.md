@@ -30,7 +30,8 @@ levels, and `signoff run --release` passed at both levels. One own
 target is missed and listed in `signoff/pending`: no spare flip-flop
 lies within 40 um of most listed registers (the spacing check fails).
 Run r42 built release 1.4 first, from commit 7c4c9d0, and its top ended
-under release 1.2's setup floor (run r43 gives the cause). Release 1.3 (commit ed7b8c6, run r39), which met
+under release 1.2's setup floor (run r43 gives the cause). Release 1.3
+(commit ed7b8c6, run r39), which met
 every target, is built from its own commit:
 `git clone <this repository> rel13 && cd rel13 && git checkout ed7b8c6 && make signoff`.
 
