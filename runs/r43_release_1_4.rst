@@ -108,7 +108,7 @@ IR drop                         0.124%          0.123%          0.089%          
 ``clk_reg`` mean (ns)                                           1.014           1.014           1.013
 ==============================  ==============  ==============  ==============  ==============  ==============
 
-The top's hold is +0.0317 ns (release 1.3: +0.0320). Flat timing over
+The top's hold is +0.0317 ns, equal to release 1.3's in run r40. Flat timing over
 both levels' extracted parasitics::
 
     PASS  setup       func slow: WNS 0.163 ns, TNS 0.000 ns

@@ -178,8 +178,8 @@ to the output's `col_data[128]`, 4 ps later by coupling to the nets that
 the spare stage routed again, within the stage's 10 ps. The flat setup
 in shift mode (+1.208 against +1.222 ns) is 0.45 ns above its floor. In
 run r42 the top's setup had ended at +0.306 ns, under the floor, on the
-same path (DR-79). The top's hold reads +0.0317 ns (release 1.3:
-+0.0320). The flat insertion delay keeps 0.003 ns of its 0.05 ns.
+same path (DR-79). The top's hold reads +0.0317 ns, equal to release
+1.3's (run r40). The flat insertion delay keeps 0.003 ns of its 0.05 ns.
 
 The metal-only ECO stage (`flow/stages/metal_eco.tcl`) takes a change
 written as the connections of spare cells (`eco/`), routes again only
