@@ -9,9 +9,9 @@ SHELL := /bin/bash
 
 all: ci
 
-include flow/release.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/release.mk
 include flow/checks.mk
 include flow/backend.mk
 include flow/top_backend.mk

@@ -35,8 +35,10 @@ scan, tie nets and padding of islands between routed cells, and the
 latest raster register against the skew limit, on the placed and routed
 quad of run r40, and found DR-64 to DR-72. The trials of the spare-cell
 stage in run r41 found DR-73 and DR-74, its trials before run r42
-DR-75 to DR-78, and run r42's top DR-79. The directed test of the gap
-limit found DR-38 and DR-39 as well. The table below keeps each
+DR-75 to DR-78, and run r42's top DR-79. The plan of release 1.5, which
+places the spare cells with the design, was read by a reviewer new to
+it, which found DR-80 to DR-83. The directed test of the gap limit found
+DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
 testbench (``+test=NAME``) unless stated otherwise.
@@ -291,6 +293,8 @@ DR-60  high      rebuilding a level for spare cells moves    spare cells go into
                  (insertion) and 0.007 ns (``clk_acq``       against the quad's views from before its      run r40 (views before the spares equal
                  mean) left                                  spares; ``frozen`` keeps placement, clock     release 1.3's byte for byte)
                                                              tree and netlist against that database
+                                                             (release 1.4; release 1.5 places the spares
+                                                             with the design, DR-80 to DR-83)
 DR-61  high      sizing the quad's quiet branches resizes    the quiet branches keep release 1.3's         run r41 (``frozen`` clock_tree)
                  the window-entry branch that sets the flat  buffers; the plan drops their sizing
                  skew's earliest register (2.851 ns, 0.014
@@ -344,11 +348,14 @@ DR-72  medium    the top's tree rules act on the tree        the top is built ag
                  stage's estimate, where the latest          release 1.3's byte for byte, so its trees     equal release 1.3's); flat timing's
                  register reads 0.105 ns past the mean       are release 1.3's; the flat insertion and     interface verdicts
                  against 0.373 ns routed, so a rebuild       mean arrivals are checked (DR-67)
-                 could pass them and still miss the skew
+                 could pass them and still miss the skew     (release 1.4; release 1.5 places the spares
+                                                             with the design, DR-80 to DR-83)
 DR-73  high      tie nets of spare cells placed in a routed  the signal nets beside spare cells are        run r41 (top: 0 violations; quad: 4 shorts
                  database do not route around the nets       routed again with the tie nets, clock nets    and 1 antenna violation, open in
                  already there: 97 and 8 Metal2 shorts       never, and no spare lies under clock Metal2   ``signoff/pending``)
                  after 8 passes (run r41)                    (specification 7.2)
+                                                             (release 1.4; release 1.5 places the spares
+                                                             with the design, DR-80 to DR-83)
 DR-74  medium    the outline check measured the quad with    the check keeps the quad's own halo apart     ``make check-outline-defect``; run r41
                  the top's 3.78 um halo around the quads in  from the top's setup; release 1.3's quad
                  place of the SRAMs' 7.56 um, on 11,577 um2  reads 52.12%
@@ -359,23 +366,27 @@ DR-75  high      the 40 um bound cannot be met by cells      open: the bound sta
                  and register-port registers no free run of  cells placed with the cells before routing,
                  sites is left for a spare flip-flop (35     which the kept placement of release 1.4
                  sites with free Metal2 over five pins),     rules out
-                 and the quad's window leaves 6,390 um2, of
-                 which the 150 um cover takes 5,600
+                 and the quad's window leaves 6,390 um2, of  (release 1.4; release 1.5 places the spares
+                 which the 150 um cover takes 5,600          with the design, DR-80 to DR-83)
 DR-76  high      rerouted neighbouring nets take free        the stage measures the rerouted wire beside   run r42 (the top's second round moved no
                  tracks beside clock wires: in the top's     each clock net (at most 100 um more) and      arrival more than 2.4 ps)
                  first round one long net ran beside a       each clock's earliest, latest and mean
                  raster branch, and the raster mean moved    register arrival (at most 3 ps), and starts
                  23 ps, the latest register 44 ps and the    again without the nets that added it
                  flow's hold 15 ps, past the clock           (specification 7.2)
-                 interface's 0.01 ns
+                 interface's 0.01 ns                         (release 1.4; release 1.5 places the spares
+                                                             with the design, DR-80 to DR-83)
 DR-77  medium    islands of the top's make-up took the quad  the quad's island holds one flip-flop, one    run r42 (52.94%)
                  to 53.50% on the corrected outline check,   NAND, one NOR and four tie cells (215.91
                  over the window's 53.0%                     um2), and satellites take only the area left
                                                              under 52.95% (specification 7.1, 7.2)
+                                                             (the area rule of release 1.4; release 1.5
+                                                             fails on the routed estimate, DR-81)
 DR-78  medium    nets to ports, routed again in the pin      nets to ports keep their wiring and no spare  run r42 (0 violations, 0 antenna nets at
                  fields at the edge, shorted other rerouted  stands beside them; a net left with a         both levels)
                  nets (4 shorts in run r41), and a rerouted  violation is kept clear in the next round
-                 SRAM input net broke the antenna rule
+                 SRAM input net broke the antenna rule       (release 1.4; release 1.5 places the spares
+                                                             with the design, DR-80 to DR-83)
 DR-79  high      the spare stage timed each database on one  the stage times the functional mode on        run r43 (the top's fourth round moved setup
                  OpenRCX extraction without sign-off's via   sign-off's extraction and holds every         4 ps, hold 0 ps)
                  resistances and corner scaling, and read    endpoint near the worst; rerouted nets on or
@@ -383,5 +394,33 @@ DR-79  high      the spare stage timed each database on one  the stage times the
                  output path read 0.3 ns early, the worst    clear, and later rounds protect the path and
                  was a quad's scan enable, and the path      every net sharing its gcells (specification
                  lost 0.055 ns unseen (+0.306 ns against     7.2)
-                 the +0.314 ns floor)
+                 the +0.314 ns floor)                        (release 1.4; release 1.5 places the spares
+                                                             with the design, DR-80 to DR-83)
+DR-80  high      spare cells placed with the design move     a routed trial of both levels on release      run r44 (routed trial)
+                 every cell, and nothing then holds the      1.5's placement comes first; the quad's leaf
+                 clock interface of specification 5.4:       floor and tree window and the top's wanted
+                 release 1.4 kept it by moving no cell, and  branch delays are set again from its routed
+                 the tree stage's controls miss the routed   arrivals before the release build
+                 arrivals by far more (the quad's earliest   (specification 7)
+                 register 0.41 ns under the tree stage's in
+                 run r36)
+DR-81  high      the quad's spare cells do not fit under     at most 24 full islands in the quad; the      the estimate line of the ``3_spares`` and
+                 its 53% limit: 26 full islands and 13       spare step estimates the routed utilization   ``4_spares`` stages, run r44
+                 satellite centres give 53.06%, since the    from the netlist area at the power stage
+                 spare area is fixed before the design's     times 1.241, plus the spare area, and fails
+                 cells grow from placement to the routed     above 52.95% (specification 7.2)
+                 database
+DR-82  high      the 40 um bound is set against register     the listed registers are legalized and        make's ``check_spares_stage`` on ``5_place``
+                 positions that later move: detailed         LOCKED before their satellites are chosen,    and ``7_cts``, run r44
+                 placement, the trees' legalization (up to   and held FIRM from the place stage on;
+                 55 um in run r40), hold buffers and the     satellites keep a margin inside 40 um; the
+                 timing ECO                                  reach is checked at placement, after the
+                                                             trees and on the final database
+                                                             (specification 7.2)
+DR-83  medium    spare cells fixed among the close loop      full islands and the close registers'         run r44 (the quad's setup at placement and
+                 after global placement lengthen it:         satellites are fixed before global            sign-off)
+                 registers moved into strip A after global   placement; the other satellites are chosen
+                 placement, with the placement refined       from a first global placement, and global
+                 around them, left the loop at -1.715 ns at  placement then runs again with every spare
+                 global route (run r26)                      fixed (specification 7.2)
 =====  ========  ==========================================  ============================================  ============================================

@@ -957,13 +957,29 @@ limit's eight cells to it and removes one tie cell as an ECO (run r33:
 ====================================
 
 Both levels carry spare cells, so that a fault found after first silicon
-can be fixed by a change of the metal layers alone. They are added to
-each level's routed and repaired database (``9_eco.odb``) before fill, in
-sites that are free in it. No cell of the release moves and no clock
-tree changes, so that the clock interface of section 5.4 stands. The
-top is built against the quad's views from before its spare cells
-(``base_final.odb``, the release's quad without spares, with fill),
-which equal release 1.3's views byte for byte (run r40).
+can be fixed by a change of the metal layers alone. Release 1.5 places
+them with the design. The full flow builds each level from the unchanged
+RTL and release 1.3's floorplan. The full islands, and the satellites of
+the registers that the floorplan places, are placed after the power grid
+and before global placement, and the other satellites between two runs
+of global placement. Placement, scan, the clock trees and routing
+therefore all work around the spare cells. The top is built against the
+final quad's views.
+
+The ports, pins, pin order and outline stay those of release 1.3.
+Sign-off's frozen check holds them in the final database against the
+level's own floorplan database (``2_floorplan.odb``), and
+``make interface-release-1-3`` holds them against release 1.3's
+floorplan, built from that release's commit.
+
+Every cell moves with the new placement, so the clock interface of
+section 5.4 is no longer kept by leaving the trees as they were. The
+tree stage's controls act on arrivals estimated before routing, and these
+miss the routed arrivals by far more than the interface allows (section
+5.4.2). The quad's leaf floor and tree window and the top's wanted
+branch delays (section 5.4.3) must therefore be set from the routed
+register arrivals of a trial of both levels with the spare cells placed,
+before the release is built.
 
 7.1 Island contents
 -------------------
@@ -995,9 +1011,9 @@ tie         sg13g2_tielo              8          3           4          2       
 area        um2                       322.96     119.75      215.91     90.72
 ==========  ========================  =========  ==========  =========  ==========  ========================================
 
-The quad's islands are smaller because its utilization window leaves
-about 6,390 um2 above the routed quad's 52.12%, which 24 islands of the
-top's make-up and 19 satellites overran by 3,600 um2 (run r41).
+The quad's islands are smaller because its utilization limit leaves
+about 6,000 um2 for spare cells (section 7.2), less than 24 islands of
+the top's make-up would take alone (7,751 um2).
 
 The cells stand in short units in a row, each with a tie cell of its own
 between or beside the cells that it ties, so that a tie net spans only a
@@ -1011,13 +1027,13 @@ Sign-off's structure check needs no entry for them. Their outputs drive
 no net and their inputs are driven by tie cells, so no net is undriven,
 unread or driven twice (run r41).
 
-7.2 Amount and spacing
-----------------------
+7.2 Amount and placement
+------------------------
 
 Two bounds set where the spare cells stand.
 
 - Every standard cell of a level lies within 150 um, in a straight line,
-  of the centre of a full island.
+  of the centre of a full island, the mean of its cells' centres.
 - Every listed register lies within 40 um, in Manhattan measure, of a
   spare flip-flop, a spare inverter and a spare two-input gate. The
   list is the quad's close-loop registers (entry flags and their selects,
@@ -1036,41 +1052,150 @@ that it taps. The comparator array's 231 boundary registers are not
 listed, since they only shift at a close and span about 380 by 470 um.
 
 The islands take what the bounds need, not a set share of the area. The
-quad's routed utilization with the spare cells counted must stay inside
-its window of 52% plus or minus one point (section 5.1), and the stage
-fails outside it. A spare cell takes only a site that holds no cell,
-that no padded neighbour claims, that lies outside every SRAM halo,
-placement blockage and trunk row, whose area holds no routed wire or via
-on Metal1, over whose tied pins a Metal2 track is free, under which no
-clock net runs on Metal2, and beside which no net to a port runs on
-Metal1 or Metal2. The padding rule of section 5.3 applies to the spare
-cells as to any cell. The tie nets are routed together with the signal
-nets whose Metal1 or Metal2 lies beside a spare cell, which lose their
-wires and keep their global routes. No clock net and no net to a port is
-routed again, and every other net keeps its wiring, which the stage
-compares net by net.
+spare step (``flow/stages/place_spares.tcl``) runs twice at each level,
+as stage ``3_spares`` on the power stage's database and as stage
+``4_spares`` after a first global placement. Its settings stand in each
+level's ``spares.tcl`` and are listed below.
 
-Rerouted nets must leave the clock nets as they were. The stage
-measures the rerouted wire on the tracks next to each clock net (Metal2
-to Metal5) before and after, and allows 100 um more on any one. It times
-the level before and after in the functional mode on sign-off's own
-extraction, one SPEF a corner, and allows each clock's earliest, latest
-and mean register arrival at slow to move 3 ps, the worst hold slack to
-fall 3 ps and the worst setup slack 10 ps. No other endpoint may end
-within 0.05 ns (hold) or 0.1 ns (setup) of the worst slack before the
-stage after losing more than that. A miss, a router violation or an
-antenna ratio over the rule starts the stage again from the database as
-found, for at most four rounds, with no spare beside the nets that
-caused it: the nets with the violation, those that added more than
-20 um beside a clock net, and those routed again on or beside a path
-that lost slack. The nets of such a path are then protected in every
-later round, together with every net whose global route shares a gcell
-with their wires on one layer, since a net routed again there can take
-the track beside the path. Satellites take only the area
-that the full islands leave under the quad's limit, aimed at 52.95%.
-The stage is
-``flow/stages/spares.tcl``, and ``scripts/check_spares.tcl`` checks both
-bounds, the tie-off and the reserved areas on the final database.
+========================  ==================  ==================  ==========================================
+setting                   quad                top                 use
+========================  ==================  ==================  ==========================================
+spare_cell_reach          150 um              150 um              the straight-line bound
+spare_register_reach      40 um               40 um               the Manhattan bound
+spare_margin              1.5 um              6.0 um              taken off 150 um by the islands' cover
+spare_satellite_margin    1.0 um              6.0 um              taken off 40 um by the satellites
+spare_cover_grid          10.08 um, every     10.08 um, every     row points that the islands cover
+                          second row          second row
+spare_cell_grid           20.16 um, every     20.16 um, every     candidate centres of full islands
+                          fourth row          fourth row
+spare_grid_pitch, _rows   10.08 um, every     10.08 um, every     candidate centres of satellites
+                          second row          second row
+spare_islands_max         24                  64                  full islands at most
+spare_move_islands        yes                 no                  full islands moved onto listed registers
+spare_growth              1.241               none                netlist area to routed area
+spare_estimate_limit      52.95%              none                routed utilization estimate at most
+========================  ==================  ==================  ==========================================
+
+A spare cell stands only on sites that no fixed cell or spare cell
+takes, outside every macro halo (the SRAMs' in the quad, the quads' at
+the top), every full placement blockage and, at the top, the trunk rows.
+The trunk rows are the rows north of the quads at the indices where the
+clock script puts the trunks' and leaves' buffers (``trunk_row`` and
+``leaf_row``), and they are known from the floorplan on. A partial
+blockage, such as the quad's side region, only limits the density of
+global placement and is removed before legalization, so spare cells may
+stand in it.
+
+Full islands are placed first. The points to cover are the centres of
+the sites of every standard-cell row, sampled on the cover grid, held
+and reserved sites included, because the close registers that the
+floorplan places, the port buffers and the tie cells of the SRAM pins
+stand there. Candidate centres lie on the coarser candidate grid, where
+the free sites within 25 um hold one island. A greedy cover takes the
+first open point in a sweep across the level and, among the candidates
+within the 150 um bound less the margin of it, the one that reaches the
+most open points, until every point is reached. It is run plain and with
+twelve sweep directions, and the cover that leaves the fewest points
+open and then has the fewest islands is kept. The step fails on a point
+that no candidate reaches and on more islands than the level allows.
+
+An island's units take free sites near its centre, widest first, each
+aimed at the point that brings the mean of the island's cells back to
+the centre, so the cells land a little off it. After the islands are
+built, each row point is measured again to their actual centres. A point
+beyond the bound less the margin moves the aim of the nearest island
+towards it by the excess, and that island is built again, up to eight
+times. The step fails if a row point then lies beyond 150 um of every
+full island's centre.
+
+Satellites cover the 40 um bound where the full islands do not, and are
+chosen against the positions that the listed registers keep. In the
+first phase they serve the listed registers that the floorplan already
+holds, the quad's close registers (section 2.4). A first global
+placement then places the design around the fixed spare cells. In the
+second phase every other listed register takes the nearest legal site to
+its global-placement position, with the padding of section 5.3, and is
+LOCKED there like the spare cells.
+
+In each phase the quad first moves full islands onto the listed
+registers (``spare_move_islands``), so that they serve both bounds and
+fewer satellites are needed. Each round takes the candidate centre near
+a register that lacks a fix kind at which an island brings the most such
+registers within reach, at least two. It moves there a full island whose
+row points, those that no other island covers, all lie within the 150 um
+bound less the margin and a further 3 um of it. Each island moves at
+most once.
+
+Satellites then serve the listed registers that the spare cells so far
+leave beyond the 40 um bound less the satellite margin. Each round tries
+a satellite at every point of the satellite grid within reach of such a
+register, where the free sites within 25 um hold one satellite, and
+builds the one that brings the most of them within reach of every fix
+kind that they lack (flip-flop, inverter and two-input gate). The step
+fails on a register that no satellite brings within reach, and in either
+phase on a row point beyond 150 um of every full island's centre.
+
+Global placement then runs again with every spare cell and listed
+register fixed, so that the rest of the design is placed around the
+satellites. The close registers that the floorplan holds are released
+for legalization, which keeps their padding. The place stage then holds
+every listed register FIRM (``spare_hold_registers``), so that scan
+insertion, the clock trees, hold repair and the timing ECO do not move
+them.
+
+Each unit of an island is placed in one row with a free site on each
+side, and a cell with five or more signal pins keeps a free site on each
+side within its unit, so the padding rule of section 5.3 holds for the
+spare cells and for the design's cells beside them. Every spare cell is
+LOCKED and marked do-not-touch, and every tie net is marked as well. The
+supplies are connected before the mark is set, since the database
+refuses a connection to a do-not-touch cell or net. The steps that
+follow leave the spare cells as listed below.
+
+==========================  ==================================================================
+step                        spare cells
+==========================  ==================================================================
+global placement            fixed, the design is placed around them
+repair, hold repair and     do-not-touch cells and nets are skipped, so no spare cell is
+the timing ECO              resized or buffered, and ``repair_tie_fanout`` at the scan stage
+                            leaves the spare tie nets as they are
+detailed placement          fixed, the other cells are legalized around them at every stage
+scan insertion              flip-flops named ``spare*`` are left out of the chains (section
+                            7.4)
+clock trees                 no spare clock pin is on a clock net, since each is tied low
+metal-only ECO              the mark is taken off the cells and nets that a change rewires
+                            (section 7.5)
+==========================  ==================================================================
+
+The quad's routed utilization with the spare cells counted must stay
+inside its window of 52% plus or minus one point (section 5.1), on the
+core less macros and halos, as the outline check counts it. The spare
+area is fixed before placement, while the design's cells grow afterwards
+by buffering, the clock trees, hold repair and the timing ECO. The step
+therefore estimates the routed utilization as the netlist's
+standard-cell area at the power stage times 1.241, plus the spare area,
+and fails above 52.95%. The factor is the growth from the power stage to
+the routed and repaired database in run r43 (304,884.5 um2 to 378,326.0
+um2). The island phase stores the netlist area in the database and the
+satellite phase reads it back, because the buffering of global
+placement's timing-driven rounds varies from run to run. On the quad's
+core less macros and halos, about 725,900 um2, the limit leaves about
+6,000 um2 for spare cells. The largest number of full islands, 24, takes
+5,182 um2 and leaves room for about eight satellites. The top has no
+utilization window, and its step makes no estimate.
+
+``scripts/check_spares.tcl`` judges the island contents, the tie-off,
+both bounds, the reserved areas and the fixed state (LOCKED and
+do-not-touch) on the placed database (``5_place``) and after the clock
+trees (``7_cts``). It runs from those stages' make recipes, and a miss
+stops the make. ``make check-spares`` runs it again on the final
+database, where it also judges the free connections of section 7.3,
+which need the routed parasitics. Each run reports the island spread,
+the farthest distance of a full island's cell from the island's centre.
+The spare step reports the islands and satellites it placed, the spare
+area, the farthest unit from its aim, the island spread, the farthest
+row point from a full island's centre and the worst distance of each
+fix kind to a listed register.
 
 7.3 Free connections
 --------------------
@@ -1086,8 +1211,8 @@ check gives each island's distance to the nearest such net:
 
 A leaf whose registers lie within 0.05 ns of the level's latest
 register does not count, since a new load there moves the insertion
-delay, nor does any ``clk_acq`` leaf of the top, whose mean arrival has
-0.007 ns of room. Where no free leaf lies near, or a branch has none (the
+delay, nor does any ``clk_acq`` leaf of the top, whose mean arrival
+had only 0.007 ns of room in release 1.3. Where no free leaf lies near, or a branch has none (the
 quad's column and drain output gates), the island's x4 buffer becomes a
 new leaf on a free load of the leaves' parent net or the gate's output,
 and the new register is timed against the tree window of section 5.4.2

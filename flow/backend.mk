@@ -4,13 +4,8 @@
 
 BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/trunk_route.tcl
 
-# The spare cells go into the ECO's database, or with QUAD_ECO=0 into the
-# routed one, and the finish stage fills around them
-QUAD_ECO    ?= 1
-QUAD_ROUTED  = $(if $(filter 1,$(QUAD_ECO)),9_eco,8_route)
-
 # Stage lines worth seeing in the make output
-BACKEND_LINES := ^final:|^Scan chain|^SRAM clock|^Side region|^Input diodes|^Trunk|^ECO:|^Spares:|^Antenna:|^Total  |Number of violations|^\[INFO ANT-0002\]
+BACKEND_LINES := ^final:|^Scan chain|^SRAM clock|^Side region|^Input diodes|^Trunk|^ECO:|^Antenna:|^Total  |Number of violations|^\[INFO ANT-0002\]
 
 define backend_stage
 	$(call quad_stage,$(1),$(2),$(3))
@@ -26,8 +21,9 @@ $(QUAD_BUILD)/6_scan.odb: $(QUAD_BUILD)/5_place.odb $(QUAD_SETUP) $(BACKEND_LIB)
 	$(call backend_stage,scan,6_scan)
 
 $(QUAD_BUILD)/7_cts.odb: $(QUAD_BUILD)/6_scan.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
-                         flow/stages/cts.tcl flow/dcr_quad/clock.tcl
+                         flow/stages/cts.tcl flow/dcr_quad/clock.tcl scripts/check_spares.tcl
 	$(call backend_stage,cts,7_cts)
+	$(call check_spares_stage,$(QUAD_BUILD),7_cts,trees,$(QUAD_SETUP))
 
 $(QUAD_BUILD)/8_global_route.odb: $(QUAD_BUILD)/7_cts.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                                   flow/stages/global_route.tcl flow/dcr_quad/routing.tcl
@@ -71,17 +67,8 @@ $(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_ECO_SPEF)/parasitics/s
                          flow/dcr_quad/parasitics.tcl
 	$(call backend_stage,eco,9_eco)
 
-$(QUAD_BUILD)/10_spares.odb: export SPARES_FROM = $(QUAD_ROUTED)
-# The stage times the database before and after it on sign-off's own
-# extraction, from a copy of the ECO's configuration
-$(QUAD_BUILD)/10_spares.odb: export SPARES_SIGNOFF = $(QUAD_BUILD)/eco_signoff.toml
-$(QUAD_BUILD)/10_spares.odb: $(QUAD_BUILD)/$(QUAD_ROUTED).odb $(QUAD_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
-                             $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
-                             flow/lib/spares.tcl flow/stages/spares.tcl flow/dcr_quad/spares.tcl
-	$(call backend_stage,spares,10_spares)
-
-$(QUAD_BUILD)/final.odb: export FINISH_FROM = 10_spares
-$(QUAD_BUILD)/final.odb: $(QUAD_BUILD)/10_spares.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
+$(QUAD_BUILD)/final.odb: export FINISH_FROM = 9_eco
+$(QUAD_BUILD)/final.odb: $(QUAD_BUILD)/9_eco.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                          flow/stages/finish.tcl
 	$(call backend_stage,finish,final)
 
@@ -90,7 +77,7 @@ $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.odb flow/stages/stream.py
 	    > $(QUAD_BUILD)/logs/final_gds.log 2>&1 || { tail -20 $(QUAD_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
 	@grep '^GDS:' $(QUAD_BUILD)/logs/final_gds.log
 
-.PHONY: quad-scan quad-cts quad-global-route quad-detail-route quad-route quad-eco quad-spares quad-final quad-gds
+.PHONY: quad-scan quad-cts quad-global-route quad-detail-route quad-route quad-eco quad-final quad-gds
 
 quad-scan:  $(QUAD_BUILD)/6_scan.odb
 quad-cts:   $(QUAD_BUILD)/7_cts.odb
@@ -98,7 +85,6 @@ quad-global-route: $(QUAD_BUILD)/8_global_route.odb
 quad-detail-route: $(QUAD_BUILD)/8_route_unrepaired.odb
 quad-route: $(QUAD_BUILD)/8_route.odb
 quad-eco:   $(QUAD_BUILD)/9_eco.odb
-quad-spares: $(QUAD_BUILD)/10_spares.odb
 quad-final: $(QUAD_BUILD)/final.odb
 quad-gds:   $(QUAD_BUILD)/final.gds
 

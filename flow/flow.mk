@@ -51,19 +51,39 @@ $(QUAD_BUILD)/3_power.odb: $(QUAD_BUILD)/2_floorplan.odb $(QUAD_SETUP) $(FLOW_LI
                            flow/stages/power.tcl flow/dcr_quad/power.tcl
 	$(call quad_stage,power,3_power)
 
-$(QUAD_BUILD)/4_global_place.odb: $(QUAD_BUILD)/3_power.odb $(QUAD_SDC) $(QUAD_SETUP) $(FLOW_LIB) \
+# Spare cells placed with the design (specification, section 7.2): the
+# full islands and the close registers' satellites before global
+# placement, the other listed registers' satellites from a first global
+# placement, then global placement again with every spare fixed
+SPARES_PLACE := flow/lib/spares.tcl flow/stages/place_spares.tcl flow/dcr_quad/spares.tcl
+
+$(QUAD_BUILD)/3_spares.odb: $(QUAD_BUILD)/3_power.odb $(QUAD_SDC) $(QUAD_SETUP) $(FLOW_LIB) $(SPARES_PLACE)
+	$(call quad_stage,place_spares,3_spares,SPARES_PHASE=islands SPARES_FROM=3_power SPARES_TO=3_spares)
+	@grep -E '^Spares: (.*full islands|routed|.*beyond)' $(QUAD_BUILD)/logs/3_spares.log
+
+$(QUAD_BUILD)/4_global_place_first.odb: $(QUAD_BUILD)/3_spares.odb $(QUAD_SDC) $(QUAD_SETUP) $(FLOW_LIB) \
+                                        flow/stages/global_place.tcl
+	$(call quad_stage,global_place,4_global_place_first,GLOBAL_PLACE_FIRST=1 GLOBAL_PLACE_FROM=3_spares GLOBAL_PLACE_TO=4_global_place_first)
+
+$(QUAD_BUILD)/4_spares.odb: $(QUAD_BUILD)/4_global_place_first.odb $(QUAD_SDC) $(QUAD_SETUP) $(FLOW_LIB) $(SPARES_PLACE)
+	$(call quad_stage,place_spares,4_spares,SPARES_PHASE=satellites SPARES_FROM=4_global_place_first SPARES_TO=4_spares)
+	@grep -E '^Spares: (.*in all|routed|.*beyond)' $(QUAD_BUILD)/logs/4_spares.log
+
+$(QUAD_BUILD)/4_global_place.odb: $(QUAD_BUILD)/4_spares.odb $(QUAD_SDC) $(QUAD_SETUP) $(FLOW_LIB) \
                                   flow/stages/global_place.tcl
-	$(call quad_stage,global_place,4_global_place)
+	$(call quad_stage,global_place,4_global_place,GLOBAL_PLACE_FROM=4_spares GLOBAL_PLACE_TO=4_global_place)
 
 $(QUAD_BUILD)/5_place.odb: $(QUAD_BUILD)/4_global_place.odb $(QUAD_SDC) $(QUAD_SETUP) $(FLOW_LIB) \
-                           flow/stages/place.tcl
+                           flow/stages/place.tcl flow/lib/spares.tcl flow/dcr_quad/spares.tcl scripts/check_spares.tcl
 	$(call quad_stage,place,5_place)
+	$(call check_spares_stage,$(QUAD_BUILD),5_place,placement,$(QUAD_SETUP))
 
-.PHONY: quad-synth quad-floorplan quad-power quad-global-place quad-place
+.PHONY: quad-synth quad-floorplan quad-power quad-spares quad-global-place quad-place
 
 quad-synth:        $(QUAD_BUILD)/1_synth.v
 quad-floorplan:    $(QUAD_BUILD)/2_floorplan.odb
 quad-power:        $(QUAD_BUILD)/3_power.odb
+quad-spares:       $(QUAD_BUILD)/3_spares.odb $(QUAD_BUILD)/4_spares.odb
 quad-global-place: $(QUAD_BUILD)/4_global_place.odb
 quad-place:        $(QUAD_BUILD)/5_place.odb
 

@@ -1,13 +1,12 @@
 # ============================================================================
-# release.mk: the floorplans that release 1.4's interface is held to
+# release.mk: the floorplans that the interface is held to
 # ============================================================================
 
-# Release 1.4 is built by the whole flow from the current sources, which
-# equal release 1.3's up to the ECO's database. Its ports, pins, pin order
-# and outline must equal release 1.3's. Release 1.3's floorplans are built
-# by its own sources and Makefile, taken from this repository's history at
-# its commit. The top's floorplan reads the quad's views from before the
-# spare cells, since only the quad's outline and pins enter it.
+# The ports, pins, pin order and outline of both levels must equal release
+# 1.3's. Release 1.3's floorplans are built by its own sources and
+# Makefile, taken from this repository's history at its commit. The top's
+# floorplan reads the current quad's views, since only the quad's outline
+# and pins enter it.
 BASE_COMMIT  := ed7b8c6e6c41af82554b5ab169b254f2cbe712c0
 BASE_SRC     := build/base
 BASE_QUAD    := $(BASE_SRC)/build/quad
@@ -26,9 +25,9 @@ $(BASE_SRC)/Makefile:
 $(BASE_QUAD)/2_floorplan.odb: $(BASE_SRC)/Makefile
 	$(MAKE) -C $(BASE_SRC) quad-floorplan
 
-$(BASE_TOP)/2_floorplan.odb: $(BASE_SRC)/Makefile $(QUAD_BASE_LEF) $(QUAD_BASE_LIBS)
-	$(MAKE) -C $(BASE_SRC) QUAD_VIEWS=$(abspath $(QUAD_BASE_VIEWS)) QUAD_VIEW_DB=$(abspath $(QUAD_BASE_DB)) \
-	    QUAD_VIEW_SPEF=$(abspath $(QUAD_BASE_SPEF)) top-floorplan
+$(BASE_TOP)/2_floorplan.odb: $(BASE_SRC)/Makefile $(QUAD_LEF) $(QUAD_LIBS)
+	$(MAKE) -C $(BASE_SRC) QUAD_VIEWS=$(abspath $(QUAD_VIEWS)) QUAD_VIEW_DB=$(abspath $(QUAD_VIEW_DB)) \
+	    QUAD_VIEW_SPEF=$(abspath $(QUAD_VIEW_SPEF)) top-floorplan
 
 .PHONY: base-floorplans
 

@@ -32,7 +32,7 @@ SIGNOFF_COMMON := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard verif/*) $(wil
 # Quad
 # ----------------------------------------------------------------------------
 
-$(QUAD_SIGNOFF_DIR)/report.json: build/quad/final.gds build/quad/final.odb build/quad/1_synth.v build/quad/9_eco.odb \
+$(QUAD_SIGNOFF_DIR)/report.json: build/quad/final.gds build/quad/final.odb build/quad/1_synth.v build/quad/2_floorplan.odb \
                                  signoff/dcr_quad.toml signoff/dcr_quad.limits.toml designs/dcr_quad.json \
                                  flow/constraints/dcr_quad.sdc $(SIGNOFF_COMMON)
 	$(call signoff_level,dcr_quad,$(QUAD_SIGNOFF_DIR))
@@ -47,21 +47,6 @@ $(QUAD_EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef: build/quad/final.odb signof
 	    test -s $(QUAD_EXTRACT_DIR)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
 	done
 
-# The same for the quad before its spare cells, whose views the top is
-# built against (flow/top.mk), from a copy of the configuration that names
-# that database
-QUAD_BASE_EXTRACT := build/quad/base_parasitics
-
-$(QUAD_BASE_EXTRACT)/parasitics/slow_1p08V_125C.spef: build/quad/base_final.odb signoff/dcr_quad.toml
-	@mkdir -p $(SIGNOFF_LOGS) build/quad
-	sed -e 's|^odb *=.*|odb   = "build/quad/base_final.odb"|' signoff/dcr_quad.toml > build/quad/base_signoff.toml
-	@grep -q '^odb   = "build/quad/base_final.odb"' build/quad/base_signoff.toml || { echo "no odb entry in the quad's configuration"; exit 1; }
-	signoff run build/quad/base_signoff.toml --only parasitics --out $(QUAD_BASE_EXTRACT) \
-	    > $(SIGNOFF_LOGS)/dcr_quad_base_extract.log 2>&1 || { tail -5 $(SIGNOFF_LOGS)/dcr_quad_base_extract.log; exit 1; }
-	@for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
-	    test -s $(QUAD_BASE_EXTRACT)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
-	done
-
 .PHONY: quad-signoff quad-extract
 
 quad-signoff: $(QUAD_SIGNOFF_DIR)/report.json
@@ -72,7 +57,7 @@ quad-extract: $(QUAD_EXTRACT_DIR)/parasitics/slow_1p08V_125C.spef
 # ----------------------------------------------------------------------------
 
 # The top's run reads the quad's report, views and GDS
-$(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/top/1_synth.v build/top/9_eco.odb \
+$(TOP_SIGNOFF_DIR)/report.json: build/top/final.gds build/top/final.odb build/top/1_synth.v build/top/2_floorplan.odb \
                                 $(QUAD_SIGNOFF_DIR)/report.json $(QUAD_LEF) $(QUAD_LIBS) \
                                 signoff/dcr_top.toml signoff/dcr_top.limits.toml designs/dcr_top.json \
                                 flow/constraints/dcr_top.sdc $(SIGNOFF_COMMON)

@@ -6,6 +6,17 @@ SPARES_RUN := $(OPENROAD) scripts/check_spares.tcl
 SPARES_LIB := scripts/check_spares.tcl flow/lib/spares.tcl flow/lib/rules.tcl flow/lib/backend.tcl flow/lib/load.tcl
 SPARES_BAD  = $(QUAD_BUILD)/spare_defects
 
+# The reach of both bounds at a stage before the final database: run from
+# the place and tree stages' recipes on their database, without the free
+# connections, which need routed parasitics
+define check_spares_stage
+	@mkdir -p $(1)/reports
+	CHECK_STAGE=$(3) CHECK_DB=$(1)/$(2).odb BUILD_DIR=$(1) LEVEL_SETUP=$(4) $(5) \
+	    SPARES_REPORT=$(1)/reports/spares_$(2).txt $(OPENROAD) scripts/check_spares.tcl > $(1)/reports/check_spares_$(2).txt 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|SKIP)|^Island|^check_spares|Error' $(1)/reports/check_spares_$(2).txt; \
+	    if [ $$status != 0 ]; then rm -f $@; exit 1; fi
+endef
+
 # Island contents and tie-off, both bounds, reserved areas and the free
 # clock, branch and reset connections of each island. The free connections
 # are timed on the final.spef that the finish stage writes beside the

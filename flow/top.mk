@@ -18,19 +18,7 @@ VIEWS_BUILD  := build/quad_views
 QUAD_LEF     := $(QUAD_VIEWS)/dcr_quad.lef
 QUAD_LIBS    := $(foreach corner,slow fast typ,$(QUAD_VIEWS)/dcr_quad_$(corner).lib)
 
-# The top is built against the quad as it stands before its spare cells,
-# the routed and repaired 9_eco.odb finished with fill as base_final.odb,
-# so that the spare cells leave the top's placement, trees and routes as
-# release 1.3 built them: the views of base_final equal release 1.3's
-# (run r41). The top's sign-off, the flat timing and the hand-off read
-# the views of the quad with its spare cells.
-QUAD_BASE_DB    ?= build/quad/base_final.odb
-QUAD_BASE_SPEF  ?= build/quad/base_parasitics/parasitics
-QUAD_BASE_VIEWS ?= build/quad/base_views
-QUAD_BASE_LEF   := $(QUAD_BASE_VIEWS)/dcr_quad.lef
-QUAD_BASE_LIBS  := $(foreach corner,slow fast typ,$(QUAD_BASE_VIEWS)/dcr_quad_$(corner).lib)
-
-TOP_ENV := LEVEL_SETUP=$(TOP_SETUP) BUILD_DIR=$(TOP_BUILD) QUAD_VIEWS=$(QUAD_BASE_VIEWS)
+TOP_ENV := LEVEL_SETUP=$(TOP_SETUP) BUILD_DIR=$(TOP_BUILD) QUAD_VIEWS=$(QUAD_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Quad views
@@ -56,33 +44,8 @@ $(QUAD_LEF): $(VIEW_INPUTS)
 $(QUAD_VIEWS)/dcr_quad_%.lib: $(VIEW_INPUTS)
 	$(call view_session,lib,$*,dcr_quad_$*)
 
-$(QUAD_BUILD)/base_final.odb: export FINISH_FROM = 9_eco
-$(QUAD_BUILD)/base_final.odb: export FINISH_TO = base_final
-$(QUAD_BUILD)/base_final.odb: build/quad/9_eco.odb $(QUAD_SETUP) $(FLOW_LIB) flow/lib/backend.tcl flow/stages/finish.tcl
-	$(call quad_stage,finish,base_final)
-
-BASE_VIEW_ENV    := LEVEL_SETUP=flow/dcr_top/views_setup.tcl BUILD_DIR=$(VIEWS_BUILD)_base \
-                    VIEW_DB=$(QUAD_BASE_DB) VIEW_DIR=$(QUAD_BASE_VIEWS) VIEW_SPEF_DIR=$(QUAD_BASE_SPEF)
-BASE_VIEW_INPUTS := $(QUAD_BASE_DB) $(QUAD_BASE_SPEF)/slow_1p08V_125C.spef \
-                    flow/constraints/dcr_quad.sdc flow/dcr_quad/setup.tcl \
-                    flow/dcr_top/views_setup.tcl flow/stages/views_quad.tcl flow/lib/load.tcl
-
-define base_view_session
-	@mkdir -p $(VIEWS_BUILD)_base/logs
-	$(BASE_VIEW_ENV) VIEW_KIND=$(1) VIEW_CORNER=$(2) $(OPENROAD) flow/stages/views_quad.tcl \
-	    > $(VIEWS_BUILD)_base/logs/$(3).log 2>&1 || { tail -20 $(VIEWS_BUILD)_base/logs/$(3).log; rm -f $@; exit 1; }
-	@if grep -E '$(UNMATCHED)' $(VIEWS_BUILD)_base/logs/$(3).log; then rm -f $@; exit 1; fi
-endef
-
-$(QUAD_BASE_LEF): $(BASE_VIEW_INPUTS)
-	$(call base_view_session,lef,typ,dcr_quad_lef)
-
-$(QUAD_BASE_VIEWS)/dcr_quad_%.lib: $(BASE_VIEW_INPUTS)
-	$(call base_view_session,lib,$*,dcr_quad_$*)
-
-.PHONY: quad-views quad-base-views
+.PHONY: quad-views
 quad-views: $(QUAD_LEF) $(QUAD_LIBS)
-quad-base-views: $(QUAD_BASE_LEF) $(QUAD_BASE_LIBS)
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -92,7 +55,7 @@ quad-base-views: $(QUAD_BASE_LEF) $(QUAD_BASE_LIBS)
 # constraint that matches nothing
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) $(OPENROAD) flow/stages/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	$(TOP_ENV) $(3) $(OPENROAD) flow/stages/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1; }
 	@if grep -E '$(UNMATCHED)' $(TOP_BUILD)/logs/$(2).log; then rm -f $@; exit 1; fi
 	@grep -E '^[0-9]_[a-z_]+:|^Cells:|^Unconstrained|^Supplies|^Outline|^Grid' $(TOP_BUILD)/logs/$(2).log || true
@@ -104,7 +67,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) rtl/dcr_quad.v $(TOP_SETUP) flow/stages/top_s
 	    $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.log -c flow/stages/top_synth.tcl
 	@grep -E 'cells$$|sg13g2_buf_|dcr_quad|Chip area' $(TOP_BUILD)/reports/synth_stat.txt
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(QUAD_BASE_LEF) $(QUAD_BASE_LIBS) $(TOP_SDC) $(TOP_SETUP) \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(QUAD_LEF) $(QUAD_LIBS) $(TOP_SDC) $(TOP_SETUP) \
                               $(FLOW_LIB) flow/stages/top_floorplan.tcl flow/dcr_top/floorplan.tcl \
                               flow/dcr_top/stripes.tcl flow/dcr_top/constrained.tcl \
                               flow/dcr_top/pin_order.txt flow/dcr_top/pin_order.tcl
@@ -115,19 +78,37 @@ $(TOP_BUILD)/3_power.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SETUP) $(FLOW_LIB) 
                           flow/stages/power.tcl flow/dcr_top/power.tcl flow/dcr_top/stripes.tcl
 	$(call top_stage,power,3_power)
 
-$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/3_power.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW_LIB) \
+# Spare cells placed with the design, as at the quad (flow/flow.mk)
+TOP_SPARES_PLACE := flow/lib/spares.tcl flow/stages/place_spares.tcl flow/dcr_top/spares.tcl
+
+$(TOP_BUILD)/3_spares.odb: $(TOP_BUILD)/3_power.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW_LIB) $(TOP_SPARES_PLACE)
+	$(call top_stage,place_spares,3_spares,SPARES_PHASE=islands SPARES_FROM=3_power SPARES_TO=3_spares)
+	@grep -E '^Spares: (.*full islands|.*beyond)' $(TOP_BUILD)/logs/3_spares.log
+
+$(TOP_BUILD)/4_global_place_first.odb: $(TOP_BUILD)/3_spares.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW_LIB) \
+                                       flow/stages/top_global_place.tcl flow/dcr_top/constrained.tcl
+	$(call top_stage,top_global_place,4_global_place_first,GLOBAL_PLACE_FIRST=1 GLOBAL_PLACE_FROM=3_spares GLOBAL_PLACE_TO=4_global_place_first)
+
+$(TOP_BUILD)/4_spares.odb: $(TOP_BUILD)/4_global_place_first.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW_LIB) $(TOP_SPARES_PLACE)
+	$(call top_stage,place_spares,4_spares,SPARES_PHASE=satellites SPARES_FROM=4_global_place_first SPARES_TO=4_spares)
+	@grep -E '^Spares: (.*in all|.*beyond)' $(TOP_BUILD)/logs/4_spares.log
+
+$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/4_spares.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW_LIB) \
                                  flow/stages/top_global_place.tcl flow/dcr_top/constrained.tcl
-	$(call top_stage,top_global_place,4_global_place)
+	$(call top_stage,top_global_place,4_global_place,GLOBAL_PLACE_FROM=4_spares GLOBAL_PLACE_TO=4_global_place)
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_global_place.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW_LIB) \
-                          flow/stages/top_place.tcl flow/dcr_top/constrained.tcl
+                          flow/stages/top_place.tcl flow/dcr_top/constrained.tcl flow/lib/spares.tcl flow/dcr_top/spares.tcl \
+                          scripts/check_spares.tcl
 	$(call top_stage,top_place,5_place)
+	$(call check_spares_stage,$(TOP_BUILD),5_place,placement,$(TOP_SETUP),QUAD_VIEWS=$(QUAD_VIEWS))
 
-.PHONY: top-synth top-floorplan top-power top-global-place top-place
+.PHONY: top-synth top-floorplan top-power top-spares top-global-place top-place
 
 top-synth:        $(TOP_BUILD)/1_synth.v
 top-floorplan:    $(TOP_BUILD)/2_floorplan.odb
 top-power:        $(TOP_BUILD)/3_power.odb
+top-spares:       $(TOP_BUILD)/3_spares.odb $(TOP_BUILD)/4_spares.odb
 top-global-place: $(TOP_BUILD)/4_global_place.odb
 top-place:        $(TOP_BUILD)/5_place.odb
 

@@ -29,8 +29,9 @@ $(TOP_BUILD)/6_scan.odb: $(TOP_BUILD)/5_place.odb $(TOP_SETUP) $(TOP_BACKEND_LIB
 	$(call top_backend_stage,top_scan,6_scan)
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_scan.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
-                        flow/stages/top_cts.tcl flow/dcr_top/clock.tcl flow/dcr_top/trunks.tcl
+                        flow/stages/top_cts.tcl flow/dcr_top/clock.tcl flow/dcr_top/trunks.tcl scripts/check_spares.tcl
 	$(call top_backend_stage,top_cts,7_cts)
+	$(call check_spares_stage,$(TOP_BUILD),7_cts,trees,$(TOP_SETUP),QUAD_VIEWS=$(QUAD_VIEWS))
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
                           flow/stages/top_route.tcl flow/dcr_top/routing.tcl flow/dcr_top/trunks.tcl \
@@ -38,17 +39,13 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_cts.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_B
 	$(call top_backend_stage,top_route,8_route)
 
 # Sign-off's parasitics of the routed top for its ECO, from a copy of the
-# top's configuration that names the routed database and the quad's views
-# from before its spare cells, which the top is built against. The final
-# quad's views do not exist yet at this point of a clean make.
+# top's configuration that names the routed database
 TOP_ECO_SPEF := $(TOP_BUILD)/eco_parasitics
 
-$(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/8_route.odb signoff/dcr_top.toml $(QUAD_BASE_LEF) $(QUAD_BASE_LIBS)
+$(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/8_route.odb signoff/dcr_top.toml $(QUAD_LEF) $(QUAD_LIBS)
 	@mkdir -p $(TOP_BUILD)/logs
-	sed -e 's|^odb *=.*|odb   = "$(TOP_BUILD)/8_route.odb"|' -e 's|build/quad/views/|$(QUAD_BASE_VIEWS)/|g' \
-	    signoff/dcr_top.toml > $(TOP_BUILD)/eco_signoff.toml
+	sed -e 's|^odb *=.*|odb   = "$(TOP_BUILD)/8_route.odb"|' signoff/dcr_top.toml > $(TOP_BUILD)/eco_signoff.toml
 	@grep -q '^odb   = "$(TOP_BUILD)/8_route.odb"' $(TOP_BUILD)/eco_signoff.toml || { echo "no odb entry in the top's configuration"; exit 1; }
-	@if grep -q 'build/quad/views/' $(TOP_BUILD)/eco_signoff.toml; then echo "the top's ECO configuration still names the final quad views"; exit 1; fi
 	signoff run $(TOP_BUILD)/eco_signoff.toml --only parasitics --out $(TOP_ECO_SPEF) \
 	    > $(TOP_BUILD)/logs/eco_parasitics.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/eco_parasitics.log; exit 1; }
 	@for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
@@ -61,22 +58,8 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_ECO_SPEF)/parasitics/slow
                         flow/dcr_top/parasitics.tcl
 	$(call top_backend_stage,eco,9_eco)
 
-# The spare cells go into the ECO's database, or with TOP_ECO=0 into the
-# routed one, and the finish stage fills around them
-TOP_ECO    ?= 1
-TOP_ROUTED  = $(if $(filter 1,$(TOP_ECO)),9_eco,8_route)
-
-$(TOP_BUILD)/10_spares.odb: export SPARES_FROM = $(TOP_ROUTED)
-# The stage times the database before and after it on sign-off's own
-# extraction, from a copy of the ECO's configuration
-$(TOP_BUILD)/10_spares.odb: export SPARES_SIGNOFF = $(TOP_BUILD)/eco_signoff.toml
-$(TOP_BUILD)/10_spares.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
-                            $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
-                            flow/lib/spares.tcl flow/stages/spares.tcl flow/dcr_top/spares.tcl
-	$(call top_backend_stage,spares,10_spares)
-
-$(TOP_BUILD)/final.odb: export FINISH_FROM = 10_spares
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/10_spares.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
+$(TOP_BUILD)/final.odb: export FINISH_FROM = 9_eco
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
                         flow/stages/top_finish.tcl flow/dcr_top/trunks.tcl
 	$(call top_backend_stage,top_finish,final)
 
@@ -85,13 +68,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(wildcard $(QUAD_GDS)) flow/stag
 	    > $(TOP_BUILD)/logs/final_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/final_gds.log; rm -f $@; exit 1; }
 	@grep -E '^GDS:|^Quad' $(TOP_BUILD)/logs/final_gds.log
 
-.PHONY: top-scan top-cts top-route top-eco top-spares top-final top-gds
+.PHONY: top-scan top-cts top-route top-eco top-final top-gds
 
 top-scan:  $(TOP_BUILD)/6_scan.odb
 top-cts:   $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-eco:   $(TOP_BUILD)/9_eco.odb
-top-spares: $(TOP_BUILD)/10_spares.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 

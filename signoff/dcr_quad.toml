@@ -15,14 +15,16 @@ synth = "build/quad/1_synth.v"
 odb   = "build/quad/final.odb"
 gds   = "build/quad/final.gds"
 
-# Release 1.4 is release 1.3's routed and repaired database with islands
-# of spare cells added before fill: no cell of it moves or changes, and the
-# clock trees stay as they are. Fill comes after the spare cells.
+# Release 1.5 rebuilds placement, clock trees and routes from the
+# unchanged RTL with the spare cells placed with the design, so the final
+# database keeps against the floorplan stage only its ports, pins, pin
+# order and outline. The floorplan stage's sources are release 1.3's, and
+# make interface-release-1-3 holds the final database to release 1.3's own
+# floorplan, built from its commit.
 [frozen]
-start  = "build/quad/9_eco.odb"
-keep   = ["placement", "clock_tree", "netlist", "ports", "pins", "pin_order", "outline"]
-except = ["spare*"]
-reason = "spare cells go into free sites of the routed and repaired database, tied off, with their own tie nets"
+start  = "build/quad/2_floorplan.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 keeps release 1.3's floorplan and interface; placement, trees and routes are rebuilt with the spare cells placed with the design"
 
 # Power of the clock trees of release 1.3, 16% below release 1.2's
 # 25.61 mW on the same workload and corner

@@ -35,9 +35,8 @@ set spare_tie       sg13g2_tielo
 set spare_tie_loads 8
 
 # The cells stand in rows as units, each with a tie cell (tie) of its own
-# between or beside the cells that it ties off. The routed nets around an
-# island are not moved, and tie nets that spanned the island found no free
-# tracks in the dense parts of the rows, so each stays a few cells long.
+# between or beside the cells that it ties off, so that each tie net stays
+# a few cells long
 set spare_units {
     {tie flop0}
     {delay0 buf0 tie leaf0 delay1}
@@ -91,33 +90,21 @@ set spare_registers {
     u_control.force_*
 }
 
-# Islands are chosen for this much less than each bound, since an island's
-# cells land a little off the chosen point. Satellites take centres on a
-# grid of this pitch in um on every second row, full islands on a coarser
-# one (pitch, every n-th row), since their cover spans every cell.
-set spare_margin           3.0
-set spare_satellite_margin 6.0
+# Islands are chosen for this much less than each bound (um). The listed
+# registers are legalized and locked before their satellites are chosen,
+# so the satellites' margin only covers a register resized in place.
+# Satellites take centres on a grid of this pitch in um on every second
+# row, full islands on a coarser one (pitch, every n-th row).
+set spare_margin           1.5
+set spare_satellite_margin 1.0
 set spare_grid_pitch       10.08
 set spare_grid_rows        2
 set spare_cell_grid        {20.16 4}
 
-# A spare's pins need free Metal2 tracks over them and a free Metal3
-# track along the unit, so that few routed nets make way for the tie nets
-set spare_free_tracks 1
-
-# Sites that no spare may take besides cells, padding and Metal1 wiring:
-# the macros' halos in um (x, y) and no clock trunk rows
+# Sites that no spare may take besides held cells and their padding: the
+# macros' halos in um (x, y), and no clock trunk rows
 set spare_halo        [list $macro_halo_x $macro_halo_y]
-set spare_trunk_rows  0
-
-# Utilization of the core less macros and halos with spares counted, as
-# the outline check counts it: at least the floor and at most the limit
-set spare_utilization_floor 0.510
-set spare_utilization       0.530
-
-# Satellites stop at this utilization, so that the full islands' cells
-# landing a little larger than planned keep the quad under the limit
-set spare_utilization_aim   0.5295
+set spare_trunk_rows  {}
 
 # ----------------------------------------------------------------------------
 # Free connections
@@ -136,3 +123,25 @@ set spare_excluded_clocks {}
 
 # Reset nets that reach the registers, from the ports
 set spare_reset_roots $reset_tree_ports
+
+# ----------------------------------------------------------------------------
+# Placement with the design
+# ----------------------------------------------------------------------------
+
+# Full islands cover every site of the rows sampled on the cover grid (um
+# pitch, every n-th row), at most this many islands, and are checked and
+# moved again against the finer check grid
+set spare_cover_grid   {10.08 2}
+set spare_check_grid   {5.04 1}
+set spare_islands_max  24
+
+# Full islands move onto the listed registers' clusters after the first
+# global placement where the cell bound allows, to serve both bounds
+set spare_move_islands 1
+
+# Routed utilization estimate: the netlist's cell area before global
+# placement times its growth to the routed and repaired database, plus
+# the spare area, at most the limit (run r43: 304,884.5 um2 at the power
+# stage, 378,326.0 um2 routed and repaired)
+set spare_growth          1.241
+set spare_estimate_limit  0.5295

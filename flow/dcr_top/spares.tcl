@@ -82,26 +82,20 @@ set spare_registers {
 # cells land a little off the chosen point. Satellites take centres on a
 # grid of this pitch in um on every second row, full islands on a coarser
 # one (pitch, every n-th row), since their cover spans every cell.
-set spare_margin           3.0
+set spare_margin           6.0
 set spare_satellite_margin 6.0
 set spare_grid_pitch       10.08
 set spare_grid_rows        2
 set spare_cell_grid        {20.16 4}
 
-# A spare's pins need free Metal2 tracks over them and a free Metal3
-# track along the unit, so that few routed nets make way for the tie nets
-set spare_free_tracks 1
-
-# Sites that no spare may take besides cells, padding and Metal1 wiring:
-# the quads' halos in um (x, y), as the floorplan cuts the rows, and the
-# rows of the north margin that hold the clock trunks' cells
+# Sites that no spare may take besides held cells and their padding: the
+# quads' halos in um (x, y), as the floorplan cuts the rows, and the rows
+# of the north margin where the clock script puts the trunks' and leaves'
+# buffers, read from it by index
 set spare_halo        [list [expr {$channel_width / 2}] $quad_halo_y]
-set spare_trunk_rows  1
-
-# The top's rows are sparsely used, so its utilization is reported but
-# not bounded
-set spare_utilization_floor 0.0
-set spare_utilization       1.0
+set spare_trunk_rows  [lsort -integer -unique [lmap name {
+    trunk_row(clk_raster) trunk_row(clk_acq) leaf_row(clk_raster) leaf_row(clk_acq)
+} {spare_script_value flow/dcr_top/clock.tcl $name}]]
 
 # ----------------------------------------------------------------------------
 # Free connections
@@ -120,3 +114,16 @@ set spare_excluded_clocks {clk_acq}
 
 # Reset nets that reach the registers, behind the synchronizers
 set spare_reset_roots $reset_tree_nets
+
+# ----------------------------------------------------------------------------
+# Placement with the design
+# ----------------------------------------------------------------------------
+
+# Full islands cover every site of the rows sampled on the cover grid (um
+# pitch, every n-th row) and are checked against the finer check grid.
+# The top has no utilization window, so the spare step sets no growth and
+# makes no estimate, and its island limit only stops a runaway cover.
+set spare_cover_grid   {10.08 4}
+set spare_check_grid   {5.04 1}
+set spare_islands_max  64
+set spare_move_islands 0

@@ -87,6 +87,23 @@ proc spare_pattern_registers {block patterns} {
     return $matched
 }
 
+# The listed registers held FIRM once legalized, so that no later
+# detailed placement (scan, the trees, hold repair, the timing ECO) moves
+# them away from their satellites. Every pattern must match.
+proc spare_hold_registers {block patterns} {
+    set held 0
+    dict for {pattern insts} [spare_pattern_registers $block $patterns] {
+        if {![llength $insts]} {
+            error "no register matches $pattern"
+        }
+        foreach inst $insts {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+    puts "Spares: $held listed registers held placed"
+}
+
 # ----------------------------------------------------------------------------
 # Islands
 # ----------------------------------------------------------------------------
@@ -281,12 +298,17 @@ proc spare_trunk_cells {block} {
     return $clock_cells
 }
 
-# Boxes that no spare may overlap, as {kind x0 y0 x1 y1} in dbu: placement
-# blockages, macro halos and, with trunk_rows set, the rows north of the
-# macros that hold a clock trunk cell
+# Boxes that no spare may overlap, as {kind x0 y0 x1 y1} in dbu: full
+# placement blockages, macro halos and the trunk rows: trunk_rows lists
+# rows north of the macros by index from the south (0 the first row
+# wholly north of them), where the clock script puts the trunks' buffers.
+# The rows are known from the floorplan on, before any trunk cell exists.
 proc spare_reserved_boxes {block halo trunk_rows} {
     set boxes {}
     foreach blockage [$block getBlockages] {
+        # A partial blockage only steers global placement's density, and
+        # the place stage removes it before legalization
+        if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} continue
         set box [$blockage getBBox]
         lappend boxes [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -303,22 +325,27 @@ proc spare_reserved_boxes {block halo trunk_rows} {
             set macro_top [$box yMax]
         }
     }
-    if {$trunk_rows} {
-        set trunk_cells [spare_trunk_cells $block]
-        if {![llength $trunk_cells]} {
-            error "no clock trunk cell found"
+    if {[llength $trunk_rows]} {
+        if {$macro_top eq ""} {
+            error "trunk rows asked for in a level without macros"
         }
-        set row_ys {}
-        foreach inst $trunk_cells {
-            set y [[$inst getBBox] yMin]
-            if {$macro_top ne "" && $y >= $macro_top} {
-                dict set row_ys $y 1
+        set margin_rows {}
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] >= $macro_top} {
+                lappend margin_rows [[$row getBBox] yMin]
             }
         }
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {[dict exists $row_ys [$box yMin]]} {
-                lappend boxes [list trunk_row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set margin_rows [lsort -integer -unique $margin_rows]
+        foreach index $trunk_rows {
+            if {$index >= [llength $margin_rows]} {
+                error "trunk row $index beyond the [llength $margin_rows] rows north of the macros"
+            }
+            set row_y [lindex $margin_rows $index]
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                if {[$box yMin] == $row_y} {
+                    lappend boxes [list trunk_row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
             }
         }
     }
@@ -411,7 +438,7 @@ proc spare_mark {index x0 x1 char {only ""}} {
     }
 }
 
-proc spare_site_map {block reserved wiring} {
+proc spare_site_map {block reserved wiring {held_only 0}} {
     set ::spare_rows {}
     set rows_at {}
     array unset ::spare_text
@@ -445,9 +472,12 @@ proc spare_site_map {block reserved wiring} {
         }
     }
 
+    # With held_only set, as between global placements, cells that the
+    # placer may still move take no sites: only fixed cells and spares do
     set padded {}
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
+        if {$held_only && ![$inst isFixed] && ![spare_is_spare $inst]} continue
         set box [$inst getBBox]
         set indices [spare_row_range [$box yMin] [$box yMax]]
         foreach index $indices {

@@ -12,8 +12,7 @@ set ::clock_tree_built 1
 load_database $::env(FINISH_FROM)
 set_thread_count $route_threads
 
-# The quad before its spare cells is also finished, as base_final, for the
-# views that the top is built against
+# Database name written, final unless FINISH_TO names another
 set finish_to [expr {[info exists ::env(FINISH_TO)] ? $::env(FINISH_TO) : "final"}]
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,14 @@ source flow/lib/load.tcl
 source flow/lib/rules.tcl
 source flow/lib/report.tcl
 
-load_database 3_power
+# Two runs (specification, section 7.2): the first from the database with
+# the full islands (GLOBAL_PLACE_FIRST=1) places the design so that the
+# satellites can be chosen by the listed registers' positions; the second
+# places it again with every spare cell fixed
+set first [expr {[info exists ::env(GLOBAL_PLACE_FIRST)] && $::env(GLOBAL_PLACE_FIRST)}]
+set from  [expr {[info exists ::env(GLOBAL_PLACE_FROM)] ? $::env(GLOBAL_PLACE_FROM) : "3_power"}]
+set to    [expr {[info exists ::env(GLOBAL_PLACE_TO)] ? $::env(GLOBAL_PLACE_TO) : "4_global_place"}]
+load_database $from
 
 apply_placement_padding
 apply_routing_layers
@@ -16,15 +23,19 @@ set_thread_count $place_threads
 global_placement -timing_driven -routability_driven -density $place_density
 set_thread_count $max_threads
 
-# Cells that the floorplan placed and held through global placement are
-# released, so that legalization keeps their padding
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+# After the second run, cells that the floorplan held through global
+# placement are released, so that legalization keeps their padding. The
+# spare cells and the listed registers that the spare step held are
+# LOCKED and stay fixed.
+if {!$first} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
 
-report_cells 4_global_place
+report_cells $to
 check_constrained
 
-save_database 4_global_place
+save_database $to

@@ -272,11 +272,17 @@ proc eco_touch {net} {
     dict set ::wire_before $name [eco_wire_length $net]
 }
 
+# The spare step marks spare cells and their tie nets do-not-touch, which
+# the database enforces on every connection: a change takes the mark off
+# the cells and nets that it rewires
 proc eco_connect_iterm {iterm net} {
+    [$iterm getInst] setDoNotTouch 0
     if {[$iterm getNet] ne "NULL"} {
         eco_touch [$iterm getNet]
+        [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
     }
+    $net setDoNotTouch 0
     $iterm connect $net
     eco_touch $net
 }
@@ -661,6 +667,8 @@ foreach name [dict keys $touched] {
     if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         error "ECO: net $name is left without a load"
     }
+    [$driver getInst] setDoNotTouch 0
+    $net setDoNotTouch 0
     $driver disconnect
     dict unset touched $name
     odb::dbNet_destroy $net

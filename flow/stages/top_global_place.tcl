@@ -7,7 +7,11 @@ source flow/lib/rules.tcl
 source flow/lib/report.tcl
 source flow/dcr_top/constrained.tcl
 
-load_database 3_power
+# Two runs, as at the quad (flow/stages/global_place.tcl): the first from
+# the database with the full islands, the second with every spare fixed
+set from [expr {[info exists ::env(GLOBAL_PLACE_FROM)] ? $::env(GLOBAL_PLACE_FROM) : "3_power"}]
+set to   [expr {[info exists ::env(GLOBAL_PLACE_TO)] ? $::env(GLOBAL_PLACE_TO) : "4_global_place"}]
+load_database $from
 
 apply_placement_padding
 apply_routing_layers
@@ -20,7 +24,7 @@ set_thread_count $place_threads
 global_placement -timing_driven -density $place_density
 set_thread_count $max_threads
 
-report_cells 4_global_place
+report_cells $to
 check_top_constrained
 
-save_database 4_global_place
+save_database $to

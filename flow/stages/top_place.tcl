@@ -8,6 +8,7 @@ source flow/lib/power.tcl
 source flow/lib/report.tcl
 source flow/lib/fanout_tree.tcl
 source flow/dcr_top/constrained.tcl
+source flow/lib/spares.tcl
 
 load_database 4_global_place
 
@@ -47,6 +48,11 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies
+
+# The listed registers of the spare cells' 40 um bound are held where
+# legalization put them (specification, section 7.2)
+source flow/dcr_top/spares.tcl
+spare_hold_registers [ord::get_db_block] $spare_registers
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -76,6 +76,8 @@ set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential]} continue
+    # Spare flip-flops stay off the chains, tied off (specification, 7.4)
+    if {[string match spare* [$inst getName]]} continue
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm D] eq "NULL"} {
         if {[$master findMTerm GCLK] eq "NULL"} {
             lappend plain [$inst getName]
