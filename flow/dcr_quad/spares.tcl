@@ -95,7 +95,7 @@ set spare_registers {
 # so the satellites' margin only covers a register resized in place.
 # Satellites take centres on a grid of this pitch in um on every second
 # row, full islands on a coarser one (pitch, every n-th row).
-set spare_margin           1.5
+set spare_margin           3.0
 set spare_satellite_margin 1.0
 set spare_grid_pitch       10.08
 set spare_grid_rows        2
@@ -142,6 +142,10 @@ set spare_move_islands 1
 # Routed utilization estimate: the netlist's cell area before global
 # placement times its growth to the routed and repaired database, plus
 # the spare area, at most the limit (run r43: 304,884.5 um2 at the power
-# stage, 378,326.0 um2 routed and repaired)
+# stage, 378,326.0 um2 routed and repaired). The 52.95% aimed at leaves no
+# room for the 23 full islands that cover the rows and the 13 to 15
+# satellites that the listed registers need (52.96% to 52.99% in stage
+# trials before run r44), so the limit is the window's own 53.0%, which
+# the outline check holds on the routed quad.
 set spare_growth          1.241
-set spare_estimate_limit  0.5295
+set spare_estimate_limit  0.5300

@@ -253,6 +253,11 @@ puts [format "Spares: sites free %d, held cells %d, padding %d, reserved %d" \
     [dict get $sites .] [dict get $sites X] [dict get $sites p] [dict get $sites r]]
 
 set cell_margin     [ord::microns_to_dbu $spare_margin]
+
+# A cell centre lies within half the check grid's pitch of a check point
+# in its row, so the check points must stay that much, and half a micron
+# more, inside the cell bound
+set check_reach [expr {[ord::microns_to_dbu $spare_cell_reach] - [ord::microns_to_dbu [expr {[lindex $spare_check_grid 0] / 2.0 + 0.5}]]}]
 set register_margin [ord::microns_to_dbu $spare_satellite_margin]
 set register_reach  [ord::microns_to_dbu $spare_register_reach]
 set cell_reach      [ord::microns_to_dbu $spare_cell_reach]
@@ -704,10 +709,10 @@ if {$phase eq "islands"} {
 
     # An island's cells land a little off its aim. A row point left beyond
     # the bound less the margin moves the nearest island's aim towards it
-    # by the excess, and that island is built again, up to sixteen times. The points are
+    # by the excess, and that island is built again, up to 32 times. The points are
     # sampled more finely here than for the cover.
-    set aim_reach [expr {$cell_reach - $cell_margin}]
-    for {set round 0} {$round < 16} {incr round} {
+    set aim_reach $check_reach
+    for {set round 0} {$round < 32} {incr round} {
         set open [uncovered_points $check_points $aim_reach]
         if {![llength $open]} break
         lassign [lindex $open 0] px py island distance
@@ -727,7 +732,7 @@ if {$phase eq "islands"} {
     set held [lsearch -all -inline -not [lmap inst $registers {expr {[$inst isFixed] ? $inst : ""}}] {}]
     puts "Spares: [llength $held] listed registers held by the floorplan"
     if {$spare_move_islands} {
-        move_islands $held $check_points $aim_reach [expr {$register_reach - $register_margin}]
+        move_islands $held $check_points $check_reach [expr {$register_reach - $register_margin}]
     }
     set left [place_satellites $held]
 } else {
@@ -759,7 +764,7 @@ if {$phase eq "islands"} {
     set points [row_points {*}$spare_cover_grid]
     set check_points [row_points {*}$spare_check_grid]
     if {$spare_move_islands} {
-        move_islands $registers $check_points [expr {$cell_reach - $cell_margin}] [expr {$register_reach - $register_margin}]
+        move_islands $registers $check_points $check_reach [expr {$register_reach - $register_margin}]
     }
     set left [place_satellites $registers]
 }
@@ -834,13 +839,14 @@ if {[info exists check_points]} {
             }
         }
         set worst_point [expr {max($worst_point, $nearest)}]
-        if {$nearest > $cell_reach} {
+        if {$nearest > $check_reach} {
             incr far
         }
     }
-    puts [format "Spares: row points at most %.2f um from a full island's centre" [um [expr {round($worst_point)}]]]
+    puts [format "Spares: check points at most %.2f um from a full island's centre, at most %.2f um allowed" \
+        [um [expr {round($worst_point)}]] [um $check_reach]]
     if {$far} {
-        lappend misses "$far row points beyond [um $cell_reach] um of every full island's centre"
+        lappend misses "$far check points beyond [um $check_reach] um of every full island's centre"
     }
 }
 
