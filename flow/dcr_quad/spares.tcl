@@ -95,7 +95,7 @@ set spare_registers {
 # so the satellites' margin only covers a register resized in place.
 # Satellites take centres on a grid of this pitch in um on every second
 # row, full islands on a coarser one (pitch, every n-th row).
-set spare_margin           3.0
+set spare_margin           2.0
 set spare_satellite_margin 1.0
 set spare_grid_pitch       10.08
 set spare_grid_rows        2
@@ -132,7 +132,7 @@ set spare_reset_roots $reset_tree_ports
 # pitch, every n-th row), at most this many islands, and are checked and
 # moved again against the finer check grid
 set spare_cover_grid   {10.08 2}
-set spare_check_grid   {5.04 1}
+set spare_check_grid   {2.52 1}
 set spare_islands_max  24
 
 # Full islands move onto the listed registers' clusters after the first

@@ -648,6 +648,83 @@ proc uncovered_points {points reach} {
     return [lsort -real -decreasing -index 3 $open]
 }
 
+# Moves one of the three islands nearest an open point to the aim, on a
+# grid of about a row and two sites around its own, whose trial centre
+# leaves the fewest check points within 200 um of it open, if that closes
+# the point and leaves fewer open than before. Returns 1 on a move.
+proc repair_cover {px py points reach} {
+    set centres [spare_island_centres [spare_full_islands [spare_islands $::block]]]
+    set order [lsort -real -index 1 [lmap {island centre} $centres {
+        list $island [expr {hypot($px - [lindex $centre 0], $py - [lindex $centre 1])}]
+    }]]
+    set near_reach [ord::microns_to_dbu 200]
+    set step_x [expr {2 * $::site_width}]
+    set step_y $::spare_row_height
+    foreach entry [lrange $order 0 2] {
+        set island [lindex $entry 0]
+        lassign [dict get $centres $island] cx cy
+        lassign [dict get $::aims spare_$island] ax ay
+
+        # Distance from each nearby point to the other islands
+        set nearby {}
+        foreach point $points {
+            lassign $point qx qy
+            if {abs($qx - $cx) > $near_reach || abs($qy - $cy) > $near_reach} continue
+            set other ""
+            dict for {name centre} $centres {
+                if {$name eq $island} continue
+                set distance [expr {hypot($qx - [lindex $centre 0], $qy - [lindex $centre 1])}]
+                if {$other eq "" || $distance < $other} {
+                    set other $distance
+                }
+            }
+            lappend nearby [list $qx $qy $other]
+        }
+
+        set now_open 0
+        foreach point $nearby {
+            lassign $point qx qy other
+            if {$other > $reach && hypot($qx - $cx, $qy - $cy) > $reach} {
+                incr now_open
+            }
+        }
+
+        destroy_island spare_$island
+        spare_site_map $::block $::reserved {} 1
+        set best ""
+        set best_open $now_open
+        for {set dx -4} {$dx <= 4} {incr dx} {
+            for {set dy -2} {$dy <= 2} {incr dy} {
+                set aim [list [expr {$ax + $dx * $step_x}] [expr {$ay + $dy * $step_y}]]
+                lassign [trial_island i {*}$aim] sites mean_x mean_y
+                if {hypot($px - $mean_x, $py - $mean_y) > $reach} continue
+                set left 0
+                foreach point $nearby {
+                    lassign $point qx qy other
+                    if {$other > $reach && hypot($qx - $mean_x, $qy - $mean_y) > $reach} {
+                        incr left
+                    }
+                }
+                if {$left < $best_open} {
+                    set best $aim
+                    set best_open $left
+                }
+            }
+        }
+        if {$best eq ""} {
+            set best [list $ax $ay]
+        }
+        build_island i spare_$island {*}$best
+        dict set ::aims spare_$island $best
+        if {$best_open < $now_open} {
+            puts [format "Spares: island %s built again %.2f um from its aim, %d check points near it left open" \
+                $island [um [expr {round(hypot([lindex $best 0] - $ax, [lindex $best 1] - $ay))}]] $best_open]
+            return 1
+        }
+    }
+    return 0
+}
+
 # Takes an island's cells and tie nets out of the database
 proc destroy_island {prefix} {
     foreach net [$::block getNets] {
@@ -682,6 +759,17 @@ set centre_offset 0
 set misses {}
 
 if {$phase eq "islands"} {
+    # The listed registers that the floorplan holds keep a second free site
+    # on their right, where a register sized up in place grows
+    set held [lsearch -all -inline -not [lmap inst $registers {expr {[$inst isFixed] ? $inst : ""}}] {}]
+    foreach inst $held {
+        set box [$inst getBBox]
+        foreach index [spare_row_range [$box yMin] [$box yMax]] {
+            set site [lindex [dict get $spare_rows $index] 3]
+            spare_mark $index [expr {[$box xMax] + $site}] [expr {[$box xMax] + 2 * $site}] p {.}
+        }
+    }
+
     # Full islands cover every site of the standard-cell rows within the
     # straight-line bound less the margin, so that wherever placement puts
     # a cell an island's centre lies within reach. The cover is run plain
@@ -707,29 +795,42 @@ if {$phase eq "islands"} {
         incr number
     }
 
-    # An island's cells land a little off its aim. A row point left beyond
-    # the bound less the margin moves the nearest island's aim towards it
-    # by the excess, and that island is built again, up to 32 times. The points are
-    # sampled more finely here than for the cover.
-    set aim_reach $check_reach
-    for {set round 0} {$round < 32} {incr round} {
-        set open [uncovered_points $check_points $aim_reach]
+    # An island's cells land a little off its aim. For a check point left
+    # beyond the check reach, the islands nearest it try aims on a small
+    # grid around their own, each judged by its trial centre, and the aim
+    # that leaves fewest check points open near the island is built. Where
+    # no aim closes the point, a new island goes to the candidate that
+    # reaches the most points still open.
+    for {set round 0} {$round < 48} {incr round} {
+        set open [uncovered_points $check_points $check_reach]
         if {![llength $open]} break
-        lassign [lindex $open 0] px py island distance
-        lassign [dict get [spare_island_centres [dict create $island [dict get [spare_islands $block] $island]]] $island] cx cy
-        lassign [dict get $aims spare_$island] ax ay
-        set step [expr {($distance - $aim_reach + [ord::microns_to_dbu 1.0]) / $distance}]
-        set aim [list [expr {round($ax + ($px - $cx) * $step)}] [expr {round($ay + ($py - $cy) * $step)}]]
-        destroy_island spare_$island
-        spare_site_map $block $reserved {} 1
-        build_island i spare_$island {*}$aim
-        dict set aims spare_$island $aim
-        puts [format "Spares: island %s built again towards a row point %.2f um from its centre" \
-            $island [um [expr {round($distance)}]]]
+        lassign [lindex $open 0] px py
+        if {![repair_cover $px $py $check_points $check_reach]} {
+            set best ""
+            set best_count 0
+            foreach candidate $candidates {
+                lassign $candidate cx cy
+                set count 0
+                foreach point $open {
+                    lassign $point ox oy
+                    if {hypot($ox - $cx, $oy - $cy) <= $check_reach - $cell_margin} {
+                        incr count
+                    }
+                }
+                if {$count > $best_count} {
+                    set best $candidate
+                    set best_count $count
+                }
+            }
+            if {$best eq ""} break
+            set prefix [format spare_i%02d [next_number i]]
+            build_island i $prefix {*}$best
+            dict set aims $prefix $best
+            puts [format "Spares: island %s added for %d check points left open" [string range $prefix 6 end] $best_count]
+        }
     }
 
     # Satellites beside the listed registers that the floorplan holds
-    set held [lsearch -all -inline -not [lmap inst $registers {expr {[$inst isFixed] ? $inst : ""}}] {}]
     puts "Spares: [llength $held] listed registers held by the floorplan"
     if {$spare_move_islands} {
         move_islands $held $check_points $check_reach [expr {$register_reach - $register_margin}]
@@ -737,7 +838,9 @@ if {$phase eq "islands"} {
     set left [place_satellites $held]
 } else {
     # The listed registers first take the nearest legal sites to their
-    # global-placement positions, with the padding of section 5.3, and are
+    # global-placement positions, with the padding of section 5.3 and one
+    # more free site on the right, where a register sized up in place
+    # grows, and are
     # LOCKED there, like the spares, so that the second placement and the
     # place stage's legalization leave them where the satellites are
     # chosen for them
@@ -749,13 +852,14 @@ if {$phase eq "islands"} {
         lassign [spare_centre $inst] x y
         set width [expr {[$master getWidth] / $site_width}]
         set padded [spare_padded $master]
-        set found [spare_find_site $x $y $width $padded $limit {}]
+        set found [spare_find_site $x $y [expr {$width + 1}] $padded $limit {}]
         if {![llength $found]} {
             error "no legal site for the listed register [$inst getName]"
         }
         lassign $found distance index start
         spare_place $inst $index $start
         spare_claim $index $start $width $padded
+        spare_claim $index [expr {$start + $width + 1}] 1 0 p
         $inst setPlacementStatus LOCKED
         set moved [expr {max($moved, $distance)}]
         incr held
@@ -822,6 +926,9 @@ dict for {island insts} $full {
     }
 }
 puts [format "Spares: island spread at most %.2f um, centres at most %.2f um from their cover points" [um $spread] [um $centre_offset]]
+if {[dict size $full] > $spare_islands_max} {
+    lappend misses "[dict size $full] full islands, at most $spare_islands_max"
+}
 
 # The finely sampled row points judged against the islands' actual centres
 if {[info exists check_points]} {
