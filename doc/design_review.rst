@@ -37,8 +37,13 @@ quad of run r40, and found DR-64 to DR-72. The trials of the spare-cell
 stage in run r41 found DR-73 and DR-74, its trials before run r42
 DR-75 to DR-78, and run r42's top DR-79. The plan of release 1.5, which
 places the spare cells with the design, was read by a reviewer new to
-it, which found DR-80 to DR-83. The directed test of the gap limit found
-DR-38 and DR-39 as well. The table below keeps each
+it, which found DR-80 to DR-83. A second reviewer new to release 1.5's
+section 7 and its routed-trial plan worked six cases through them (the
+clock interface after one routed trial, the quad's utilization, a listed
+register at the edge of its satellite's reach, the window flags beside a
+satellite, hold at fast into a spare flip-flop on a gated leaf, and the tie
+nets of strip A's islands) and found DR-84 to DR-87. The directed test of
+the gap limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
 testbench (``+test=NAME``) unless stated otherwise.
@@ -423,4 +428,53 @@ DR-83  medium    spare cells fixed among the close loop      full islands and th
                  placement, with the placement refined       from a first global placement, and global
                  around them, left the loop at -1.715 ns at  placement then runs again with every spare
                  global route (run r26)                      fixed (specification 7.2)
+DR-84  high      the values are set from one routed trial    the release is a second routed run with run   run r44 and the confirming run (flat timing,
+                 and the release build is the first run      r44's values that passes flat timing and the  the top's goals)
+                 with them. The top's latest register moves  top's goals, since the flow rebuilds a
+                 with its mean (0.373 ns past it in run      database exactly (runs r42 and r43), and a
+                 r43), so the goals (3.154 to 3.174 ns) and  third run is planned for a miss.
+                 the insertion window (3.527 to 3.540 ns)    Specification 7 states whether release 1.3's
+                 leave the mean 13 ps. The balance's finest  0.01 ns windows (``signoff/dcr_top.toml``,
+                 step is about 0.06 ns (0.019 ns short in    ``flow/dcr_top/clock_interface.tcl``) still
+                 run r38), a floor cell lifts a leaf 0.10    hold, and if they do, ``clk_reg`` gets a
+                 or 0.23 ns against 0.013 ns of skew         balance.
+                 margin, and the ``clk_reg`` mean has no
+                 control (0.989 to 1.025 ns in runs r33 to
+                 r43, goal 1.004 to 1.024 ns).
+DR-85  high      the quad's spare area leaves nothing for    the budget is derived from release 1.5's own  estimate lines of ``3_spares`` and
+                 an error in its growth. Stage trials on     routed quad (growth, islands at the check     ``4_spares`` against the outline check's
+                 one netlist estimated 52.94% and 52.97%     reach, satellites) and held 0.13 points       routed utilization, rerun of run r44
+                 (22 islands, 13 and 15 satellites) against  under 53.0%, with the make-up cut to fit,
+                 52.95%, and the limit was then raised to    for example by the full island's multiplexer
+                 the window's own 53.0%, where 24 islands    and x8 buffer (960 um2 over 23 islands).
+                 leave room for 12 satellites. Run r44       Specification 7.2, which still reads 52.95%
+                 stopped at its island step (23 islands, 7   and 1.5 um, gives the budget.
+                 check points beyond 146.98 um). The growth
+                 of 1.241 is run r43's alone, and run r35's
+                 1.238 differs by 915 um2 (0.13 points).
+DR-86  medium    spare cells fixed among the close loop can  the place stage reports the close loop's      run r44 (``5_place`` report and trace),
+                 cost more than the 0.106 ns that run r43    endpoints against release 1.4's placement     sign-off's quad setup against +0.024 ns
+                 kept above the floor (+0.130 ns, window     (flags +1.439 ns, room +0.961 ns). Run r44
+                 flags +0.163 ns, floor +0.024 ns). Two      traces a loss of more than 0.1 ns against
+                 nets of the flags' path that detour round   the netlist placed without satellites, and
+                 a 20 um satellite unit, there and back,     if they cause it, full islands moved onto
+                 cost 0.13 to 0.16 ns on x1 drivers. A       the flags serve the 40 um bound (the trials
+                 stage trial (21 islands, 15 satellites)     moved one).
+                 read the flags' worst slack at placement
+                 +0.787 ns against +1.439 ns in release 1.4
+                 on the same netlist, and release 1.4 lost
+                 1.276 ns on that path from placement to
+                 sign-off.
+DR-87  low       FIRM stops moves but not sizing, which      the spare step leaves a second free site      the rule check's padding item on both final
+                 only do-not-touch stops. Run r43's scan     between a listed register and a spare unit    databases
+                 stage sized                                 on its right, room for drive 2.
+                 ``u_registers.held_start_time[19]_reg`` to
+                 ``sg13g2_sdfrbpq_2``, one site wider. Held
+                 in place, a register so sized grows into
+                 its padding, and in the stage trials 2
+                 listed registers of the top and 4 of the
+                 quad stand one site from a LOCKED spare
+                 cell on their right, where no legalization
+                 can restore it. The centre moves 0.24 um,
+                 inside the satellite margins.
 =====  ========  ==========================================  ============================================  ============================================

@@ -1062,10 +1062,12 @@ setting                   quad                top                 use
 ========================  ==================  ==================  ==========================================
 spare_cell_reach          150 um              150 um              the straight-line bound
 spare_register_reach      40 um               40 um               the Manhattan bound
-spare_margin              1.5 um              6.0 um              taken off 150 um by the islands' cover
+spare_margin              2.0 um              6.0 um              taken off 150 um by the islands' cover
 spare_satellite_margin    1.0 um              6.0 um              taken off 40 um by the satellites
 spare_cover_grid          10.08 um, every     10.08 um, every     row points that the islands cover
                           second row          second row
+spare_check_grid          2.52 um, every      5.04 um, every      row points that the built islands are
+                          row                 row                 checked and repaired against
 spare_cell_grid           20.16 um, every     20.16 um, every     candidate centres of full islands
                           fourth row          fourth row
 spare_grid_pitch, _rows   10.08 um, every     10.08 um, every     candidate centres of satellites
@@ -1073,7 +1075,7 @@ spare_grid_pitch, _rows   10.08 um, every     10.08 um, every     candidate cent
 spare_islands_max         24                  64                  full islands at most
 spare_move_islands        yes                 no                  full islands moved onto listed registers
 spare_growth              1.241               none                netlist area to routed area
-spare_estimate_limit      52.95%              none                routed utilization estimate at most
+spare_estimate_limit      53.0%               none                routed utilization estimate at most
 ========================  ==================  ==================  ==========================================
 
 A spare cell stands only on sites that no fixed cell or spare cell
@@ -1101,12 +1103,18 @@ that no candidate reaches and on more islands than the level allows.
 
 An island's units take free sites near its centre, widest first, each
 aimed at the point that brings the mean of the island's cells back to
-the centre, so the cells land a little off it. After the islands are
-built, each row point is measured again to their actual centres. A point
-beyond the bound less the margin moves the aim of the nearest island
-towards it by the excess, and that island is built again, up to eight
-times. The step fails if a row point then lies beyond 150 um of every
-full island's centre.
+the centre, so the cells land up to about 2.3 um off it. The built
+islands are therefore checked against the finer check grid, every row,
+whose points must lie within 150 um less half the grid's pitch and
+0.5 um of an island's actual centre (148.24 um at the quad), since a
+cell's centre lies within half the pitch of a check point in its row.
+For a point left beyond, the three islands nearest it in turn try aims
+on a grid of two sites and one row around their own, each judged by its
+trial centre, and the aim that closes the point and leaves the fewest
+check points open within 200 um is built. Where no island's move closes
+the point, a new island goes to the candidate that reaches the most
+points still open. The step fails if a check point is still open after
+48 rounds, or on more islands than the level allows.
 
 Satellites cover the 40 um bound where the full islands do not, and are
 chosen against the positions that the listed registers keep. In the
@@ -1115,16 +1123,17 @@ holds, the quad's close registers (section 2.4). A first global
 placement then places the design around the fixed spare cells. In the
 second phase every other listed register takes the nearest legal site to
 its global-placement position, with the padding of section 5.3, and is
-LOCKED there like the spare cells.
+LOCKED there like the spare cells. Each listed register keeps a second
+free site on its right, in both phases, because a register sized up in
+place by repair grows to the right into its padding.
 
 In each phase the quad first moves full islands onto the listed
 registers (``spare_move_islands``), so that they serve both bounds and
 fewer satellites are needed. Each round takes the candidate centre near
 a register that lacks a fix kind at which an island brings the most such
 registers within reach, at least two. It moves there a full island whose
-row points, those that no other island covers, all lie within the 150 um
-bound less the margin and a further 3 um of it. Each island moves at
-most once.
+check points, those that no other island covers, all lie within the
+check reach less a further 3 um of it. Each island moves at most once.
 
 Satellites then serve the listed registers that the spare cells so far
 leave beyond the 40 um bound less the satellite margin. Each round tries
@@ -1174,15 +1183,20 @@ area is fixed before placement, while the design's cells grow afterwards
 by buffering, the clock trees, hold repair and the timing ECO. The step
 therefore estimates the routed utilization as the netlist's
 standard-cell area at the power stage times 1.241, plus the spare area,
-and fails above 52.95%. The factor is the growth from the power stage to
+and fails above 53.0%. The factor is the growth from the power stage to
 the routed and repaired database in run r43 (304,884.5 um2 to 378,326.0
 um2). The island phase stores the netlist area in the database and the
 satellite phase reads it back, because the buffering of global
 placement's timing-driven rounds varies from run to run. On the quad's
 core less macros and halos, about 725,900 um2, the limit leaves about
-6,000 um2 for spare cells. The largest number of full islands, 24, takes
-5,182 um2 and leaves room for about eight satellites. The top has no
-utilization window, and its step makes no estimate.
+6,360 um2 for spare cells. The 52.95% that the plan aimed at (DR-81)
+leaves about 6,000 um2, less than the 22 to 23 full islands that cover
+the rows (4,750 to 4,966 um2) and the 13 to 17 satellites that the
+listed registers needed in stage trials (1,179 to 1,542 um2), so the
+step's limit is the window's own. The estimate then carries no margin
+for an error in the growth factor (DR-85), and the outline check judges
+the routed quad. The top has no utilization window, and its step makes
+no estimate.
 
 ``scripts/check_spares.tcl`` judges the island contents, the tie-off,
 both bounds, the reserved areas and the fixed state (LOCKED and

@@ -263,41 +263,6 @@ proc spare_fix_bound {registers points reach} {
 # Reserved areas
 # ----------------------------------------------------------------------------
 
-# Cells of the clock trunks: the buffers from each macro's input back to a
-# port, on clock nets
-proc spare_trunk_cells {block} {
-    set cells {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set path {}
-            set net [$iterm getNet]
-            for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-                if {[llength [$net getBTerms]]} {
-                    lappend cells {*}$path
-                    break
-                }
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} break
-                set driver_inst [$driver getInst]
-                set input [$driver_inst findITerm A]
-                if {$input eq "NULL" || ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
-                lappend path $driver_inst
-                set net [$input getNet]
-            }
-        }
-    }
-    set clock_cells {}
-    foreach inst [lsort -unique $cells] {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
-            lappend clock_cells $inst
-        }
-    }
-    return $clock_cells
-}
-
 # Boxes that no spare may overlap, as {kind x0 y0 x1 y1} in dbu: full
 # placement blockages, macro halos and the trunk rows: trunk_rows lists
 # rows north of the macros by index from the south (0 the first row
@@ -353,59 +318,12 @@ proc spare_reserved_boxes {block halo trunk_rows} {
 }
 
 # ----------------------------------------------------------------------------
-# Wiring of routed nets
-# ----------------------------------------------------------------------------
-
-# Wires and via pads on the named layers of every routed signal and clock
-# net, supply rails and other special wiring left out, as
-# {layer x0 y0 x1 y1}
-proc spare_wire_shapes {block layer_names} {
-    set layers {}
-    foreach name $layer_names {
-        dict set layers [[ord::get_db_tech] findLayer $name] $name
-    }
-    set shapes {}
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set step  [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $step]} {
-                set shape [$step cget -shape]
-                if {![$shape isVia]} {
-                    set layer [$shape getTechLayer]
-                    if {[dict exists $layers $layer]} {
-                        lappend shapes [list [dict get $layers $layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                    }
-                    continue
-                }
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getBlockVia]
-                }
-                lassign [$shape getViaXY] x y
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {![dict exists $layers $layer]} continue
-                    lappend shapes [list [dict get $layers $layer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-                }
-            }
-        }
-    }
-    return $shapes
-}
-
-# ----------------------------------------------------------------------------
 # Site map
 # ----------------------------------------------------------------------------
 
-# Each row is a string with one character a site: . free, X a cell,
-# p padding of a padded cell, r reserved, m under wiring of a routed net.
+# Each row is a string with one character a site: . free, X a held cell
+# or a spare, p padding, r reserved. Cells that placement may still move
+# take no sites.
 # spare_rows holds {x0 y0 y1 site count orient} for each row index, and
 # every row lies on one grid of row heights.
 proc spare_row_range {y0 y1} {
@@ -438,7 +356,7 @@ proc spare_mark {index x0 x1 char {only ""}} {
     }
 }
 
-proc spare_site_map {block reserved wiring {held_only 0}} {
+proc spare_site_map {block reserved} {
     set ::spare_rows {}
     set rows_at {}
     array unset ::spare_text
@@ -463,21 +381,10 @@ proc spare_site_map {block reserved wiring {held_only 0}} {
         }
     }
 
-    # A shape blocks the sites within its layer's spacing of it
-    foreach shape $wiring {
-        lassign $shape layer x0 y0 x1 y1
-        set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
-        foreach index [spare_row_range $y0 $y1] {
-            spare_mark $index [expr {$x0 - $spacing}] [expr {$x1 + $spacing}] m {. r}
-        }
-    }
-
-    # With held_only set, as between global placements, cells that the
-    # placer may still move take no sites: only fixed cells and spares do
     set padded {}
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
-        if {$held_only && ![$inst isFixed] && ![spare_is_spare $inst]} continue
+        if {![$inst isFixed] && ![spare_is_spare $inst]} continue
         set box [$inst getBBox]
         set indices [spare_row_range [$box yMin] [$box yMax]]
         foreach index $indices {
@@ -491,8 +398,8 @@ proc spare_site_map {block reserved wiring {held_only 0}} {
         lassign $entry indices x0 x1
         foreach index $indices {
             set site [lindex [dict get $::spare_rows $index] 3]
-            spare_mark $index [expr {$x0 - $site}] $x0 p {. r m}
-            spare_mark $index $x1 [expr {$x1 + $site}] p {. r m}
+            spare_mark $index [expr {$x0 - $site}] $x0 p {. r}
+            spare_mark $index $x1 [expr {$x1 + $site}] p {. r}
         }
     }
 }
@@ -502,7 +409,7 @@ proc spare_site_counts {} {
     set counts {}
     foreach index [array names ::spare_text] {
         set text $::spare_text($index)
-        foreach char {. X p r m} {
+        foreach char {. X p r} {
             dict incr counts $char [expr {[string length $text] - [string length [string map [list $char ""] $text]]}]
         }
     }
@@ -523,170 +430,14 @@ proc spare_free_near {x y reach} {
 }
 
 # ----------------------------------------------------------------------------
-# Pin access
+# Legal sites
 # ----------------------------------------------------------------------------
-
-# Metal2 tracks lie on the site boundaries. A row's track string has one
-# character a track: o where a routed Metal2 wire or via pad of another net
-# comes within spacing of the track anywhere in the row, . elsewhere.
-# spare_open holds the tracks that are free in a neighbouring row as well.
-proc spare_track_map {block} {
-    array unset ::spare_track
-    dict for {index row} $::spare_rows {
-        set ::spare_track($index) [string repeat . [expr {[lindex $row 4] + 1}]]
-    }
-    set layer [[ord::get_db_tech] findLayer Metal2]
-    set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
-    set count 0
-    foreach shape [spare_wire_shapes $block Metal2] {
-        lassign $shape name x0 y0 x1 y1
-        foreach index [spare_row_range $y0 $y1] {
-            lassign [dict get $::spare_rows $index] row_x row_y row_top site
-            set first [expr {max(0, int(ceil(double($x0 - $reach - $row_x) / $site)))}]
-            set last  [expr {min([string length $::spare_track($index)] - 1, ($x1 + $reach - $row_x) / $site)}]
-            for {set track $first} {$track <= $last} {incr track} {
-                if {$row_x + $track * $site > $x0 - $reach && $row_x + $track * $site < $x1 + $reach} {
-                    set ::spare_track($index) [string replace $::spare_track($index) $track $track o]
-                }
-            }
-        }
-        incr count
-    }
-
-    # A track stays open only where it is free in a row next to the cell's
-    # too, so that a tie net can leave the pin along Metal2 before it turns
-    array unset ::spare_open
-    dict for {index row} $::spare_rows {
-        lassign $row row_x row_y row_top site
-        set open $::spare_track($index)
-        set beside {}
-        foreach neighbour [concat [spare_row_range [expr {$row_y - 1}] $row_y] [spare_row_range $row_top [expr {$row_top + 1}]]] {
-            if {$neighbour == $index} continue
-            lassign [dict get $::spare_rows $neighbour] other_x
-            set shift [expr {($row_x - $other_x) / $site}]
-            lappend beside $neighbour $shift
-        }
-        set text ""
-        for {set track 0} {$track < [string length $open]} {incr track} {
-            set char [string index $open $track]
-            if {$char eq "."} {
-                set char o
-                foreach {neighbour shift} $beside {
-                    if {[string index $::spare_track($neighbour) [expr {$track + $shift}]] eq "."} {
-                        set char .
-                        break
-                    }
-                }
-            }
-            append text $char
-        }
-        set ::spare_open($index) $text
-    }
-    return $count
-}
-
-# Metal3 tracks run along the rows. spare_across($index) lists for each
-# Metal3 track within a row a string with one character a site: o where
-# a routed Metal3 wire or via pad of another net comes within spacing.
-proc spare_across_map {block} {
-    array unset ::spare_across
-    set layer [[ord::get_db_tech] findLayer Metal3]
-    set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
-    set grid [[$block findTrackGrid $layer] getGridY]
-    set origin [lindex $grid 0]
-    set pitch [expr {[lindex $grid 1] - $origin}]
-    dict for {index row} $::spare_rows {
-        lassign $row row_x row_y row_top site count
-        set lines {}
-        set first [expr {$origin + (($row_y - $origin + $pitch - 1) / $pitch) * $pitch}]
-        for {set y $first} {$y < $row_top} {incr y $pitch} {
-            lappend lines $y [string repeat . $count]
-        }
-        set ::spare_across($index) $lines
-    }
-    set count 0
-    foreach shape [spare_wire_shapes $block Metal3] {
-        lassign $shape name x0 y0 x1 y1
-        foreach index [spare_row_range [expr {$y0 - $reach}] [expr {$y1 + $reach}]] {
-            lassign [dict get $::spare_rows $index] row_x row_y row_top site sites
-            set first [expr {max(0, ($x0 - $reach - $row_x) / $site)}]
-            set last  [expr {min($sites - 1, ($x1 + $reach - $row_x) / $site)}]
-            if {$first > $last} continue
-            set lines {}
-            foreach {y text} $::spare_across($index) {
-                if {$y > $y0 - $reach && $y < $y1 + $reach} {
-                    set text [string replace $text $first $last [string repeat o [expr {$last - $first + 1}]]]
-                }
-                lappend lines $y $text
-            }
-            set ::spare_across($index) $lines
-        }
-        incr count
-    }
-    return $count
-}
-
-# A Metal3 track of the row is free over sites first to last
-proc spare_across_free {index first last} {
-    foreach {y text} $::spare_across($index) {
-        if {[string first o [string range $text $first $last]] < 0} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# Tracks over each named pin's Metal1, as offsets from the cell's first
-# site boundary
-proc spare_pin_tracks {master pins site} {
-    set tracks {}
-    foreach name $pins {
-        set offsets {}
-        foreach mpin [[$master findMTerm $name] getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal1"} continue
-                for {set track 0} {$track * $site <= [$master getWidth]} {incr track} {
-                    if {$track * $site >= [$box xMin] && $track * $site <= [$box xMax]} {
-                        lappend offsets $track
-                    }
-                }
-            }
-        }
-        lappend tracks [lsort -integer -unique $offsets]
-    }
-    return $tracks
-}
-
-# Every pin has a free track over it with the cell at start
-proc spare_pins_free {index start pins} {
-    foreach offsets $pins {
-        set free 0
-        foreach offset $offsets {
-            if {[string index $::spare_open($index) [expr {$start + $offset}]] eq "."} {
-                set free 1
-                break
-            }
-        }
-        if {!$free} {
-            return 0
-        }
-    }
-    return 1
-}
 
 # Nearest legal position of a cell of width sites to a point, as
 # {distance index site}, or {} when none lies within limit (dbu). A padded
-# cell needs a free site on each side as well, each of the pins (track
-# offsets from spare_pin_tracks) a free Metal2 track over it, and the
-# pins together one free Metal3 track along the row across them. With no
-# pins given, free sites alone are sought.
-proc spare_find_site {x y width padded limit pins} {
+# cell needs a free site on each side as well.
+proc spare_find_site {x y width padded limit} {
     set reach [ord::microns_to_dbu 40]
-    set offsets [concat {*}$pins]
-    if {[llength $offsets]} {
-        set span_low  [expr {max(0, [tcl::mathfunc::min {*}$offsets] - 1)}]
-        set span_high [expr {min($width - 1, [tcl::mathfunc::max {*}$offsets])}]
-    }
     while 1 {
         set best {}
         foreach index [spare_row_range [expr {$y - $reach}] [expr {$y + $reach}]] {
@@ -707,27 +458,10 @@ proc spare_find_site {x y width padded limit pins} {
                 set low  [expr {$a + $offset}]
                 set high [expr {$b - $offset - $width + 1}]
                 set start [expr {min(max($wanted, $low), $high)}]
-                # Nearest start with every pin on a free track, searched
-                # outwards from the wanted one
-                set found ""
-                for {set step 0} {$step <= $high - $low} {incr step} {
-                    foreach candidate [list [expr {$start - $step}] [expr {$start + $step}]] {
-                        if {$candidate < $low || $candidate > $high} continue
-                        if {![llength $offsets]
-                            || ([spare_pins_free $index [expr {$first + $candidate}] $pins]
-                                && [spare_across_free $index [expr {$first + $candidate + $span_low}] \
-                                        [expr {$first + $candidate + $span_high}]])} {
-                            set found $candidate
-                            break
-                        }
-                    }
-                    if {$found ne ""} break
-                }
-                if {$found eq ""} continue
-                set centre [expr {$row_x + ($first + $found) * $site + $width * $site / 2}]
+                set centre [expr {$row_x + ($first + $start) * $site + $width * $site / 2}]
                 set distance [expr {abs($centre - $x) + $dy}]
                 if {![llength $best] || $distance < [lindex $best 0]} {
-                    set best [list $distance $index [expr {$first + $found}]]
+                    set best [list $distance $index [expr {$first + $start}]]
                 }
             }
         }

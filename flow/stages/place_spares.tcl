@@ -247,11 +247,20 @@ proc utilization_estimate {} {
 # blockages and, at the top, the clock trunk rows. Cells that global
 # placement may still move take none.
 set reserved [spare_reserved_boxes $block $spare_halo $spare_trunk_rows]
-spare_site_map $block $reserved {} 1
-set sites [spare_site_counts]
-puts [format "Spares: sites free %d, held cells %d, padding %d, reserved %d" \
-    [dict get $sites .] [dict get $sites X] [dict get $sites p] [dict get $sites r]]
 
+# The site map, with a second free site kept on the right of every held
+# listed register, where a register sized up in place grows
+proc site_map {} {
+    spare_site_map $::block $::reserved
+    foreach inst $::registers {
+        if {![$inst isFixed]} continue
+        set box [$inst getBBox]
+        foreach index [spare_row_range [$box yMin] [$box yMax]] {
+            set site [lindex [dict get $::spare_rows $index] 3]
+            spare_mark $index [expr {[$box xMax] + $site}] [expr {[$box xMax] + 2 * $site}] p {.}
+        }
+    }
+}
 set cell_margin     [ord::microns_to_dbu $spare_margin]
 
 # A cell centre lies within half the check grid's pitch of a check point
@@ -344,7 +353,7 @@ proc plan_island {kind x y} {
         set left [expr {$total - $placed}]
         set aim_x [expr {min(max(($total * $x - $sum_x) / $left, $x - $pull), $x + $pull)}]
         set aim_y [expr {min(max(($total * $y - $sum_y) / $left, $y - $pull), $y + $pull)}]
-        set found [spare_find_site $aim_x $aim_y $width 1 $::limit {}]
+        set found [spare_find_site $aim_x $aim_y $width 1 $::limit]
         if {![llength $found]} {
             error "no free sites for a spare unit near ([um $x], [um $y]) um"
         }
@@ -429,6 +438,11 @@ dict for {pattern insts} [spare_pattern_registers $block $spare_registers] {
     lappend registers {*}$insts
 }
 puts "Spares: [llength $registers] listed registers"
+
+site_map
+set sites [spare_site_counts]
+puts [format "Spares: sites free %d, held cells %d, padding %d, reserved %d" \
+    [dict get $sites .] [dict get $sites X] [dict get $sites p] [dict get $sites r]]
 
 # Centres of the cells of each fix kind that a satellite would place at
 # x, y, the map left as it was
@@ -623,7 +637,7 @@ proc move_islands {insts points reach aim} {
         if {$best eq ""} break
         lassign $best island candidate
         destroy_island spare_$island
-        spare_site_map $::block $::reserved {} 1
+        site_map
         build_island i spare_$island {*}$candidate
         dict set done $island 1
         incr moved
@@ -690,7 +704,7 @@ proc repair_cover {px py points reach} {
         }
 
         destroy_island spare_$island
-        spare_site_map $::block $::reserved {} 1
+        site_map
         set best ""
         set best_open $now_open
         for {set dx -4} {$dx <= 4} {incr dx} {
@@ -759,16 +773,7 @@ set centre_offset 0
 set misses {}
 
 if {$phase eq "islands"} {
-    # The listed registers that the floorplan holds keep a second free site
-    # on their right, where a register sized up in place grows
     set held [lsearch -all -inline -not [lmap inst $registers {expr {[$inst isFixed] ? $inst : ""}}] {}]
-    foreach inst $held {
-        set box [$inst getBBox]
-        foreach index [spare_row_range [$box yMin] [$box yMax]] {
-            set site [lindex [dict get $spare_rows $index] 3]
-            spare_mark $index [expr {[$box xMax] + $site}] [expr {[$box xMax] + 2 * $site}] p {.}
-        }
-    }
 
     # Full islands cover every site of the standard-cell rows within the
     # straight-line bound less the margin, so that wherever placement puts
@@ -852,7 +857,7 @@ if {$phase eq "islands"} {
         lassign [spare_centre $inst] x y
         set width [expr {[$master getWidth] / $site_width}]
         set padded [spare_padded $master]
-        set found [spare_find_site $x $y [expr {$width + 1}] $padded $limit {}]
+        set found [spare_find_site $x $y [expr {$width + 1}] $padded $limit]
         if {![llength $found]} {
             error "no legal site for the listed register [$inst getName]"
         }
