@@ -165,7 +165,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {[dict exists $leaf_nets $net]} continue
     lassign [clock_source $iterm] port gated
-    if {$gated || [llength [$net getITerms]] > $cluster_size} continue
+    if {$port eq "" || $gated || [llength [$net getITerms]] > $cluster_size} continue
     foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
             set box [[$driver getInst] getBBox]

@@ -417,16 +417,26 @@ proc check_tree_window {stage clock low high} {
         if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
         set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0] rise 1]
         if {[dict exists $arrivals $clock slow]} {
-            lappend times [sta::time_sta_ui [dict get $arrivals $clock slow]]
+            lappend times [list [sta::time_sta_ui [dict get $arrivals $clock slow]] [$inst getName]]
         }
     }
-    set earliest [tcl::mathfunc::min {*}$times]
-    set latest [tcl::mathfunc::max {*}$times]
+    set times [lsort -real -index 0 $times]
+    lassign [lindex $times 0] earliest first
+    lassign [lindex $times end] latest last
     set verdict [expr {$earliest >= $low && $latest <= $high ? "within" : "outside"}]
-    puts [format "%s: %s registers at slow %.3f to %.3f ns, %s the tree window %.2f to %.2f ns" \
-        $stage $clock $earliest $latest $verdict $low $high]
+    puts [format "%s: %s registers at slow %.3f to %.3f ns (%s to %s), %s the tree window %.2f to %.2f ns" \
+        $stage $clock $earliest $latest $first $last $verdict $low $high]
+    foreach entry [lrange $times end-4 end] {
+        puts [format "%s: %s late register %.3f ns %s" $stage $clock {*}$entry]
+    }
+    # A routed trial (TREE_WINDOW_REPORT=1) reads the window without
+    # stopping, so that the window can be set from its routed arrivals
     if {$verdict eq "outside"} {
-        error "$clock registers outside the tree window"
+        if {[info exists ::env(TREE_WINDOW_REPORT)] && $::env(TREE_WINDOW_REPORT)} {
+            puts "$stage: $clock outside the tree window, reported only for a routed trial"
+        } else {
+            error "$clock registers outside the tree window"
+        }
     }
 }
 
