@@ -478,3 +478,24 @@ DR-87  low       FIRM stops moves but not sizing, which      the spare step leav
                  can restore it. The centre moves 0.24 um,
                  inside the satellite margins.
 =====  ========  ==========================================  ============================================  ============================================
+
+2 Status of DR-80 to DR-87 after run r44
+========================================
+
+Run r44, the routed trial of release 1.5, stopped at the quad's timing
+ECO, so only the rows that the quad's placement and trees decide have a
+result. DR-82 holds there: 0 of 91 listed registers beyond 40 um on the
+placed quad and after the trees. DR-87's second free site is in the
+spare step but was not judged on a final database. The others stay
+open:
+
+- DR-80 and DR-84: no routed arrival of the top and no flat timing. The
+  quad's tree stage put its latest raster register at 2.199 ns, outside
+  the window's 2.18 ns.
+- DR-81 and DR-85: the step's limit stands at the window's 53.0%, not
+  52.95%, because 22 full islands and 13 to 17 satellites estimate
+  52.94% to 52.99%. Run r44's quad after the trees projects to about
+  53.06% routed.
+- DR-83 and DR-86: the quad's routed setup before the ECO read
+  -0.288 ns on the window flags' path, 0.371 ns below release 1.4's, with
+  no spare cell on the path.

@@ -35,6 +35,19 @@ under release 1.2's setup floor (run r43 gives the cause). Release 1.3
 every target, is built from its own commit:
 `git clone <this repository> rel13 && cd rel13 && git checkout ed7b8c6 && make signoff`.
 
+Release 1.5 is in progress on main and is not signed off. Its flow
+places the spare cells with the design, before global placement and
+between two runs of it, rebuilds both levels from the unchanged RTL, and
+no longer adds spare cells to the routed database (specification,
+section 7.2). Its routed trial, run r44, met both spacing bounds at the
+quad after the clock trees and stopped at the quad's timing ECO, with
+the window flags' path at -0.288 ns before the ECO and the quad's
+utilization projected over its window; the open items are listed in
+`signoff/pending` and in the design review's status of DR-80 to DR-87.
+Main's `make signoff` therefore does not build a released design.
+Release 1.4 is built from its own commit:
+`git clone <this repository> rel14 && cd rel14 && git checkout 5d40502 && make signoff`.
+
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
 once. The quad's raster pipeline was therefore redesigned at the same
 function (specification, sections 2.4 and 2.5; run r30): a decode stage
