@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 # stopped with DRT-0352)
 set antenna_rounds 0
 
-# Setup repair by sizing. The resizer rebuilds a touched net from its
+# Setup repair by sizing and pin swaps only. Buffer removal merged two
+# routed nets in run r44's quad and stopped the repair with GRT-0703,
+# which names no net. The resizer rebuilds a touched net from its
 # global route, which is restored from the detailed routes, and stops with
 # RSZ-0074 where that route misses pins (net6228 of the quad in trials on
 # run r13; net6593 of run r24, three pins within two gcells, even with the
@@ -34,7 +36,7 @@ proc repair_setup_by_sizing {args} {
     set rerouted {}
     while 1 {
         utl::teeStringBegin
-        set failed [catch {repair_timing -setup -skip_buffering {*}$args} message]
+        set failed [catch {repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning {*}$args} message]
         set output [utl::teeStringEnd]
         if {!$failed} {
             return $rerouted
