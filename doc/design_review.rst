@@ -483,19 +483,22 @@ DR-87  low       FIRM stops moves but not sizing, which      the spare step leav
 ========================================
 
 Run r44, the routed trial of release 1.5, stopped at the quad's timing
-ECO, so only the rows that the quad's placement and trees decide have a
-result. DR-82 holds there: 0 of 91 listed registers beyond 40 um on the
-placed quad and after the trees. DR-87's second free site is in the
-spare step but was not judged on a final database. The others stay
-open:
+ECO and was resumed after the ECO's fix. The quad reached sign-off; the
+top's figures are in the run record where the run reached them. DR-82
+holds at the quad: 0 of 91 listed registers beyond 40 um on the placed
+quad, after the trees and on the final database, where the spacing
+check passed with both bounds. DR-87's second free site is in the spare
+step; the rule check's padding item was not run on r44's databases. The
+others stay open:
 
-- DR-80 and DR-84: no routed arrival of the top and no flat timing. The
-  quad's tree stage put its latest raster register at 2.199 ns, outside
-  the window's 2.18 ns.
+- DR-80 and DR-84: the quad's tree stage put its latest raster register
+  at 2.199 ns, outside the window's 2.18 ns, and the clock interface has
+  not been measured at the flat level.
 - DR-81 and DR-85: the step's limit stands at the window's 53.0%, not
   52.95%, because 22 full islands and 13 to 17 satellites estimate
-  52.94% to 52.99%. Run r44's quad after the trees projects to about
-  53.06% routed.
-- DR-83 and DR-86: the quad's routed setup before the ECO read
-  -0.288 ns on the window flags' path, 0.371 ns below release 1.4's, with
-  no spare cell on the path.
+  52.94% to 52.99%. Run r44's routed quad reads 53.06%, over the window.
+- DR-83 and DR-86: the quad's routed setup before the ECO read -0.288 ns
+  on the window flags' path, 0.371 ns below release 1.4's, with no spare
+  cell on the path. The ECO's sizing recovered it to +0.037 ns at
+  sign-off (release 1.4: +0.130 ns, floor +0.024 ns), and the reset's
+  recovery to ``u_drain.capture_a[52]_reg`` missed by 0.016 ns.

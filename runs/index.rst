@@ -142,10 +142,9 @@ r43  quad   release 1.4 again,    +0.130     0.000     +0.028  0         0    22
             equals r42
 r43  top    same make signoff,    +0.357     0.000     +0.032  0         0    12,447      275,148      ``r43_release_1_4.rst``
             fourth spare round
-r44  quad   routed trial of 1.5,  -0.288     -0.7      -       0         0    22,181      383,116      ``r44_release_1_5_trial.rst``
+r44  quad   routed trial of 1.5,  -0.016     -         +0.017  0         0    -           385,140      ``r44_release_1_5_trial.rst``
             spares with the
-            design, stopped at
-            ECO (flow's slack on
-            sign-off's SPEF;
-            cells after trees)
+            design, sign-off
+            FAIL (recovery);
+            raster setup +0.037
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -6,10 +6,10 @@ release build (specification, section 7.2; DR-80). It is one
 ``make signoff`` of commit c4fd942 in a fresh clone with an empty build
 folder, with ``TREE_WINDOW_REPORT=1``, so that the quad's tree window is
 read without stopping the flow. It stopped at the quad's timing ECO
-(``9_eco``), 45 minutes in, before the top was started, so no
-routed arrival of the top, no flat timing and no sign-off figure exists
-from it. The clock interface's controls were therefore not set again,
-and release 1.5 was not built.
+(``9_eco``), 45 minutes in, before the top was started. After the ECO's
+fix (commit 5b9d139, below) the same make was resumed in the same
+folder from the quad's ECO. The clock interface's controls were not set
+again, and release 1.5 was not built.
 
 Earlier attempts
 ================
@@ -122,8 +122,75 @@ The timing ECO stopped in its first repair round::
     0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.288 | -0.7 | -1.6 | 51 | u_window.g_entry\[2\].flag\[0\]_reg/D
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
-The net behind GRT-0703 was not traced. Detailed routing had ended with
-0 violations and the antenna rounds with 0 nets over the rule.
+Detailed routing had ended with 0 violations and the antenna rounds with
+0 nets over the rule. The repair's move list included buffer removal and
+gate cloning although the stage asks for sizing only, and a removed
+buffer merges two routed nets. With both moves left out
+(``-skip_buffer_removal -skip_gate_cloning``, commit 5b9d139), the ECO
+run again on r44's routed quad in a folder of its own repaired setup by
+sizing and pin swaps alone::
+
+    final | 0 | 14 | 0 | 0 | 13 | +0.0% | 0.113 | 0.0 | 0.0 | 0 | u_merge.accumulator\[62\]_reg/D
+    9_eco: slow corner, setup WNS 0.113 ns, hold WNS 0.146 ns
+    9_eco: fast corner, setup WNS 2.489 ns, hold WNS 0.011 ns
+
+That is the flow's own estimate before the ECO's routing (release 1.4:
++0.120 ns at the same point, +0.130 ns at sign-off). The net behind
+GRT-0703 was not traced.
+
+Unlocked listed registers
+=========================
+
+To see whether locking the listed registers through the second global
+placement costs the close loop, one experiment ran the quad to placement
+with the registers unlocked after their satellites were chosen, a
+satellite margin of 6 um and the estimate's limit at 54% (experiment
+settings, not committed). The second placement moved the registers
+away from their satellites, and 28 of 91 ended beyond 40 um of a fix
+kind, the farthest 92.70 um from a two-input gate. At
+placement the flags' worst slack read +0.989 ns and the room registers'
++0.342 ns, against +1.116 and +0.861 ns with locked registers and +1.439
+and +0.961 ns in release 1.4. Locking holds the bound and is not what
+the flags lose at placement.
+
+Quad sign-off
+=============
+
+The resumed make finished the quad (ECO, fill, GDS) and ran its
+sign-off, which failed on two checks:
+
+=====================================  ====================  ====================
+quad                                   release 1.4 (r43)     r44
+=====================================  ====================  ====================
+sign-off                               PASS (29 checks)      FAIL: slack, record
+setup, ``clk_raster``, slow            +0.130 ns             +0.037 ns
+reset recovery, ``rst_raster_n``       +0.203 ns             -0.016 ns
+hold, fast                             +0.028 ns             +0.017 ns
+power                                  20.96 mW              21.28 mW
+cell area with spares                  384,303 um2           385,140 um2
+utilization, core less macros, halos   52.94%                53.06% (window 53.0%)
+=====================================  ====================  ====================
+
+The setup figure is the worst ``clk_raster`` path, to
+``u_window.g_entry[2].flag[0]_reg``, above release 1.2's floor of
++0.024 ns. The recovery miss is one endpoint,
+``u_drain.capture_a[52]_reg/RESET_B``, by 0.016 ns against the reset's
+maximum delay. The record check compares the run's figures with those
+that ``runs/signoff.csv`` holds from run r43, and ``excepted_endpoints``
+reads 10,912 against 10,908 there. A trial does not write the record
+(``SIGNOFF_RECORD=``), so a release run would record its own. Hold is above the quad's floor
+of +0.008 ns. The utilization is sign-off's cell area over the outline
+check's core less macros and halos (725,891.9 um2) and is over the
+window, as the projection after the trees said.
+
+The spacing check passed on the quad's final database with both bounds,
+for the first time::
+
+    PASS  cell_reach        0  of 21993 standard cells beyond 150.0 um ..., worst 148.42 um
+    PASS  register_reach    0  of 91 registers beyond 40.0 um ..., worst flop 38.04 um,
+                               inverter 37.44 um
+    PASS  free_connections  0  25 kinds of free connection, 2 with none free
+    check_spares: every check passed
 
 Flow
 ====
@@ -137,6 +204,8 @@ against 1,613 and 968 lines for release 1.4's stage and library.
 Not run
 =======
 
-The top's routed flow, flat timing, sign-off at either level, the own
-checks on final databases, the rehearsal of the metal-only ECO and the
-release build were not run on release 1.5's flow.
+At the time of this record the resumed make was routing the top, so the
+top's routed figures, flat timing, the top's sign-off and the own checks
+of ``make signoff`` are not in it. The spacing check on the quad's final
+database was run by hand, as above. The rehearsal of the metal-only ECO
+and the release build were not run on release 1.5's flow.

@@ -39,12 +39,13 @@ Release 1.5 is in progress on main and is not signed off. Its flow
 places the spare cells with the design, before global placement and
 between two runs of it, rebuilds both levels from the unchanged RTL, and
 no longer adds spare cells to the routed database (specification,
-section 7.2). Its routed trial, run r44, met both spacing bounds at the
-quad after the clock trees and stopped at the quad's timing ECO, with
-the window flags' path at -0.288 ns before the ECO and the quad's
-utilization projected over its window; the open items are listed in
-`signoff/pending` and in the design review's status of DR-80 to DR-87.
-Main's `make signoff` therefore does not build a released design.
+section 7.2). In its routed trial, run r44, the quad's spacing check
+passed with both bounds on the final database, but the quad's sign-off
+failed on one reset recovery path (-0.016 ns), its setup slack fell to
++0.037 ns and its utilization to 53.06%, over the window; the open items
+are listed in `signoff/pending` and in the design review's status of
+DR-80 to DR-87. Main's `make signoff` therefore does not build a
+released design.
 Release 1.4 is built from its own commit:
 `git clone <this repository> rel14 && cd rel14 && git checkout 5d40502 && make signoff`.
 
