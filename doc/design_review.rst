@@ -483,17 +483,18 @@ DR-87  low       FIRM stops moves but not sizing, which      the spare step leav
 ========================================
 
 Run r44, the routed trial of release 1.5, stopped at the quad's timing
-ECO and was resumed after the ECO's fix. The quad reached sign-off; the
-top's figures are in the run record where the run reached them. DR-82
-holds at the quad: 0 of 91 listed registers beyond 40 um on the placed
-quad, after the trees and on the final database, where the spacing
-check passed with both bounds. DR-87's second free site is in the spare
-step; the rule check's padding item was not run on r44's databases. The
-others stay open:
+ECO, was resumed after the ECO's fix and ran to both levels' sign-off
+and the own checks. DR-82 holds: 0 listed registers beyond 40 um on the
+placed quad, after the trees and on both final databases, where the
+spacing check passed with both bounds. DR-87's second free site is in
+the spare step, and the rule check's padding item passed on both final
+databases. The others stay open:
 
-- DR-80 and DR-84: the quad's tree stage put its latest raster register
-  at 2.199 ns, outside the window's 2.18 ns, and the clock interface has
-  not been measured at the flat level.
+- DR-80 and DR-84: the flat insertion delay read 3.603 ns and the skew
+  0.872 ns, both set by the top's own registers (2.638 to 3.480 ns at
+  slow, release 1.4 2.863 to 3.390 ns). The acquisition balance was set
+  again from r44 (1.011 ns); the raster balance and the quad's floor and
+  window were not, and no routed run has confirmed a value.
 - DR-81 and DR-85: the step's limit stands at the window's 53.0%, not
   52.95%, because 22 full islands and 13 to 17 satellites estimate
   52.94% to 52.99%. Run r44's routed quad reads 53.06%, over the window.

@@ -898,8 +898,11 @@ quads' clock pins by cells ahead of the strip's root. Each round inserts
 one cell, tries it in seven sizes (x16, x8, x4 and x2 buffers and three
 delay cells) and keeps the size that leaves the branch nearest its wanted
 delay without passing it by more than 0.01 ns; every placed cell is then
-tried again in each size. The balance asks for 1.071 ns on ``clk_acq``,
-release 1.2's offset. On ``clk_raster`` it asks for 1.543 ns: release
+tried again in each size. The balance asks for 1.011 ns on ``clk_acq``:
+release 1.2's offset of 1.071 ns gave a routed mean of 2.599 ns with the
+spare cells placed with the design (run r44, tree stage at 1.091 ns),
+0.060 ns after release 1.2's 2.539 ns. On ``clk_raster`` it asks for
+1.543 ns: release
 1.2's tree stage reached 1.635 ns, but the sized trees route later behind
 the tree stage's estimate than x16 trees, by 0.092 ns on the routed mean
 arrival in run r38's first routed trial, and the top's mean arrivals must

@@ -147,4 +147,8 @@ r44  quad   routed trial of 1.5,  -0.016     -         +0.017  0         0    - 
             design, sign-off
             FAIL (recovery);
             raster setup +0.037
+r44  top    same make, sign-off   +0.546     0.000     +0.034  0         0    -           277,680      ``r44_release_1_5_trial.rst``
+            FAIL (goals, one pin
+            capacitance); flat
+            skew 0.872 ns
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

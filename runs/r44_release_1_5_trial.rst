@@ -67,17 +67,23 @@ not reach the repaired database). DR-85's point stands: the quad's
 window leaves no room for the spare area that the two bounds need with
 the island make-up of section 7.1.
 
-The top's spare steps were run apart, at placement only, against
-release 1.4's quad views (a stage trial before commit 533c1a0, cover
-margin 6 um): 31 full islands and 34 satellites, 988 cells, with the
-check passing on the placed top (worst cell 143.99 um, worst listed
-register 34.20 um of an inverter, 0 of 269 beyond 40 um). Its tree
-stage ran on that database without a stop, the raster branch 1.529 ns
-behind the quads' clock pins against 1.543 ns wanted.
+At the top, the resumed make placed 31 full islands and 37 satellites
+(1,015 cells, 14,442.6 um2; release 1.4: 28 and 38, 958 cells,
+13,593.5 um2). The spacing check passed on the top's final database
+too, by hand, with both bounds::
+
+    PASS  cell_reach        0  of 11681 standard cells beyond 150.0 um ..., worst 146.20 um
+    PASS  register_reach    0  of 269 registers beyond 40.0 um ..., worst flop 33.72 um,
+                               inverter 33.96 um
+    PASS  free_connections  0  24 kinds of free connection, 2 with none free
+    check_spares: every check passed
+
+Release 1.4 left 103 of the top's 269 listed registers beyond 40 um.
+The top's island spread is 21.04 um (release 1.4: 193 um).
 
 ![the quad after the trees in run r44, spare cells bright green](img/r44_quad_spares.png)
 
-![the top placed in a stage trial before run r44, spare cells bright green](img/r44_top_spares_place.png)
+![the top's final database in run r44, spare cells bright green](img/r44_top_spares.png)
 
 Clock trees
 ===========
@@ -192,6 +198,70 @@ for the first time::
     PASS  free_connections  0  25 kinds of free connection, 2 with none free
     check_spares: every check passed
 
+Top, flat timing and own checks
+===============================
+
+The make then built the top against the final quad's views and ran its
+sign-off and the own checks. The resumed part took 51 minutes, the
+part before the stop 45 minutes::
+
+    dcr_quad: SIGNOFF FAIL dcr_quad (not signed off): 28 passed; failed: slack, record
+    dcr_top: SIGNOFF FAIL dcr_top (not signed off): 27 passed; failed: electrical, levels, goals, record
+    3 of 19 own checks failed; 2 of 2 levels not signed off
+
+==========================================  ====================  ====================
+top and flat                                release 1.4 (r43)     r44
+==========================================  ====================  ====================
+top setup, slow                             +0.357 ns             +0.546 ns
+top hold, fast                              +0.032 ns             +0.034 ns
+top's own power                             9.39 mW               9.31 mW
+mean arrival ``clk_raster``                 3.164 ns              3.135 ns
+mean arrival ``clk_acq``                    2.580 ns              2.599 ns
+mean arrival ``clk_reg``                    1.013 ns              1.030 ns
+flat setup, func and shift, slow            +0.163, +1.208 ns     +0.037, +1.036 ns
+flat hold, fast                             +0.028 ns             +0.025 ns
+flat insertion delay                        3.537 ns              3.603 ns
+flat skew                                   0.687 ns              0.872 ns
+top's own raster registers, slow (final)    2.863 to 3.390 ns     2.638 to 3.480 ns
+==========================================  ====================  ====================
+
+The top's sign-off failed on one pin over the capacitance limit
+(``place3798/X``, 301.2 fF against 300 fF), on the quad's verdict
+(``levels``), on the record (setup +0.546 against +0.357 ns on record)
+and on the three mean-arrival goals, which then held release 1.4's
+windows of 0.01 ns around release 1.3's figures. Flat timing failed on
+skew and on the insertion delay (+0.113 ns from release 1.2's 3.490 ns):
+its latest register is ``u_output.g_entry[2].word[92]_reg`` at 3.603 ns
+and its earliest ``u_capture.cycle_count[7]_reg`` at 2.731 ns, both the
+top's own. The top's tree stage sized its buffers differently from
+release 1.4 (103 held x8, 465 x4 and 328 x8 buffers, 2 upper-level x8
+to x4, against 301, 350, 225 and 22) for the new placement, and its
+registers spread 0.84 ns against 0.53 ns.
+
+The own checks failed on the quad's utilization (``check-outline``,
+53.06%), on flat timing, and on the spacing check's defect case, whose
+test input destroyed spare nets that the spare step now marks
+do-not-touch (ODB-0364). With the test input taking the mark off first
+(``tests/cases/spare_gap.tcl``), ``make check-spares-defect`` run again
+in the trial's folder rejected the gap and named the farthest cell. The
+spacing check itself (``check-spares``), the rule checks, scan shift,
+the interface against release 1.3's floorplans and the other checks
+passed.
+
+Values set again
+================
+
+From these routed figures the acquisition balance asks for 1.011 ns in
+place of 1.071 ns (the routed mean 0.060 ns after release 1.2's 2.539
+ns). The raster balance keeps 1.543 ns: its mean lies within 0.05 ns of
+release 1.2's, and both the insertion delay and the skew come from the
+top's own register spread, which a balance cell does not close. The
+quad's leaf floor and tree window were not set again, since the flat
+figures are set by the top's registers, not by the quad's. The mean
+arrivals' goals and the flat insertion window now hold only release
+1.2's figures within 0.05 ns; release 1.4's narrower windows around
+release 1.3 held only while no cell moved.
+
 Flow
 ====
 
@@ -204,8 +274,6 @@ against 1,613 and 968 lines for release 1.4's stage and library.
 Not run
 =======
 
-At the time of this record the resumed make was routing the top, so the
-top's routed figures, flat timing, the top's sign-off and the own checks
-of ``make signoff`` are not in it. The spacing check on the quad's final
-database was run by hand, as above. The rehearsal of the metal-only ECO
-and the release build were not run on release 1.5's flow.
+The rehearsal of the metal-only ECO, ``signoff run --release``, the
+hand-off and the release build were not run on release 1.5's flow. The
+interface values set above have not been through a routed run.

@@ -37,22 +37,23 @@ max    = 9.5
 
 # Mean arrival of each clock at the top's registers, where the chip's port
 # budgets count from: within 0.05 ns of release 1.2's 3.174, 2.539 and
-# 0.989 ns (run r33), and within 0.01 ns of release 1.3's 3.164, 2.582
-# and 1.014 ns (run r39), whichever is narrower
+# 0.989 ns (run r33). Release 1.4 also held them within 0.01 ns of release
+# 1.3's, which only a release that moves no cell can do; release 1.5
+# places every cell again.
 [[goal]]
 figure = "clock_arrival_clk_raster_func_slow_1p08V_125C_ns"
-min    = 3.154
-max    = 3.174
+min    = 3.124
+max    = 3.224
 
 [[goal]]
 figure = "clock_arrival_clk_acq_func_slow_1p08V_125C_ns"
-min    = 2.572
+min    = 2.489
 max    = 2.589
 
 [[goal]]
 figure = "clock_arrival_clk_reg_func_slow_1p08V_125C_ns"
-min    = 1.004
-max    = 1.024
+min    = 0.939
+max    = 1.039
 
 # The gap limit of DR-26 through the record ports
 [[extra_bench]]

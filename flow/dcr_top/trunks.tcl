@@ -21,8 +21,18 @@ set trunk_clocks {clk_raster clk_acq}
 # therefore asks for 0.092 ns less, so that the routed mean comes back to
 # release 1.2's 3.174 ns. The acquisition branch read 2.511 ns against
 # 2.539 ns and keeps its delay.
+#
+# With the spare cells placed with the design (run r44's routed trial) the
+# tree stage reached 1.549 and 1.091 ns, and sign-off read mean arrivals
+# of 3.135 ns (raster) and 2.599 ns (acquisition). The acquisition balance
+# asks for 0.060 ns less, which brings the routed mean back to release
+# 1.2's 2.539 ns. The raster mean lies 0.039 ns early, but the flat
+# insertion delay (3.603 ns) and skew (0.872 ns) are both set by the top's
+# own registers, which spread from 2.638 to 3.480 ns at slow (release
+# 1.4: 2.863 to 3.390 ns), so the raster balance keeps its delay
+# until that spread is closed.
 set branch_delay(clk_raster) 1.543
-set branch_delay(clk_acq)    1.071
+set branch_delay(clk_acq)    1.011
 
 # A placed quad's views time every pin from the clock pin with no tree
 # inside, so hold from the quads into the top reads a whole tree depth too

@@ -43,7 +43,18 @@ dict for {island centre} $centres {
 if {[llength $removed] == [dict size $centres]} {
     error "every full island lies within $spare_cell_reach um of $first: no island would be left"
 }
+# Spare cells and their tie nets are marked do-not-touch, which the
+# database enforces on destroying them
 foreach island $removed {
+    foreach inst [dict get $islands $island] {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+                $net setDoNotTouch 0
+            }
+        }
+    }
     foreach inst [dict get $islands $island] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -39,13 +39,13 @@ Release 1.5 is in progress on main and is not signed off. Its flow
 places the spare cells with the design, before global placement and
 between two runs of it, rebuilds both levels from the unchanged RTL, and
 no longer adds spare cells to the routed database (specification,
-section 7.2). In its routed trial, run r44, the quad's spacing check
-passed with both bounds on the final database, but the quad's sign-off
-failed on one reset recovery path (-0.016 ns), its setup slack fell to
-+0.037 ns and its utilization to 53.06%, over the window; the open items
-are listed in `signoff/pending` and in the design review's status of
-DR-80 to DR-87. Main's `make signoff` therefore does not build a
-released design.
+section 7.2). In its routed trial, run r44, the spacing check passed
+with both bounds on both final databases, but neither level signed off:
+the quad missed one reset recovery path by 0.016 ns and its utilization
+read 53.06%, over the window, and the flat insertion delay (3.603 ns)
+and skew (0.872 ns) left the clock interface. The open items are listed
+in `signoff/pending` and in the design review's status of DR-80 to
+DR-87. Main's `make signoff` therefore does not build a released design.
 Release 1.4 is built from its own commit:
 `git clone <this repository> rel14 && cd rel14 && git checkout 5d40502 && make signoff`.
 
