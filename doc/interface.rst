@@ -62,7 +62,9 @@ used.
 
 Each quad has its own record port. A word is offered in every
 ``clk_acq`` cycle in which ``recQ_valid`` is 1. The port has no ready and
-never stalls the front end.
+never stalls the front end. The front end keeps every stream advancing.
+On a quiet quad it sends escapes as time passes, because the drain takes
+columns from all four quads in lockstep.
 
 A word holds four 16-bit records. Record 0 in bits [15:0] is the oldest,
 record 3 in bits [63:48] the newest. Bits [15:12] of a record are the level
@@ -83,14 +85,15 @@ A word is accepted, dropped or discarded, as follows.
 * It is discarded, with no effect and no count, while ``rec_armed`` is 0,
   and while the raster side of the quad is not running a capture (during a
   raster reset, for example).
-* It is dropped while the quad's record list is full or a gap repair is
-  pending. Its records are lost, but its time is kept (section 2.3 of the
-  specification), and the quad's dropped-word count and overflow flag
-  record the loss.
+* It is dropped while the quad's record list is full, or while a gap
+  repair is pending that cannot be added to its first record. Its records
+  are lost, but its time is kept (section 2.3 of the specification), and
+  the quad's dropped-word count and overflow flag record the loss.
 * Otherwise it is accepted into the list.
 
 The time of dropped words is kept as a gap of up to 2^33 - 1 ticks, which
-the quad repairs with escape records once its list has room. A dropped
+the quad repairs once its list has room, with escape records or by adding
+the gap to the first record of the next word that it accepts. A dropped
 word that brings the gap to 2^33 ticks or more (8.6 s of overload at a
 1 GHz sample clock) loses the quad's stream. The quad then sets its LOST
 flag, discards the records in its list and record window, and takes no
@@ -102,14 +105,16 @@ capture when LOST is set. The stop then closes every quad's columns up to
 the end of the most advanced quad's tile, as in section 2.2. As after an
 acquisition reset (section 3), columns that the lost quad closed before it
 saw the loss are sent unchanged, and its later columns are empty at the
-level at the end of its last closed column. The tile that holds only its open column does not count as
-begun. Columns of the four quads thus always cover the same time, and a
-quad whose records ended early is shown by LOST. DROPPEDq keeps the count
-as it had crossed when the quad saw the loss. A word offered in a
-``clk_acq`` cycle that ends at least 100 ns before the cycle in which the
-word that lost the stream is offered is included, and that word itself is
-not, nor are some of the words offered in the cycles just before it (specification, section 4.5). A gap
-below 2^33 ticks is repaired exactly.
+level at the end of its last closed column, or, if it closed none, at the
+level that its records before START_TIME left (0 if none). The tile that
+holds only its open column does not count as begun. Columns of the four
+quads thus always cover the same time, and a quad whose records ended
+early is shown by LOST. DROPPEDq keeps the count as it had crossed when
+the quad saw the loss. A word offered in a ``clk_acq`` cycle that ends at
+least 100 ns before the cycle in which the word that lost the stream is
+offered is included, and that word itself is not, nor are some of the
+words offered in the cycles just before it (specification, section 4.5).
+A gap below 2^33 ticks is repaired exactly.
 
 1.3 Capture start and time zero
 -------------------------------
@@ -118,12 +123,14 @@ below 2^33 ticks is repaired exactly.
 Time zero of a capture is the rising edge of ``clk_acq`` at which
 ``rec_armed`` is first sampled 1 by the front end. The first record of each
 stream must carry its delta counted from that instant, so that column k
-covers the same time in every quad. Words offered before that edge are
-discarded. The first word may be offered in the cycle that follows that
-edge. ``rec_armed`` falls when the capture stops (section 2.2) or
-either the raster or the acquisition domain is reset. After an acquisition
-reset it rises again only for a new start. The front end should
-stop sending once it falls. Words that it sends later are discarded.
+covers the same time in every quad. A word is taken at every edge at which
+``recQ_valid`` and ``rec_armed`` are both 1, so a word offered in the cycle
+that ends at time zero is accepted and its first delta counts from time
+zero. Words offered earlier are discarded. ``rec_armed`` falls when the
+capture stops (section 2.2) or either the raster or the acquisition domain
+is reset. After an acquisition reset it rises again only for a new start.
+The front end should stop sending once it falls. Words that it sends later
+are discarded.
 
 1.4 Column output port
 ----------------------
@@ -178,8 +185,9 @@ shift. The chains are listed in section 4.
 ----------------
 
 Registers are 32 bits wide and addressed by ``reg_addr``. An address that
-is not listed reads 0 and ignores writes. A write to a read-only register is
-ignored, and it is acknowledged like any other request.
+is not listed reads 0 and ignores writes. In every register, bits that the
+tables do not list read 0 and ignore writes. A write to a read-only
+register is ignored, and it is acknowledged like any other request.
 
 =======  ============  ======  ===========  ==================================================
 address  name          access  reset        contents
@@ -204,29 +212,29 @@ address  name          access  reset        contents
 0x16     DROPPED3      RO      0x00000000   quad 3
 =======  ============  ======  ===========  ==================================================
 
-The fields of CONTROL and STATUS are given below. Bits not listed read 0.
+The fields of CONTROL and STATUS are given below.
 
 =============  ======  ======  ================================================================
 register       bits    access  meaning
 =============  ======  ======  ================================================================
 CONTROL        [0]     RW      RUN: a write that changes it from 0 to 1 requests a start, a
-                                write that changes it from 1 to 0 requests a stop
+                               write that changes it from 1 to 0 requests a stop
 CONTROL        [1]     W       FLUSH: writing 1 clears RUN, which requests a stop; reads 0
 CONTROL        [2]     RW      SNAPSHOT: writing 1 requests a snapshot; reads 1 until it is done
 STATUS         [0]     RO      RUNNING: a capture is active, from its start to the last column
-                                of its last tile leaving the output buffer
+                               of its last tile leaving the output buffer
 STATUS         [1]     RO      STOPPING: a stop is in progress (RUNNING is also 1)
 STATUS         [7:4]   RO      OVERFLOW: bit 4+q, quad q dropped a word in this capture
 STATUS         [11:8]  RO      LOST: bit 8+q, quad q lost its stream to an acquisition reset
-                                or to a gap of 2^33 ticks or more (section 1.2)
+                               or to a gap of 2^33 ticks or more (section 1.2)
 STATUS         [12]    RO      ARMED: the record ports accept words
 =============  ======  ======  ================================================================
 
 A write of 0 to COL_WIDTH stores 1. GROUPS bit 0 always reads 1. STATUS
 bits [12:0] reach the register side through a two-stage synchronizer each,
-and
-OVERFLOW and LOST keep their values from the end of a capture until the next
-start.
+and OVERFLOW and LOST keep their values from the end of a capture until the
+next start. A read that shows RUNNING of a new capture shows that
+capture's own OVERFLOW and LOST.
 
 2.2 Start and stop
 ------------------
@@ -243,21 +251,24 @@ start, and a read right after that write can still return 0.
 A start request is taken when the block is idle (RUNNING is 0), the
 acquisition domain is out of reset and ``rec_armed`` has fallen after the
 last capture. A request made while a capture is still stopping is kept, and
-the capture starts once the stop is complete, if RUN is still 1 then. A start clears the counters
-and the OVERFLOW and LOST flags, begins every quad at tile A, address 0,
-and raises ``rec_armed``.
+the capture starts once the stop is complete, if RUN is still 1 then. A
+start clears the counters and the OVERFLOW and LOST flags, begins every
+quad at tile A, address 0, and raises ``rec_armed``.
 
 A stop is requested by clearing RUN, by writing FLUSH, by a register domain
 reset, or by an acquisition domain reset during a capture. A stop lowers
 ``rec_armed``. A stop requested before ``rec_armed`` has risen takes effect
 once it has, so ``rec_armed`` is 1 for at least one cycle of every
-capture, and every word accepted then is consumed. Each quad then consumes every record that it accepted before
+capture that no acquisition reset ends first, and every word accepted then
+is consumed. Each quad then consumes every record that it accepted before
 ``rec_armed`` fell, closes the column that holds its latest record, and
 closes empty columns, at the last level, up to the end of the tile that
 the most advanced quad is in. A capture in which no record reached
-START_TIME sends no tile. A tile that no quad has
-begun is not sent, so a capture ends on a whole tile. RUNNING falls once the
-last column has left through ``col_valid``/``col_ready``.
+START_TIME sends no tile. A tile that no quad has begun is not sent, so a
+capture ends on a whole tile. RUNNING falls once the last column has left
+through ``col_valid``/``col_ready``. An acquisition reset before
+``rec_armed`` rises ends the capture with LOST set in every quad, and no
+tile is sent.
 
 Note that a stop waits for the compositor: while ``col_ready`` is 0 the
 stop does not complete.
@@ -352,17 +363,25 @@ behind it is in reset. A reset of one domain alone has the effects below.
 reset           effect
 ==============  =======================================================================================
 rst_acq_n       ``rec_armed`` falls and record words are discarded. If a capture is running, every quad
-                sets its LOST flag, discards the records in its list and record window, and the capture
-                stops as in section 2.2. Columns closed before the reset was seen are sent unchanged;
-                later columns of the capture are sent as empty columns at the last level. DROPPEDq keeps
-                its value until the next start. RUN still reads 1, and a new start needs RUN to be
-                written from 0 to 1.
-rst_raster_n    The capture state, the quads' record windows, merges and tiles, the drain and the output
-                buffer are cleared, and ``col_valid`` is 0. ``rec_armed`` falls. Columns not yet sent are
-                lost. Counters and flags read 0. RUN keeps its value, and a start needs RUN to be written
-                from 0 to 1.
+                sets its LOST flag, except a quad that has already drained its list in a stop, and the
+                capture stops as in section 2.2. A quad that sets LOST discards the records in its list
+                and record window. Its columns closed before it saw the reset are sent unchanged, and
+                its later columns are empty at the level at the end of its last closed column, or, if
+                it closed none, at the level that its records before START_TIME left (0 if none). A
+                quad that had drained sends its columns as in any stop. DROPPEDq keeps its value until
+                the next start. RUN still reads 1, and a new start needs RUN to be written from 0 to 1.
+rst_raster_n    The capture state, the quads' record windows, merges and tiles, the drain and the
+                output buffer are cleared, and ``col_valid`` is 0. ``rec_armed`` falls. Columns not yet
+                sent are lost. Counters and flags read 0. RUN keeps its value. A start requested while
+                the raster domain is in reset is dropped. RUN then reads 1, and a start needs RUN to be
+                written 0 and then 1.
 rst_reg_n       ``reg_ack`` is 0. The registers return to their reset values, which clears RUN and so
-                stops a running capture as in section 2.2: columns already closed still leave.
+                stops a running capture as in section 2.2: columns already closed still leave. The
+                settings that a start takes are copied at the write that raises RUN, and a register
+                reset does not clear the copy. A capture that the RUN write started before the reset
+                therefore uses the programmed COL_WIDTH, START_TIME and GROUPS, even if the start is
+                still crossing to the raster clock when the reset falls, and the reset's clearing of
+                RUN then stops it.
 ==============  =======================================================================================
 
 The top's reset synchronizers assert their output as soon as the pin
@@ -425,8 +444,13 @@ rst_raster_n         in     1      async       raster reset, released by the top
 rst_acq_n            in     1      async       acquisition reset, released by the top's synchronizer
 rec_valid            in     1      clk_acq     record word valid
 rec_data             in     64     clk_acq     four records
-cfg_arm              in     1      clk_acq     accept record words (the top's ``rec_armed``)
-cfg_run              in     1                  capture active; a rising edge starts the quad
+cfg_arm              in     1      clk_acq     accept record words (the top's ``rec_armed``). The write
+                                               side stays open while it is 1, also after cfg_run falls,
+                                               and closes when it falls.
+cfg_run              in     1                  capture active. A rising edge starts the quad. After a
+                                               falling edge the quad keeps consuming until its write
+                                               side has been closed for six cycles and its list and
+                                               record window are empty.
 cfg_col_width        in     16                 column width W, stable while cfg_run is 1
 cfg_start_time       in     31                 START_TIME, stable while cfg_run is 1
 cfg_snapshot         in     1                  one-cycle pulse: copy the counters
@@ -437,7 +461,7 @@ status_drained       out    1                  stopped, list and record window e
 status_flushed       out    1                  flush target reached
 status_overflow      out    1                  a word was dropped in this capture
 status_lost          out    1                  the stream was lost to an acquisition reset or
-                                                  to a gap of 2^33 ticks or more
+                                               to a gap of 2^33 ticks or more
 status_sel           in     2                  snapshot word: 0 consumed, 1 closed, 2 dropped
 status_data          out    32                 the selected snapshot word
 drain_ready          in     1                  the top can take a tile word in the next cycle
@@ -459,7 +483,7 @@ to at most three, so a word that arrives always has room.
 
 A quad registers ``cfg_run`` and takes its start one raster cycle after
 the first edge at which it is 1. It sets its read pointer and opens its
-write side within ``LOOKAHEAD`` + 4 raster cycles and three ``clk_acq``
+write side within ``LOOKAHEAD`` + 5 raster cycles and three ``clk_acq``
 cycles. ``cfg_flush_go`` and ``cfg_flush_target`` take effect one raster
 cycle after they change. The top raises its arm request
 24 raster cycles after ``cfg_run``, so every quad accepts words from the

@@ -158,21 +158,32 @@ synchronizer.
 2.3 List write and gap repair
 -----------------------------
 
-The write side accepts a word while it is armed, no repair is pending and
-the list has a free word. A word that arrives while armed with the list
-full, or with a repair pending, is dropped. Its escapes and deltas are
-added to a gap register of 33 bits, and the level vector of its last
-transition, if it has one, becomes the kept level vector. The kept level
-vector otherwise holds the levels of the last transition written to the
-list. Each dropped word adds one to the dropped-word count and sets the
-overflow flag.
+The write side accepts a word while it is armed and the list has a free
+word, if no repair is pending or the pending repair can be folded into
+the word. A word that arrives while armed with the list full, or with a
+repair pending that cannot be folded into it, is dropped. Its escapes and
+deltas are added to a gap register of 33 bits, and the level vector of its
+last transition, if it has one, becomes the kept level vector. The kept
+level vector otherwise holds the levels of the last transition written to
+the list. Each dropped word adds one to the dropped-word count and sets
+the overflow flag.
 
-A repair is pending while the gap is not zero. Whenever the list has a free
-word, the write side writes one repair word instead of an incoming word,
-which is then dropped. With U = gap / 4096 and R = gap mod 4096 (integer
-division), the tail of the repair is one transition of delta R with the
-kept levels if R is not 0, and otherwise two transitions of delta 2048 with
-the kept levels, U then being reduced by one. The repair word is:
+A repair is pending while the gap is not zero. Let U = gap / 4096 and
+R = gap mod 4096 (integer division), and let F be the first record of the
+offered word (bits 15 to 0). When a word is offered and the list has a
+free word, the whole gap is folded into F in these two cases:
+
+* U is 0 and F is a transition whose delta plus R is at most 4095, and F
+  is written with its delta raised by R;
+* R is 0 and F is an escape whose units plus U are at most 15, and F is
+  written with its units raised by U.
+
+The word is then accepted like any other, no drop is counted, and the gap
+is 0. In every other cycle with a repair pending and a free word in the
+list, the write side writes one repair word, and a word offered in that
+cycle is dropped. The tail of the repair is one transition of delta R with the kept levels if R
+is not 0, and otherwise two transitions of delta 2048 with the kept
+levels, U then being reduced by one. The repair word is:
 
 * if the remaining U fits in the escapes that the word has room for beside
   the tail (U <= 45 with one tail record, U <= 30 with two): escapes of 15
@@ -181,9 +192,11 @@ the kept levels, U then being reduced by one. The repair word is:
 * otherwise escapes only, of 15 units each, the last with the rest, for
   min(U, 60) units in all. The gap falls by that many units.
 
-Timestamps after a repair are therefore exact, and the levels are those of
-the last dropped transition, from the gap's end on. The dropped transitions
-themselves are lost. Disarming the write side discards a pending repair.
+Timestamps after a repair are therefore exact, and the dropped transitions
+themselves are lost. A repair word sets the levels of the last dropped
+transition from the gap's end on. When a fold ends the repair, the levels
+from before the gap hold until F, and the last dropped levels are lost as
+well. Disarming the write side discards a pending repair.
 
 The gap register holds up to 2^33 - 1 ticks (8.6 s at a 1 GHz sample
 clock). A dropped word that brings the gap to 2^33 ticks or more loses the
@@ -204,9 +217,10 @@ capture ends only with a stop. Each quad then closes empty columns up to
 the most advanced quad's tile as in every stop (section 4.4). As at an
 acquisition reset, the lost quad keeps the columns that it closed before
 it saw the loss, and its later columns, the one that was open included,
-are empty at the level at the end of its last closed column. Its open
-column no longer holds the time base, so ``status_tiles`` counts only the
-tiles into which it has written a column. Every column of the capture
+are empty at the level at the end of its last closed column, or, if it
+closed none, at the level that its records before START_TIME left (0 if
+none). Its open column no longer holds the time base, so
+``status_tiles`` counts only the tiles into which it has written a column. Every column of the capture
 therefore covers the same time in all four quads.
 
 2.4 Raster pipeline
@@ -462,6 +476,16 @@ A stop that is requested before the write sides are armed takes effect
 once they are: a request half way through the arm handshake could open the
 write sides for a cycle after the quads had taken them as closed.
 
+The control's copies of the quads' status (tile count, drained, flushed,
+overflow and lost) read as cleared from a start until the quads' own
+cleared status arrives, three raster cycles later, so no decision uses a
+quad's status from before its start. A stop right after a start therefore
+flushes to a tile count of 0. The RUNNING flag to the STATUS synchronizers
+rises two raster cycles after the copies of LOST and OVERFLOW are cleared.
+Each flag has its own synchronizer, bounded to 8.0 ns, so a STATUS read
+that shows RUNNING of a new capture shows that capture's LOST and
+OVERFLOW.
+
 The target follows the quads while they drain because a quad that is held
 back by two full tiles drains its list only after a quad behind it has
 finished a tile. A quad that has drained therefore closes empty columns up
@@ -484,6 +508,13 @@ clk_raster  118 MHz    8.474        list read to output buffer, both levels
 clk_acq     100 MHz    10.0         list write and arm
 clk_reg     50 MHz     20.0         register port, top only
 ==========  =========  ===========  ===========================================================
+
+``clk_raster`` runs at 118 MHz, ``clk_reg`` at up to 50 MHz and ``clk_acq``
+at 57.4 to 100 MHz. The lower bound follows from the stop's six closed
+cycles (section 4.4). Two of them cover the write pointer's further
+stages and one a late first stage, and the other three must cover its lag
+behind the open flag of one acquisition period plus 8 ns, so the
+``clk_acq`` period may be at most 3 x 8.474 - 8 = 17.4 ns.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
 ``dcr_clock_gate``, with the test enable driven by ``scan_en | test_mode``.
@@ -516,7 +547,8 @@ arm request                         raster, acq      two-stage synchronizer (top
 arm acknowledge                     acq, raster      two-stage synchronizer (top)
 RUN, snapshot request               reg, raster      two-stage synchronizer
 snapshot acknowledge, RUNNING       raster, reg      two-stage synchronizer
-configuration                       reg, raster      held; taken at a synchronized start
+configuration                       reg, raster      held from the write that raises RUN, kept through
+                                                     a register reset; taken at the synchronized start
 counter copies                      raster, reg      held; read after the snapshot acknowledge
 status flags                        raster, reg      two-stage synchronizer each
 ==================================  ===============  =================================================
@@ -546,25 +578,28 @@ clears its record window, accumulators and counters, loads
 b(0) = START_TIME and the boundaries after it, and starts at tile A,
 address 0.
 
-When ``cfg_run`` falls, the quad keeps consuming until its write side has
-been closed for six cycles, the list and window are empty and no close of
-the time base is pending, and then reports ``status_drained``. The write
-pointer can change one acquisition cycle after the open flag falls, may
-cross up to 8 ns later than the flag and takes two stages more than it,
-so fewer closed cycles could let the last word go unread (DR-29). Flush
-closes start only after that, whatever ``cfg_flush_go`` says.
+When ``cfg_run`` falls, the write side stays open while ``cfg_arm`` is 1
+and closes when ``cfg_arm`` falls. The top lowers ``cfg_run`` and its arm
+request at the same raster edge. The quad keeps consuming until its write
+side has been closed for six cycles, the list and window are empty and no
+close of the time base is pending, and then reports ``status_drained``.
+The write pointer can change one acquisition cycle after the open flag
+falls, may cross up to 8 ns later than the flag and takes two stages more
+than it, so fewer closed cycles could let the last word go unread (DR-29).
+Flush closes start only after that, whatever ``cfg_flush_go`` says.
 ``status_tiles`` counts the tiles into which a column has been written,
 plus the tile of the oldest open column when that column holds the time
-base at address 0, so it is final once the quad has drained. While ``cfg_flush_go`` is 1 it closes columns,
-one per cycle as tiles allow, until the number of tiles that it has
-finished equals ``cfg_flush_target`` modulo 8, and then reports
-``status_flushed``. If the target moves on, it closes again. A quad never
-finishes more tiles than the target, because the target is the largest
-number of tiles begun. Since a quad that is ahead waits for the drain, the
-quads are at most two tiles apart. A quad that lost its stream stops
-counting the tile that holds only its open column (section 2.3), so the
-others can be three tiles ahead of it. Three bits of tile count suffice
-for that, since the largest modulo 8 is ambiguous only at four.
+base at address 0, so it is final once the quad has drained. While
+``cfg_flush_go`` is 1 it closes columns, one per cycle as tiles allow,
+until the number of tiles that it has finished equals ``cfg_flush_target``
+modulo 8, and then reports ``status_flushed``. If the target moves on, it
+closes again. A quad never finishes more tiles than the target, because
+the target is the largest number of tiles begun. Since a quad that is
+ahead waits for the drain, the quads are at most two tiles apart. A quad
+that lost its stream stops counting the tile that holds only its open
+column (section 2.3), so the others can be three tiles ahead of it. Three
+bits of tile count suffice for that, since the largest modulo 8 is
+ambiguous only at four.
 
 4.5 Resets
 ----------
@@ -591,13 +626,15 @@ The effect of each reset alone is given in the interface document,
 section 3, with the cycle in which a quad sees an acquisition reset. In a
 quad, an acquisition reset clears the write side, its pointer, the gap and
 the dropped-word count. The raster side sees it through its synchronizer
-at least one cycle before the pointer. If a capture is running, the quad
-cancels every list read in flight in that cycle (issued address, SRAM read
-and fetched register), clears its record window, sets LOST and reports
-``status_drained``. It fetches no more until the next start. In every
-cycle without a fetch the fetch and commit pointers follow the
-synchronized write pointer, so the write side finds an empty list when it
-leaves reset, and no word written before the reset is read again.
+at least one cycle before the pointer. If a capture is running, every
+quad sets LOST, except a quad that has already drained its list in a stop,
+which sends its columns unchanged. A quad that sets LOST cancels every
+list read in flight in that cycle (issued address, SRAM read and fetched
+register), clears its record window and reports ``status_drained``. It
+fetches no more until the next start. In every cycle without a fetch the
+fetch and commit pointers follow the synchronized write pointer, so the
+write side finds an empty list when it leaves reset, and no word written
+before the reset is read again.
 
 DROPPED is held from the cycle in which the quad sees the reset until the
 next start, whether a capture is running or not. The count that crosses

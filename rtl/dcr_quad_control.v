@@ -80,7 +80,6 @@ module dcr_quad_control #(
 
     reg [2:0] state;
     reg [2:0] state_next;
-    reg       fetch_state;
     reg       compare_live;
     reg       force_after_close;
     reg       force_without;
@@ -91,6 +90,11 @@ module dcr_quad_control #(
     reg [3:0] init_count;
     reg [2:0] closed_cycles;
 
+    // The fetch and the reader-alive flag both cover RUN and STOP, so one
+    // register serves both. Two registers with one input would be merged in
+    // synthesis under either name, and the crossing's constraint needs
+    // reader_alive_reg.
+    wire fetch_state  = reader_alive;
     wire streaming    = (state == INIT) | (state == RUN) | (state == STOP);
     wire stream_lost  = streaming & ~acq_alive_sync;
     wire target_met   = tiles_finished == flush_target_in;
@@ -137,7 +141,6 @@ module dcr_quad_control #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state           <= IDLE;
-            fetch_state     <= 1'b0;
             compare_live    <= 1'b0;
             force_after_close <= 1'b0;
             force_without   <= 1'b0;
@@ -153,7 +156,6 @@ module dcr_quad_control #(
             status_lost     <= 1'b0;
         end else begin
             state           <= state_next;
-            fetch_state     <= (state_next == RUN) | (state_next == STOP);
             compare_live    <= ((state_next == RUN) | (state_next == STOP) | (state_next == DRAINED) |
                                 (state_next == FLUSH) | (state_next == FLUSHED)) & ~stream_lost;
 
@@ -177,7 +179,9 @@ module dcr_quad_control #(
             else if (closed_cycles != CLOSED_CYCLES)
                 closed_cycles <= closed_cycles + 3'd1;
 
-            reader_alive   <= state_next == RUN;
+            // The write side stays open in STOP until cfg_arm falls, so
+            // that every word offered while armed is taken or counted
+            reader_alive   <= (state_next == RUN) | (state_next == STOP);
             status_drained <= (state_next == DRAINED) | (state_next == FLUSH) | (state_next == FLUSHED);
             status_flushed <= state_next == FLUSHED;
 

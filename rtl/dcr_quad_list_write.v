@@ -131,20 +131,50 @@ module dcr_quad_list_write (
     reg  [3:0]  kept_levels;
     reg  [31:0] dropped_count;
 
+    wire [20:0] gap_units = gap[32:12];
+    wire [11:0] gap_rest  = gap[11:0];
+
+    // ------------------------------------------------------------------------
+    // Gap folded into the held word
+    // ------------------------------------------------------------------------
+
+    // The gap is added to the word's first record: to its delta when the gap
+    // is below one unit, to its escape units when the gap is whole units. A
+    // carry out of the raised field means the gap does not fit. Without a
+    // repair the gap is 0 and the word passes unchanged, and a word that
+    // does not fit is dropped, so the raised record needs no select.
+    wire [15:0] first_record = word_data[15:0];
+    wire        first_delta  = first_record[11:0] != 12'd0;
+    wire [12:0] delta_sum    = {1'b0, first_record[11:0]} + {1'b0, gap_rest};
+    wire [4:0]  units_sum    = {1'b0, first_record[15:12]} + {1'b0, gap[15:12]};
+
+    wire        units_none   = gap_units == 21'd0;
+    wire        units_small  = gap_units[20:4] == 17'd0;
+    wire        rest_none    = gap_rest == 12'd0;
+    wire        delta_fits   = first_delta & units_none & ~delta_sum[12];
+    wire        escape_fits  = ~first_delta & (first_record[15:12] != 4'd0) & rest_none & units_small &
+                               ~units_sum[4];
+    wire        fold_fits    = delta_fits | escape_fits;
+
+    wire [63:0] folded_word  = {word_data[63:16], units_sum[3:0], delta_sum[11:0]};
+
+    // ------------------------------------------------------------------------
+    // Write decisions
+    // ------------------------------------------------------------------------
+
     wire        list_full   = (write_word[9] != read_word[9]) & (write_word[8:0] == read_word[8:0]);
     wire        repair_due  = gap != 33'd0;
     wire        offered     = word_valid & write_open;
     wire        write_slot  = write_open & ~list_full;
-    wire        put_repair  = write_slot & repair_due;
-    wire        put_word    = write_slot & ~repair_due & offered;
+    wire        fold        = offered & repair_due & fold_fits;
+    wire        put_repair  = write_slot & repair_due & ~fold;
+    wire        put_word    = write_slot & offered & (~repair_due | fold_fits);
     wire        drop_word   = offered & ~put_word;
 
     // ------------------------------------------------------------------------
     // Repair word
     // ------------------------------------------------------------------------
 
-    wire [20:0] gap_units     = gap[32:12];
-    wire [11:0] gap_rest      = gap[11:0];
     wire        two_tails     = gap_rest == 12'd0;
     wire [20:0] units_left    = two_tails ? gap_units - 21'd1 : gap_units;
     wire        tail_fits     = two_tails ? (gap_units <= 21'd31) : (gap_units <= 21'd45);
@@ -228,19 +258,21 @@ module dcr_quad_list_write (
     wire [32:0] repaired_sum = tail_fits    ? {15'd0, word_time} :
                                escapes_full ? sum_full : {13'd0, sum_rest};
 
-    wire [32:0] gap_next = drop_word ? (put_repair ? repaired_sum : sum_plain) :
-                                       (put_repair ? repaired_gap : gap);
+    wire [32:0] gap_next = drop_word  ? (put_repair ? repaired_sum : sum_plain) :
+                           put_repair ? repaired_gap :
+                           put_word   ? 33'd0 : gap;
 
     // ------------------------------------------------------------------------
     // Gap limit
     // ------------------------------------------------------------------------
 
-    // A word adds less than 2^18 ticks to the gap and a repair removes less
-    // than that, so the gap has reached 2^33 exactly when its top bit falls
-    // from a value of 3 x 2^31 or more. Such a gap cannot be repaired, so the
-    // stream is lost: the write side closes and acq_alive falls, which the
-    // raster side takes as it takes an acquisition reset (DR-26). acq_alive
-    // rises again once the raster side has dropped reader_alive.
+    // A word adds less than 2^18 ticks to the gap, a repair removes less
+    // than that and a fold clears a gap of at most 15 units, so the gap has
+    // reached 2^33 exactly when its top bit falls from a value of 3 x 2^31
+    // or more. Such a gap cannot be repaired, so the stream is lost: the
+    // write side closes and acq_alive falls, which the raster side takes as
+    // it takes an acquisition reset (DR-26). acq_alive rises again once the
+    // raster side has dropped reader_alive.
     wire gap_limit  = write_open & gap[32] & gap[31] & ~gap_next[32];
     wire alive_next = acq_alive ? ~gap_limit : ~reader_alive_sync;
 
@@ -261,7 +293,7 @@ module dcr_quad_list_write (
         if (!rst_acq_n)
             bank_data <= 64'd0;
         else
-            bank_data <= put_repair ? repair_word : word_data;
+            bank_data <= put_repair ? repair_word : folded_word;
     end
 
     // A drop is counted one cycle late, which keeps the drop decision out of

@@ -61,8 +61,33 @@ module dcr_top_capture (
     reg  [3:0]  drained;
     reg  [3:0]  flushed;
 
+    reg  [1:0]  stale_count;
+
+    // A quad clears its flags one cycle after it registers cfg_run, and its
+    // tile count one cycle later. The copies load 0 from the start edge
+    // through the third edge after it, so the fourth is the first to take
+    // the quads' own cleared status.
+    localparam [1:0] STALE_EDGES = 2'd3;
+
+    wire status_stale = capture_start || (stale_count != 2'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stale_count <= 2'd0;
+        else if (capture_start)
+            stale_count <= STALE_EDGES;
+        else if (stale_count != 2'd0)
+            stale_count <= stale_count - 2'd1;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            tiles    <= 12'd0;
+            drained  <= 4'd0;
+            flushed  <= 4'd0;
+            overflow <= 4'd0;
+            lost     <= 4'd0;
+        end else if (status_stale) begin
             tiles    <= 12'd0;
             drained  <= 4'd0;
             flushed  <= 4'd0;
@@ -82,6 +107,7 @@ module dcr_top_capture (
     // ------------------------------------------------------------------------
 
     reg  [2:0] state;
+    reg        capture_running;
     reg        run_previous;
     reg        start_pending;
 
@@ -163,16 +189,16 @@ module dcr_top_capture (
             arm_request      <= 1'b0;
             cfg_flush_go     <= 1'b0;
             cfg_flush_target <= 3'd0;
-            running          <= 1'b0;
+            capture_running  <= 1'b0;
         end else begin
             if (wait_count != 5'd31)
                 wait_count <= wait_count + 5'd1;
 
             if (capture_start) begin
-                state      <= STATE_START;
-                wait_count <= 5'd0;
-                cfg_run    <= 1'b1;
-                running    <= 1'b1;
+                state           <= STATE_START;
+                wait_count      <= 5'd0;
+                cfg_run         <= 1'b1;
+                capture_running <= 1'b1;
             end else if (enter_stop) begin
                 state            <= STATE_DRAIN;
                 wait_count       <= 5'd0;
@@ -205,9 +231,9 @@ module dcr_top_capture (
                     end
                     STATE_FLUSH: begin
                         if (all_sent) begin
-                            state        <= STATE_IDLE;
-                            cfg_flush_go <= 1'b0;
-                            running      <= 1'b0;
+                            state           <= STATE_IDLE;
+                            cfg_flush_go    <= 1'b0;
+                            capture_running <= 1'b0;
                         end
                     end
                     default: begin
@@ -217,13 +243,26 @@ module dcr_top_capture (
         end
     end
 
+    // RUNNING for the register side rises two edges after the copies of LOST
+    // and OVERFLOW are cleared (stale_count reads 2 in the cycle before), so
+    // that their independent synchronizers, each bounded to 8.0 ns, never
+    // show it beside the last capture's flags. It falls with capture_running.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            running <= 1'b0;
+        else if ((state == STATE_FLUSH) && all_sent)
+            running <= 1'b0;
+        else if (capture_running && (stale_count == 2'd2))
+            running <= 1'b1;
+    end
+
     // STOPPING falls a cycle after RUNNING to keep the synchronized pair ordered
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             stopping <= 1'b0;
         else if (enter_stop)
             stopping <= 1'b1;
-        else if (!running)
+        else if (!capture_running)
             stopping <= 1'b0;
     end
 
@@ -267,7 +306,7 @@ module dcr_top_capture (
             cycle_count <= 32'd0;
         else if (capture_start)
             cycle_count <= 32'd0;
-        else if (running)
+        else if (capture_running)
             cycle_count <= cycle_count + 32'd1;
     end
 

@@ -72,8 +72,9 @@ module dcr_top_crossing (
         .q     (reg_snapshot_acknowledge)
     );
 
-    // Independent flags. STOPPING falls a cycle after RUNNING, and the register
-    // side shows it only together with RUNNING.
+    // Independent flags. RUNNING rises two raster cycles after LOST and
+    // OVERFLOW are cleared and falls a cycle before STOPPING, which the
+    // register side shows only together with RUNNING.
     dcr_sync #(
         .WIDTH       (11),
         .STAGES      (2),

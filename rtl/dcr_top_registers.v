@@ -138,32 +138,24 @@ module dcr_top_registers (
     // Held configuration
     // ------------------------------------------------------------------------
 
-    // The copy follows the registers only while RUN is 0, so the raster side
-    // reads a value that has been still since RUN rose, whenever it takes the start.
+    // Loaded only by the write that raises RUN, and never reset. The raster
+    // side takes the copies at a start that may already be inside its
+    // synchronizer, where a register reset can no longer withdraw it.
+    wire run_rise_write = write_control && reg_wdata[0] && !reg_wdata[1] && !run;
+
     wire gated_clk_held;
 
     dcr_clock_gate u_gate_held (
         .clk         (clk),
-        .enable      (!run),
+        .enable      (run_rise_write),
         .test_enable (test_enable),
         .gated_clk   (gated_clk_held)
     );
 
-    always @(posedge gated_clk_held or negedge rst_n) begin
-        if (!rst_n) begin
-            held_start_time <= 31'd0;
-            held_groups     <= 3'd0;
-        end else begin
-            held_start_time <= start_time;
-            held_groups     <= groups;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            held_col_width <= 16'd1;
-        else if (!run)
-            held_col_width <= col_width;
+    always @(posedge gated_clk_held) begin
+        held_col_width  <= col_width;
+        held_start_time <= start_time;
+        held_groups     <= groups;
     end
 
     // ------------------------------------------------------------------------

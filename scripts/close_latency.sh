@@ -7,15 +7,17 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/close_latency}
+# A copy of older RTL can stand in for rtl/
+RTL_DIR=${RTL_DIR:-$ROOT/rtl}
 # The quad's own lookahead unless one is given
 if [ -z "${LOOKAHEAD:-}" ]; then
-    LOOKAHEAD=$(sed -n 's/^ *parameter LOOKAHEAD *= *\([0-9]\+\).*/\1/p' "$ROOT/rtl/dcr_quad.v")
+    LOOKAHEAD=$(sed -n 's/^ *parameter LOOKAHEAD *= *\([0-9]\+\).*/\1/p' "$RTL_DIR/dcr_quad.v")
     if [ -z "$LOOKAHEAD" ]; then
-        echo "close_latency.sh: no LOOKAHEAD parameter in rtl/dcr_quad.v" >&2
+        echo "close_latency.sh: no LOOKAHEAD parameter in $RTL_DIR/dcr_quad.v" >&2
         exit 1
     fi
 fi
-echo "close_latency.sh: LOOKAHEAD $LOOKAHEAD"
+echo "close_latency.sh: RTL $RTL_DIR, LOOKAHEAD $LOOKAHEAD"
 
 : "${PDK_ROOT:?PDK_ROOT must point at the installed kit}"
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -29,11 +31,11 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-S
     -GLOOKAHEAD="$LOOKAHEAD" \
     --Mdir "$BUILD_DIR/obj" \
     "$ROOT"/tb/dcr_quad_latency_tb.sv \
-    "$ROOT"/rtl/dcr_quad*.v \
-    "$ROOT"/rtl/dcr_list_bank.v \
-    "$ROOT"/rtl/dcr_tile_ram.v \
-    "$ROOT"/rtl/dcr_sync.v \
-    "$ROOT"/rtl/dcr_clock_gate.v \
+    "$RTL_DIR"/dcr_quad*.v \
+    "$RTL_DIR"/dcr_list_bank.v \
+    "$RTL_DIR"/dcr_tile_ram.v \
+    "$RTL_DIR"/dcr_sync.v \
+    "$RTL_DIR"/dcr_clock_gate.v \
     "$SRAM"/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
     "$SRAM"/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     "$SRAM"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

@@ -129,7 +129,7 @@ reason = "snapshot counters held from the acknowledge until the next request; th
 scheme = "qualified"
 from   = ["u_registers.held_groups[*]_reg", "u_registers.held_start_time[*]_reg", "u_registers.held_col_width[*]_reg"]
 to     = ["u_capture.groups[*]_reg", "u_capture.cfg_start_time[*]_reg", "u_capture.cfg_col_width[*]_reg"]
-reason = "settings held while RUN is 1; the raster clock takes them only on the synchronized run request"
+reason = "settings loaded only by the register write that raises RUN and never reset; the raster clock takes them at the start, at least two raster edges after its synchronizer first samples that RUN, and each path is bounded to 8.0 ns"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

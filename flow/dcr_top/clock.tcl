@@ -178,13 +178,14 @@ foreach inst $trunk_insts {
 
 # Clock edges through each gate over the bench's workload, as a share of its
 # clock's edges (sign-off power check of run r33), for the power estimate.
+# The held configuration's gate opens only at the write that raises RUN.
 # The first matching pattern applies.
 set clock_ports {clk_raster clk_acq clk_reg}
 set gate_activity {
     u_drain.g_quad*u_receive*       0.12
     u_output.u_gate_head*           0.49
     u_output.g_entry*               0.07
-    u_registers.u_gate_held*        0.23
+    u_registers.u_gate_held*        0.00
     u_registers.u_gate_start_time*  0.00
     u_capture.u_gate_config*        0.00
     u_snapshot.u_gate_*             0.01
