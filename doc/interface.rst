@@ -244,7 +244,7 @@ written from 0 to 1, and hold for the whole capture that this request
 starts, even if the start waits for a stop to complete. Writes to them
 after that read back at once and take effect at the next start request.
 
-STATUS is read through synchronizers, so RUNNING rises about five
+STATUS is read through synchronizers, so RUNNING rises about six
 ``clk_reg`` cycles after the acknowledge of the write that requests a
 start, and a read right after that write can still return 0.
 

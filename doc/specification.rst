@@ -477,9 +477,11 @@ once they are: a request half way through the arm handshake could open the
 write sides for a cycle after the quads had taken them as closed.
 
 The control's copies of the quads' status (tile count, drained, flushed,
-overflow and lost) read as cleared from a start until the quads' own
-cleared status arrives, three raster cycles later, so no decision uses a
-quad's status from before its start. A stop right after a start therefore
+overflow and lost) load the cleared values at the start edge and the three
+raster edges after it. A quad clears its flags two edges after the start
+edge and its tile count three edges after it, so from the fourth edge the
+copies hold each quad's own status of the new capture, and no decision
+uses a quad's status from before its start. A stop right after a start therefore
 flushes to a tile count of 0. The RUNNING flag to the STATUS synchronizers
 rises two raster cycles after the copies of LOST and OVERFLOW are cleared.
 Each flag has its own synchronizer, bounded to 8.0 ns, so a STATUS read

@@ -160,7 +160,7 @@ module dcr_top_capture (
     // Sequence
     // ------------------------------------------------------------------------
 
-    // The quads open their write sides up to LOOKAHEAD + 4 raster cycles
+    // The quads open their write sides up to LOOKAHEAD + 5 raster cycles
     // after cfg_run rises, plus the acquisition-side synchronizer. The arm
     // request waits 24 cycles so that every quad accepts from rec_armed on.
     localparam [4:0] ARM_WAIT   = 5'd24;
