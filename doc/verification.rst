@@ -29,8 +29,9 @@ widths          W = 1, W = 65,535, and W = 1,500 with edge offsets above 1,024 i
 wrap            START_TIME = 2^31 - 1 with W = 65,535 and records before it; time passes 2^32
 overflow        overload at W = 1 on every quad, then at W = 65,535 on two quads at a time
                 beside two calm ones, with repair tails of two 2,048-tick transitions, or of
-                the rest in quad 0, and exact columns after each repair; last, quad 0 drops
-                words for more than 2^31 ticks while col_ready is 0
+                the rest in quad 0, and exact columns after each repair (a repair that a fold
+                into the next word ends writes no repair word); last, quad 0 drops words for
+                more than 2^31 ticks while col_ready is 0
 flush           stops with each quad alone a tile ahead, a stop with three quads held back by
                 two full tiles and one calm quad, and stops with the time base at column 512
                 (W = 1), with every record in column 0, and with every record before
@@ -46,10 +47,19 @@ reset_acq       rst_acq_n alone in mid-traffic, then a request in the first cycl
                 rec_armed stays 0 until a new start; then twelve resets at stepped
                 clk_raster phases and cycles while every quad reads from a list of some
                 hundred words, one quad having dropped words, the first of them after a
-                capture that left every quad a dropped-word base
+                capture that left every quad a dropped-word base; last, restarts after a
+                capture that ended with LOST 1111: STATUS read back to back after RUN is
+                written 0 and then 1 never shows RUNNING beside the last capture's LOST or
+                OVERFLOW (12 rounds, raster phase and first read stepped), and rst_acq_n
+                4.5 to 28.5 ns into the acknowledge of the RUN write (11 steps of 2.4 ns,
+                30 to 200 ns long) sends no column word
 reset_raster    rst_raster_n alone in mid-traffic, then a request in the first cycle after it
 reset_reg       rst_reg_n alone in mid-capture and during a read's acknowledge; every closed
-                column drains and the next capture starts at column 0 in tile A
+                column drains and the next capture starts at column 0 in tile A; then
+                rst_reg_n 0.5 to 48.5 ns into the acknowledge of a RUN write after COL_WIDTH
+                561 and GROUPS 0xB: a capture that starts sends the model's columns at those
+                settings (START_TIME 0, 9 offsets 4 ns apart) or no column at all (START_TIME
+                at 2^30 or more, 25 offsets 2 ns apart), and the next access reads COL_WIDTH 1
 ==============  ===========================================================================
 
 The last-word stops of the flush run take about 40 captures. The
@@ -116,6 +126,16 @@ assertion below fails, since a record five columns ahead then closes its
 fifth column at edge 8 and writes it at edge 9 (the bound is L + 3, DR-36).
 An immediate assertion in the column queue holds the bound in every
 simulation.
+
+The same harness stops a capture that takes a word in every ``clk_acq``
+cycle, with ``cfg_arm`` falling 0, 32, 38, 66, 110 and 3,000 ns after
+``cfg_run``. The stop must end with ``status_drained``, every flushed
+column must equal the reference, and the snapshot must give CONSUMED equal
+to four records for each word offered while ``cfg_arm`` was 1, with
+DROPPED 0. On release 1.2's quad RTL the cases at 66, 110 and 3,000 ns
+fail (CONSUMED 1,216 where 1,228, 1,248 and 2,404 are due). The script
+builds the harness at the quad's ``LOOKAHEAD`` of 5, or at the value given
+as ``LOOKAHEAD=N``, and passes at 5 and at 2.
 
 3 Mutants and coverage
 ======================
@@ -410,11 +430,29 @@ quads 0 and 3 lost in one cycle                 both LOST bits; both quads' colu
 loss, then ``rst_raster_n``                     LOST, counters and ``col_valid`` 0; no start without RUN
                                                 from 0 to 1
 start after the raster reset                    every quad takes words from the first armed cycle
+repairs at full rate, W = 4,096                 each quad's list fills behind two full tiles and drops,
+                                                then a word comes in every ``clk_acq`` cycle and
+                                                ``col_ready`` is released: DROPPED rises no more in the
+                                                last 1,300 words, one transition fold ends the repair,
+                                                every column equals the model's
+repairs at full rate, W = 65,535                as above, one outcome per quad: one repair word then a
+                                                transition fold (0), repair words, then escapes of 8
+                                                units refused with u + U of 16 or more (a repair word
+                                                and a drop each), then an escape fold of one unit (1),
+                                                words of 2,048 ticks that never fit, so every word
+                                                gives a repair word and a drop (2), a transition fold
+                                                at once (3); each quad's DROPPED and CONSUMED must match
+                                                one replay of the repair rule
 ==============================================  ==========================================================
 
-The run simulates 4.33 ms in about 8 s. On release 1.1's RTL it fails with
-55 errors, the first at the LOST check of the first capture
-(``make gap-limit-release-1-1`` requires that). The three reset captures
-pass on release 1.1's RTL as well, as they should, since their outcome is
-that of the reset alone.
+The run simulates 4.46 ms in about 10 s. On release 1.1's RTL it fails,
+first at the LOST check of the first capture (``make
+gap-limit-release-1-1`` requires that). The three reset captures pass on
+release 1.1's RTL as well, as they should, since their outcome is that of
+the reset alone. On release 1.2's RTL the two full-rate captures fail with
+17 errors (DROPPED0 rose from 1,824 to 3,119 in the last 1,300 words at
+W = 4,096). Quad 2's case, in which no fold fits, passes there too, since
+its outcome is that of the old rule; it is there for mutants of the fold's
+limits. Quad 1's refused escapes make the capture fail on a fold that lets
+the escape units wrap (DROPPED1 676 where 820 is due, 173 columns differ).
 

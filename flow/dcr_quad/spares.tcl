@@ -145,10 +145,7 @@ set spare_move_islands 1
 # stage, 378,326.0 um2 routed and repaired). The 52.95% aimed at leaves no
 # room for the 23 full islands that cover the rows and the 13 to 15
 # satellites that the listed registers need (52.96% to 52.99% in stage
-# trials before run r44). The gap repair's fold into the offered word
-# adds about 890 um2 of list write logic (yosys estimate, 1,523 to 1,606
-# cells), about 0.15 points routed, so the limit stands 0.3 points above
-# the window's 53.0%. The outline check still holds the window on the
-# routed quad, and its miss is listed.
+# trials before run r44), so the limit is the window's own 53.0%, which
+# the outline check holds on the routed quad.
 set spare_growth          1.241
-set spare_estimate_limit  0.5330
+set spare_estimate_limit  0.5300
