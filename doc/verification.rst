@@ -443,16 +443,22 @@ repairs at full rate, W = 65,535                as above, one outcome per quad: 
                                                 gives a repair word and a drop (2), a transition fold
                                                 at once (3); each quad's DROPPED and CONSUMED must match
                                                 one replay of the repair rule
+repairs at full rate, escapes                   quad 1's case of the W = 65,535 capture in all four
+                                                quads, each matched to one replay of the repair rule,
+                                                every column equal to the model's
 ==============================================  ==========================================================
 
-The run simulates 4.46 ms in about 10 s. On release 1.1's RTL it fails,
+The run simulates 4.52 ms in about 10 s. On release 1.1's RTL it fails,
 first at the LOST check of the first capture (``make
 gap-limit-release-1-1`` requires that). The three reset captures pass on
 release 1.1's RTL as well, as they should, since their outcome is that of
-the reset alone. On release 1.2's RTL the two full-rate captures fail with
-17 errors (DROPPED0 rose from 1,824 to 3,119 in the last 1,300 words at
-W = 4,096). Quad 2's case, in which no fold fits, passes there too, since
+the reset alone. On release 1.2's RTL the three full-rate captures fail
+with 25 errors (DROPPED0 rose from 1,824 to 3,119 in the last 1,300 words
+at W = 4,096). Quad 2's case, in which no fold fits, passes there too, since
 its outcome is that of the old rule; it is there for mutants of the fold's
 limits. Quad 1's refused escapes make the capture fail on a fold that lets
 the escape units wrap (DROPPED1 676 where 820 is due, 173 columns differ).
+The third capture repeats that case in every quad, since the top's mutant
+draw changes one quad instance: ``units_small`` inverted in quad 0 alone
+fails it with 6 errors (DROPPED0 653 where 820 is due).
 
