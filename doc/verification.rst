@@ -204,6 +204,20 @@ mutants of the draw lie in the new logic (``~gap_limit`` held at 0 in the
 next ``acq_alive``, and the next ``write_open`` held at 0), and the
 system testbench catches both.
 
+With the function repairs of the list write side, the quad's control
+and the top's capture control and registers (commit e12cdbc, the sign-off
+command's draws in CI), the quad's draw catches 28 of 30 and 17 of 20,
+and the top's 27 of 30 and 19 of 20, counting the gap limit test. The
+system testbench alone, which binds at a release, catches 90% and 80% at
+the quad and 86.7% and 90% at the top. The survivors are among those
+listed above: at the quad ``write_addr``, ``clear``, ``scan_en``,
+``consumed[1]`` and the start taken in FLUSHED, at the top ``base_carry``,
+the state term of the quad's start, the flush target's tile difference and
+``write_busy``. Two mutants of the repaired logic survived the first draws
+and are now caught by the gap limit test's escape cases (section 8): the
+carry of the escape fold's units (``units_sum[4]``) and ``units_small``
+inverted in one quad.
+
 All of these rest on reasoning, not on a proof. Coverage of the RTL in
 sign-off run r14 is 99.5% of lines and 98.1% of branches at the quad's
 level and 99.7% and 98.8% at the top's. The uncovered items are an
