@@ -877,8 +877,21 @@ if {$phase eq "islands"} {
     }
     set left [place_satellites $registers]
 }
+# The margin allows for moves that the listed registers, LOCKED here and
+# FIRM from the place stage on, no longer make, so a register that no
+# satellite brings within it passes if the spares reach it within the
+# bound itself. The spacing check holds the bound after the place stage,
+# the trees and on the final database.
 if {[llength $left]} {
-    lappend misses "[llength $left] listed registers that no satellite brings within [um [expr {$register_reach - $register_margin}]] um: [lrange [lmap inst $left {$inst getName}] 0 9]"
+    set beyond [dict keys [register_needs $left $register_reach]]
+    if {[llength $beyond]} {
+        lappend misses "[llength $beyond] listed registers beyond [um $register_reach] um of a spare of each kind: [lrange [lmap inst $beyond {$inst getName}] 0 9]"
+    }
+    set inside [lmap inst $left {expr {$inst in $beyond ? [continue] : [$inst getName]}}]
+    if {[llength $inside]} {
+        puts [format "Spares: %d listed registers within %.1f um but beyond %.1f um, which no satellite brings closer: %s" \
+            [llength $inside] [um $register_reach] [um [expr {$register_reach - $register_margin}]] [lrange $inside 0 9]]
+    }
 }
 
 # Supplies first, since the database refuses connections to a cell or net
