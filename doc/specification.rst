@@ -181,9 +181,9 @@ free word, the whole gap is folded into F in these two cases:
 The word is then accepted like any other, no drop is counted, and the gap
 is 0. In every other cycle with a repair pending and a free word in the
 list, the write side writes one repair word, and a word offered in that
-cycle is dropped. The tail of the repair is one transition of delta R with the kept levels if R
-is not 0, and otherwise two transitions of delta 2048 with the kept
-levels, U then being reduced by one. The repair word is:
+cycle is dropped. The tail of the repair is one transition of delta R with
+the kept levels if R is not 0, and otherwise two transitions of delta 2048
+with the kept levels, U then being reduced by one. The repair word is:
 
 * if the remaining U fits in the escapes that the word has room for beside
   the tail (U <= 45 with one tail record, U <= 30 with two): escapes of 15
@@ -219,9 +219,9 @@ acquisition reset, the lost quad keeps the columns that it closed before
 it saw the loss, and its later columns, the one that was open included,
 are empty at the level at the end of its last closed column, or, if it
 closed none, at the level that its records before START_TIME left (0 if
-none). Its open column no longer holds the time base, so
-``status_tiles`` counts only the tiles into which it has written a column. Every column of the capture
-therefore covers the same time in all four quads.
+none). Its open column no longer holds the time base, so ``status_tiles``
+counts only the tiles into which it has written a column. Every column of
+the capture therefore covers the same time in all four quads.
 
 2.4 Raster pipeline
 -------------------
@@ -481,12 +481,12 @@ overflow and lost) load the cleared values at the start edge and the three
 raster edges after it. A quad clears its flags two edges after the start
 edge and its tile count three edges after it, so from the fourth edge the
 copies hold each quad's own status of the new capture, and no decision
-uses a quad's status from before its start. A stop right after a start therefore
-flushes to a tile count of 0. The RUNNING flag to the STATUS synchronizers
-rises two raster cycles after the copies of LOST and OVERFLOW are cleared.
-Each flag has its own synchronizer, bounded to 8.0 ns, so a STATUS read
-that shows RUNNING of a new capture shows that capture's LOST and
-OVERFLOW.
+uses a quad's status from before its start. A stop right after a start
+therefore flushes to a tile count of 0. The RUNNING flag to the STATUS
+synchronizers rises two raster cycles after the copies of LOST and
+OVERFLOW are cleared. Each flag has its own synchronizer, bounded to 8.0
+ns, so a STATUS read that shows RUNNING of a new capture shows that
+capture's LOST and OVERFLOW.
 
 The target follows the quads while they drain because a quad that is held
 back by two full tiles drains its list only after a quad behind it has
@@ -1000,8 +1000,8 @@ limit's eight cells to it and removes one tie cell as an ECO (run r33:
 
 Both levels carry spare cells, so that a fault found after first silicon
 can be fixed by a change of the metal layers alone. Release 1.5 places
-them with the design. The full flow builds each level from the unchanged
-RTL and release 1.3's floorplan. The full islands, and the satellites of
+them with the design. The full flow builds each level from the RTL and
+release 1.3's floorplan. The full islands, and the satellites of
 the registers that the floorplan places, are placed after the power grid
 and before global placement, and the other satellites between two runs
 of global placement. Placement, scan, the clock trees and routing

@@ -441,7 +441,7 @@ check passes. The hand-off holds the top's GDS with the four quad
 instances, the abstract, the timing models at three corners, the netlist,
 SPEF, SDC, the team's pin order file and the rule reports of both routed
 databases, each with a check of its own (`runs/r32_handoff_manifest.txt`).
-The testbench under `tb/` is unchanged since commit 4b83e64.
+At that release the testbench under `tb/` was that of commit 4b83e64.
 
 ## Release 1.0
 
