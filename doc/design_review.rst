@@ -42,7 +42,11 @@ section 7 and its routed-trial plan worked six cases through them (the
 clock interface after one routed trial, the quad's utilization, a listed
 register at the edge of its satellite's reach, the window flags beside a
 satellite, hold at fast into a spare flip-flop on a gated leaf, and the tie
-nets of strip A's islands) and found DR-84 to DR-87. The directed test of
+nets of strip A's islands) and found DR-84 to DR-87. The function repairs
+of the gap repair, the quad's stop, the top's start status and the held
+configuration were read by a reviewer who had no part in them, against
+the interface document and the specification, with three short probes of
+single modules, which found DR-88 to DR-92. The directed test of
 the gap limit found DR-38 and DR-39 as well. The table below keeps each
 failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. Test names are runs of the system
@@ -477,6 +481,35 @@ DR-87  low       FIRM stops moves but not sizing, which      the spare step leav
                  cell on their right, where no legalization
                  can restore it. The centre moves 0.24 um,
                  inside the satellite margins.
+DR-88  medium    a stop requested before arming checks the   ``clk_acq`` at 60 to 100 MHz (specification   the range's derivation (specification 4.1);
+                 closed-cycle count three raster cycles      4.1), which keeps the open flag 0.7 ns ahead  not simulated, since only a late first stage
+                 after the top sees ``rec_armed``; the       of that check. A flag of the write side's     can show it
+                 count is not cleared at a start, so at      first opening, cleared at the start, would
+                 57.4 MHz the open flag arrives 20 ps        remove the dependence; not in run r45.
+                 before that edge, and a late first stage
+                 ends the stop on the old count of 6 with
+                 the list looking empty: about three
+                 accepted words are never read
+DR-89  medium    a 1 ns ``rst_acq_n`` pulse that ends 3.5    none in run r45; interface 2.2 states the     the review's probe of the top's capture
+                 ns before the start edge: the start is      outcome. A flag set when an acquisition       control (zero-delay RTL); no testbench case
+                 taken, ``blocked_seen`` then stops it from  reset stops a capture before arming, read as
+                 START, and no quad saw the reset while      LOST, would report it.
+                 starting: no tile and LOST 0 in every
+                 quad, RUN still 1
+DR-90  low       an escape fold leaves the dropped levels    specification 2.3: the kept vector follows    the review's probe of the list write side
+                 in the kept vector, and a later repair's    every transition written or dropped, and a
+                 tail writes them, where section 2.3 said    later tail writes the dropped levels
+                 both that it held the last written
+                 transition's levels and that a fold lost
+                 them
+DR-91  low       interface 5 gave the arm request 24 raster  interface 5 gives 25                          reading of ``dcr_top_capture.v``
+                 cycles after ``cfg_run``; it rises at the
+                 25th edge
+DR-92  low       a STATUS read in the first ``clk_reg``      interface 3, row ``rst_reg_n``, states it     reading of ``dcr_top_crossing.v``
+                 cycles after ``rst_reg_n`` returns 0,
+                 since the status synchronizers reset with
+                 the domain, even while the stop that the
+                 reset requested runs
 =====  ========  ==========================================  ============================================  ============================================
 
 2 Status of DR-80 to DR-87 after run r44

@@ -268,7 +268,10 @@ START_TIME sends no tile. A tile that no quad has begun is not sent, so a
 capture ends on a whole tile. RUNNING falls once the last column has left
 through ``col_valid``/``col_ready``. An acquisition reset before
 ``rec_armed`` rises ends the capture with LOST set in every quad, and no
-tile is sent.
+tile is sent. A short reset that both falls and ends in the three raster
+cycles before the start is taken can end the capture in the same way with
+LOST 0 in every quad, because the quads see it, and its end, before they
+start.
 
 Note that a stop waits for the compositor: while ``col_ready`` is 0 the
 stop does not complete.
@@ -381,7 +384,8 @@ rst_reg_n       ``reg_ack`` is 0. The registers return to their reset values, wh
                 reset does not clear the copy. A capture that the RUN write started before the reset
                 therefore uses the programmed COL_WIDTH, START_TIME and GROUPS, even if the start is
                 still crossing to the raster clock when the reset falls, and the reset's clearing of
-                RUN then stops it.
+                RUN then stops it. STATUS reads 0 in the first two ``clk_reg`` cycles after the reset
+                ends, while its synchronizers fill again, even while that stop is running.
 ==============  =======================================================================================
 
 The top's reset synchronizers assert their output as soon as the pin
@@ -486,7 +490,7 @@ the first edge at which it is 1. It sets its read pointer and opens its
 write side within ``LOOKAHEAD`` + 5 raster cycles and three ``clk_acq``
 cycles. ``cfg_flush_go`` and ``cfg_flush_target`` take effect one raster
 cycle after they change. The top raises its arm request
-24 raster cycles after ``cfg_run``, so every quad accepts words from the
+25 raster cycles after ``cfg_run``, so every quad accepts words from the
 first edge at which ``rec_armed`` is 1. The tile word is laid out as follows.
 
 =========  ==================================================================

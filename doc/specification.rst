@@ -162,11 +162,10 @@ The write side accepts a word while it is armed and the list has a free
 word, if no repair is pending or the pending repair can be folded into
 the word. A word that arrives while armed with the list full, or with a
 repair pending that cannot be folded into it, is dropped. Its escapes and
-deltas are added to a gap register of 33 bits, and the level vector of its
-last transition, if it has one, becomes the kept level vector. The kept
-level vector otherwise holds the levels of the last transition written to
-the list. Each dropped word adds one to the dropped-word count and sets
-the overflow flag.
+deltas are added to a gap register of 33 bits. Each dropped word adds one
+to the dropped-word count and sets the overflow flag. The kept level
+vector holds the levels of the last transition of any word that the write
+side has written or dropped, and is 0 while the write side is closed.
 
 A repair is pending while the gap is not zero. Let U = gap / 4096 and
 R = gap mod 4096 (integer division), and let F be the first record of the
@@ -193,10 +192,12 @@ with the kept levels, U then being reduced by one. The repair word is:
   min(U, 60) units in all. The gap falls by that many units.
 
 Timestamps after a repair are therefore exact, and the dropped transitions
-themselves are lost. A repair word sets the levels of the last dropped
-transition from the gap's end on. When a fold ends the repair, the levels
-from before the gap hold until F, and the last dropped levels are lost as
-well. Disarming the write side discards a pending repair.
+themselves are lost. A repair word's tail sets the kept levels from the
+gap's end on. A fold writes no tail, so the levels from before the gap
+hold until the next transition written to the list. If F is a transition,
+the last dropped levels are then lost. If F is an escape, the kept level
+vector still holds them, and the tail of a later repair writes them.
+Disarming the write side discards a pending repair.
 
 The gap register holds up to 2^33 - 1 ticks (8.6 s at a 1 GHz sample
 clock). A dropped word that brings the gap to 2^33 ticks or more loses the
@@ -512,11 +513,16 @@ clk_reg     50 MHz     20.0         register port, top only
 ==========  =========  ===========  ===========================================================
 
 ``clk_raster`` runs at 118 MHz, ``clk_reg`` at up to 50 MHz and ``clk_acq``
-at 57.4 to 100 MHz. The lower bound follows from the stop's six closed
-cycles (section 4.4). Two of them cover the write pointer's further
-stages and one a late first stage, and the other three must cover its lag
-behind the open flag of one acquisition period plus 8 ns, so the
-``clk_acq`` period may be at most 3 x 8.474 - 8 = 17.4 ns.
+at 60 to 100 MHz. The lower bound comes from the write side's open flag,
+which changes one acquisition period after the edge that decides it and
+crosses within 8.0 ns, so it lags by up to one ``clk_acq`` period plus
+8 ns. That lag must fit in three raster cycles (25.4 ns) at both ends of a
+capture. At a stop, three of the six closed cycles (section 4.4) cover it,
+beside two for the write pointer's further stages and one for a late
+first stage. At a start, a stop that was requested before arming checks
+the closed cycles three raster cycles after the top has seen ``rec_armed``
+rise, and the quad must have seen its write side open by then. A period
+of 16.7 ns leaves 0.7 ns of the 25.4 ns for the first stage's setup.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
 ``dcr_clock_gate``, with the test enable driven by ``scan_en | test_mode``.
