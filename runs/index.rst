@@ -151,4 +151,11 @@ r44  top    same make, sign-off   +0.546     0.000     +0.034  0         0    - 
             FAIL (goals, one pin
             capacitance); flat
             skew 0.872 ns
+r45  quad   function repairs by   +0.030     0.000     +0.020  0         0    21,987      379,730      ``r45_function_repairs.rst``
+            the full flow,
+            sign-off PASS
+r45  top    same make, sign-off   +0.480     0.000     +0.040  0         0    12,559      274,515      ``r45_function_repairs.rst``
+            FAIL (goals: clk_acq
+            mean 2.478 ns); flat
+            skew 0.753 ns
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================
