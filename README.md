@@ -10,7 +10,32 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r43), four quads along the north edge, the top's logic in the south strip](runs/img/r43_top_final.png)
+![dcr_top routed (run r45), four quads along the north edge, the top's logic in the south strip](runs/img/r45_top_final.png)
+
+Main holds the design as run r45 laid it out: four repairs of the
+function on release 1.5's flow, which places the spare cells with the
+design at both levels. One `make signoff` from an empty build folder in a
+fresh clone (commit e084ad8, resumed once at e25c24d after a fix of the
+spare step) gave SIGNOFF PASS at the quad. The top failed one goal, its
+mean `clk_acq` arrival of 2.478 ns, 0.011 ns under its window. Flat
+timing misses the skew limit (0.753 ns against 0.7 ns) and the clock
+interface's insertion window (3.601 ns against release 1.2's 3.490 ns
+within 0.05 ns). Every other own check passed, among them the spacing
+check of the spare cells with both bounds. The block is therefore not
+signed off, and both misses stand in `signoff/pending`. Release 1.4
+(commit 5d40502, run r43) is the last signed-off release, and it does not
+carry the repairs. The repairs are:
+
+- A gap repair ends at full input rate: the gap is added to the first
+  record of the next word where it fits (specification, section 2.3).
+- A quad's write side stays open in a stop while `cfg_arm` is 1, so every
+  word accepted before `rec_armed` falls is consumed (section 4.4).
+- The top takes no decision on a quad's status from before that quad's
+  start, and STATUS never shows RUNNING of a new capture beside the last
+  capture's LOST or OVERFLOW (section 3.3).
+- A register reset while a start crosses to the raster clock no longer
+  changes the capture's COL_WIDTH, START_TIME and GROUPS (interface
+  document, section 3).
 
 Release 1.3 (commit ed7b8c6, run r39) is the last release that met every
 target of its own. It keeps release 1.2's function, RTL, outline, pins and clock
@@ -27,27 +52,18 @@ so that a fault found after first silicon can be fixed by a metal-only
 change, and a scripted stage that makes such a change. One `make signoff`
 from an empty build folder in a fresh clone gave SIGNOFF PASS at both
 levels, and `signoff run --release` passed at both levels. One own
-target is missed and listed in `signoff/pending`: no spare flip-flop
-lies within 40 um of most listed registers (the spacing check fails).
+target was missed and listed in its `signoff/pending`: no spare flip-flop
+lay within 40 um of most listed registers (the spacing check failed).
 Run r42 built release 1.4 first, from commit 7c4c9d0, and its top ended
 under release 1.2's setup floor (run r43 gives the cause). Release 1.3
 (commit ed7b8c6, run r39), which met
 every target, is built from its own commit:
 `git clone <this repository> rel13 && cd rel13 && git checkout ed7b8c6 && make signoff`.
 
-Release 1.5 is in progress on main and is not signed off. Its flow
-places the spare cells with the design, before global placement and
-between two runs of it, rebuilds both levels from the unchanged RTL, and
-no longer adds spare cells to the routed database (specification,
-section 7.2). In its routed trial, run r44, the spacing check passed
-with both bounds on both final databases, but neither level signed off:
-the quad missed one reset recovery path by 0.016 ns and its utilization
-read 53.06%, over the window, and the flat insertion delay (3.603 ns)
-and skew (0.872 ns) left the clock interface. The open items are listed
-in `signoff/pending` and in the design review's status of DR-80 to
-DR-87. Main's `make signoff` therefore does not build a released design.
 Release 1.4 is built from its own commit:
 `git clone <this repository> rel14 && cd rel14 && git checkout 5d40502 && make signoff`.
+Run r44 was the first routed trial of release 1.5's flow, before the
+repairs (section Function repairs).
 
 Release 1.0 missed setup at the quad by 0.369 ns in four path families at
 once. The quad's raster pipeline was therefore redesigned at the same
@@ -60,42 +76,73 @@ the nets it changes.
 
 The RTL was frozen at run r09, changed after run r16 with the r16
 sign-off report as the reason, and redesigned after release 1.0 with the
-r24 and r28 sign-off reports and the r29 trials as the reason. The
+r24 and r28 sign-off reports and the r29 trials as the reason, and its
+function was repaired in four places after run r44 (commit 6d6c615). The
 outline that 52% partition utilization gave at freeze is a quad of
 870.72 x 1,568.70 um in a die of 3,604.32 x 1,802.16 um (2:1, 6.496 mm2),
 and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r43 (release
-1.4) are listed below. Slack is sign-off's, at the slow corner with
-maximum RC.
+The targets of the specification against the figures of run r45 are
+listed below. Slack is sign-off's, at the slow corner with maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.130 ns, recovery +0.203 ns, hold +0.028 ns (fast corner) | sign-off |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.357 ns, hold +0.032 ns (fast corner) | sign-off |
-| whole block, flat timing | 8.474 ns | setup WNS +0.163 ns in func mode and +1.208 ns in shift mode at slow, hold +0.028 ns at fast | flat timing |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.030 ns, recovery +0.270 ns, hold +0.020 ns (fast corner) | sign-off |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.480 ns, hold +0.040 ns (fast corner) | sign-off |
+| whole block, flat timing | 8.474 ns | setup WNS +0.030 ns in func mode and +0.946 ns in shift mode at slow, hold +0.020 ns at fast | flat timing |
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 52.94% of the core less macros and their own halos, routed, spare cells counted (22,424 cells, 384,303 um2); 52.12% before the spare cells | outline check |
+| quad utilization | 52% | 52.31% of the core less macros and their own halos, routed, spare cells counted (21,987 cells, 379,730 um2) | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
-| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.537 ns, flat timing | flat timing |
-| raster skew | at most 0.7 ns | 0.687 ns over every raster register, flat timing | flat timing |
-| quad power | at most 21.5 mW | 20.96 mW on the bench's workload at typical | sign-off goal |
-| top's own power | at most 9.5 mW | 9.39 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
-| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.164, `clk_acq` 2.580, `clk_reg` 1.013 ns | sign-off of the top |
-| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | 150 um met at both levels; 40 um missed: quad 90 of 91 registers, top 103 of 269 beyond (`signoff/pending`) | spacing check |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.123%, top 0.075% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
+| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.601 ns: the 5.1 ns limit is met, the window is missed (`signoff/pending`) | flat timing |
+| raster skew | at most 0.7 ns | 0.753 ns over every raster register, missed (`signoff/pending`) | flat timing |
+| quad power | at most 21.5 mW | 20.79 mW on the bench's workload at typical | sign-off goal |
+| top's own power | at most 9.5 mW | 9.16 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
+| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.149, `clk_acq` 2.478 (missed, `signoff/pending`), `clk_reg` 1.019 ns | sign-off of the top |
+| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | both met at both levels: worst cell 148.26 um (quad) and 146.20 um (top); 0 of 91 and 0 of 272 registers beyond 40 um | spacing check |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.131%, top 0.077% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
-| RTL coverage | 90% of lines and branches | quad 99.5% and 98.1%, top 99.7% and 98.7% | sign-off |
-| mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 19 of 30 and 20 (26 of 30 at the release run, which leaves the gap limit test out) | sign-off |
-| quad size | about 16,000 cells | 16,526 cells synthesized from release 1.2's RTL, 22,014 placed after scan, trees and repair, 22,424 with the spare cells | sign-off |
-| top size | about 5,000 cells (corrected from 12,000) | 4,952 cells synthesized | sign-off |
+| RTL coverage | 90% of lines and branches | quad 99.5% and 98.4%, top 99.7% and 99.0% | sign-off |
+| mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 19 of 30 and 20, with the gap limit test; by the system bench alone, which binds at a release, quad 90% and 80%, top 86.7% and 90% | sign-off |
+| quad size | about 16,000 cells | 16,254 cells synthesized, 21,987 placed after scan, trees and repair, spare cells included | sign-off |
+| top size | about 5,000 cells (corrected from 12,000) | 4,924 cells synthesized | sign-off |
+
+## Function repairs (run r45)
+
+Four faults of release 1.2's function, seen at the ports of `dcr_top` or
+`dcr_quad` with inputs that the interface allows, were mended in the RTL
+(commit 6d6c615). Each has a test that fails on the earlier RTL and
+passes on the repaired one. The reference model follows the new gap
+repair.
+
+| fault | mend | test |
+|---|---|---|
+| a gap repair never ends while a word is offered in every `clk_acq` cycle | the gap is added to the offered word's first record where it fits (`dcr_quad_list_write.v`) | gap limit test, three full-rate captures (release 1.2's RTL: 25 errors) |
+| the write side closes about three acquisition cycles after a stop while `cfg_arm` is still 1 | `reader_alive` covers STOP, so the write side closes on `cfg_arm` (`dcr_quad_control.v`) | close-latency harness, `cfg_arm` 0 to 3,000 ns after `cfg_run` (fails at 66, 110 and 3,000 ns) |
+| the top acts on the quads' status from the last capture for three raster cycles after a start | the copies load cleared values for four edges, and RUNNING to STATUS rises two cycles after LOST and OVERFLOW clear (`dcr_top_capture.v`) | run `reset_acq`, restarts after a lost capture (11 of 11 reset steps and 4 of 12 read rounds fail) |
+| a register reset during a start starts the capture with the reset configuration | the held copies are not reset and load only at the write that raises RUN (`dcr_top_registers.v`) | run `reset_reg`, resets 0.5 to 48.5 ns into the RUN write's acknowledge (16 of 31 starts fail) |
+
+They were laid out by a new run of the flow, not by an ECO on release
+1.4's databases, since they change the list write side's data path and
+the control of both levels (run r45). The fold added about 83 cells to
+the quad's list write side (a yosys estimate), and the quad routed at
+52.31%. A reviewer who had no part in the repairs worked them through
+and found DR-88 to DR-92 (design review). The documents now state the
+clock ranges, which start `clk_acq` at 60 MHz (DR-88), and the outcomes
+of DR-89 to DR-92, none of which changed the RTL.
+
+The scripts and patches of the metal-only ECO rehearsal (`eco/`,
+`flow/stages/metal_eco.tcl`, `make metal-eco-rehearsal`) stay in the tree
+outside the build and CI. They ran at commit 5d40502 on run r43's
+databases and were not run on run r45's.
+
+![the quad's spare cells (run r45), green over the placed cells](runs/img/r45_quad_spares.png)
 
 ## Release 1.4
 
@@ -221,15 +268,16 @@ it is no test of a missing reset there (run r41).
 The timing models of the hand-off were traced (run r40): the sized
 `clk_reg` tree adds about 0.08 ns, and most of the rest of the 0.61 ns
 is coupling on the register port's long nets, driven by x1 and x2 cells.
-The integration notes' model table (section 5.2) is generated from run
-r43's models by `scripts/model_table.py` (`make model-table`).
+At that release the integration notes' model table (section 5.2) was
+generated from run r43's models by `scripts/model_table.py` (`make
+model-table`). It now comes from run r45's.
 
 Sign-off's DRC with the kit's extra rules ran once on release 1.4's GDS
 of each level (`signoff/extra_rules/`, `--only drc`, an `--out` of its
 own): 862 rules, 0 markers at the quad (561 s) and at the top (1,099 s),
 in run r43.
 
-What is open, each in `signoff/pending`:
+What was open at that release, in its `signoff/pending`:
 
 - The 40 um bound of the spacing check, at both levels (DR-75).
 
@@ -496,20 +544,20 @@ and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF, SDC, the team's pin order file and the rule reports of both routed
 databases), checks each against the routed database, checks the placed
 pins against the pin order (`flow/dcr_top/pin_order.txt`) and then writes
-a manifest of the views (5 minutes 39 seconds for run r39, whose manifest
-is `runs/r39_handoff_manifest.txt`). `make handoff-defects` shows each of
+a manifest of the views (about 5 minutes for run r45, whose manifest is
+`runs/r45_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
 `make signoff` builds both levels by the whole flow from synthesis to
-GDS, with the spare-cell stage between each level's timing ECO and its
-fill. The top is built against the quad's views from before its spare
-cells. Release 1.3's floorplans are built from commit ed7b8c6 in
-`build/base`, against which the own check `interface-release-1-3`
-compares ports, pins, pin order and outline. The make then runs
-`signoff run --record` on each level in both modes (the quad's run
-beside the top's flow; the top against the quad's own report, views and
-GDS), with `frozen` holding each level to its database before the spare
-cells. Then, side by side, it runs the rule checks, the outline check,
+GDS, with the spare cells placed before global placement and between
+two runs of it (specification, section 7.2). The top is built against
+the final quad's views. Release 1.3's floorplans are built from commit
+ed7b8c6 in `build/base`, against which the own check
+`interface-release-1-3` compares ports, pins, pin order and outline. The
+make then runs `signoff run --record` on each level in both modes (the
+quad's run beside the top's flow; the top against the quad's own report,
+views and GDS), with `frozen` holding each level's ports, pins, pin
+order and outline to its floorplan database. Then, side by side, it runs the rule checks, the outline check,
 the top's pin order check, flat timing, scan shift, each with its test
 on a bad input, the close latency, the gap limit test, the interface
 check, the spacing check of the spare cells with its two defect tests,
@@ -517,10 +565,12 @@ and the model table's defect test, and prints one line for each. Both
 levels' DRC runs the kit's main rules only (`[decks] extra_rules =
 false`), as a release run does for blocks of over 10,000 cells;
 `signoff/extra_rules/` holds the configurations that add the extra
-rules. Release 1.4's `make signoff` took 1 hour 56 minutes 44 seconds, with a CI run beside it for part of the time (run r43), and
-release 1.3's 72 minutes 9 seconds for the commit before its release
-(run r38). `make metal-eco-rehearsal` applies the rehearsal changes of
-`eco/` to the built levels and signs them off (28 minutes in run r43).
+rules. Run r45's `make signoff` took 2 hours 21 minutes in two parts,
+with CI and mutant runs beside it, release 1.4's 1 hour 56 minutes 44
+seconds (run r43), and release 1.3's 72 minutes 9 seconds for the commit
+before its release (run r38). `make metal-eco-rehearsal` applies the
+rehearsal changes of `eco/` to the built levels and signs them off (28
+minutes in run r43, at commit 5d40502).
 A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
