@@ -536,3 +536,28 @@ databases. The others stay open:
   cell on the path. The ECO's sizing recovered it to +0.037 ns at
   sign-off (release 1.4: +0.130 ns, floor +0.024 ns), and the reset's
   recovery to ``u_drain.capture_a[52]_reg`` missed by 0.016 ns.
+
+3 Status of DR-80 to DR-92 after run r45
+========================================
+
+Run r45 laid out the function repairs with release 1.5's flow. DR-82 and
+DR-87 hold again: 0 listed registers beyond 40 um on both final
+databases, and the padding item passed at both levels. The top's
+satellite step now fails only on a register beyond the bound itself, and
+reports one that no satellite brings within the margin (one at 34.26 um
+in r45).
+
+- DR-80 and DR-84 stay open: the flat insertion delay read 3.601 ns and
+  the skew 0.753 ns, and the top's mean ``clk_acq`` arrival 2.478 ns,
+  0.061 ns under release 1.2's, with the balance that r44 set.
+- DR-81 and DR-85: the quad's estimate read 52.51% with 22 full islands
+  and 12 satellites, and its routed utilization 52.31%, within the
+  window. A second netlist and placement read 0.5 points lower than
+  r44's, so the growth's spread is not yet known.
+- DR-83 and DR-86: the quad's setup reads +0.030 ns at sign-off (floor
+  +0.024 ns), on ``u_column_queue.close_done_reg`` to
+  ``u_control.compare_live_reg``. The reset recovery path that r44
+  missed reads +0.270 ns at worst.
+- DR-88 and DR-89 are open in the RTL. DR-88 is held off by the
+  ``clk_acq`` range, and DR-89's outcome is stated. DR-90 to DR-92 are
+  closed in the documents.

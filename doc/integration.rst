@@ -4,15 +4,17 @@ luzern-dcr integration notes
 
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
-needs beyond the interface document. Release 1.4 is signed off at both
-levels by run r43. It is release 1.3 with spare cells added to both
-levels' routed databases (section 10), and its placement, clock trees,
-pins and clock interface are release 1.3's. The figures below that name
-run r39 were measured on release 1.3 and hold for release 1.4 unless a
-later run is named; those that name run r32 or r33 were not measured
-again. The views described here were built by ``make handoff`` from the
-top's layout of run r43 and that run's sign-off
-(``runs/r43_handoff_manifest.txt``).
+needs beyond the interface document. They describe the layout of run
+r45, which carries the function repairs of the interface document's
+current text and places the spare cells with the design (section 10).
+Its quad is signed off. Its top misses one goal of sign-off, the mean
+``clk_acq`` arrival, and flat timing misses the raster skew limit and
+the clock interface's insertion window (section 4), so the block is not
+signed off. Release 1.4 (run r43) is the last signed-off release, and it
+does not carry the repairs. Figures that name an earlier run were not
+measured again. The views described here were built by ``make handoff``
+from the top's layout of run r45 and that run's sign-off
+(``runs/r45_handoff_manifest.txt``).
 
 1 Views
 =======
@@ -42,7 +44,7 @@ view                            contents
 ``MANIFEST``                    size, SHA-256 and source of every view
 ==============================  ==========================================================
 
-The timing models of run r43 were written with the same timing views of
+The timing models of run r45 were written with the same timing views of
 the quad that the top's sign-off read. The manifest of the views is kept
 with the run records.
 
@@ -70,8 +72,8 @@ rule reports   Each names its block and passes every rule with a count of 0.
 
 The model and the top's own timing come from the same timer and the same
 parasitics, so the 20 ps tolerance only covers the linear interpolation of
-an output table at the port's own wire load. The models of run r43 matched
-to 2.6 ps at most at the slow corner (run r33: 2.6 ps as well). In run r19 the fast model offered as
+an output table at the port's own wire load. The models of run r45 matched
+to 2.7 ps at most at the slow corner (run r43: 2.6 ps). In run r19 the fast model offered as
 the slow one was off by up to 3.9 ns, and a model written with estimated
 wires and ideal clocks by 0.10 ns or more on every arc. A change of a few
 picoseconds in a quad's timing view passes this check, so the manifest
@@ -196,21 +198,24 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.537 ns      flat timing, run r43
+clk_raster insertion delay from the pin,   5.1 ns       3.601 ns      flat timing, run r45
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.687 ns      flat timing, run r43
-clk_raster mean arrival at the registers                3.164 ns      sign-off of the top, run r43
-clk_raster skew, as sign-off reports it                 0.540 ns      sign-off of the top, run r43
-clk_raster skew at the port registers      0.5 ns       0.237 ns      sign-off of the top, run r43
-clk_acq mean arrival at the registers                   2.580 ns      sign-off of the top, run r43
-clk_reg mean arrival at the registers                   1.013 ns      sign-off of the top, run r43
+clk_raster skew over the same registers    0.7 ns       0.753 ns      flat timing, run r45, missed
+clk_raster mean arrival at the registers                3.149 ns      sign-off of the top, run r45
+clk_raster skew, as sign-off reports it                 0.663 ns      sign-off of the top, run r45
+clk_raster skew at the port registers      0.5 ns       0.330 ns      sign-off of the top, run r45
+clk_acq mean arrival at the registers                   2.478 ns      sign-off of the top, run r45
+clk_reg mean arrival at the registers                   1.019 ns      sign-off of the top, run r45
 =========================================  ===========  ============  =====================================
 
-Releases 1.3 and 1.4 hold release 1.2's clock interface: the insertion delay
-and the three mean arrivals lie within 0.05 ns of release 1.2's (3.490,
-3.174, 2.539 and 0.989 ns; run r33). The chip balances its own raster tree
-against the 3.490 ns insertion delay, so that the block's registers and the analog-channel rasterizer
-see the same edge.
+Releases 1.3 and 1.4 held release 1.2's clock interface: the insertion
+delay and the three mean arrivals lay within 0.05 ns of release 1.2's
+(3.490, 3.174, 2.539 and 0.989 ns; run r33). Run r45 does not. Its
+insertion delay lies 0.111 ns and its ``clk_acq`` mean 0.061 ns from
+release 1.2's, because the flow builds the top's trees again for every
+placement. The chip balances its own raster tree against the insertion
+delay, so that the block's registers and the analog-channel rasterizer
+see the same edge, and must use run r45's figures with this layout.
 
 5 Port timing
 =============
@@ -253,7 +258,7 @@ The timing models give the same ports against the clock pins, as setup
 and hold constraints and as clock-to-output delays with an output load
 table. They carry no on-chip variation and no clock uncertainty, which
 the chip adds itself. Each corner's model is written in a session of its
-own, with only that corner loaded. The ranges of the release's models by
+own, with only that corner loaded. The ranges of run r45's models by
 port group and clock are given below. ``make model-table`` writes them
 from the hand-off models with ``scripts/model_table.py``.
 
@@ -315,19 +320,18 @@ northmost of each 5 um wide. The chip's grid must feed both ends of every
 strap, at the west and east edges.
 
 The power of the testbench's sustained workload at the typical corner is
-given below (sign-off of the top, run r39; release 1.2's run r33 in the
-second column). It is an estimate, since the
-quads' share is taken from the quad's timing views rather than from the
-quads' layout.
+given below (sign-off of the top in runs r33, release 1.2, r39, release
+1.3, and r45). It is an estimate, since the quads' share is taken from
+the quad's timing views rather than from the quads' layout.
 
-===========================  ============  ============
-part                         r33 (mW)      r39 (mW)
-===========================  ============  ============
-four quads                   102.4         83.8
-top logic, clock tree        6.7           4.2
-top logic, other             5.2           5.2
-whole block on VDD           114.4         93.2
-===========================  ============  ============
+===========================  ============  ============  ============
+part                         r33 (mW)      r39 (mW)      r45 (mW)
+===========================  ============  ============  ============
+four quads                   102.4         83.8          83.2
+top logic, clock tree        6.7           4.2           4.0
+top logic, other             5.2           5.2           5.1
+whole block on VDD           114.4         93.2          92.3
+===========================  ============  ============  ============
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 since their drops add. Each level's share and its measured drop, with the
@@ -337,8 +341,8 @@ to the strap ends is not part of this budget.
 =======  ===========  ==========  ====================================
 level    share        measured    source
 =======  ===========  ==========  ====================================
-quad     2.0%         0.12%       sign-off of the quad, run r39
-top      1.0%         0.09%       sign-off of the top, run r39, estimate
+quad     2.0%         0.13%       sign-off of the quad, run r45
+top      1.0%         0.08%       sign-off of the top, run r45, estimate
 =======  ===========  ==========  ====================================
 
 7 Resets and start
@@ -390,24 +394,22 @@ through and every clock gate is enabled. In functional use both controls
 are held at 0, ``scan_in`` is ignored and ``scan_out`` must not be used.
 
 The chains are listed below. Their lengths are from the scan stage of each
-level in run r39, equal to those of run r32, and the scan shift script
-shifted a pattern through every chain of both routed netlists of run
-r39.
+level in run r45, and the scan shift script shifted a pattern through
+every chain of both routed netlists of run r45.
 
 ==================  ==========  ==============  =========================================
 chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
-4Q                  clk_raster  785             quad Q, raster domain
-4Q+1, 4Q+2          clk_raster  784 each        quad Q, raster domain
+4Q, 4Q+1, 4Q+2      clk_raster  784 each        quad Q, raster domain
 4Q+3                clk_acq     316             quad Q, acquisition domain
-16                  clk_raster  1,244           top, raster domain
-17                  clk_raster  1,243           top, raster domain
+16                  clk_raster  1,245           top, raster domain
+17                  clk_raster  1,245           top, raster domain
 18                  clk_acq     6               top, acquisition domain
 19                  clk_reg     164             top, register domain
 ==================  ==========  ==============  =========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode the
-top's sign-off (run r39) met setup with 2.946 ns and hold with 0.032 ns of
+top's sign-off (run r45) met setup with 2.723 ns and hold with 0.040 ns of
 slack.
 
 9 Front end and compositor
@@ -423,12 +425,12 @@ last tile.
 =====================================
 
 Both levels carry spare cells, so that a fault found after first silicon
-can be fixed by a change of the metal layers alone. They were added to
-each level's routed and repaired database, after the timing ECO and
-before fill, in sites that were free there. No cell of release 1.3 moved
-and no clock tree changed, so the clock interface of section 4 stands.
-The figures of this section are from run r43, whose quad equals run
-r42's.
+can be fixed by a change of the metal layers alone. They are placed with
+the design: the full islands and the satellites of the registers that
+the floorplan places before global placement, the other satellites
+between two runs of it (specification, section 7.2). Placement, scan,
+the clock trees and routing therefore work around them. The figures of
+this section are from run r45.
 
 10.1 Islands
 ------------
@@ -437,7 +439,7 @@ Full islands cover each level, and satellites stand beside the
 registers where a fix is most likely: the quad's close loop, and the
 top's capture control and register port. The cells of each are listed
 below. The quad's islands are smaller, since its utilization window
-leaves about 6,390 um2 for them.
+leaves about 6,000 um2 for them.
 
 ========================  ==============================  ==========  =============  ===========  ==============
 cell                      use                             top island  top satellite  quad island  quad satellite
@@ -467,25 +469,23 @@ The islands of each level are summed up in the following table.
 =======================================  ================  ================
 figure                                   top               quad
 =======================================  ================  ================
-full islands, satellites                 28, 38            26, 4
-spare cells                              958               410
-spare area (um2)                         13,593.5          5,976.6
-share of the standard-cell area          5.20%             1.58%
-utilization, core less macros and halos  33.07% to 34.79%  52.12% to 52.94%
-farthest cell from a full island         146.99 um         149.85 um
-listed registers beyond 40 um            103 of 269        90 of 91
-signal nets routed again                 214               644
+full islands, satellites                 31, 37            22, 12
+spare cells                              1,015             390
+spare area (um2)                         14,442.6          5,838.7
+share of the standard-cell area          5.26%             1.54%
+utilization, core less macros and halos                    52.31%
+farthest cell from a full island         146.20 um         148.26 um
+listed registers beyond 40 um            0 of 272          0 of 91
+farthest listed register from a spare    34.26 um          38.88 um
+flip-flop
 =======================================  ================  ================
 
-Every standard cell lies within 150 um of a full island's centre. The
-second bound of the specification, a spare flip-flop, inverter and
-two-input gate within 40 um of each listed register, is not met. The
-routed rows beside those registers have no free run of sites for a
-spare flip-flop, and the quad's window leaves room for four satellites.
-A fix there takes the nearest spare and a longer wire, so its timing
-must be checked on the extracted change before it is accepted. An
-island's cells also spread where the rows are full, by up to 186 um
-from its centre at the quad.
+Every standard cell lies within 150 um of a full island's centre, and
+a spare flip-flop, inverter and two-input gate lie within 40 um of each
+listed register. A fix still adds wire to a path, so its timing must be
+checked on the extracted change before it is accepted. An island's cells
+spread by up to 11.1 um from its centre at the quad and 21.0 um at the
+top.
 
 10.2 Free connections
 ---------------------
@@ -496,10 +496,10 @@ its reset likewise. ``reports/spares.txt`` of each level gives the
 distance from each island to the nearest such net of each kind. Leaves
 whose registers lie within 0.05 ns of the level's latest register are
 left out, as is every ``clk_acq`` leaf of the top. The quad's column and
-drain output gates and two drain branches of the top (``g_quad[1]``,
-entries 1 and 3) have no free leaf, and the top's acquisition reset has
-no free load. There a fix takes the island's x4 buffer as a new leaf on the
-gate's output, and the new register must be timed against the flat
+drain output gates have no free leaf, nor do the top's ungated raster and
+acquisition clocks, and none of the top's three resets has a free load.
+There a fix takes the island's x4 buffer as a new leaf or reset buffer on
+the net's driver, and the new register must be timed against the flat
 skew and insertion delay.
 
 10.3 Making a change
@@ -522,4 +522,5 @@ The result is signed off with its own configuration. ``frozen`` keeps
 the base layers, ports, pins, pin order and outline of the released
 database, ``equiv`` compares the netlist with the changed RTL after
 synthesis, and ``rtl`` checks that RTL. The stage was rehearsed at both
-levels on changes that no release carries (run r43).
+levels on changes that no release carries, on release 1.4's databases
+(run r43, commit 5d40502). It was not rehearsed on run r45's.
