@@ -241,6 +241,17 @@ a row of the design review table.
   DR-38 to DR-42).
 * The race between a pointer and its flag across the clock boundary is
   argued from stage counts and delay bounds, not simulated.
+* A register reset asserted within the setup time of the ``clk_reg`` edge
+  of the write that raises RUN can let RUN rise for a moment while the
+  held settings load from registers that the reset is clearing, so a
+  start can take mixed settings. This was found by reasoning and is
+  neither mended nor simulated.
+* A counter read that meets the assertion of ``rst_raster_n`` can return
+  a mix of the old snapshot copy and 0, since the raster reset clears the
+  copies asynchronously while the register side reads them. This was
+  found by reasoning and is not mended.
+* DR-88 and DR-89 (design review) are open in the RTL and have no
+  testbench case.
 * An asynchronous reset acts in simulation only on its falling edge. The
   testbench therefore starts with the three reset pins released, lets every
   clock run three cycles of ``clk_reg`` (63 ns), and only then asserts them
