@@ -106,7 +106,8 @@ the end of the most advanced quad's tile, as in section 2.2. As after an
 acquisition reset (section 3), columns that the lost quad closed before it
 saw the loss are sent unchanged, and its later columns are empty at the
 level at the end of its last closed column, or, if it closed none, at the
-level that its records before START_TIME left (0 if none). The tile that
+level that the records it had consumed before START_TIME left (0 if none).
+The tile that
 holds only its open column does not count as begun. Columns of the four
 quads thus always cover the same time, and a quad whose records ended
 early is shown by LOST. DROPPEDq keeps the count as it had crossed when
@@ -366,18 +367,19 @@ behind it is in reset. A reset of one domain alone has the effects below.
 reset           effect
 ==============  =======================================================================================
 rst_acq_n       ``rec_armed`` falls and record words are discarded. If a capture is running, every quad
-                sets its LOST flag, except a quad that has already drained its list in a stop, and the
-                capture stops as in section 2.2. A quad that sets LOST discards the records in its list
-                and record window. Its columns closed before it saw the reset are sent unchanged, and
-                its later columns are empty at the level at the end of its last closed column, or, if
-                it closed none, at the level that its records before START_TIME left (0 if none). A
-                quad that had drained sends its columns as in any stop. DROPPEDq keeps its value until
+                sets its LOST flag, except a quad that has already drained in a stop, with its list
+                and record window empty, and the capture stops as in section 2.2. A quad that sets
+                LOST discards the records in its list and record window. Its columns closed before it
+                saw the reset are sent unchanged, and its later columns are empty at the level at the
+                end of its last closed column, or, if it closed none, at the level that the records it
+                had consumed before START_TIME left (0 if none). A quad that had drained sends its
+                columns as in any stop. DROPPEDq keeps its value until
                 the next start. RUN still reads 1, and a new start needs RUN to be written from 0 to 1.
 rst_raster_n    The capture state, the quads' record windows, merges and tiles, the drain and the
                 output buffer are cleared, and ``col_valid`` is 0. ``rec_armed`` falls. Columns not yet
-                sent are lost. Counters and flags read 0. RUN keeps its value. A start requested while
-                the raster domain is in reset is dropped. RUN then reads 1, and a start needs RUN to be
-                written 0 and then 1.
+                sent are lost. Counters and flags read 0. RUN keeps its value. A start requested before
+                the third rising edge of ``clk_raster`` after the pin rises is dropped. RUN then reads
+                1, and a start needs RUN to be written 0 and then 1.
 rst_reg_n       ``reg_ack`` is 0. The registers return to their reset values, which clears RUN and so
                 stops a running capture as in section 2.2: columns already closed still leave. The
                 settings that a start takes are copied at the write that raises RUN, and a register

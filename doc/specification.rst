@@ -219,10 +219,11 @@ the most advanced quad's tile as in every stop (section 4.4). As at an
 acquisition reset, the lost quad keeps the columns that it closed before
 it saw the loss, and its later columns, the one that was open included,
 are empty at the level at the end of its last closed column, or, if it
-closed none, at the level that its records before START_TIME left (0 if
-none). Its open column no longer holds the time base, so ``status_tiles``
-counts only the tiles into which it has written a column. Every column of
-the capture therefore covers the same time in all four quads.
+closed none, at the level that the records it had consumed before
+START_TIME left (0 if none). Its open column no longer holds the time
+base, so ``status_tiles`` counts only the tiles into which it has written
+a column. Every column of the capture therefore covers the same time in
+all four quads.
 
 2.4 Raster pipeline
 -------------------
@@ -635,10 +636,11 @@ section 3, with the cycle in which a quad sees an acquisition reset. In a
 quad, an acquisition reset clears the write side, its pointer, the gap and
 the dropped-word count. The raster side sees it through its synchronizer
 at least one cycle before the pointer. If a capture is running, every
-quad sets LOST, except a quad that has already drained its list in a stop,
-which sends its columns unchanged. A quad that sets LOST cancels every
-list read in flight in that cycle (issued address, SRAM read and fetched
-register), clears its record window and reports ``status_drained``. It
+quad sets LOST, except a quad that has already drained in a stop, with its
+list and record window empty, which sends its columns unchanged. A quad
+that sets LOST cancels every list read in flight in that cycle (issued
+address, SRAM read and fetched register), clears its record window and
+reports ``status_drained``. It
 fetches no more until the next start. In every cycle without a fetch the
 fetch and commit pointers follow the synchronized write pointer, so the
 write side finds an empty list when it leaves reset, and no word written
