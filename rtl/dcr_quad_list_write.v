@@ -138,47 +138,29 @@ module dcr_quad_list_write (
     // Gap folded into the held word
     // ------------------------------------------------------------------------
 
-    // The gap is added to the word's first record that is not a null: to
-    // its delta when the gap is below one unit, to its escape units when the
-    // gap is whole units. Nulls carry no time, so leading nulls are passed
-    // over. A carry out of the raised field means the gap does not fit.
-    // Without a repair the gap is 0 and the word passes unchanged, and a
-    // word that does not fit is dropped, so the raised record needs no
-    // select. A word of nulls has no record to raise and never fits.
-    reg  [1:0]  first_index;
-    integer     position;
-
-    always @(*) begin
-        first_index = 2'd0;
-        for (position = 3; position >= 0; position = position - 1)
-            if (word_data[16*position +: 16] != 16'd0)
-                first_index = position[1:0];
-    end
-
-    wire [15:0] first_record = word_data[16*first_index +: 16];
+    // The gap is added to the word's first record: to its delta when the
+    // gap is below one unit, to its units when the record is an escape and
+    // the gap is whole units. A null there takes the whole gap, as a tail of
+    // delta R with the kept levels or as an escape of U units. A carry out
+    // of the raised field means the gap does not fit. Without a repair
+    // the gap is 0 and the word passes unchanged, and a word that does not
+    // fit is dropped, so the raised record needs no select.
+    wire [15:0] first_record = word_data[15:0];
     wire        first_delta  = first_record[11:0] != 12'd0;
+    wire        first_null   = first_record == 16'd0;
     wire [12:0] delta_sum    = {1'b0, first_record[11:0]} + {1'b0, gap_rest};
     wire [4:0]  units_sum    = {1'b0, first_record[15:12]} + {1'b0, gap[15:12]};
 
     wire        units_none   = gap_units == 21'd0;
     wire        units_small  = gap_units[20:4] == 17'd0;
     wire        rest_none    = gap_rest == 12'd0;
-    wire        delta_fits   = first_delta & units_none & ~delta_sum[12];
-    wire        escape_fits  = ~first_delta & (first_record[15:12] != 4'd0) & rest_none & units_small &
-                               ~units_sum[4];
+    wire        null_tail    = first_null & units_none & ~rest_none;
+    wire        delta_fits   = (first_delta | first_null) & units_none & ~delta_sum[12];
+    wire        escape_fits  = ~first_delta & rest_none & units_small & ~units_sum[4];
     wire        fold_fits    = delta_fits | escape_fits;
 
-    wire [15:0] raised_record = {units_sum[3:0], delta_sum[11:0]};
-    wire [63:0] folded_word;
-
-    genvar fold_slot;
-
-    generate
-        for (fold_slot = 0; fold_slot < 4; fold_slot = fold_slot + 1) begin : g_fold
-            assign folded_word[16*fold_slot +: 16] = (first_index == fold_slot) ? raised_record :
-                                                                                 word_data[16*fold_slot +: 16];
-        end
-    endgenerate
+    wire [3:0]  folded_levels = units_sum[3:0] | ({4{null_tail}} & kept_levels);
+    wire [63:0] folded_word   = {word_data[63:16], folded_levels, delta_sum[11:0]};
 
     // ------------------------------------------------------------------------
     // Write decisions
