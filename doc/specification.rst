@@ -170,12 +170,16 @@ side has written or dropped, and is 0 while the write side is closed.
 A repair is pending while the gap is not zero. Let U = gap / 4096 and
 R = gap mod 4096 (integer division), and let F be the first record of the
 offered word (bits 15 to 0). When a word is offered and the list has a
-free word, the whole gap is folded into F in these two cases:
+free word, the whole gap is folded into F in these cases:
 
 * U is 0 and F is a transition whose delta plus R is at most 4095, and F
   is written with its delta raised by R;
 * R is 0 and F is an escape whose units plus U are at most 15, and F is
-  written with its units raised by U.
+  written with its units raised by U;
+* U is 0 and F is a null, and F is written as the repair's tail, one
+  transition of delta R with the kept levels;
+* R is 0, U is at most 15 and F is a null, and F is written as an escape
+  of U units.
 
 The word is then accepted like any other, no drop is counted, and the gap
 is 0. In every other cycle with a repair pending and a free word in the
@@ -192,24 +196,38 @@ with the kept levels, U then being reduced by one. The repair word is:
   min(U, 60) units in all. The gap falls by that many units.
 
 Timestamps after a repair are therefore exact, and the dropped transitions
-themselves are lost. A repair word's tail sets the kept levels from the
-gap's end on. A fold writes no tail, so the levels from before the gap
-hold until the next transition written to the list. If F is a transition,
-the last dropped levels are then lost. If F is an escape, the kept level
-vector still holds them, and the tail of a later repair writes them.
+themselves are lost. A tail sets the kept levels at the gap's end, or
+2,048 ticks before it where the tail is two transitions. A fold into a
+transition or an escape, and a null written as an escape, write no tail,
+so the levels from before the gap hold until the next transition written
+to the list. If F is a transition, the last dropped levels are then lost.
+Otherwise the kept level vector still holds them unless a later record of
+the word is a transition, and the tail of a later repair writes them.
 Disarming the write side discards a pending repair.
 
+A repair ends at the first offered word whose F takes the fold, or in a
+cycle in which no word is offered. After a repair word whose tail fits,
+the gap is the time of the word dropped in the same cycle. A front end
+that offers a word in every cycle can therefore keep a repair going, with
+every word dropped and counted, as long as no word's F can take the time
+of the word before it (words of four transitions of 1,024 ticks each, for
+example). Where each word carries less than 4,096 ticks, a word whose
+first record is a null ends it, and so does one whose first record is a
+transition with a delta that, added to the time of the word before, is at
+most 4,095 ticks.
+
 The gap register holds up to 2^33 - 1 ticks (8.6 s at a 1 GHz sample
-clock). A dropped word that brings the gap to 2^33 ticks or more loses the
-stream, since no repair could then rebuild the quad's time. The word is
-counted as dropped on the write side (DROPPED, held from the loss, leaves
-it out, section 4.5), and from the next cycle the write side is closed and
-its acquisition-alive flag is low. The raster side takes the low flag as
-it takes an acquisition reset (section 4.5): it discards its list and
-record window, sets LOST and reports ``status_drained``. The flag rises
-again once the reader-alive flag from the raster side has fallen, so the
-next start finds the write side as after a reset, with an empty list and
-a gap of 0. A gap below 2^33 ticks is repaired as above.
+clock). A dropped word that brings the gap to 2^33 ticks or more, after any
+repair word written in the same cycle, loses the stream, since no repair
+could then rebuild the quad's time. The word is counted as dropped on the
+write side (DROPPED, held from the loss, leaves it out, section 4.5), and
+from the next cycle the write side is closed and its acquisition-alive flag
+is low. The raster side takes the low flag as it takes an acquisition reset
+(section 4.5): it discards its list and record window, sets LOST and
+reports ``status_drained``. The flag rises again once the reader-alive flag
+from the raster side has fallen, so the next start finds the write side as
+after a reset, with an empty list and a gap of 0. A gap below 2^33 ticks is
+repaired as above.
 
 The quad that lost its stream closes no column until a stop, so it sends
 none of the tiles that it has not finished, and the other quads are held

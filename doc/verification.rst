@@ -252,6 +252,11 @@ a row of the design review table.
   found by reasoning and is not mended.
 * DR-88 and DR-89 (design review) are open in the RTL and have no
   testbench case.
+* A front end that offers a word in every ``clk_acq`` cycle, each word
+  carrying enough time that no first record can take the time of the
+  word before it, keeps a gap repair going with every word dropped
+  (specification, section 2.3, DR-93). The gap limit test shows this
+  outcome only for words of 2,048 ticks.
 * An asynchronous reset acts in simulation only on its falling edge. The
   testbench therefore starts with the three reset pins released, lets every
   clock run three cycles of ``clk_reg`` (63 ns), and only then asserts them
@@ -471,18 +476,24 @@ repairs at full rate, W = 65,535                as above, one outcome per quad: 
 repairs at full rate, escapes                   quad 1's case of the W = 65,535 capture in all four
                                                 quads, each matched to one replay of the repair rule,
                                                 every column equal to the model's
+repairs at full rate, nulls first               as at W = 4,096, with traffic words of one to three
+                                                transitions in the highest records and nulls below
+                                                them, so the null in record 0 takes the gap as a tail
+repairs at full rate, escapes after nulls       W = 65,535, escapes in record 3 behind three nulls
+                                                (quads 0, 2, 3): nulls refused while U is above 15,
+                                                then one null written as an escape of U units; quad 1
+                                                as in the capture above; each quad matched to one
+                                                replay of the repair rule
 ==============================================  ==========================================================
 
-The run simulates 4.52 ms in about 10 s. On release 1.1's RTL it fails,
+The run simulates 4.65 ms in about 11 s. On release 1.1's RTL it fails,
 first at the LOST check of the first capture (``make
 gap-limit-release-1-1`` requires that). The three reset captures pass on
 release 1.1's RTL as well, as they should, since their outcome is that of
-the reset alone. On release 1.2's RTL the three full-rate captures fail
-with 25 errors (DROPPED0 rose from 1,824 to 3,119 in the last 1,300 words
-at W = 4,096). Quad 2's case, in which no fold fits, passes there too, since
-its outcome is that of the old rule; it is there for mutants of the fold's
-limits. Quad 1's refused escapes make the capture fail on a fold that lets
-the escape units wrap (DROPPED1 676 where 820 is due, 173 columns differ).
+the reset alone. Quad 2's case in the W = 65,535 capture, in which no
+fold fits, has the outcome of a write side without the fold. It is there
+for mutants of the fold's limits. Quad 1's refused escapes make the
+capture fail on a fold that lets the escape units wrap (DROPPED1 676 where 820 is due, 173 columns differ).
 The third capture repeats that case in every quad, since the top's mutant
 draw changes one quad instance: ``units_small`` inverted in quad 0 alone
 fails it with 6 errors (DROPPED0 653 where 820 is due).
