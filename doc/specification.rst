@@ -205,14 +205,14 @@ Otherwise the kept level vector still holds them unless a later record of
 the word is a transition, and the tail of a later repair writes them.
 Disarming the write side discards a pending repair.
 
-A repair ends at the first offered word whose F takes the fold, or in a
-cycle in which no word is offered. After a repair word whose tail fits,
-the gap is the time of the word dropped in the same cycle. A front end
-that offers a word in every cycle can therefore keep a repair going, with
-every word dropped and counted, as long as no word's F can take the time
-of the word before it (words of four transitions of 1,024 ticks each, for
-example). Where each word carries less than 4,096 ticks, a word whose
-first record is a null ends it, and so does one whose first record is a
+A repair ends with a fold, or with a repair word whose tail fits in a cycle
+in which no word is offered. After a repair word whose tail fits, the gap
+is the time of the word dropped in the same cycle. A front end that offers
+a word in every cycle can therefore keep a repair going, with every word
+dropped and counted, as long as no word's F can take the time of the word
+before it (words of four transitions of 1,024 ticks each, for example).
+Where each word carries less than 4,096 ticks, the first word after a
+repair word whose tail fits ends the repair if its F is a null, or a
 transition with a delta that, added to the time of the word before, is at
 most 4,095 ticks.
 
@@ -864,9 +864,11 @@ SRAM clock pins                 off the tree while it is built, then each on the
 gate alignment                  each gate moves up its tree until its registers are clocked
                                 at most 0.1 ns after their reference, the mean of the
                                 registers that feed their data pins held within 0.1 ns of
-                                the clock's ungated registers; a branch more than 0.15 ns
-                                before its reference gets delay cells of about 0.23 ns
-                                ahead of the gate
+                                the clock's ungated registers, and until its latest
+                                register lies inside the tree window; a branch more than
+                                0.15 ns before its reference gets delay cells of about
+                                0.23 ns ahead of the gate; the gates are aligned in two
+                                passes
 snapshot gate                   moves up until the snapshot copies are clocked at most 0.1
                                 ns after the counters that they copy
 registers on tree nets          a register that the tree builder hangs on a net of the
@@ -887,8 +889,14 @@ it balanced, and the band around the ungated registers keeps a chain of
 branches (the drain's capture, queue and output registers) from drifting
 late one after the other. One level of the tree builder's gate tree is
 0.3 to 0.5 ns at the slow corner, so the alignment's delay cells are the
-only way to place a branch between two levels. They stand ahead of the gate and toggle at every clock
-edge, and the power estimate counts them. The tree window follows from
+only way to place a branch between two levels. They stand ahead of the
+gate and toggle at every clock edge, and the power estimate counts them.
+A branch can meet the 0.1 ns rule and still reach past the tree window,
+since the rule takes the mean of its registers against a reference that
+may itself be late, so the alignment also holds each branch's latest
+register inside the window. A gate that moves loads the tree above other
+branches and moves the reference of the branches that it feeds, so a
+second pass aligns again the branches that the first one shifted. The tree window follows from
 release 1.2, whose quad read 1.50 to 2.06 ns at the tree stage. Flat, its
 earliest register stood at 2.85 ns and its latest at about 3.37 ns, under
 the top's latest at 3.49 ns. A quad register 0.17 ns later than release

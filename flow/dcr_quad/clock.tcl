@@ -265,6 +265,10 @@ foreach inst [$block getInsts] {
     lassign [clock_source [$inst findITerm CLK]] port gated
     set sinks [branch_register_pins [[$inst findITerm GCLK] getNet]]
     set ungated [dict get $ungated_pins $port]
+    set bound ""
+    if {[dict exists $tree_window $port]} {
+        set bound [lindex [dict get $tree_window $port] 1]
+    }
     lappend aligned_branches [list $gate $port $sinks [branch_source_pins $sinks $port $ungated] \
-        0.1 -0.15 $align_delay $ungated 0.1]
+        0.1 -0.15 $align_delay $ungated 0.1 $bound]
 }

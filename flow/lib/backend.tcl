@@ -63,6 +63,25 @@ proc mean_clock_arrival_at {pins clock} {
     return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
+# Latest clock arrival at the slow corner over clock pins, in ns
+proc latest_clock_arrival_at {pins clock} {
+    sta::worst_slack_cmd max
+    set latest ""
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrivals $clock slow]} {
+            set time [sta::time_sta_ui [dict get $arrivals $clock slow]]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    if {$latest eq ""} {
+        error "no clock arrival of $clock at [llength $pins] pins"
+    }
+    return $latest
+}
+
 # A compact tree below a gate's output net: leaves of at most size loads
 # grouped by location, then one driver of its own at their centre, so that
 # the gate drives one input. Returns the number of buffers below the driver.
@@ -161,8 +180,10 @@ proc clock_pin_list {names} {
 # chain of branches cannot drift from the clock's own registers. A branch
 # more than earliest ns before its reference, at the start or after a
 # step, gets delay cells ahead of the gate; without a delay cell such a
-# step is taken back. The tree builder places a gate as one sink among the
-# registers, so the gate and its own subtree come on top of a leaf.
+# step is taken back. With a bound, a branch whose latest register lies
+# past it moves up as well, however close its mean is to the reference.
+# The tree builder places a gate as one sink among the registers, so the
+# gate and its own subtree come on top of a leaf.
 proc branch_lateness {sink_pins source_pins anchor_pins band clock} {
     set reference [mean_clock_arrival_at $source_pins $clock]
     if {[llength $anchor_pins]} {
@@ -172,7 +193,15 @@ proc branch_lateness {sink_pins source_pins anchor_pins band clock} {
     return [expr {[mean_clock_arrival_at $sink_pins $clock] - $reference}]
 }
 
-proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cell ""} {anchors {}} {band 0.1}} {
+proc branch_past_bound {sink_pins clock bound} {
+    if {$bound eq ""} {
+        return 0
+    }
+    return [expr {[latest_clock_arrival_at $sink_pins $clock] > $bound}]
+}
+
+proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cell ""} {anchors {}} {band 0.1}
+                         {bound ""}} {
     set block       [ord::get_db_block]
     set clock_pin   [[$block findInst $gate] findITerm CLK]
     set sink_pins   [clock_pin_list $sinks]
@@ -180,7 +209,11 @@ proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cel
     set anchor_pins [clock_pin_list $anchors]
     set late [branch_lateness $sink_pins $source_pins $anchor_pins $band $clock]
     puts [format "Gated branch %s: %.3f ns after its reference" $gate $late]
-    for {set step 0} {$step < 8 && $late > $limit} {incr step} {
+    if {[branch_past_bound $sink_pins $clock $bound]} {
+        puts [format "Gated branch %s: latest register %.3f ns, past %.2f ns" $gate \
+            [latest_clock_arrival_at $sink_pins $clock] $bound]
+    }
+    for {set step 0} {$step < 8 && ($late > $limit || [branch_past_bound $sink_pins $clock $bound])} {incr step} {
         set driver NULL
         foreach iterm [[$clock_pin getNet] getITerms] {
             if {[$iterm isOutputSignal]} {

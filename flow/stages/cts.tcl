@@ -35,10 +35,15 @@ if {[info exists tree_register_leaf]} {
     estimate_parasitics -placement
 }
 
-# Gated branches that must not lag the registers that feed them
+# Gated branches that must not lag the registers that feed them. A move
+# loads the tree above other branches and can shift a branch's reference
+# after the branch was aligned, so a second pass takes up what the first
+# one shifted.
 if {[info exists aligned_branches]} {
-    foreach branch $aligned_branches {
-        align_gated_branch {*}$branch
+    foreach pass {1 2} {
+        foreach branch $aligned_branches {
+            align_gated_branch {*}$branch
+        }
     }
 }
 
