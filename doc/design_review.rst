@@ -8,49 +8,54 @@ through it and reported the faults that they could show. A second reading
 of the plan added the cases DR-11 to DR-16. The system testbench found
 DR-17. A third review, of the plan after the architecture changes, added
 DR-18 to DR-28, and a review of the RTL changes after run r16 added DR-29
-to DR-31. A review of the raster pipeline that replaced release 1.0's,
-with the specification's new sections 2.4 and 2.5 and the RTL of commit
-08d14c1, added DR-32 to DR-37. The gap limit of release 1.2 (DR-26) was
-reviewed by a reader who had no part in it. The reader simulated the
-write side alone against the release 1.1 module and a model of the gap
-(gaps of 2^33 - 1 and 2^33 ticks, repairs and drops together), and one
-quad with the loss meeting a stop, a flush, each reset and the next start,
-argued the loss at another quad's tile change, two quads' losses and scan
-shift by reading, and found DR-38 to DR-42. The clock-tree plan of release
-1.3 was read by a reviewer new to it, against the budgets and between the
-levels, before design work, which found DR-43 to DR-46. A second reader
-worked the written tree plan (specification, section 5.4) through the
-longest and shortest branches, hold at the SRAMs and the snapshot copies,
-the top's balance, the clock slew, scan shift and the fanout limit, with
-the tree-stage figures of run r34, and found DR-47 to DR-54. The top's trees of run r38 were
-judged against routed trials, which found DR-56 to DR-58. The plan of
-release 1.4 (spare cells and metal-only changes) was read by a reviewer
-new to it before it was taken up, which found DR-59 to DR-63. A second
-reader, who had no part in the plan, worked the new specification section
-7 and the top's tree plan (section 5.4.3) through a close-loop fix from
-the nearest island at the slow corner, hold at the fast corner into a
-spare flip-flop on a gated leaf, a new net across an SRAM strip and the
-reserved Metal5 tracks, a spare flip-flop made functional under full
-scan, tie nets and padding of islands between routed cells, and the
-latest raster register against the skew limit, on the placed and routed
-quad of run r40, and found DR-64 to DR-72. The trials of the spare-cell
-stage in run r41 found DR-73 and DR-74, its trials before run r42
-DR-75 to DR-78, and run r42's top DR-79. The plan of release 1.5, which
-places the spare cells with the design, was read by a reviewer new to
-it, which found DR-80 to DR-83. A second reviewer new to release 1.5's
-section 7 and its routed-trial plan worked six cases through them (the
-clock interface after one routed trial, the quad's utilization, a listed
-register at the edge of its satellite's reach, the window flags beside a
-satellite, hold at fast into a spare flip-flop on a gated leaf, and the tie
-nets of strip A's islands) and found DR-84 to DR-87. The function repairs
-of the gap repair, the quad's stop, the top's start status and the held
-configuration were read by a reviewer who had no part in them, against
-the interface document and the specification, with three short probes of
-single modules, which found DR-88 to DR-92. The directed test of
-the gap limit found DR-38 and DR-39 as well. The table below keeps each
-failing case, its severity, the fix that the specification now carries,
-and the test or run that covers it. Test names are runs of the system
-testbench (``+test=NAME``) unless stated otherwise.
+to DR-31. A review of the raster pipeline that replaced release 1.0's, with
+the specification's new sections 2.4 and 2.5 and the RTL of commit 08d14c1,
+added DR-32 to DR-37. The gap limit of release 1.2 (DR-26) was reviewed by
+a reader who had no part in it. The reader simulated the write side alone
+against the release 1.1 module and a model of the gap (gaps of 2^33 - 1 and
+2^33 ticks, repairs and drops together), and one quad with the loss meeting
+a stop, a flush, each reset and the next start, argued the loss at another
+quad's tile change, two quads' losses and scan shift by reading, and found
+DR-38 to DR-42. The clock-tree plan of release 1.3 was read by a reviewer
+new to it, against the budgets and between the levels, before design work,
+which found DR-43 to DR-46. A second reader worked the written tree plan
+(specification, section 5.4) through the longest and shortest branches,
+hold at the SRAMs and the snapshot copies, the top's balance, the clock
+slew, scan shift and the fanout limit, with the tree-stage figures of run
+r34, and found DR-47 to DR-54. The top's trees of run r38 were judged
+against routed trials, which found DR-56 to DR-58. The plan of release 1.4
+(spare cells and metal-only changes) was read by a reviewer new to it
+before it was taken up, which found DR-59 to DR-63. A second reader, who
+had no part in the plan, worked the new specification section 7 and the
+top's tree plan (section 5.4.3) through a close-loop fix from the nearest
+island at the slow corner, hold at the fast corner into a spare flip-flop
+on a gated leaf, a new net across an SRAM strip and the reserved Metal5
+tracks, a spare flip-flop made functional under full scan, tie nets and
+padding of islands between routed cells, and the latest raster register
+against the skew limit, on the placed and routed quad of run r40, and found
+DR-64 to DR-72. The trials of the spare-cell stage in run r41 found DR-73
+and DR-74, its trials before run r42 DR-75 to DR-78, and run r42's top
+DR-79. The plan of release 1.5, which places the spare cells with the
+design, was read by a reviewer new to it, which found DR-80 to DR-83. A
+second reviewer new to release 1.5's section 7 and its routed-trial plan
+worked six cases through them (the clock interface after one routed trial,
+the quad's utilization, a listed register at the edge of its satellite's
+reach, the window flags beside a satellite, hold at fast into a spare
+flip-flop on a gated leaf, and the tie nets of strip A's islands) and found
+DR-84 to DR-87. The function repairs of the gap repair, the quad's stop,
+the top's start status and the held configuration were read by a reviewer
+who had no part in them, against the interface document and the
+specification, with three short probes of single modules, which found DR-88
+to DR-92. The mend for a word whose first record is a null was read twice,
+by reviewers who had no part in it, against the interface document and the
+specification, with probes of the list write side alone: first as a fold
+into the first record that is not a null, which found DR-93 to DR-96, and
+then as the null in record 0 that takes the gap, the mend that was laid
+out, which found DR-97. The directed test of the gap limit found DR-38 and
+DR-39 as well. The table below keeps each failing case, its severity, the
+fix that the specification now carries, and the test or run that covers it.
+Test names are runs of the system testbench (``+test=NAME``) unless stated
+otherwise.
 
 1 Findings
 ==========
@@ -510,6 +515,37 @@ DR-92  low       a STATUS read in the first ``clk_reg``      interface 3, row ``
                  since the status synchronizers reset with
                  the domain, even while the stop that the
                  reset requested runs
+DR-93  medium    a word in every ``clk_acq`` cycle, each of  none in the RTL: holding the word in place    the review's probe of the list write side;
+                 four transitions of 1,024 ticks: after      of a drop needs a word register and is an     the gap limit test's words of 2,048 ticks
+                 each repair word the gap is the dropped     architecture change. Specification 2.3 and    (quad 2 at W = 65,535)
+                 word's 4,096 ticks (U 1, R 0), which no     interface 1.2 state when a repair ends
+                 transition can take, so every word is
+                 dropped while the traffic lasts
+DR-94  low       a null written as an escape, like an        specification 2.3 states it (as DR-90). A     the review's probe of the list write side
+                 escape fold, writes no tail, so a quiet     fold refused while the kept levels differ
+                 stream shows the levels from before the     from the last written ones would write them;
+                 gap until its next transition               not taken up
+DR-95  low       section 2.3 said that after an escape fold  specification 2.3 and interface 1.2           reading of the documents
+                 the kept vector holds the dropped levels,   reworded
+                 which a later transition of the same word
+                 replaces, and that a tail sets them at the
+                 gap's end, where two tails set them 2,048
+                 ticks before it; interface 1.2 named only
+                 escapes as repair records
+DR-96  low       with a gap of 2^33 - 4,096, a free list     specification 2.3: the limit applies to the   the review's probe of the list write side
+                 word and a dropped word of 60 units the     gap after the cycle's repair word
+                 stream is kept, since the repair word
+                 written in that cycle removes 60 units
+                 first; section 2.3 tested the dropped
+                 word alone
+DR-97  low       a gap of 46 units and 4,095 ticks, then     specification 2.3 and interface 1.2: a        the review's probe of the list write side
+                 a word in every cycle of a null and three   repair ends with a fold, or with a repair     against a model written from section 2.3
+                 one-tick transitions: the first repair      word whose tail fits in a cycle with no
+                 word holds escapes only and leaves 4,098    word; the null ends it only after a repair
+                 ticks, so the next null-first word is       word whose tail fitted. Interface 1.2 now
+                 refused, where the documents said that a    names the folds that leave the levels from
+                 null-first word ends a repair and that a    before the gap
+                 cycle with no word ends it
 =====  ========  ==========================================  ============================================  ============================================
 
 2 Status of DR-80 to DR-87 after run r44

@@ -85,45 +85,47 @@ A word is accepted, dropped or discarded, as follows.
 * It is discarded, with no effect and no count, while ``rec_armed`` is 0,
   and while the raster side of the quad is not running a capture (during a
   raster reset, for example).
-* It is dropped while the quad's record list is full, or while a gap
-  repair is pending that its first record cannot take (specification,
-  section 2.3). A word of four nulls is dropped and counted in the same
-  way. Its records are lost, but its time is kept (section 2.3 of the
-  specification), and the quad's dropped-word count and overflow flag
-  record the loss.
+* It is dropped while the quad's record list is full, or while a gap repair
+  is pending that its first record cannot take. Its records are lost, but
+  its time is kept (section 2.3 of the specification), and the quad's
+  dropped-word count and overflow flag record the loss. A word of four
+  nulls is dropped and counted under the same conditions.
 * Otherwise it is accepted into the list.
 
 The time of dropped words is kept as a gap of up to 2^33 - 1 ticks, which
 the quad repairs once its list has room. It writes repair words of escapes
 and a tail of one or two transitions at the last dropped levels, or puts
 the gap into the first record of the next word that it accepts: added to a
-transition's delta or an escape's units, or in place of a null. With a word
-offered in every ``clk_acq`` cycle, each repair word drops the word offered
-beside it, and the repair ends at the first word whose first record can
-take the gap, which is then that dropped word's time. Where each word
-carries less than 4,096 ticks, a word that starts with a null ends it, as
-does one that starts with a transition whose delta plus the dropped word's
-time is at most 4,095 ticks. A dropped word that brings the gap to 2^33
-ticks or more (8.6 s of overload at a 1 GHz sample clock) loses the quad's
-stream. The quad then sets its LOST flag, discards the records in its list
-and record window, and takes no more words until the next start, while the
-other quads go on. It closes no further column until the capture stops, so
-once the compositor has taken every tile that all four quads finished, the
-other quads are held back. ``rec_armed`` stays 1 and RUNNING stays 1. The
-host should stop the capture when LOST is set. The stop then closes every
-quad's columns up to the end of the most advanced quad's tile, as in
-section 2.2. As after an acquisition reset (section 3), columns that the
-lost quad closed before it saw the loss are sent unchanged, and its later
-columns are empty at the level at the end of its last closed column, or, if
-it closed none, at the level that the records it had consumed before
-START_TIME left (0 if none). The tile that holds only its open column does
-not count as begun. Columns of the four quads thus always cover the same
-time, and a quad whose records ended early is shown by LOST. DROPPEDq keeps
-the count as it had crossed when the quad saw the loss. A word offered in a
-``clk_acq`` cycle that ends at least 100 ns before the cycle in which the
-word that lost the stream is offered is included, and that word itself is
-not, nor are some of the words offered in the cycles just before it
-(specification, section 4.5). A gap below 2^33 ticks is repaired exactly.
+transition's delta or an escape's units, or in place of a null. A fold into
+a transition or an escape, or a null written as an escape, writes no tail,
+so the columns show the levels from before the gap until the next
+transition. With a word offered in every ``clk_acq`` cycle, each repair
+word drops the word offered beside it. Once a repair word's tail fits, the
+gap is that dropped word's time, and the repair ends at the next word whose
+first record can take it. Where each word carries less than 4,096 ticks, a
+word that starts with a null ends it there, as does one that starts with a
+transition whose delta plus the dropped word's time is at most 4,095 ticks.
+A dropped word that brings the gap to 2^33 ticks or more (8.6 s of overload
+at a 1 GHz sample clock) loses the quad's stream. The quad then sets its
+LOST flag, discards the records in its list and record window, and takes no
+more words until the next start, while the other quads go on. It closes no
+further column until the capture stops, so once the compositor has taken
+every tile that all four quads finished, the other quads are held back.
+``rec_armed`` stays 1 and RUNNING stays 1. The host should stop the capture
+when LOST is set. The stop then closes every quad's columns up to the end
+of the most advanced quad's tile, as in section 2.2. As after an
+acquisition reset (section 3), columns that the lost quad closed before it
+saw the loss are sent unchanged, and its later columns are empty at the
+level at the end of its last closed column, or, if it closed none, at the
+level that the records it had consumed before START_TIME left (0 if none).
+The tile that holds only its open column does not count as begun. Columns
+of the four quads thus always cover the same time, and a quad whose records
+ended early is shown by LOST. DROPPEDq keeps the count as it had crossed
+when the quad saw the loss. A word offered in a ``clk_acq`` cycle that ends
+at least 100 ns before the cycle in which the word that lost the stream is
+offered is included, and that word itself is not, nor are some of the words
+offered in the cycles just before it (specification, section 4.5). A gap
+below 2^33 ticks is repaired exactly.
 
 1.3 Capture start and time zero
 -------------------------------
