@@ -482,7 +482,9 @@ repairs at full rate, nulls first               as at W = 4,096, with traffic wo
 repairs at full rate, escapes after nulls       W = 65,535, escapes in record 3 behind three nulls
                                                 (quads 0, 2, 3): nulls refused while U is above 15,
                                                 then one null written as an escape of U units; quad 1
-                                                as in the capture above; each quad matched to one
+                                                drops words of 2,048 ticks, then the nulls-first
+                                                words: one null refused beside a repair word, the
+                                                next written as the tail; each quad matched to one
                                                 replay of the repair rule
 ==============================================  ==========================================================
 
