@@ -498,5 +498,10 @@ for mutants of the fold's limits. Quad 1's refused escapes make the
 capture fail on a fold that lets the escape units wrap (DROPPED1 676 where 820 is due, 173 columns differ).
 The third capture repeats that case in every quad, since the top's mutant
 draw changes one quad instance: ``units_small`` inverted in quad 0 alone
-fails it with 6 errors (DROPPED0 653 where 820 is due).
+fails it with 6 errors (DROPPED0 653 where 820 is due). Four changes to the
+null's share of the fold, made by hand in a copy of the RTL, each fail
+the test: the null tail written without the kept levels (1 error, a
+column of quad 1 after its repair word), a null that never takes a rest
+(13 errors), a null that never takes whole units (6 errors), and a null
+tail written while no repair is pending (4 errors, in the first capture).
 
