@@ -67,8 +67,33 @@ $(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_ECO_SPEF)/parasitics/s
                          flow/dcr_quad/parasitics.tcl
 	$(call backend_stage,eco,9_eco)
 
-$(QUAD_BUILD)/final.odb: export FINISH_FROM = 9_eco
-$(QUAD_BUILD)/final.odb: $(QUAD_BUILD)/9_eco.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
+# A second round on sign-off's extraction of the first round's database.
+# The first round estimates the nets that it routes again from their
+# placement: in run r46 a pin swap on the close decision's a221oi_1 took
+# its net from 70 to 78 fF, and sign-off read -0.057 ns where the round
+# had read +0.147 ns.
+QUAD_ECO_SECOND_SPEF := $(QUAD_BUILD)/eco_second_parasitics
+
+$(QUAD_ECO_SECOND_SPEF)/parasitics/slow_1p08V_125C.spef: $(QUAD_BUILD)/9_eco.odb signoff/dcr_quad.toml
+	@mkdir -p $(QUAD_BUILD)/logs
+	sed -e 's|^odb *=.*|odb   = "$(QUAD_BUILD)/9_eco.odb"|' signoff/dcr_quad.toml > $(QUAD_BUILD)/eco_second_signoff.toml
+	@grep -q '^odb   = "$(QUAD_BUILD)/9_eco.odb"' $(QUAD_BUILD)/eco_second_signoff.toml || { echo "no odb entry in the quad's configuration"; exit 1; }
+	signoff run $(QUAD_BUILD)/eco_second_signoff.toml --only parasitics --out $(QUAD_ECO_SECOND_SPEF) \
+	    > $(QUAD_BUILD)/logs/eco_second_parasitics.log 2>&1 || { tail -5 $(QUAD_BUILD)/logs/eco_second_parasitics.log; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    test -s $(QUAD_ECO_SECOND_SPEF)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
+	done
+
+$(QUAD_BUILD)/9_eco_second.odb: export ECO_SPEF_DIR = $(QUAD_ECO_SECOND_SPEF)/parasitics
+$(QUAD_BUILD)/9_eco_second.odb: export ECO_FROM = 9_eco
+$(QUAD_BUILD)/9_eco_second.odb: export ECO_TO = 9_eco_second
+$(QUAD_BUILD)/9_eco_second.odb: $(QUAD_BUILD)/9_eco.odb $(QUAD_ECO_SECOND_SPEF)/parasitics/slow_1p08V_125C.spef \
+                                $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) flow/stages/eco.tcl flow/dcr_quad/eco.tcl \
+                                flow/dcr_quad/parasitics.tcl
+	$(call backend_stage,eco,9_eco_second)
+
+$(QUAD_BUILD)/final.odb: export FINISH_FROM = 9_eco_second
+$(QUAD_BUILD)/final.odb: $(QUAD_BUILD)/9_eco_second.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                          flow/stages/finish.tcl
 	$(call backend_stage,finish,final)
 
@@ -84,7 +109,7 @@ quad-cts:   $(QUAD_BUILD)/7_cts.odb
 quad-global-route: $(QUAD_BUILD)/8_global_route.odb
 quad-detail-route: $(QUAD_BUILD)/8_route_unrepaired.odb
 quad-route: $(QUAD_BUILD)/8_route.odb
-quad-eco:   $(QUAD_BUILD)/9_eco.odb
+quad-eco:   $(QUAD_BUILD)/9_eco_second.odb
 quad-final: $(QUAD_BUILD)/final.odb
 quad-gds:   $(QUAD_BUILD)/final.gds
 

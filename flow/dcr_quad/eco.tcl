@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
     if {$pin eq "" || [get_property $pin slew_max] <= 0.175} continue
     dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $inst
 }
+# The second round's buffers take names of their own
+set clock_prefix [expr {$eco_to eq "9_eco" ? "eco_clock" : "${eco_to}_clock"}]
 set index 0
 dict for {net_name insts} $slow_sinks {
     set sum_x 0
@@ -44,8 +46,8 @@ dict for {net_name insts} $slow_sinks {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_8 \
         -location [list [expr {double($sum_x) / [llength $insts] / $dbu}] [expr {double($sum_y) / [llength $insts] / $dbu}]] \
-        -buffer_name eco_clock_$index -net_name eco_clock_${index}_net
-    puts "ECO: clock net $net_name, [llength $insts] sinks under eco_clock_$index"
+        -buffer_name ${clock_prefix}_$index -net_name ${clock_prefix}_${index}_net
+    puts "ECO: clock net $net_name, [llength $insts] sinks under ${clock_prefix}_$index"
     incr index
 }
 

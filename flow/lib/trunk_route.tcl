@@ -682,6 +682,12 @@ proc trunk_move_cells {nets} {
                 if {[[$other getMaster] isFiller]} continue
                 lappend neighbours [list [$other_box xMin] [$other_box xMax]]
             }
+            # Hard placement blockages take no cell either
+            foreach blockage [$block getBlockages] {
+                set blockage_box [$blockage getBBox]
+                if {[$blockage isSoft] || [$blockage_box yMin] >= $row_y + [$box getDY] || [$blockage_box yMax] <= $row_y} continue
+                lappend neighbours [list [$blockage_box xMin] [$blockage_box xMax]]
+            }
             for {set step [expr {$shift == 0 ? 1 : 0}]} {$step <= 400 && !$moved} {incr step} {
                 foreach side {1 -1} {
                     set left [expr {$x + $side * $step * $site}]

@@ -10,7 +10,11 @@ source flow/lib/backend.tcl
 source flow/lib/trunk_route.tcl
 
 set ::clock_tree_built 1
-load_database 8_route
+
+# A second round starts from the first one's database
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_route"}]
+set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_eco"}]
+load_database $eco_from
 
 apply_placement_padding
 apply_routing_layers
@@ -92,7 +96,7 @@ foreach corner {slow fast typ} {
     }
     read_spef -corner $corner $spef
 }
-report_corners 9_eco_before
+report_corners ${eco_to}_before
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -167,12 +171,12 @@ if {[dict size $touched]} {
     # The clock trunks are held, since the router stops on FIXED wiring
     # (DRT-0053)
     hold_trunk_routes [fixed_wiring_nets]
-    detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -verbose 1
     release_trunk_routes
 } else {
     global_route -end_incremental -allow_congestion
 }
-write_db $build_dir/9_eco_unrepaired.odb
+write_db $build_dir/${eco_to}_unrepaired.odb
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -184,7 +188,7 @@ hold_trunk_routes [fixed_wiring_nets]
 # Only the new diodes move in legalization, so the routes of the other
 # cells stand
 set rounds 0
-while {[check_antennas -report_file $report_dir/9_eco_antenna.rpt] && $rounds < $antenna_rounds} {
+while {[check_antennas -report_file $report_dir/${eco_to}_antenna.rpt] && $rounds < $antenna_rounds} {
     set placed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -201,11 +205,11 @@ while {[check_antennas -report_file $report_dir/9_eco_antenna.rpt] && $rounds < 
     }
     check_placement -verbose
     global_connect
-    detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -verbose 1
     incr rounds
 }
 release_trunk_routes
-set violations [check_antennas -report_file $report_dir/9_eco_antenna.rpt]
+set violations [check_antennas -report_file $report_dir/${eco_to}_antenna.rpt]
 puts "Antenna: $violations nets over the rule after $rounds of $antenna_rounds repair rounds"
 
 check_placement -verbose
@@ -213,8 +217,8 @@ global_connect
 
 # Saved ahead of extraction, which drops the router's patches (run r09:
 # 9,680 minimum-area violations in sign-off)
-save_database 9_eco
+save_database $eco_to
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-report_corners 9_eco
+report_corners $eco_to
