@@ -525,9 +525,21 @@ proc trial_count {trial needs reach} {
 # Satellites for registers beyond the bound less the margin. Each round
 # tries a satellite at every grid point within reach of an open register
 # and builds the one that brings the most open registers within reach of
-# every fix kind. Returns the registers that no satellite helps.
+# every fix kind. Registers that no satellite brings within the margin,
+# where the rows around them are full, then take one that brings them
+# within the bound itself, since they no longer move. Returns the
+# registers left beyond the bound less the margin.
 proc place_satellites {insts} {
     set aim [expr {$::register_reach - $::register_margin}]
+    set left [place_satellites_within $insts $aim]
+    if {[llength $left]} {
+        place_satellites_within $left $::register_reach
+        set left [dict keys [register_needs $left $aim]]
+    }
+    return $left
+}
+
+proc place_satellites_within {insts aim} {
     set grid [candidate_centres s 1 $::spare_grid_pitch $::spare_grid_rows]
     set bin [ord::microns_to_dbu 20]
     array set binned {}
