@@ -1217,10 +1217,11 @@ a satellite at every point of the satellite grid within reach of such a
 register, where the free sites within 25 um hold one satellite, and
 builds the one that brings the most of them within reach of every fix
 kind that they lack (flip-flop, inverter and two-input gate). A register
-that no satellite brings within the bound less the margin is reported,
-and the step fails only if the spares leave it beyond the bound itself,
-since the listed registers, LOCKED from this step and FIRM from the place
-stage on, no longer make the moves that the margin allows for. In either
+that no satellite brings within the bound less the margin then takes one
+that brings it within the bound itself, and is reported. The step fails
+only if the spares leave it beyond the bound, since the listed registers,
+LOCKED from this step and FIRM from the place stage on, no longer make
+the moves that the margin allows for. In either
 phase the step fails on a row point beyond 150 um of every full island's
 centre.
 
