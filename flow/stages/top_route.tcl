@@ -276,14 +276,28 @@ write_db $build_dir/8_route_unrepaired.odb
 
 # Rerouted long nets can break the rule again, so a diode round follows
 # on the detailed routes while any remains. The repair sets its diodes
-# against padded cells, which the legalizer then moves apart. The trunks
-# stay held through the rounds: the router stopped with DRT-0053 on their
-# FIXED wiring, and a diode on a trunk would not be wired.
+# against padded cells, and only the new diodes move in legalization,
+# since the router does not follow a moved pin: run r46 left a gate diode
+# of net4288 open where legalization had moved it. The trunks stay held
+# through the rounds: the router stopped with DRT-0053 on their FIXED
+# wiring, and a diode on a trunk would not be wired.
 hold_trunk_routes [trunk_nets]
 set rounds 0
 while {[check_antennas -report_file $report_dir/8_antenna.rpt] && $rounds < 2} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+        }
+    }
     repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin 20
+    foreach inst $placed {
+        $inst setPlacementStatus LOCKED
+    }
     detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     global_connect
     detailed_route {*}$route_args
