@@ -597,3 +597,26 @@ in r45).
 - DR-88 and DR-89 are open in the RTL. DR-88 is held off by the
   ``clk_acq`` range, and DR-89's outcome is stated. DR-90 to DR-92 are
   closed in the documents.
+
+4 Status of DR-80 to DR-97 after run r46
+========================================
+
+Run r46 laid out the null that takes the gap with release 1.5's flow and
+the fixes that its stops called for. DR-82 and DR-87 hold: 0 listed
+registers beyond 40 um on both final databases, and the padding item
+passed at both levels.
+
+- DR-80 and DR-84: the flat insertion delay read 3.517 ns, inside the
+  clock interface's window again, but the skew 0.882 ns, with the top's
+  own registers at both ends, and the top's mean ``clk_acq`` arrival
+  2.454 ns. Both stay open.
+- DR-81 and DR-85: the quad's estimate read 52.87% with 22 full islands
+  and 13 satellites, and its routed utilization 53.04%, 0.04 points over
+  the window. The estimate scales the netlist by r43's growth and does
+  not count the delay and hold cells that the two-pass gate alignment
+  brought (2,337 um2 more delay cells than r45). DR-81 is open again.
+- DR-83 and DR-86: the quad's setup reads +0.148 ns at sign-off after
+  the second ECO round, and recovery +0.490 ns.
+- DR-88 and DR-89 stay open in the RTL. DR-93 and DR-94 are stated in
+  the documents with no change to the RTL. DR-95 to DR-97 are closed in
+  the documents.

@@ -207,7 +207,10 @@ system testbench catches both.
 With the function repairs of the list write side, the quad's control
 and the top's capture control and registers (commit e12cdbc, the sign-off
 command's draws in CI), the quad's draw catches 28 of 30 and 17 of 20,
-and the top's 27 of 30 and 19 of 20, counting the gap limit test. The
+and the top's 27 of 30 and 19 of 20, counting the gap limit test. With
+the null that takes the gap (run r46's sign-off, tests of commit
+7a9e1ed) they catch 28 of 30 and 17 of 20 at the quad and 27 of 30 and
+20 of 20 at the top. The
 system testbench alone, which binds at a release, catches 90% and 80% at
 the quad and 86.7% and 90% at the top. The survivors are among those
 listed above: at the quad ``write_addr``, ``clear``, ``scan_en``,

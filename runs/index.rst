@@ -158,4 +158,13 @@ r45  top    same make, sign-off   +0.480     0.000     +0.040  0         0    12
             FAIL (goals: clk_acq
             mean 2.478 ns); flat
             skew 0.753 ns
+r46  quad   null fold by the      +0.148     0.000     +0.011  0         0    22,441      385,036      ``r46_null_fold.rst``
+            full flow, five
+            resumes, sign-off
+            PASS; utilization
+            53.04% (missed)
+r46  top    same make, sign-off   +0.645     0.000     +0.037  0         0    12,908      280,323      ``r46_null_fold.rst``
+            open (goals: clk_acq
+            mean 2.454 ns); flat
+            skew 0.882 ns
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

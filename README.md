@@ -10,24 +10,27 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r45), four quads along the north edge, the top's logic in the south strip](runs/img/r45_top_final.png)
+![dcr_top routed (run r46), four quads along the north edge, the top's logic in the south strip](runs/img/r46_top_final.png)
 
-Main holds the design as run r45 laid it out: four repairs of the
-function on release 1.5's flow, which places the spare cells with the
-design at both levels. One `make signoff` from an empty build folder in a
-fresh clone (commit e084ad8, resumed once at e25c24d after a fix of the
-spare step) gave SIGNOFF PASS at the quad. The top failed one goal, its
-mean `clk_acq` arrival of 2.478 ns, 0.011 ns under its window. Flat
-timing misses the skew limit (0.753 ns against 0.7 ns) and the clock
-interface's insertion window (3.601 ns against release 1.2's 3.490 ns
-within 0.05 ns). Every other own check passed, among them the spacing
-check of the spare cells with both bounds. The block is therefore not
-signed off, and both misses stand in `signoff/pending`. Release 1.4
-(commit 5d40502, run r43) is the last signed-off release, and it does not
-carry the repairs. The repairs are:
+Main holds the design as run r46 laid it out: the function repairs on
+release 1.5's flow, which places the spare cells with the design at both
+levels. One `make signoff` from an empty build folder in a fresh clone
+(commit 60f2bd8, resumed five times after fixes of the flow, the last at
+commit ee19217) gave SIGNOFF PASS at the quad. The top failed one goal,
+its mean `clk_acq` arrival of 2.454 ns, 0.035 ns under its window, and
+flat timing misses the skew limit (0.882 ns against 0.7 ns). Both stand
+in `signoff/pending`. The outline check also failed: the routed quad's
+utilization is 53.04%, 0.04 points above its window of 52% within one
+point. That miss has no pending row and is open. Every other own check
+passed, among them the clock interface's insertion window (3.517 ns) and
+the spacing check of the spare cells with both bounds. The block is
+therefore not signed off. Release 1.4 (commit 5d40502, run r43) is the
+last signed-off release, and it does not carry the repairs. The repairs
+are:
 
-- A gap repair ends at full input rate: the gap is added to the first
-  record of the next word where it fits (specification, section 2.3).
+- A gap repair ends at full input rate: the gap goes into the next
+  word's first record where it fits, and a null there takes it whole
+  (specification, section 2.3).
 - A quad's write side stays open in a stop while `cfg_arm` is 1, so every
   word accepted before `rec_armed` falls is consumed (section 4.4).
 - The top takes no decision on a quad's status from before that quad's
@@ -84,65 +87,67 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r45 are
+The targets of the specification against the figures of run r46 are
 listed below. Slack is sign-off's, at the slow corner with maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.030 ns, recovery +0.270 ns, hold +0.020 ns (fast corner) | sign-off |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.480 ns, hold +0.040 ns (fast corner) | sign-off |
-| whole block, flat timing | 8.474 ns | setup WNS +0.030 ns in func mode and +0.946 ns in shift mode at slow, hold +0.020 ns at fast | flat timing |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.148 ns, recovery +0.490 ns, hold +0.011 ns (fast corner) | sign-off |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.645 ns, hold +0.037 ns (fast corner) | sign-off |
+| whole block, flat timing | 8.474 ns | setup WNS +0.148 ns in func mode and +1.359 ns in shift mode at slow, hold +0.022 ns at fast | flat timing |
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 52.31% of the core less macros and their own halos, routed, spare cells counted (21,987 cells, 379,730 um2) | outline check |
+| quad utilization | 52% | 53.04% of the core less macros and their own halos, routed, spare cells counted (22,441 cells, 385,036 um2): missed by 0.04 points, open | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
-| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.601 ns: the 5.1 ns limit is met, the window is missed (`signoff/pending`) | flat timing |
-| raster skew | at most 0.7 ns | 0.753 ns over every raster register, missed (`signoff/pending`) | flat timing |
-| quad power | at most 21.5 mW | 20.79 mW on the bench's workload at typical | sign-off goal |
-| top's own power | at most 9.5 mW | 9.16 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
-| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.149, `clk_acq` 2.478 (missed, `signoff/pending`), `clk_reg` 1.019 ns | sign-off of the top |
-| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | both met at both levels: worst cell 148.26 um (quad) and 146.20 um (top); 0 of 91 and 0 of 272 registers beyond 40 um | spacing check |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.131%, top 0.077% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
+| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.517 ns, +0.027 ns from release 1.2's: both met | flat timing |
+| raster skew | at most 0.7 ns | 0.882 ns over every raster register, missed (`signoff/pending`) | flat timing |
+| quad power | at most 21.5 mW | 21.13 mW on the bench's workload at typical | sign-off goal |
+| top's own power | at most 9.5 mW | 9.23 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
+| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.128, `clk_acq` 2.454 (missed, `signoff/pending`), `clk_reg` 1.034 ns | sign-off of the top |
+| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | both met at both levels: worst cell 148.17 um (quad) and 146.86 um (top); 0 of 91 and 0 of 272 registers beyond 40 um | spacing check |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.143%, top 0.083% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.4%, top 99.7% and 99.0% | sign-off |
-| mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 19 of 30 and 20, with the gap limit test; by the system bench alone, which binds at a release, quad 90% and 80%, top 86.7% and 90% | sign-off |
-| quad size | about 16,000 cells | 16,254 cells synthesized, 21,987 placed after scan, trees and repair, spare cells included | sign-off |
+| mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 20 of 30 and 20, with the gap limit test; by the system bench alone, which binds at a release, quad 90% and 80%, top 86.7% and 90% | sign-off |
+| quad size | about 16,000 cells | 16,502 cells synthesized, 22,441 placed after scan, trees and repair, spare cells included | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,924 cells synthesized | sign-off |
 
-## Function repairs (run r45)
+## Function repairs
 
-Four faults of release 1.2's function, seen at the ports of `dcr_top` or
-`dcr_quad` with inputs that the interface allows, were mended in the RTL
-(commit 6d6c615). Each has a test that fails on the earlier RTL and
-passes on the repaired one. The reference model follows the new gap
-repair.
+Four faults of release 1.2's function, each seen at the ports of
+`dcr_top` or `dcr_quad` with inputs that the interface allows, were
+mended in the RTL. Each has a test that fails on the RTL before its mend
+and passes on it, and the reference model follows the gap repair. The
+table below gives each mechanism as it now stands.
 
-| fault | mend | test |
+| mechanism | RTL | test |
 |---|---|---|
-| a gap repair never ends while a word is offered in every `clk_acq` cycle | the gap is added to the offered word's first record where it fits (`dcr_quad_list_write.v`) | gap limit test, three full-rate captures (release 1.2's RTL: 25 errors) |
-| the write side closes about three acquisition cycles after a stop while `cfg_arm` is still 1 | `reader_alive` covers STOP, so the write side closes on `cfg_arm` (`dcr_quad_control.v`) | close-latency harness, `cfg_arm` 0 to 3,000 ns after `cfg_run` (fails at 66, 110 and 3,000 ns) |
-| the top acts on the quads' status from the last capture for three raster cycles after a start | the copies load cleared values for four edges, and RUNNING to STATUS rises two cycles after LOST and OVERFLOW clear (`dcr_top_capture.v`) | run `reset_acq`, restarts after a lost capture (11 of 11 reset steps and 4 of 12 read rounds fail) |
-| a register reset during a start starts the capture with the reset configuration | the held copies are not reset and load only at the write that raises RUN (`dcr_top_registers.v`) | run `reset_reg`, resets 0.5 to 48.5 ns into the RUN write's acknowledge (16 of 31 starts fail) |
+| a gap repair ends at full input rate: the gap goes into the next word's first record where it fits, and a null there takes it whole, as the repair's tail or as an escape (specification, section 2.3) | `dcr_quad_list_write.v` | gap limit test, five full-rate captures, two of them with nulls in the low records |
+| a quad's write side stays open in a stop while `cfg_arm` is 1, so every word accepted before `rec_armed` falls is consumed (section 4.4) | `dcr_quad_control.v` | close-latency harness, `cfg_arm` 0 to 3,000 ns after `cfg_run` |
+| the top's copies of the quads' status are cleared at a start and three edges after it, and RUNNING reaches STATUS two raster cycles after LOST and OVERFLOW clear (section 3.3) | `dcr_top_capture.v` | run `reset_acq`, restarts after a lost capture and back-to-back STATUS reads |
+| COL_WIDTH, START_TIME and GROUPS of a capture are held from the write that raises RUN and are not reset by `rst_reg_n` (interface document, section 3) | `dcr_top_registers.v` | run `reset_reg`, resets 0.5 to 48.5 ns into the RUN write's acknowledge |
 
-They were laid out by a new run of the flow, not by an ECO on release
-1.4's databases, since they change the list write side's data path and
-the control of both levels (run r45). The fold added about 83 cells to
-the quad's list write side (a yosys estimate), and the quad routed at
-52.31%. A reviewer who had no part in the repairs worked them through
-and found DR-88 to DR-92 (design review). The documents now state the
-clock ranges, which start `clk_acq` at 60 MHz (DR-88), and the outcomes
-of DR-89 to DR-92, none of which changed the RTL.
+Run r46 laid the RTL out by a new run of the flow, not by an ECO on run
+r45's databases, and ran sign-off at both levels: the quad passes, the
+top fails its `clk_acq` goal, and the quad's utilization misses its
+window (section Targets). The flow gained four fixes on the way, each
+after a stop of that run: gate alignment that holds every branch inside
+the quad's tree window, a second timing ECO round at the quad, trunk
+cells and antenna diodes kept routable at the top, and satellites for
+registers that the spare step's aim cannot reach. The run records of
+runs r45 and r46 give the failures of each test on the earlier RTL.
+Reviews of the mends are kept as DR-88 to DR-97 (design review).
 
 The scripts and patches of the metal-only ECO rehearsal (`eco/`,
 `flow/stages/metal_eco.tcl`, `make metal-eco-rehearsal`) stay in the tree
 outside the build and CI. They ran at commit 5d40502 on run r43's
-databases and were not run on run r45's.
+databases and were not run on run r46's.
 
-![the quad's spare cells (run r45), green over the placed cells](runs/img/r45_quad_spares.png)
+![the quad's spare cells (run r46), green over the placed cells](runs/img/r46_quad_spares.png)
 
 ## Release 1.4
 
@@ -270,7 +275,7 @@ The timing models of the hand-off were traced (run r40): the sized
 is coupling on the register port's long nets, driven by x1 and x2 cells.
 At that release the integration notes' model table (section 5.2) was
 generated from run r43's models by `scripts/model_table.py` (`make
-model-table`). It now comes from run r45's.
+model-table`). It now comes from run r46's.
 
 Sign-off's DRC with the kit's extra rules ran once on release 1.4's GDS
 of each level (`signoff/extra_rules/`, `--only drc`, an `--out` of its
@@ -545,8 +550,8 @@ and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF, SDC, the team's pin order file and the rule reports of both routed
 databases), checks each against the routed database, checks the placed
 pins against the pin order (`flow/dcr_top/pin_order.txt`) and then writes
-a manifest of the views (about 5 minutes for run r45, whose manifest is
-`runs/r45_handoff_manifest.txt`). `make handoff-defects` shows each of
+a manifest of the views (about 5 minutes for run r46, whose manifest is
+`runs/r46_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
 `make signoff` builds both levels by the whole flow from synthesis to
@@ -566,8 +571,9 @@ and the model table's defect test, and prints one line for each. Both
 levels' DRC runs the kit's main rules only (`[decks] extra_rules =
 false`), as a release run does for blocks of over 10,000 cells;
 `signoff/extra_rules/` holds the configurations that add the extra
-rules. Run r45's `make signoff` took 2 hours 21 minutes in two parts,
-with CI and mutant runs beside it, release 1.4's 1 hour 56 minutes 44
+rules. Run r46's `make signoff` took 3 hours 36 minutes in six parts,
+with the fixes between them and CI beside it (run r45's 2 hours 21
+minutes in two parts), release 1.4's 1 hour 56 minutes 44
 seconds (run r43), and release 1.3's 72 minutes 9 seconds for the commit
 before its release (run r38). `make metal-eco-rehearsal` applies the
 rehearsal changes of `eco/` to the built levels and signs them off (28
