@@ -539,11 +539,10 @@ with known defects, the utilization window among them) on the current
 RTL's placement, the close-latency harness, the tile change harness, the
 four-state reset check and the gap limit test with its failure on
 release 1.1's RTL, which it takes from commit e3d88fc. CI therefore needs the
-repository's history. It took 10 minutes 28 seconds (628 s) with an
-empty `HOME` in a fresh clone of commit 0ce6c53, after run r45, on the
-15-core machine with nothing else running (527 s on release 1.3's record
-commit 1e3e43e, before the full-rate captures of the gap limit test and
-the reset cases of the bench).
+repository's history. It took 8 minutes 46 seconds (526 s) with an
+empty `HOME` in a fresh clone of commit 9b2b022, after run r46, on the
+15-core machine with nothing else running (628 s on commit 0ce6c53 after
+run r45).
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
