@@ -101,9 +101,10 @@ The verdicts::
     FAIL  skew        func slow: 0.753 ns, earliest 2.848 ns at u_quad3/u_merge.accumulator[148]_reg/CLK, at most 0.7 ns
     FAIL  interface   func slow: insertion 3.601 ns, +0.111 ns from release 1.2's 3.490 ns, within 0.05 ns
 
-The clone has no ``../shared/lock``, so ``lock`` was not applicable
-there; CI compares it. ``record`` wrote each level's figures to
-``runs/signoff.csv`` in this run, which is committed with this record.
+The clone has no locked copy of the limits beside it, so ``lock`` was
+not applicable there; CI compares it. ``record`` wrote each level's
+figures to ``runs/signoff.csv`` in this run, which is committed with
+this record.
 
 The top's only failed check is the mean ``clk_acq`` arrival, 0.011 ns
 under its window. The acquisition balance (1.011 ns) was set from r44's

@@ -216,9 +216,10 @@ The verdicts::
 
 The flat skew is now set by the top's own registers at both ends: its
 earliest, ``u_capture.cycle_count[8]_reg``, stands 0.21 ns before r45's
-earliest quad register. The clone has no ``../shared/lock``, so ``lock``
-was not applicable there; CI compares it. ``record`` wrote each level's
-figures to ``runs/signoff.csv``, which is committed with this record.
+earliest quad register. The clone has no locked copy of the limits
+beside it, so ``lock`` was not applicable there; CI compares it.
+``record`` wrote each level's figures to ``runs/signoff.csv``, which is
+committed with this record.
 
 Every other own check passed: the rule checks, the pin order, scan shift
 through 20 chains (longest 1,245 flip-flops), the close latency (8
