@@ -62,4 +62,65 @@ repair_timing -hold -hold_margin 0.01
 # Setup is repaired to 0.1 ns: a port path that the ECO read at +0.016 ns
 # read -0.074 ns at sign-off in that attempt
 repair_setup_by_sizing -repair_tns 100 -setup_margin 0.1
+
+# ----------------------------------------------------------------------------
+# Area recovery
+# ----------------------------------------------------------------------------
+
+# Data buffers with 2 ns of setup slack are sized down one drive step.
+# Repair leaves most of its fanout and wire buffers at drive 4 to 16 far
+# off any limit, and run r46's quad ended at 53.04% utilization against
+# the 53% bound. A step is kept only where the buffer's output still has
+# 2 ns of setup slack and no pin of its net slews over 0.5 ns at the slow
+# corner; the hold repair below follows it.
+set smaller_buffer {
+    sg13g2_buf_16 sg13g2_buf_8
+    sg13g2_buf_8  sg13g2_buf_4
+    sg13g2_buf_4  sg13g2_buf_2
+}
+set recovery_slack 2.0
+set recovery_slew  0.5
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+
+set sized_down {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $smaller_buffer $master] || [$inst isDoNotTouch]
+        || [string match spare* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [$output_net isDoNotTouch]
+        || [$input_net getSigType] eq "CLOCK" || [$output_net getSigType] eq "CLOCK"} continue
+    set output [get_pins [$inst getName]/X]
+    if {[get_property $output slack_max] < $recovery_slack || [get_property $output slack_min] < 0.1} continue
+    replace_cell [get_cells [$inst getName]] [dict get $smaller_buffer $master]
+    dict set sized_down $inst $master
+}
+
+# Exception states are not propagated again after cell swaps made outside
+# the resizer: crossings then read as unconstrained paths of -7 ns
+sta::arrivals_invalid
+
+set recovered 0.0
+dict for {inst master} $sized_down {
+    set output [get_pins [$inst getName]/X]
+    set net_pins [concat $output [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    set slew [tcl::mathfunc::max {*}[lmap pin $net_pins {get_property $pin slew_max}]]
+    if {[get_property $output slack_max] < $recovery_slack || $slew > $recovery_slew} {
+        replace_cell [get_cells [$inst getName]] $master
+        dict unset sized_down $inst
+        continue
+    }
+    set old [[ord::get_db] findMaster $master]
+    set recovered [expr {$recovered + ([$old getWidth] - [[$inst getMaster] getWidth]) * [$old getHeight] / 1e6}]
+}
+sta::arrivals_invalid
+
+if {[sta::max_slew_violation_count] > $slew_misses
+    || [sta::max_capacitance_violation_count] > $capacitance_misses} {
+    error "area recovery added slew or capacitance misses"
+}
+puts "ECO: [dict size $sized_down] data buffers sized down, [format %.1f $recovered] um2 recovered"
+
 repair_timing -hold -hold_margin 0.01
