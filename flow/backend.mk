@@ -61,11 +61,13 @@ $(QUAD_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(QUAD_BUILD)/8_route.odb sign
 	    test -s $(QUAD_ECO_SPEF)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
 	done
 
-$(QUAD_BUILD)/9_eco.odb: export ECO_SPEF_DIR = $(QUAD_ECO_SPEF)/parasitics
+# Each round's inputs are set in its recipe: a target's exported variables
+# also reach the stages that it brings up to date, so the first round
+# would otherwise read the second round's ECO_FROM and ECO_TO.
 $(QUAD_BUILD)/9_eco.odb: $(QUAD_BUILD)/8_route.odb $(QUAD_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
                          $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) flow/stages/eco.tcl flow/dcr_quad/eco.tcl \
                          flow/dcr_quad/parasitics.tcl
-	$(call backend_stage,eco,9_eco)
+	$(call backend_stage,eco,9_eco,ECO_SPEF_DIR=$(QUAD_ECO_SPEF)/parasitics ECO_FROM=8_route ECO_TO=9_eco)
 
 # A second round on sign-off's extraction of the first round's database.
 # The first round estimates the nets that it routes again from their
@@ -84,18 +86,14 @@ $(QUAD_ECO_SECOND_SPEF)/parasitics/slow_1p08V_125C.spef: $(QUAD_BUILD)/9_eco.odb
 	    test -s $(QUAD_ECO_SECOND_SPEF)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
 	done
 
-$(QUAD_BUILD)/9_eco_second.odb: export ECO_SPEF_DIR = $(QUAD_ECO_SECOND_SPEF)/parasitics
-$(QUAD_BUILD)/9_eco_second.odb: export ECO_FROM = 9_eco
-$(QUAD_BUILD)/9_eco_second.odb: export ECO_TO = 9_eco_second
 $(QUAD_BUILD)/9_eco_second.odb: $(QUAD_BUILD)/9_eco.odb $(QUAD_ECO_SECOND_SPEF)/parasitics/slow_1p08V_125C.spef \
                                 $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) flow/stages/eco.tcl flow/dcr_quad/eco.tcl \
                                 flow/dcr_quad/parasitics.tcl
-	$(call backend_stage,eco,9_eco_second)
+	$(call backend_stage,eco,9_eco_second,ECO_SPEF_DIR=$(QUAD_ECO_SECOND_SPEF)/parasitics ECO_FROM=9_eco ECO_TO=9_eco_second)
 
-$(QUAD_BUILD)/final.odb: export FINISH_FROM = 9_eco_second
 $(QUAD_BUILD)/final.odb: $(QUAD_BUILD)/9_eco_second.odb $(QUAD_SDC) $(QUAD_SETUP) $(BACKEND_LIB) \
                          flow/stages/finish.tcl
-	$(call backend_stage,finish,final)
+	$(call backend_stage,finish,final,FINISH_FROM=9_eco_second)
 
 $(QUAD_BUILD)/final.gds: $(QUAD_BUILD)/final.odb flow/stages/stream.py
 	$(PYTHON_EXE) flow/stages/stream.py $(QUAD_BUILD)/final.def $@ dcr_quad $(QUAD_LEFS) \

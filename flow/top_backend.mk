@@ -16,7 +16,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 TOP_BACKEND_LINES := ^Scan |^Tie cell|^Trunk|^Branch|^Hold across|^Quad diodes|^Gate diodes|^Spares:|^Total  |Number of violations|^\[INFO ANT-0002\]
 
 define top_backend_stage
-	$(call top_stage,$(1),$(2))
+	$(call top_stage,$(1),$(2),$(3))
 	@grep -E '$(TOP_BACKEND_LINES)' $(TOP_BUILD)/logs/$(2).log || true
 endef
 
@@ -52,16 +52,14 @@ $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef: $(TOP_BUILD)/8_route.odb signof
 	    test -s $(TOP_ECO_SPEF)/parasitics/$$corner.spef || { echo "no $$corner parasitics"; exit 1; }; \
 	done
 
-$(TOP_BUILD)/9_eco.odb: export ECO_SPEF_DIR = $(TOP_ECO_SPEF)/parasitics
 $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
                         $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) flow/stages/eco.tcl flow/dcr_top/eco.tcl \
                         flow/dcr_top/parasitics.tcl
-	$(call top_backend_stage,eco,9_eco)
+	$(call top_backend_stage,eco,9_eco,ECO_SPEF_DIR=$(TOP_ECO_SPEF)/parasitics)
 
-$(TOP_BUILD)/final.odb: export FINISH_FROM = 9_eco
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_BACKEND_LIB) \
                         flow/stages/top_finish.tcl flow/dcr_top/trunks.tcl
-	$(call top_backend_stage,top_finish,final)
+	$(call top_backend_stage,top_finish,final,FINISH_FROM=9_eco)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(wildcard $(QUAD_GDS)) flow/stages/top_stream.py
 	$(PYTHON_EXE) flow/stages/top_stream.py $(TOP_BUILD)/final.def $@ dcr_top $(QUAD_GDS) $(TOP_LEFS) \
