@@ -37,8 +37,8 @@ set block [ord::get_db_block]
 while {[check_antennas -report_file $report_dir/8_antenna.rpt] && $rounds < $antenna_rounds} {
     set placed {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend placed $inst
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+            lappend placed $inst [$inst getPlacementStatus]
         }
     }
     repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin 20
@@ -47,13 +47,14 @@ while {[check_antennas -report_file $report_dir/8_antenna.rpt] && $rounds < $ant
     # around them, so they are legalized before the routes are mended.
     # The routed cells stay locked: the router does not follow a moved
     # pin, and run r24 left six nets open where legalization had moved
-    # their cells.
-    foreach inst $placed {
+    # their cells. FIRM cells are locked too, since legalization flips
+    # them: run r47 left four nets of a listed register open.
+    foreach {inst status} $placed {
         $inst setPlacementStatus LOCKED
     }
     detailed_placement
-    foreach inst $placed {
-        $inst setPlacementStatus PLACED
+    foreach {inst status} $placed {
+        $inst setPlacementStatus $status
     }
     check_placement -verbose
     global_connect

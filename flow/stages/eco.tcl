@@ -112,7 +112,7 @@ proc cell_states {} {
                 lappend nets [[$iterm getNet] getName]
             }
         }
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
     }
     return $states
 }
@@ -122,19 +122,20 @@ set before [cell_states]
 
 source [file dirname $::env(LEVEL_SETUP)]/eco.tcl
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization. FIRM cells are locked
+# as well, since legalization flips them.
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[$inst getPlacementStatus] ni {PLACED FIRM} || ![dict exists $before $name]} continue
     if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        lappend held $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
-        lappend held $inst
     }
 }
 detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+foreach {inst status} $held {
+    $inst setPlacementStatus $status
 }
 set after [cell_states]
 
@@ -142,14 +143,14 @@ set after [cell_states]
 set touched {}
 dict for {name state} $before {
     if {![dict exists $after $name] || [dict get $after $name] ne $state} {
-        foreach net [lindex $state 2] {
+        foreach net [lindex $state 3] {
             dict set touched $net 1
         }
     }
 }
 dict for {name state} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-        foreach net [lindex $state 2] {
+        foreach net [lindex $state 3] {
             dict set touched $net 1
         }
     }
@@ -191,17 +192,17 @@ set rounds 0
 while {[check_antennas -report_file $report_dir/${eco_to}_antenna.rpt] && $rounds < $antenna_rounds} {
     set placed {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend placed $inst
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+            lappend placed $inst [$inst getPlacementStatus]
         }
     }
     repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin 20
-    foreach inst $placed {
+    foreach {inst status} $placed {
         $inst setPlacementStatus LOCKED
     }
     detailed_placement
-    foreach inst $placed {
-        $inst setPlacementStatus PLACED
+    foreach {inst status} $placed {
+        $inst setPlacementStatus $status
     }
     check_placement -verbose
     global_connect

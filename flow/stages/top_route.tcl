@@ -286,17 +286,17 @@ set rounds 0
 while {[check_antennas -report_file $report_dir/8_antenna.rpt] && $rounds < 2} {
     set placed {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend placed $inst
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+            lappend placed $inst [$inst getPlacementStatus]
         }
     }
     repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin 20
-    foreach inst $placed {
+    foreach {inst status} $placed {
         $inst setPlacementStatus LOCKED
     }
     detailed_placement
-    foreach inst $placed {
-        $inst setPlacementStatus PLACED
+    foreach {inst status} $placed {
+        $inst setPlacementStatus $status
     }
     check_placement -verbose
     global_connect
