@@ -620,3 +620,26 @@ passed at both levels.
 - DR-88 and DR-89 stay open in the RTL. DR-93 and DR-94 are stated in
   the documents with no change to the RTL. DR-95 to DR-97 are closed in
   the documents.
+
+5 Status of DR-80 to DR-97 after run r47
+========================================
+
+Run r47 continued run r46's build folder with buffer area recovery in
+the quad's timing ECO, and built the quad's ECO rounds, its views and the
+whole top again. Both levels pass sign-off and ``signoff run --release``,
+and every own check passes.
+
+- DR-81 and DR-85: the routed quad's utilization reads 52.41%, inside
+  the window. The two ECO rounds sized 802 data buffers down one drive
+  step and took 4,741 um2 off, which the spare step's estimate (52.87%)
+  does not count, so the estimate now errs high by about 0.5 points.
+- DR-80 and DR-84: flat timing reads an insertion delay of 3.486 ns and
+  a skew of 0.567 ns, and the top's mean ``clk_acq`` arrival 2.519 ns,
+  all inside their windows. The top's tree plan did not change. Its tree
+  is built again for each placement, and the means moved with the new
+  placement (``clk_acq`` 2.478, 2.454 and 2.519 ns in runs r45 to r47),
+  so the cause stands and a later placement can miss again.
+- DR-83 and DR-86: the quad's setup reads +0.131 ns at sign-off and
+  recovery +0.515 ns.
+- DR-88 and DR-89 stay open in the RTL, and DR-93 and DR-94 are stated
+  in the documents with no change to the RTL.

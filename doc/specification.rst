@@ -1279,6 +1279,17 @@ for an error in the growth factor (DR-85), and the outline check judges
 the routed quad. The top has no utilization window, and its step makes
 no estimate.
 
+Each round of the quad's timing ECO gives area back before its last hold
+repair. A data buffer (``sg13g2_buf_4`` to ``sg13g2_buf_16``, clock nets,
+spare cells and do-not-touch cells excepted) whose output has at least
+2 ns of setup slack and 0.1 ns of hold slack is sized down one drive
+step, and the step is kept only where the output still has 2 ns of setup
+slack and no pin of its net slews over 0.5 ns at the slow corner. The
+round fails if a slew or capacitance limit is missed that was met before
+it. In run r47 the two rounds sized 802 buffers down and took 4,741 um2
+off the routed quad, which then stood at 52.41% against an estimate of
+52.87%. The estimate does not count this recovery, so it errs high.
+
 ``scripts/check_spares.tcl`` judges the island contents, the tie-off,
 both bounds, the reserved areas and the fixed state (LOCKED and
 do-not-touch) on the placed database (``5_place``) and after the clock

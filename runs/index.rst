@@ -167,4 +167,13 @@ r46  top    same make, sign-off   +0.645     0.000     +0.037  0         0    12
             open (goals: clk_acq
             mean 2.454 ns); flat
             skew 0.882 ns
+r47  quad   r46's folder, area    +0.131     0.000     +0.018  0         0    22,471      380,454      ``r47_area_recovery.rst``
+            recovery in both ECO
+            rounds, sign-off
+            PASS, utilization
+            52.41%
+r47  top    same make, sign-off   +0.334     0.000     +0.040  0         0    12,583      273,853      ``r47_area_recovery.rst``
+            PASS; flat skew
+            0.567 ns, every own
+            check passes
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

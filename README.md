@@ -10,23 +10,27 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r46), four quads along the north edge, the top's logic in the south strip](runs/img/r46_top_final.png)
+![dcr_top routed (run r47), four quads along the north edge, the top's logic in the south strip](runs/img/r47_top_final.png)
 
-Main holds the design as run r46 laid it out: the function repairs on
+Main holds the design as run r47 laid it out: the function repairs on
 release 1.5's flow, which places the spare cells with the design at both
-levels. One `make signoff` from an empty build folder in a fresh clone
-(commit 60f2bd8, resumed five times after fixes of the flow, the last at
-commit ee19217) gave SIGNOFF PASS at the quad. The top failed one goal,
-its mean `clk_acq` arrival of 2.454 ns, 0.035 ns under its window, and
-flat timing misses the skew limit (0.882 ns against 0.7 ns). Both stand
-in `signoff/pending`. The outline check also failed: the routed quad's
-utilization is 53.04%, 0.04 points above its window of 52% within one
-point. That miss has no pending row and is open. Every other own check
-passed, among them the clock interface's insertion window (3.517 ns) and
-the spacing check of the spare cells with both bounds. The block is
-therefore not signed off. Release 1.4 (commit 5d40502, run r43) is the
-last signed-off release, and it does not carry the repairs. The repairs
-are:
+levels, with buffer area recovery in the quad's timing ECO. Run r47
+continued run r46's build folder in a fresh clone of commit 329f481:
+the quad's stages up to detailed routing are run r46's (one `make
+signoff` from an empty build folder at commit 60f2bd8, resumed five
+times after fixes of the flow), and r47's `make signoff` built the
+quad's antenna stage, both ECO rounds and final database, its views, the
+whole top from its floorplan, both sign-offs and every own check again.
+It gave SIGNOFF PASS at the quad and at the top, and all 19 own checks
+passed, with `signoff/pending` empty: the routed quad's utilization is
+52.41%, the flat raster skew 0.567 ns and the insertion delay 3.486 ns,
+within 0.05 ns of release 1.2's. `signoff run --release` then passed at
+both levels on the same databases (each with an `--out` of its own; the
+lock is compared in CI). The layout comes from a build folder that two
+runs and several fixes of the flow made, not from one `make` in an
+empty one, so it has not been named a release. Release 1.4 (commit
+5d40502, run r43) is the last release, and it does not carry the
+repairs. The repairs are:
 
 - A gap repair ends at full input rate: the gap goes into the next
   word's first record where it fits, and a null there takes it whole
@@ -87,33 +91,33 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r46 are
+The targets of the specification against the figures of run r47 are
 listed below. Slack is sign-off's, at the slow corner with maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.148 ns, recovery +0.490 ns, hold +0.011 ns (fast corner) | sign-off |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.645 ns, hold +0.037 ns (fast corner) | sign-off |
-| whole block, flat timing | 8.474 ns | setup WNS +0.148 ns in func mode and +1.359 ns in shift mode at slow, hold +0.022 ns at fast | flat timing |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.131 ns, recovery +0.515 ns, hold +0.018 ns (fast corner) | sign-off |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.334 ns, hold +0.040 ns (fast corner) | sign-off |
+| whole block, flat timing | 8.474 ns | setup WNS +0.131 ns in func mode and +1.353 ns in shift mode at slow, hold +0.019 ns at fast | flat timing |
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 53.04% of the core less macros and their own halos, routed, spare cells counted (22,441 cells, 385,036 um2): missed by 0.04 points, open | outline check |
+| quad utilization | 52% | 52.41% of the core less macros and their own halos, routed, spare cells counted (22,471 cells, 380,454 um2) | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
-| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.517 ns, +0.027 ns from release 1.2's: both met | flat timing |
-| raster skew | at most 0.7 ns | 0.882 ns over every raster register, missed (`signoff/pending`) | flat timing |
-| quad power | at most 21.5 mW | 21.13 mW on the bench's workload at typical | sign-off goal |
-| top's own power | at most 9.5 mW | 9.23 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
-| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.128, `clk_acq` 2.454 (missed, `signoff/pending`), `clk_reg` 1.034 ns | sign-off of the top |
-| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | both met at both levels: worst cell 148.17 um (quad) and 146.86 um (top); 0 of 91 and 0 of 272 registers beyond 40 um | spacing check |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.143%, top 0.083% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
+| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.486 ns, -0.004 ns from release 1.2's: both met | flat timing |
+| raster skew | at most 0.7 ns | 0.567 ns over every raster register | flat timing |
+| quad power | at most 21.5 mW | 21.09 mW on the bench's workload at typical | sign-off goal |
+| top's own power | at most 9.5 mW | 9.29 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
+| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.144, `clk_acq` 2.519, `clk_reg` 0.989 ns | sign-off of the top |
+| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | both met at both levels: worst cell 148.17 um (quad) and 146.54 um (top); 0 of 91 and 0 of 272 registers beyond 40 um | spacing check |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.142%, top 0.090% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.4%, top 99.7% and 99.0% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 20 of 30 and 20, with the gap limit test; by the system bench alone, which binds at a release, quad 90% and 80%, top 86.7% and 90% | sign-off |
-| quad size | about 16,000 cells | 16,502 cells synthesized, 22,441 placed after scan, trees and repair, spare cells included | sign-off |
+| quad size | about 16,000 cells | 16,502 cells synthesized, 22,471 placed after scan, trees and repair, spare cells included | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,924 cells synthesized | sign-off |
 
 ## Function repairs
@@ -131,23 +135,25 @@ table below gives each mechanism as it now stands.
 | the top's copies of the quads' status are cleared at a start and three edges after it, and RUNNING reaches STATUS two raster cycles after LOST and OVERFLOW clear (section 3.3) | `dcr_top_capture.v` | run `reset_acq`, restarts after a lost capture and back-to-back STATUS reads |
 | COL_WIDTH, START_TIME and GROUPS of a capture are held from the write that raises RUN and are not reset by `rst_reg_n` (interface document, section 3) | `dcr_top_registers.v` | run `reset_reg`, resets 0.5 to 48.5 ns into the RUN write's acknowledge |
 
-Run r46 laid the RTL out by a new run of the flow, not by an ECO on run
-r45's databases, and ran sign-off at both levels: the quad passes, the
-top fails its `clk_acq` goal, and the quad's utilization misses its
-window (section Targets). The flow gained four fixes on the way, each
-after a stop of that run: gate alignment that holds every branch inside
-the quad's tree window, a second timing ECO round at the quad, trunk
-cells and antenna diodes kept routable at the top, and satellites for
-registers that the spare step's aim cannot reach. The run records of
-runs r45 and r46 give the failures of each test on the earlier RTL.
-Reviews of the mends are kept as DR-88 to DR-97 (design review).
+The RTL was laid out by a new run of the flow, not by an ECO on an
+earlier run's databases. Runs r46 and r47 together make one `make
+signoff`, and both levels are signed off (section Targets). The flow
+gained six fixes on the way, each after a stop: gate alignment that
+holds every branch inside the quad's tree window, a second timing ECO
+round at the quad, trunk cells and antenna diodes kept routable at the
+top, satellites for registers that the spare step's aim cannot reach,
+buffer area recovery in the quad's ECO, and FIRM registers held in place
+by the legalization of the ECO and antenna rounds. The run records of
+runs r45, r46 and r47 give the failures of each test on the earlier RTL
+and the stops. Reviews of the mends are kept as DR-88 to DR-97 (design
+review).
 
 The scripts and patches of the metal-only ECO rehearsal (`eco/`,
 `flow/stages/metal_eco.tcl`, `make metal-eco-rehearsal`) stay in the tree
 outside the build and CI. They ran at commit 5d40502 on run r43's
-databases and were not run on run r46's.
+databases and were not run on run r47's.
 
-![the quad's spare cells (run r46), green over the placed cells](runs/img/r46_quad_spares.png)
+![the quad's spare cells (run r47), green over the placed cells](runs/img/r47_quad_spares.png)
 
 ## Release 1.4
 
@@ -275,7 +281,7 @@ The timing models of the hand-off were traced (run r40): the sized
 is coupling on the register port's long nets, driven by x1 and x2 cells.
 At that release the integration notes' model table (section 5.2) was
 generated from run r43's models by `scripts/model_table.py` (`make
-model-table`). It now comes from run r46's.
+model-table`). It now comes from run r47's.
 
 Sign-off's DRC with the kit's extra rules ran once on release 1.4's GDS
 of each level (`signoff/extra_rules/`, `--only drc`, an `--out` of its
@@ -549,8 +555,8 @@ and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF, SDC, the team's pin order file and the rule reports of both routed
 databases), checks each against the routed database, checks the placed
 pins against the pin order (`flow/dcr_top/pin_order.txt`) and then writes
-a manifest of the views (about 5 minutes for run r46, whose manifest is
-`runs/r46_handoff_manifest.txt`). `make handoff-defects` shows each of
+a manifest of the views (about 4 minutes for run r47, whose manifest is
+`runs/r47_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
 `make signoff` builds both levels by the whole flow from synthesis to
@@ -570,9 +576,12 @@ and the model table's defect test, and prints one line for each. Both
 levels' DRC runs the kit's main rules only (`[decks] extra_rules =
 false`), as a release run does for blocks of over 10,000 cells;
 `signoff/extra_rules/` holds the configurations that add the extra
-rules. Run r46's `make signoff` took 3 hours 36 minutes in six parts,
-with the fixes between them and CI beside it (run r45's 2 hours 21
-minutes in two parts), release 1.4's 1 hour 56 minutes 44
+rules. Run r47's `make signoff`, which continued run r46's build folder
+from the quad's antenna stage, took 64 minutes, and sign-off of both
+levels with the own checks 19 minutes more after `signoff/pending`
+changed. Run r46's took
+3 hours 36 minutes in six parts, with the fixes between them and CI
+beside it (run r45's 2 hours 21 minutes in two parts), release 1.4's 1 hour 56 minutes 44
 seconds (run r43), and release 1.3's 72 minutes 9 seconds for the commit
 before its release (run r38). `make metal-eco-rehearsal` applies the
 rehearsal changes of `eco/` to the built levels and signs them off (28
@@ -580,4 +589,7 @@ minutes in run r43, at commit 5d40502).
 A build folder
 kept from an earlier checkout is reused after `scripts/restore_mtimes.sh`,
 which dates every tracked file by its last commit, so that make reruns
-only the stages whose inputs a later commit changed.
+only the stages whose inputs a later commit changed. It must run after
+the last git command in the checkout, since `git reset --hard` writes
+every file whose date differs from the index again, with the current
+time.
