@@ -545,10 +545,10 @@ with known defects, the utilization window among them) on the current
 RTL's placement, the close-latency harness, the tile change harness, the
 four-state reset check and the gap limit test with its failure on
 release 1.1's RTL, which it takes from commit e3d88fc. CI therefore needs the
-repository's history. It took 8 minutes 46 seconds (526 s) with an
-empty `HOME` in a fresh clone of commit 9b2b022, after run r46, on the
-15-core machine with nothing else running (628 s on commit 0ce6c53 after
-run r45).
+repository's history. It took 12 minutes 24 seconds (744 s) with an
+empty `HOME` in a fresh clone of commit 93e5e7d, after run r47, on the
+15-core machine beside two sign-off runs of `--release` (526 s on commit
+9b2b022 after run r46, with nothing else running).
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
