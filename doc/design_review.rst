@@ -50,8 +50,12 @@ to DR-92. The mend for a word whose first record is a null was read twice,
 by reviewers who had no part in it, against the interface document and the
 specification, with probes of the list write side alone: first as a fold
 into the first record that is not a null, which found DR-93 to DR-96, and
-then as the null in record 0 that takes the gap, the mend that was laid
-out, which found DR-97. The directed test of the gap limit found DR-38 and
+then as the null in record 0 that takes the gap, which found DR-97. The
+mend in which a repair word carries the dropped word's time and the folds
+without a tail wait for it was read by a reviewer who had no part in it,
+against the specification, with a cycle model of the list write side
+compared against the RTL over 70 random seeds and a synthesis of the
+module alone, which found DR-98 and DR-99. The directed test of the gap limit found DR-38 and
 DR-39 as well. The table below keeps each failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Test names are runs of the system testbench (``+test=NAME``) unless stated
@@ -515,16 +519,16 @@ DR-92  low       a STATUS read in the first ``clk_reg``      interface 3, row ``
                  since the status synchronizers reset with
                  the domain, even while the stop that the
                  reset requested runs
-DR-93  medium    a word in every ``clk_acq`` cycle, each of  none in the RTL: holding the word in place    the review's probe of the list write side;
-                 four transitions of 1,024 ticks: after      of a drop needs a word register and is an     the gap limit test's words of 2,048 ticks
-                 each repair word the gap is the dropped     architecture change. Specification 2.3 and    (quad 2 at W = 65,535)
-                 word's 4,096 ticks (U 1, R 0), which no     interface 1.2 state when a repair ends
+DR-93  medium    a word in every ``clk_acq`` cycle, each of  a repair word carries the gap and the time    gap limit test, full-rate captures with
+                 four transitions of 1,024 ticks: after      and levels of the word dropped beside it, so  words of 2,048 ticks, of four transitions
+                 each repair word the gap is the dropped     a gap of up to 45 units and a rest ends with  1,000 to 1,024 ticks apart, and of escapes
+                 word's 4,096 ticks (U 1, R 0), which no     one repair word (specification 2.3)           and nulls in front of one-tick transitions
                  transition can take, so every word is
                  dropped while the traffic lasts
-DR-94  low       a null written as an escape, like an        specification 2.3 states it (as DR-90). A     the review's probe of the list write side
-                 escape fold, writes no tail, so a quiet     fold refused while the kept levels differ
-                 stream shows the levels from before the     from the last written ones would write them;
-                 gap until its next transition               not taken up
+DR-94  low       a null written as an escape, like an        the folds that write no tail are refused      gap limit test, captures with dropped
+                 escape fold, writes no tail, so a quiet     while a dropped word of the pending repair    transitions of whole units and nulls,
+                 stream shows the levels from before the     held a transition, and a repair word writes   escapes or a transition after them
+                 gap until its next transition               the tail (specification 2.3)
 DR-95  low       section 2.3 said that after an escape fold  specification 2.3 and interface 1.2           reading of the documents
                  the kept vector holds the dropped levels,   reworded
                  which a later transition of the same word
@@ -538,14 +542,27 @@ DR-96  low       with a gap of 2^33 - 4,096, a free list     specification 2.3: 
                  written in that cycle removes 60 units
                  first; section 2.3 tested the dropped
                  word alone
-DR-97  low       a gap of 46 units and 4,095 ticks, then     specification 2.3 and interface 1.2: a        the review's probe of the list write side
-                 a word in every cycle of a null and three   repair ends with a fold, or with a repair     against a model written from section 2.3
-                 one-tick transitions: the first repair      word whose tail fits in a cycle with no
-                 word holds escapes only and leaves 4,098    word; the null ends it only after a repair
-                 ticks, so the next null-first word is       word whose tail fitted. Interface 1.2 now
-                 refused, where the documents said that a    names the folds that leave the levels from
-                 null-first word ends a repair and that a    before the gap
+DR-97  low       a gap of 46 units and 4,095 ticks, then     specification 2.3 and interface 1.2 state     the review's probe of the list write side
+                 a word in every cycle of a null and three   when a repair ends: with a fold, or with a    against a model written from section 2.3
+                 one-tick transitions: the first repair      repair word whose tail fits
+                 word holds escapes only and leaves 4,098
+                 ticks, so the next null-first word is
+                 refused, where the documents said that a
+                 null-first word ends a repair and that a
                  cycle with no word ends it
+DR-98  low       a dropped word of a transition of 100 and   interface 1.2 puts the limit on the gap and   the review's cycle model of the list write
+                 three escapes of 15 units (45 units and     the word dropped beside the first repair      side against section 2.3
+                 100 ticks), then an escape of 15 units in   word, as section 2.3 does
+                 every cycle: the first repair word carries
+                 60 units and leaves 100 ticks, so a second
+                 repair word and a second drop follow,
+                 where interface 1.2 said that a gap of up
+                 to 45 units and a rest ends with the first
+DR-99  low       the loss term took the gap after a repair   the term is a drop with no repair word        the review's probe of the gap limit; gap
+                 word that carries 60 units, which can       whose sum reaches 2^33 (specification 2.3),   limit test, losses at 2^33 - 1 plus one
+                 never exceed the gap before it, so that     which also keeps the 34-bit sum off the       tick and in one step
+                 branch was dead and kept a 34-bit carry     ``acq_alive`` path
+                 on the worst ``clk_acq`` path
 =====  ========  ==========================================  ============================================  ============================================
 
 2 Status of DR-80 to DR-87 after run r44

@@ -95,16 +95,18 @@ A word is accepted, dropped or discarded, as follows.
 The time of dropped words is kept as a gap of up to 2^33 - 1 ticks, which
 the quad repairs once its list has room. It writes repair words of escapes
 and a tail of one or two transitions at the last dropped levels, or puts
-the gap into the first record of the next word that it accepts: added to a
-transition's delta or an escape's units, or in place of a null. A fold into
-a transition or an escape, or a null written as an escape, writes no tail,
-so the columns show the levels from before the gap until the next
-transition. With a word offered in every ``clk_acq`` cycle, each repair
-word drops the word offered beside it. Once a repair word's tail fits, the
-gap is that dropped word's time, and the repair ends at the next word whose
-first record can take it. Where each word carries less than 4,096 ticks, a
-word that starts with a null ends it there, as does one that starts with a
-transition whose delta plus the dropped word's time is at most 4,095 ticks.
+the gap into the first record of the next word that it accepts: added to
+an escape's units, or in place of a null. A null takes a gap below one
+unit as the tail. A gap of whole units is put into an escape or a null
+only while no dropped word of the repair held a transition, since neither
+writes a tail. The columns therefore show the last dropped levels from the
+gap's end on. A repair word drops the word offered beside it and
+carries that word's time and levels as well. Where the gap and that
+word's time together come to at most 45 units and a rest, or 31 whole
+units, the first repair word ends the repair, even while a word is
+offered in every ``clk_acq`` cycle. A longer sum falls by at most 60
+units a repair word, and the gap shrinks as long as the words offered
+carry less than 60 units each.
 A dropped word that brings the gap to 2^33 ticks or more (8.6 s of overload
 at a 1 GHz sample clock) loses the quad's stream. The quad then sets its
 LOST flag, discards the records in its list and record window, and takes no

@@ -169,23 +169,26 @@ side has written or dropped, and is 0 while the write side is closed.
 
 A repair is pending while the gap is not zero. Let U = gap / 4096 and
 R = gap mod 4096 (integer division), and let F be the first record of the
-offered word (bits 15 to 0). When a word is offered and the list has a
-free word, the whole gap is folded into F in these cases:
+offered word (bits 15 to 0). The repair is said to carry levels when a
+word dropped since the gap was last 0 holds a transition. A repair that
+carries no levels has a gap of whole units, since only transitions carry
+a rest. When a word is offered and the list has a free word, the whole gap
+is folded into F in these cases:
 
-* U is 0 and F is a transition whose delta plus R is at most 4095, and F
-  is written with its delta raised by R;
-* R is 0 and F is an escape whose units plus U are at most 15, and F is
-  written with its units raised by U;
 * U is 0 and F is a null, and F is written as the repair's tail, one
   transition of delta R with the kept levels;
-* R is 0, U is at most 15 and F is a null, and F is written as an escape
-  of U units.
+* R is 0, the repair carries no levels and F is an escape whose units plus
+  U are at most 15, and F is written with its units raised by U;
+* R is 0, U is at most 15, the repair carries no levels and F is a null,
+  and F is written as an escape of U units.
 
 The word is then accepted like any other, no drop is counted, and the gap
 is 0. In every other cycle with a repair pending and a free word in the
 list, the write side writes one repair word, and a word offered in that
-cycle is dropped. The tail of the repair is one transition of delta R with
-the kept levels if R is not 0, and otherwise two transitions of delta 2048
+cycle is dropped. The repair word carries the gap plus the dropped word's
+time, and its tail carries the kept levels after that word. Let U and R
+now stand for that sum. The tail is one transition of delta R with the
+kept levels if R is not 0, and otherwise two transitions of delta 2048
 with the kept levels, U then being reduced by one. The repair word is:
 
 * if the remaining U fits in the escapes that the word has room for beside
@@ -193,33 +196,30 @@ with the kept levels, U then being reduced by one. The repair word is:
   units each, the last one with the rest, then the tail, then nulls. The
   gap is then 0;
 * otherwise escapes only, of 15 units each, the last with the rest, for
-  min(U, 60) units in all. The gap falls by that many units.
+  min(U, 60) units in all. The gap is the sum less those units.
 
 Timestamps after a repair are therefore exact, and the dropped transitions
-themselves are lost. A tail sets the kept levels at the gap's end, or
-2,048 ticks before it where the tail is two transitions. A fold into a
-transition or an escape, and a null written as an escape, write no tail,
-so the levels from before the gap hold until the next transition written
-to the list. If F is a transition, the last dropped levels are then lost.
-Otherwise the kept level vector still holds them unless a later record of
-the word is a transition, and the tail of a later repair writes them.
-Disarming the write side discards a pending repair.
+themselves are lost. The levels of the last dropped transition hold from
+the gap's end, or from 2,048 ticks before it where the tail is two
+transitions, until the next transition written to the list: a fold that
+writes no tail is taken only while the repair carries no levels, so the
+levels from before the gap are then still the signal's. Disarming the
+write side discards a pending repair.
 
-A repair ends with a fold, or with a repair word whose tail fits in a cycle
-in which no word is offered. After a repair word whose tail fits, the gap
-is the time of the word dropped in the same cycle. A front end that offers
-a word in every cycle can therefore keep a repair going, with every word
-dropped and counted, as long as no word's F can take the time of the word
-before it (words of four transitions of 1,024 ticks each, for example).
-Where each word carries less than 4,096 ticks, the first word after a
-repair word whose tail fits ends the repair if its F is a null, or a
-transition with a delta that, added to the time of the word before, is at
-most 4,095 ticks.
+A repair ends with a fold or with a repair word whose tail fits. With a
+word offered in every cycle, each repair word still drops one word, but
+the first repair word whose sum is at most 45 units and a rest, or 31
+whole units, ends the repair, and the next word is accepted whatever
+records it holds. A larger gap falls by 60 units a word less the time of
+the word dropped beside it, so it shrinks as long as the words offered
+carry less than 60 units each. Words of four escapes of 15 units keep it
+as it is, and such words hold no transition.
 
 The gap register holds up to 2^33 - 1 ticks (8.6 s at a 1 GHz sample
-clock). A dropped word that brings the gap to 2^33 ticks or more, after any
-repair word written in the same cycle, loses the stream, since no repair
-could then rebuild the quad's time. The word is counted as dropped on the
+clock). A repair word never lets the gap grow, since it takes at least the
+60 units that a dropped word can carry, or the whole sum. A word dropped
+with the list full that brings the gap to 2^33 ticks or more therefore
+loses the stream, since no repair could then rebuild the quad's time. The word is counted as dropped on the
 write side (DROPPED, held from the loss, leaves it out, section 4.5), and
 from the next cycle the write side is closed and its acquisition-alive flag
 is low. The raster side takes the low flag as it takes an acquisition reset

@@ -255,11 +255,9 @@ a row of the design review table.
   found by reasoning and is not mended.
 * DR-88 and DR-89 (design review) are open in the RTL and have no
   testbench case.
-* A front end that offers a word in every ``clk_acq`` cycle, each word
-  carrying enough time that no first record can take the time of the
-  word before it, keeps a gap repair going with every word dropped
-  (specification, section 2.3, DR-93). The gap limit test shows this
-  outcome only for words of 2,048 ticks.
+* Words of four escapes of 15 units offered in every ``clk_acq`` cycle
+  keep a gap of more than 61 units from shrinking, as specification 2.3
+  states. No test offers such words during a repair.
 * An asynchronous reset acts in simulation only on its falling edge. The
   testbench therefore starts with the three reset pins released, lets every
   clock run three cycles of ``clk_reg`` (63 ns), and only then asserts them
@@ -466,19 +464,19 @@ start after the raster reset                    every quad takes words from the 
 repairs at full rate, W = 4,096                 each quad's list fills behind two full tiles and drops,
                                                 then a word comes in every ``clk_acq`` cycle and
                                                 ``col_ready`` is released: DROPPED rises no more in the
-                                                last 1,300 words, one transition fold ends the repair,
-                                                every column equals the model's
-repairs at full rate, W = 65,535                as above, one outcome per quad: one repair word then a
-                                                transition fold (0), repair words, then escapes of 8
-                                                units refused with u + U of 16 or more (a repair word
-                                                and a drop each), then an escape fold of one unit (1),
-                                                words of 2,048 ticks that never fit, so every word
-                                                gives a repair word and a drop (2), a transition fold
-                                                at once (3); each quad's DROPPED and CONSUMED must match
-                                                one replay of the repair rule
+                                                last 1,300 words, a repair word ends the repair beside
+                                                a word that starts with a transition, no transition
+                                                fold, every column equals the model's
+repairs at full rate, W = 65,535                as above, one outcome per quad: a repair word before
+                                                the first traffic word (0), repair words and escapes
+                                                of one and eight units (1), words of 2,048 ticks whose
+                                                repair ends (2), a repair word beside a transition (3);
+                                                each quad's DROPPED and CONSUMED must match one replay
+                                                of the repair rule
 repairs at full rate, escapes                   quad 1's case of the W = 65,535 capture in all four
-                                                quads, each matched to one replay of the repair rule,
-                                                every column equal to the model's
+                                                quads, the first traffic word raised by 15 units per
+                                                quad index, two or more quads folding an escape, each
+                                                matched to one replay of the repair rule
 repairs at full rate, nulls first               as at W = 4,096, with traffic words of one to three
                                                 transitions in the highest records and nulls below
                                                 them, so the null in record 0 takes the gap as a tail
@@ -489,9 +487,23 @@ repairs at full rate, escapes after nulls       W = 65,535, escapes in record 3 
                                                 words: one null refused beside a repair word, the
                                                 next written as the tail; each quad matched to one
                                                 replay of the repair rule
+repairs at full rate, long words                W = 65,535, traffic of four transitions 1,000 to 1,024
+                                                ticks apart (0), of an escape unit and three one-tick
+                                                transitions (1), of a null, an escape unit and two
+                                                one-tick transitions (2), and escapes after dropped
+                                                words that change the levels (3): DROPPED rises no
+                                                more, no escape fold while the repair carries levels
+levels after a gap of 1 to 14 units             W = 4,096, one transition a column to column 1,099 at
+                                                L_p, the list filled with null words, then dropped
+                                                transitions of U whole units (U 1, 5, 9, 14) ending at
+                                                L_d; after the release, null words, three escapes of
+                                                15 units and a transition: the first null is refused,
+                                                one repair word writes the tail, and the 44 columns
+                                                after the gap's end show L_d
+levels after a gap of 2 to 13 units             as above with U 2, 7, 11 and 13
 ==============================================  ==========================================================
 
-The run simulates 4.65 ms in about 11 s. On release 1.1's RTL it fails,
+The run simulates 4.81 ms in about 12 s. On release 1.1's RTL it fails,
 first at the LOST check of the first capture (``make
 gap-limit-release-1-1`` requires that). The three reset captures pass on
 release 1.1's RTL as well, as they should, since their outcome is that of

@@ -129,6 +129,7 @@ module dcr_quad_list_write (
     reg  [9:0]  write_word;
     reg  [32:0] gap;
     reg  [3:0]  kept_levels;
+    reg         gap_levels;
     reg  [31:0] dropped_count;
 
     wire [20:0] gap_units = gap[32:12];
@@ -138,29 +139,27 @@ module dcr_quad_list_write (
     // Gap folded into the held word
     // ------------------------------------------------------------------------
 
-    // The gap is added to the word's first record: to its delta when the
-    // gap is below one unit, to its units when the record is an escape and
-    // the gap is whole units. A null there takes the whole gap, as a tail of
-    // delta R with the kept levels or as an escape of U units. A carry out
-    // of the raised field means the gap does not fit. Without a repair
-    // the gap is 0 and the word passes unchanged, and a word that does not
-    // fit is dropped, so the raised record needs no select.
+    // A null in the word's first record takes a gap below one unit as the
+    // repair's tail, a delta of R with the kept levels. Where no dropped word
+    // of the repair held a transition, the gap is whole units, and an escape
+    // or a null there takes it as units. A carry out of the raised units
+    // means the gap does not fit. Without a repair the gap is 0 and the word
+    // passes unchanged, and a word that does not fit is dropped, so the
+    // raised record needs no select.
     wire [15:0] first_record = word_data[15:0];
     wire        first_delta  = first_record[11:0] != 12'd0;
     wire        first_null   = first_record == 16'd0;
-    wire [12:0] delta_sum    = {1'b0, first_record[11:0]} + {1'b0, gap_rest};
     wire [4:0]  units_sum    = {1'b0, first_record[15:12]} + {1'b0, gap[15:12]};
 
     wire        units_none   = gap_units == 21'd0;
     wire        units_small  = gap_units[20:4] == 17'd0;
     wire        rest_none    = gap_rest == 12'd0;
     wire        null_tail    = first_null & units_none & ~rest_none;
-    wire        delta_fits   = (first_delta | first_null) & units_none & ~delta_sum[12];
-    wire        escape_fits  = ~first_delta & rest_none & units_small & ~units_sum[4];
-    wire        fold_fits    = delta_fits | escape_fits;
+    wire        escape_fits  = ~first_delta & rest_none & units_small & ~units_sum[4] & ~gap_levels;
+    wire        fold_fits    = null_tail | escape_fits;
 
     wire [3:0]  folded_levels = units_sum[3:0] | ({4{null_tail}} & kept_levels);
-    wire [63:0] folded_word   = {word_data[63:16], folded_levels, delta_sum[11:0]};
+    wire [63:0] folded_word   = {word_data[63:16], folded_levels, first_record[11:0] | gap_rest};
 
     // ------------------------------------------------------------------------
     // Write decisions
@@ -176,14 +175,50 @@ module dcr_quad_list_write (
     wire        drop_word   = offered & ~put_word;
 
     // ------------------------------------------------------------------------
+    // Time of the repair
+    // ------------------------------------------------------------------------
+
+    // A repair word carries the gap and the time of the word dropped beside
+    // it, so that a repair ends while a word is offered in every cycle. The
+    // word's four steps are reduced to a sum and a carry vector ahead of the
+    // gap, and the repair decisions look only at the low 18 bits of the sum
+    // and a flag for the units above them.
+    wire [17:0] step0 = {2'd0, word_steps[15:0]};
+    wire [17:0] step1 = {2'd0, word_steps[31:16]};
+    wire [17:0] step2 = {2'd0, word_steps[47:32]};
+    wire [17:0] step3 = {2'd0, word_steps[63:48]};
+
+    wire [17:0] three_sum   = step0 ^ step1 ^ step2;
+    wire [17:0] three_carry = {(step0[16:0] & step1[16:0]) | (step0[16:0] & step2[16:0]) |
+                               (step1[16:0] & step2[16:0]), 1'b0};
+    wire [17:0] time_sum    = three_sum ^ three_carry ^ step3;
+    wire [17:0] time_carry  = {(three_sum[16:0] & three_carry[16:0]) | (three_sum[16:0] & step3[16:0]) |
+                               (three_carry[16:0] & step3[16:0]), 1'b0};
+
+    wire [17:0] offered_sum   = {18{offered}} & time_sum;
+    wire [17:0] offered_carry = {18{offered}} & time_carry;
+
+    wire [18:0] total_low  = {1'b0, gap[17:0]} + {1'b0, offered_sum} + {1'b0, offered_carry};
+    wire [15:0] total_high = {1'b0, gap[32:18]} + {15'd0, total_low[18]};
+    wire [33:0] total      = {total_high, total_low[17:0]};
+    wire [32:0] total_less = gap + {15'd0, offered_sum} + {15'd0, offered_carry} - 33'd245760;
+
+    // Units of the total: above 63 when the gap's high bits or the carry say so
+    wire        units_high   = (gap[32:18] != 15'd0) | total_low[18];
+    wire [5:0]  units_low    = total_low[17:12];
+    wire [11:0] total_rest   = total_low[11:0];
+
+    wire [3:0]  tail_levels  = (offered & word_has_transition) ? word_levels : kept_levels;
+
+    // ------------------------------------------------------------------------
     // Repair word
     // ------------------------------------------------------------------------
 
-    wire        two_tails     = gap_rest == 12'd0;
-    wire [20:0] units_left    = two_tails ? gap_units - 21'd1 : gap_units;
-    wire        tail_fits     = two_tails ? (gap_units <= 21'd31) : (gap_units <= 21'd45);
-    wire        escapes_full  = two_tails ? (gap_units >= 21'd61) : (gap_units >= 21'd60);
-    wire [5:0]  escape_units  = escapes_full ? 6'd60 : units_left[5:0];
+    wire        two_tails     = total_rest == 12'd0;
+    wire [5:0]  units_left    = two_tails ? units_low - 6'd1 : units_low;
+    wire        tail_fits     = ~units_high & (two_tails ? (units_low <= 6'd31) : (units_low <= 6'd45));
+    wire        escapes_full  = units_high | (two_tails ? (units_low >= 6'd61) : (units_low >= 6'd60));
+    wire [5:0]  escape_units  = escapes_full ? 6'd60 : units_left;
 
     // Rest after one, two or three full escapes (15, 30, 45 units), modulo 16
     wire [3:0]  rest_after_one   = escape_units[3:0] - 4'd15;
@@ -226,9 +261,9 @@ module dcr_quad_list_write (
             wire is_last   = POSITION == escape_count - 3'd1;
             wire is_tail   = POSITION >= escape_count && POSITION < tail_end;
 
-            assign repair_word[16*slot +: 12]   = is_tail ? (two_tails ? 12'd2048 : gap_rest) : 12'd0;
+            assign repair_word[16*slot +: 12]   = is_tail ? (two_tails ? 12'd2048 : total_rest) : 12'd0;
             assign repair_word[16*slot+12 +: 4] = is_escape ? (is_last ? escape_last : 4'd15) :
-                                                  is_tail   ? kept_levels : 4'd0;
+                                                  is_tail   ? tail_levels : 4'd0;
         end
     endgenerate
 
@@ -236,48 +271,25 @@ module dcr_quad_list_write (
     // Gap update
     // ------------------------------------------------------------------------
 
-    // After a repair the units left are 0, a constant 60 fewer, or the
-    // one-unit rest. Each of these gaps is summed with the dropped word's
-    // time before the repair and drop decisions, which then only select, so
-    // no compare lies ahead of a carry chain.
-    wire [17:0] step0 = {2'd0, word_steps[15:0]};
-    wire [17:0] step1 = {2'd0, word_steps[31:16]};
-    wire [17:0] step2 = {2'd0, word_steps[47:32]};
-    wire [17:0] step3 = {2'd0, word_steps[63:48]};
-
-    wire [17:0] three_sum   = step0 ^ step1 ^ step2;
-    wire [17:0] three_carry = {(step0[16:0] & step1[16:0]) | (step0[16:0] & step2[16:0]) |
-                               (step1[16:0] & step2[16:0]), 1'b0};
-    wire [17:0] time_sum    = three_sum ^ three_carry ^ step3;
-    wire [17:0] time_carry  = {(three_sum[16:0] & three_carry[16:0]) | (three_sum[16:0] & step3[16:0]) |
-                               (three_carry[16:0] & step3[16:0]), 1'b0};
-
-    wire [32:0] sum_plain = gap + {15'd0, time_sum} + {15'd0, time_carry};
-    wire [32:0] sum_full  = gap + {15'd0, time_sum} + {15'd0, time_carry} - 33'd245760;
-    wire [19:0] sum_rest  = {7'd0, two_tails, gap_rest} + {2'd0, time_sum} + {2'd0, time_carry};
-    wire [17:0] word_time = time_sum + time_carry;
-
+    // After a repair word the gap is 0, the total less 60 units, or the
+    // part that the tail would have taken (R, or one unit with two tails)
     wire [32:0] repaired_gap = tail_fits    ? 33'd0 :
-                               escapes_full ? {gap_units - 21'd60, gap_rest} : {20'd0, two_tails, gap_rest};
-    wire [32:0] repaired_sum = tail_fits    ? {15'd0, word_time} :
-                               escapes_full ? sum_full : {13'd0, sum_rest};
+                               escapes_full ? total_less : {20'd0, two_tails, total_rest};
 
-    wire [32:0] gap_next = drop_word  ? (put_repair ? repaired_sum : sum_plain) :
-                           put_repair ? repaired_gap :
-                           put_word   ? 33'd0 : gap;
+    wire [32:0] gap_next = put_repair ? repaired_gap :
+                           put_word   ? 33'd0 : total[32:0];
 
     // ------------------------------------------------------------------------
     // Gap limit
     // ------------------------------------------------------------------------
 
-    // A word adds less than 2^18 ticks to the gap, a repair removes less
-    // than that and a fold clears a gap of at most 15 units, so the gap has
-    // reached 2^33 exactly when its top bit falls from a value of 3 x 2^31
-    // or more. Such a gap cannot be repaired, so the stream is lost: the
-    // write side closes and acq_alive falls, which the raster side takes as
-    // it takes an acquisition reset (DR-26). acq_alive rises again once the
-    // raster side has dropped reader_alive.
-    wire gap_limit  = write_open & gap[32] & gap[31] & ~gap_next[32];
+    // A gap of 2^33 ticks or more cannot be repaired, so the stream is lost:
+    // the write side closes and acq_alive falls, which the raster side takes
+    // as it takes an acquisition reset (DR-26). acq_alive rises again once
+    // the raster side has dropped reader_alive. A repair word takes at least
+    // the 60 units that a dropped word can bring, or the whole sum, so only
+    // a drop with the list full can reach the limit.
+    wire gap_limit  = write_open & ~put_repair & total[33];
     wire alive_next = acq_alive ? ~gap_limit : ~reader_alive_sync;
 
     // ------------------------------------------------------------------------
@@ -315,6 +327,7 @@ module dcr_quad_list_write (
             write_word_gray <= 10'd0;
             gap             <= 33'd0;
             kept_levels     <= 4'd0;
+            gap_levels      <= 1'b0;
             word_dropped    <= 1'b0;
             dropped_count   <= 32'd0;
             dropped_gray    <= 32'd0;
@@ -337,11 +350,16 @@ module dcr_quad_list_write (
             if (!write_open) begin
                 gap         <= 33'd0;
                 kept_levels <= 4'd0;
+                gap_levels  <= 1'b0;
                 overflow    <= 1'b0;
             end else begin
                 gap <= gap_next;
                 if ((put_word | drop_word) && word_has_transition)
                     kept_levels <= word_levels;
+                if (put_word || (put_repair && tail_fits))
+                    gap_levels <= 1'b0;
+                else if (drop_word && word_has_transition)
+                    gap_levels <= 1'b1;
                 if (drop_word)
                     overflow <= 1'b1;
             end

@@ -32,9 +32,9 @@ empty one, so it has not been named a release. Release 1.4 (commit
 5d40502, run r43) is the last release, and it does not carry the
 repairs. The repairs are:
 
-- A gap repair ends at full input rate: the gap goes into the next
-  word's first record where it fits, and a null there takes it whole
-  (specification, section 2.3).
+- A gap repair ends at full input rate: a repair word carries the time
+  and levels of the word dropped beside it, and the columns after a gap
+  show the last dropped levels (specification, section 2.3).
 - A quad's write side stays open in a stop while `cfg_arm` is 1, so every
   word accepted before `rec_armed` falls is consumed (section 4.4).
 - The top takes no decision on a quad's status from before that quad's
@@ -130,7 +130,7 @@ table below gives each mechanism as it now stands.
 
 | mechanism | RTL | test |
 |---|---|---|
-| a gap repair ends at full input rate: the gap goes into the next word's first record where it fits, and a null there takes it whole, as the repair's tail or as an escape (specification, section 2.3) | `dcr_quad_list_write.v` | gap limit test, five full-rate captures, two of them with nulls in the low records |
+| a gap repair ends at full input rate: a repair word carries the gap and the time and levels of the word dropped beside it, a null in the next word's first record takes a gap below one unit as the tail, and an escape or a null takes whole units only while no dropped transition waits for its tail (specification, section 2.3) | `dcr_quad_list_write.v` | gap limit test, six full-rate captures and two captures of the levels after a gap |
 | a quad's write side stays open in a stop while `cfg_arm` is 1, so every word accepted before `rec_armed` falls is consumed (section 4.4) | `dcr_quad_control.v` | close-latency harness, `cfg_arm` 0 to 3,000 ns after `cfg_run` |
 | the top's copies of the quads' status are cleared at a start and three edges after it, and RUNNING reaches STATUS two raster cycles after LOST and OVERFLOW clear (section 3.3) | `dcr_top_capture.v` | run `reset_acq`, restarts after a lost capture and back-to-back STATUS reads |
 | COL_WIDTH, START_TIME and GROUPS of a capture are held from the write that raises RUN and are not reset by `rst_reg_n` (interface document, section 3) | `dcr_top_registers.v` | run `reset_reg`, resets 0.5 to 48.5 ns into the RUN write's acknowledge |
