@@ -258,6 +258,10 @@ a row of the design review table.
 * Words of four escapes of 15 units offered in every ``clk_acq`` cycle
   keep a gap of more than 61 units from shrinking, as specification 2.3
   states. No test offers such words during a repair.
+* No test fills the list again in the cycle after a repair word whose
+  tail fits and then drops words without a transition, so the clearing
+  of the list write side's guard for carried levels at that repair word
+  is not tested (section 8).
 * An asynchronous reset acts in simulation only on its falling edge. The
   testbench therefore starts with the three reset pins released, lets every
   clock run three cycles of ``clk_reg`` (63 ns), and only then asserts them
@@ -507,16 +511,31 @@ The run simulates 4.81 ms in about 12 s. On release 1.1's RTL it fails,
 first at the LOST check of the first capture (``make
 gap-limit-release-1-1`` requires that). The three reset captures pass on
 release 1.1's RTL as well, as they should, since their outcome is that of
-the reset alone. Quad 2's case in the W = 65,535 capture, in which no
-fold fits, has the outcome of a write side without the fold. It is there
-for mutants of the fold's limits. Quad 1's refused escapes make the
-capture fail on a fold that lets the escape units wrap (DROPPED1 676 where 820 is due, 173 columns differ).
-The third capture repeats that case in every quad, since the top's mutant
-draw changes one quad instance: ``units_small`` inverted in quad 0 alone
-fails it with 6 errors (DROPPED0 653 where 820 is due). Four changes to the
-null's share of the fold, made by hand in a copy of the RTL, each fail
-the test: the null tail written without the kept levels (1 error, a
-column of quad 1 after its repair word), a null that never takes a rest
-(13 errors), a null that never takes whole units (6 errors), and a null
-tail written while no repair is pending (4 errors, in the first capture).
+the reset alone. The escapes capture repeats quad 1's case of the
+W = 65,535 capture in every quad, since the top's mutant draw changes one
+quad instance. Eight changes to the list write side of commit 27ce4f2,
+made by hand in a copy of the RTL, were run through the test, and seven
+fail it:
+
+==============================================  ===========================
+change                                          result
+==============================================  ===========================
+escape fold without the guard for carried       34 errors, first in the
+levels                                          levels captures
+guard never set                                 34 errors
+repair word without the dropped word's time     148 errors, no stream lost
+                                                at 2^33
+tail with the kept levels in place of the       1 error, a column of the
+dropped word's levels                           long words capture
+null tail without the kept levels               2 errors
+``units_small`` inverted                        23 errors
+carry of the escape fold's units ignored        6 errors
+guard left set after a repair word whose tail   passes
+fits, until the next word is written
+==============================================  ===========================
+
+The last change differs from the design only where the list fills
+again in the cycle after such a repair word and words without a
+transition are then dropped, so that an escape fold is refused. No
+capture reaches that case, and it is listed as a gap in section 4.
 
