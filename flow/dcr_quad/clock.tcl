@@ -270,5 +270,5 @@ foreach inst [$block getInsts] {
         set bound [lindex [dict get $tree_window $port] 1]
     }
     lappend aligned_branches [list $gate $port $sinks [branch_source_pins $sinks $port $ungated] \
-        0.1 -0.15 $align_delay $ungated 0.1 $bound]
+        0.1 -0.15 $align_delay $ungated 0.1 $bound $tree_buffer]
 }

@@ -200,8 +200,53 @@ proc branch_past_bound {sink_pins clock bound} {
     return [expr {[latest_clock_arrival_at $sink_pins $clock] > $bound}]
 }
 
+# Driver iterm of a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# A tap buffer beside the driver of a tree net, driving a net of its own,
+# so that a gate moved up the tree loads the tree net with one short stub
+# and not with the wire to the gate. Placed at the driver and legalized
+# with the stage.
+proc clock_tap {upper buffer} {
+    set block  [ord::get_db_block]
+    set name   align_tap_[incr ::aligned_taps]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set box [[[net_driver $upper] getInst] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $upper
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+# Removes a tap or delay cell that no longer drives anything
+proc remove_idle_cell {inst} {
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [fanout_tree_loads $net]]} {
+        return
+    }
+    [$inst findITerm A] disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+}
+
+set aligned_taps 0
+
 proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cell ""} {anchors {}} {band 0.1}
-                         {bound ""}} {
+                         {bound ""} {tap_buffer ""}} {
     set block       [ord::get_db_block]
     set clock_pin   [[$block findInst $gate] findITerm CLK]
     set sink_pins   [clock_pin_list $sinks]
@@ -214,41 +259,67 @@ proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cel
             [latest_clock_arrival_at $sink_pins $clock] $bound]
     }
     for {set step 0} {$step < 8 && ($late > $limit || [branch_past_bound $sink_pins $clock $bound])} {incr step} {
-        set driver NULL
-        foreach iterm [[$clock_pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
+        set lower  [$clock_pin getNet]
+        set driver [net_driver $lower]
+
+        # A delay cell of an earlier step is taken out first
+        if {$tap_buffer ne "" && $driver ne "NULL" && [string match align_* [[$driver getInst] getName]]
+            && ![string match align_tap_* [[$driver getInst] getName]]} {
+            set cell [$driver getInst]
+            $clock_pin disconnect
+            $clock_pin connect [[$cell findITerm A] getNet]
+            remove_idle_cell $cell
+            estimate_parasitics -placement
+            set late [branch_lateness $sink_pins $source_pins $anchor_pins $band $clock]
+            puts [format "Gated branch %s: %.3f ns after its reference, one delay cell out" $gate $late]
+            continue
         }
+
+        # A tap of an earlier step moves up with the gate
+        set tap NULL
+        if {$tap_buffer ne "" && $driver ne "NULL" && [string match align_tap_* [[$driver getInst] getName]]} {
+            set tap $driver
+        }
+
         # The nearest net up the tree with a load to spare
         set upper NULL
         for {set level 0} {$level < 3} {incr level} {
             if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
             set net [[[$driver getInst] findITerm A] getNet]
+            if {$tap ne "NULL" && $level == 0} {
+                set driver [net_driver $net]
+                continue
+            }
             if {[llength [$net getITerms]] <= 8} {
                 set upper $net
                 break
             }
-            set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                }
-            }
+            set driver [net_driver $net]
         }
         if {$upper eq "NULL"} {
             puts [format "Gated branch %s: no net up the tree with a load to spare, %.3f ns late" $gate $late]
             break
         }
-        set lower [$clock_pin getNet]
         $clock_pin disconnect
-        $clock_pin connect $upper
+        set added NULL
+        if {$tap_buffer ne ""} {
+            set added [clock_tap $upper $tap_buffer]
+            $clock_pin connect [[$added findITerm X] getNet]
+        } else {
+            $clock_pin connect $upper
+        }
+        if {$tap ne "NULL"} {
+            remove_idle_cell [$tap getInst]
+        }
         estimate_parasitics -placement
         set moved [branch_lateness $sink_pins $source_pins $anchor_pins $band $clock]
         if {$earliest ne "" && $moved < $earliest && $delay_cell eq ""} {
             puts [format "Gated branch %s: %.3f ns one step up, step taken back" $gate $moved]
             $clock_pin disconnect
             $clock_pin connect $lower
+            if {$added ne "NULL"} {
+                remove_idle_cell $added
+            }
             estimate_parasitics -placement
             break
         }
