@@ -867,7 +867,9 @@ gate alignment                  each gate moves up its tree until its registers 
                                 the clock's ungated registers, and until its latest
                                 register lies inside the tree window; a branch more than
                                 0.15 ns before its reference gets delay cells of about
-                                0.23 ns ahead of the gate; the gates are aligned in two
+                                0.23 ns ahead of the gate; a moved gate hangs on an x8 tap
+                                placed at the upper net's driver; a late branch gives back
+                                a delay cell before it moves; the gates are aligned in two
                                 passes
 snapshot gate                   moves up until the snapshot copies are clocked at most 0.1
                                 ns after the counters that they copy
@@ -896,7 +898,13 @@ since the rule takes the mean of its registers against a reference that
 may itself be late, so the alignment also holds each branch's latest
 register inside the window. A gate that moves loads the tree above other
 branches and moves the reference of the branches that it feeds, so a
-second pass aligns again the branches that the first one shifted. The tree window follows from
+second pass aligns again the branches that the first one shifted. A gate
+connected straight to an upper net brings the wire from that net's
+driver to the gate, which can be a few hundred um, and the gates moved in
+the first pass made every branch below them later: in run r48 the
+window's branches read 0.65 ns late in the second pass with no upper net
+left with a load to spare. The moved gate therefore hangs on a tap buffer
+at the upper net's driver, so the upper net takes only a short stub. The tree window follows from
 release 1.2, whose quad read 1.50 to 2.06 ns at the tree stage. Flat, its
 earliest register stood at 2.85 ns and its latest at about 3.37 ns, under
 the top's latest at 3.49 ns. A quad register 0.17 ns later than release
