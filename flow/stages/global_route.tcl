@@ -76,9 +76,13 @@ report_corners 8_global_route
 
 # The placement estimate missed an SRAM output over its 64 fF and an SRAM
 # input's slew (run r09), so the limits are repaired once more on the
-# global routes, with margin, and the changed nets are routed again
+# global routes, with margin, and the changed nets are routed again. The
+# slew margin of 60% buffers every net that slews over 1.0 ns at the slow
+# corner. A sg13g2_nand3_1, which has no larger size, drove 147 fF at
+# 1.99 ns on the path into u_control.compare_live_reg in run r49, which
+# the ECO's sizing could not mend (-0.276 ns at sign-off).
 global_route -start_incremental
-repair_design -cap_margin 10 -slew_margin 10
+repair_design -cap_margin 10 -slew_margin 60
 detailed_placement
 check_placement -verbose
 global_connect
