@@ -266,6 +266,13 @@ set held_window   0.050
 set held_activity 0.10
 set held_buffers  {sg13g2_buf_8 sg13g2_buf_16}
 
+# The register clock's gated branches are held whatever their arrival.
+# Their gates open only at a register write, so holding costs nothing
+# measurable, and in run r49 the held-data branch missed held_window by
+# 0.019 ns, was sized, and took the clock's routed mean to 1.045 ns,
+# past its goal of at most 1.039 ns (run r47, both held: 0.989 ns).
+set held_ports    {clk_reg}
+
 proc load_slew {inst} {
     set worst 0.0
     set net [[$inst findITerm X] getNet]
@@ -354,7 +361,7 @@ foreach port $clock_ports {
             if {[llength $pins] == 0} continue
             set tree_latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin slow}]]
             set share [gate_share [$inst getName]]
-            set held [expr {$tree_latest >= $latest - $held_window && $share <= $held_activity}]
+            set held [expr {($tree_latest >= $latest - $held_window || $port in $held_ports) && $share <= $held_activity}]
             if {$held} {
                 lappend held_trees [$inst getName]
             }

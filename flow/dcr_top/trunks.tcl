@@ -31,8 +31,18 @@ set trunk_clocks {clk_raster clk_acq}
 # own registers, which spread from 2.638 to 3.480 ns at slow (release
 # 1.4: 2.863 to 3.390 ns), so the raster balance keeps its delay
 # until that spread is closed.
-set branch_delay(clk_raster) 1.543
-set branch_delay(clk_acq)    1.011
+#
+# Run r49, on the function repairs' second mend, balanced both branches
+# within 0.007 ns of these delays at the tree stage, yet sign-off read
+# means of 3.075 and 2.456 ns, 0.069 and 0.063 ns under run r47's on the
+# same delays, and the flat insertion delay 3.413 ns, 0.077 ns under
+# release 1.2's. The routed trees of the new placement come out shorter
+# than the estimate, so both delays are raised: the raster one by 0.075
+# ns, which brings the insertion delay back within 0.05 ns of release
+# 1.2's and keeps the flat skew (0.591 ns in r49) under 0.7 ns, and the
+# acquisition one by 0.083 ns to release 1.2's mean of 2.539 ns.
+set branch_delay(clk_raster) 1.618
+set branch_delay(clk_acq)    1.094
 
 # A placed quad's views time every pin from the clock pin with no tree
 # inside, so hold from the quads into the top reads a whole tree depth too
