@@ -5,12 +5,13 @@ luzern-dcr integration notes
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
 needs beyond the interface document. They describe the layout of run
-r47, which carries the function repairs of the interface document's
-current text and places the spare cells with the design (section 10).
-Both levels are signed off, every own check passes, and ``signoff run
---release`` passed at both levels. The layout has not been named a
-release, since it was not built by one ``make`` in an empty build
-folder. Release 1.4
+r47, which places the spare cells with the design (section 10) and
+carries the function repairs except the gap repair's second mend
+(specification 2.3). The design is not signed off: run r47 passed
+sign-off at both levels from a build folder that two runs and several
+fixes of the flow made, not from one ``make`` in an empty build folder,
+and the RTL with the second mend has not yet passed a routed run.
+Release 1.4
 (run r43) is the last release, and it does not carry the repairs.
 Figures that name an earlier run were not measured again. The views
 described here were built by ``make handoff`` from the top's layout of

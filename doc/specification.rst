@@ -953,7 +953,9 @@ sizes them (run r38):
   edges on the workload and whose registers reach within 0.05 ns of the
   clock's latest register, on the tree stage's estimate before sizing,
   keep x8 and x16 buffers: the output entries (7%) and the snapshot
-  copies (1%). Sized like the rest they were the top's latest registers,
+  copies (1%). The register clock's two gated branches keep them in any
+  case: sized, the held-data branch took that clock's routed mean to
+  1.045 ns in run r49. Sized like the rest they were the top's latest registers,
   0.149 ns past the raster mean against 0.107 ns with release 1.2's trees
   (run r37), and the latest register sets the chip's insertion delay and
   skew.
@@ -979,14 +981,14 @@ quads' clock pins by cells ahead of the strip's root. Each round inserts
 one cell, tries it in seven sizes (x16, x8, x4 and x2 buffers and three
 delay cells) and keeps the size that leaves the branch nearest its wanted
 delay without passing it by more than 0.01 ns; every placed cell is then
-tried again in each size. The balance asks for 1.011 ns on ``clk_acq``:
-release 1.2's offset of 1.071 ns gave a routed mean of 2.599 ns with the
-spare cells placed with the design (run r44, tree stage at 1.091 ns),
-0.060 ns after release 1.2's 2.539 ns. On ``clk_raster`` it asks for
-1.543 ns: release
-1.2's tree stage reached 1.635 ns, but the sized trees route later behind
-the tree stage's estimate than x16 trees, by 0.092 ns on the routed mean
-arrival in run r38's first routed trial, and the top's mean arrivals must
+tried again in each size. The balance asks for 1.094 ns on ``clk_acq``
+and 1.618 ns on ``clk_raster``. Release 1.2's tree stage reached 1.071
+and 1.635 ns, and the wanted delays have been set again from each
+routed trial since: 1.011 and 1.543 ns from runs r44 and r38, which run
+r47 met at sign-off (2.519 and 3.144 ns), and the present values from
+run r49, whose new placement routed both branches shorter than the
+estimate (means 2.456 and 3.075 ns, flat insertion delay 3.413 ns) on
+the earlier delays. The top's mean arrivals must
 stay within 0.05 ns of release 1.2's (3.174 ns raster, 2.539 ns
 acquisition, 0.989 ns register clock), where the chip's port budgets
 count from. The tree stage estimates the chip's insertion delay and skew

@@ -12,25 +12,18 @@ clock starts and stops captures and reads counters.
 
 ![dcr_top routed (run r47), four quads along the north edge, the top's logic in the south strip](runs/img/r47_top_final.png)
 
-Main holds the design as run r47 laid it out: the function repairs on
-release 1.5's flow, which places the spare cells with the design at both
-levels, with buffer area recovery in the quad's timing ECO. Run r47
-continued run r46's build folder in a fresh clone of commit 329f481:
-the quad's stages up to detailed routing are run r46's (one `make
-signoff` from an empty build folder at commit 60f2bd8, resumed five
-times after fixes of the flow), and r47's `make signoff` built the
-quad's antenna stage, both ECO rounds and final database, its views, the
-whole top from its floorplan, both sign-offs and every own check again.
-It gave SIGNOFF PASS at the quad and at the top, and all 19 own checks
-passed, with `signoff/pending` empty: the routed quad's utilization is
-52.41%, the flat raster skew 0.567 ns and the insertion delay 3.486 ns,
-within 0.05 ns of release 1.2's. `signoff run --release` then passed at
-both levels on the same databases (each with an `--out` of its own; the
-lock is compared in CI). The layout comes from a build folder that two
-runs and several fixes of the flow made, not from one `make` in an
-empty one, so it has not been named a release. Release 1.4 (commit
-5d40502, run r43) is the last release, and it does not carry the
-repairs. The repairs are:
+Main is not signed off. Its RTL carries a second mend of the gap
+repair (commit 27ce4f2, specification 2.3) that no routed run of main
+has yet passed: one `make signoff` from an empty build folder in a fresh
+clone stopped at the quad's tree window (run r48), and the next, after
+the fix of the gate alignment, failed the quad's setup by 0.276 ns and
+the top's three clock-arrival goals (run r49). Each failure led to a
+fix of the flow, and the figures below are still run r47's, which laid
+out the RTL before that mend with SIGNOFF PASS at both levels from a
+build folder that two runs and several fixes of the flow made. Release
+1.4 (commit 5d40502, run r43) is the last release, and it does not carry
+the repairs. The repairs are:
+The repairs are:
 
 - A gap repair ends at full input rate: a repair word carries the time
   and levels of the word dropped beside it, and the columns after a gap
@@ -135,9 +128,9 @@ table below gives each mechanism as it now stands.
 | the top's copies of the quads' status are cleared at a start and three edges after it, and RUNNING reaches STATUS two raster cycles after LOST and OVERFLOW clear (section 3.3) | `dcr_top_capture.v` | run `reset_acq`, restarts after a lost capture and back-to-back STATUS reads |
 | COL_WIDTH, START_TIME and GROUPS of a capture are held from the write that raises RUN and are not reset by `rst_reg_n` (interface document, section 3) | `dcr_top_registers.v` | run `reset_reg`, resets 0.5 to 48.5 ns into the RUN write's acknowledge |
 
-The RTL was laid out by a new run of the flow, not by an ECO on an
-earlier run's databases. Runs r46 and r47 together make one `make
-signoff`, and both levels are signed off (section Targets). The flow
+The RTL before the gap repair's second mend was laid out by runs r46
+and r47, a `make signoff` resumed after fixes of the flow, not one run
+in an empty build folder, and the present RTL is not yet signed off. The flow
 gained six fixes on the way, each after a stop: gate alignment that
 holds every branch inside the quad's tree window, a second timing ECO
 round at the quad, trunk cells and antenna diodes kept routable at the
