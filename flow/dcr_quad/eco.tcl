@@ -57,6 +57,14 @@ dict for {net_name insts} $slow_sinks {
 # 0.04 ns more than its constraint
 set_clock_uncertainty -hold 0.09 [get_clocks clk_acq]
 
+# Hold into the SRAMs' data pins read 0.028 ns worse at sign-off than
+# here in run r51 (u_tile_a.u_sram/A_DIN[45]: +0.010 ns against -0.018 ns
+# at the fast corner), so the SRAMs' raster clock pins keep 0.04 ns more
+# hold than the constraint. The second round run again this way on r51's
+# database added 13 hold buffers (8 before) and read +0.044 ns of hold and
+# +0.101 ns of setup at sign-off.
+set_clock_uncertainty -hold 0.09 [get_pins {u_tile_a.u_sram/A_CLK u_tile_b.u_sram/A_CLK u_bank0.u_sram/B_CLK u_bank1.u_sram/B_CLK}]
+
 repair_design
 repair_timing -hold -hold_margin 0.01
 # Setup is repaired to 0.1 ns: a port path that the ECO read at +0.016 ns
