@@ -660,3 +660,34 @@ and every own check passes.
   recovery +0.515 ns.
 - DR-88 and DR-89 stay open in the RTL, and DR-93 and DR-94 are stated
   in the documents with no change to the RTL.
+
+6 Status of DR-80 to DR-99 after run r51
+========================================
+
+Runs r48 to r51 laid out the gap repair's second mend with the flow
+from an empty build folder each, and none passed sign-off at both
+levels. DR-93 and DR-94 are closed in the RTL (commit 27ce4f2) and
+covered by the gap limit test's new captures, and DR-98 and DR-99 in the
+documents and the RTL.
+
+- DR-80 and DR-84: the cause stands, and run r49 showed it. Its tree
+  stage balanced both trunk branches as closely as run r47's, yet the
+  routed means read 3.075, 2.456 and 1.045 ns, all outside their goals,
+  and the flat insertion delay 3.413 ns. The top's wanted delays were
+  set again from r49 and the register clock's gated branches are held
+  (specification 5.4.3). Run r51 then met the three mean goals (3.201,
+  2.522 and 0.992 ns), but its raster registers spread 0.49 ns past
+  their mean, and flat timing read an insertion delay of 3.691 ns and a
+  skew of 0.821 ns, both missed. The raster balance alone cannot meet
+  both the mean goal and the insertion window while that spread lasts.
+  Both DR-80 and DR-84 stay open.
+- DR-81 and DR-85: the quad routes at 51.36% (run r49's outline check)
+  with the second mend, below the target's centre.
+- DR-83 and DR-86: the quad's setup path into
+  ``u_control.compare_live_reg`` failed sign-off in run r49 through a
+  weak gate on a long net that the ECO's sizing cannot mend. The
+  global-route repair now buffers nets that slew over 1.0 ns, and run
+  r51's quad met setup with +0.073 ns, but missed hold by 0.018 ns at a
+  tile SRAM's data pin, which the ECO now repairs with 0.04 ns more
+  margin (tried on r51's database only: +0.044 ns).
+- DR-88 and DR-89 stay open in the RTL.

@@ -10,7 +10,9 @@ carries the function repairs except the gap repair's second mend
 (specification 2.3). The design is not signed off: run r47 passed
 sign-off at both levels from a build folder that two runs and several
 fixes of the flow made, not from one ``make`` in an empty build folder,
-and the RTL with the second mend has not yet passed a routed run.
+and the RTL with the second mend has not yet passed a routed run. Its
+last, run r51, missed the quad's hold by 0.018 ns at a tile SRAM's data
+pin (``runs/r51_gap_repair.rst``).
 Release 1.4
 (run r43) is the last release, and it does not carry the repairs.
 Figures that name an earlier run were not measured again. The views

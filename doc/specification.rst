@@ -988,7 +988,11 @@ routed trial since: 1.011 and 1.543 ns from runs r44 and r38, which run
 r47 met at sign-off (2.519 and 3.144 ns), and the present values from
 run r49, whose new placement routed both branches shorter than the
 estimate (means 2.456 and 3.075 ns, flat insertion delay 3.413 ns) on
-the earlier delays. The top's mean arrivals must
+the earlier delays. Run r51 met the three mean goals with the present
+values (3.201, 2.522 and 0.992 ns), but its own raster registers spread
+0.49 ns past their mean and flat timing read an insertion delay of 3.691
+ns and a skew of 0.821 ns, so the raster value does not hold the flat
+figures below (DR-80). The top's mean arrivals must
 stay within 0.05 ns of release 1.2's (3.174 ns raster, 2.539 ns
 acquisition, 0.989 ns register clock), where the chip's port budgets
 count from. The tree stage estimates the chip's insertion delay and skew

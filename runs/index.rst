@@ -176,4 +176,26 @@ r47  top    same make, sign-off   +0.334     0.000     +0.040  0         0    12
             PASS; flat skew
             0.567 ns, every own
             check passes
+r48  quad   tree stage, stopped   -          -         -       -         -    -           -            ``r51_gap_repair.rst``
+            (tree window, 1.979
+            to 2.918 ns)
+r49  quad   make from empty       -0.276     -0.297    +0.011  0         0    21,873      372,807      ``r51_gap_repair.rst``
+            folder, sign-off
+            FAIL (setup)
+r49  top    same make, sign-off   +0.267     0.000     +0.042  0         0    12,495      274,161      ``r51_gap_repair.rst``
+            FAIL (goals: three
+            clock means); flat
+            insertion missed
+r50  quad   detailed routing,     -          -         -       -         -    -           -            ``r51_gap_repair.rst``
+            stopped by hand
+r51  quad   make from empty       +0.073     0.000     -0.018  0         0    21,863      372,970      ``r51_gap_repair.rst``
+            folder, sign-off
+            FAIL (hold at an
+            SRAM data pin)
+r51  top    same make, sign-off   +0.220     0.000     +0.043  0         0    12,609      274,931      ``r51_gap_repair.rst``
+            FAIL only on the
+            quad's verdict; goals
+            met; flat insertion
+            3.691 ns and skew
+            0.821 ns missed
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -38,9 +38,13 @@ set trunk_clocks {clk_raster clk_acq}
 # same delays, and the flat insertion delay 3.413 ns, 0.077 ns under
 # release 1.2's. The routed trees of the new placement come out shorter
 # than the estimate, so both delays are raised: the raster one by 0.075
-# ns, which brings the insertion delay back within 0.05 ns of release
-# 1.2's and keeps the flat skew (0.591 ns in r49) under 0.7 ns, and the
-# acquisition one by 0.083 ns to release 1.2's mean of 2.539 ns.
+# ns and the acquisition one by 0.083 ns. Run r51 then met all three
+# mean-arrival goals (3.201, 2.522 and 0.992 ns), but the raster mean rose
+# 0.126 ns, not 0.075, its registers spread from 2.926 to 3.564 ns at the
+# finish stage, and flat timing read an insertion delay of 3.691 ns and a
+# skew of 0.821 ns, both missed. No raster delay meets the mean goal and
+# the insertion window together while the top's own raster registers
+# spread this far past their mean (DR-80).
 set branch_delay(clk_raster) 1.618
 set branch_delay(clk_acq)    1.094
 

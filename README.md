@@ -13,16 +13,23 @@ clock starts and stops captures and reads counters.
 ![dcr_top routed (run r47), four quads along the north edge, the top's logic in the south strip](runs/img/r47_top_final.png)
 
 Main is not signed off. Its RTL carries a second mend of the gap
-repair (commit 27ce4f2, specification 2.3) that no routed run of main
-has yet passed: one `make signoff` from an empty build folder in a fresh
-clone stopped at the quad's tree window (run r48), and the next, after
-the fix of the gate alignment, failed the quad's setup by 0.276 ns and
-the top's three clock-arrival goals (run r49). Each failure led to a
-fix of the flow, and the figures below are still run r47's, which laid
-out the RTL before that mend with SIGNOFF PASS at both levels from a
-build folder that two runs and several fixes of the flow made. Release
-1.4 (commit 5d40502, run r43) is the last release, and it does not carry
-the repairs. The repairs are:
+repair (commit 27ce4f2, specification 2.3), and no `make signoff` of it
+has yet passed. Four runs, each one `make signoff` from an empty build
+folder in a fresh clone, were started. Run r48 stopped at the quad's
+tree window, run r49 failed the quad's setup by 0.276 ns and the top's
+three clock-arrival goals, and run r50 was stopped by hand to take up
+the top's fix. Run r51 (commit 903b6f6) passed every quad check except
+hold, which missed by 0.018 ns into a tile SRAM's data pin at the fast
+corner. Its top passed every check but the one that requires the
+quad's sign-off, its three clock means within their goals (3.201,
+2.522 and 0.992 ns), but flat timing missed the insertion window
+(3.691 ns), the raster skew (0.821 ns) and hold by 0.006 ns. Each failure led to a fix of the flow, listed in run
+record `runs/r51_gap_repair.rst`, and the figures below are still run
+r47's, which laid out the RTL before that mend with SIGNOFF PASS at both
+levels from a build folder that two runs and several fixes of the flow
+made. Release 1.4 (commit 5d40502, run r43) is the last release, and it
+does not carry the repairs. The repairs are:
+The repairs are:
 The repairs are:
 
 - A gap repair ends at full input rate: a repair word carries the time
@@ -84,8 +91,9 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r47 are
-listed below. Slack is sign-off's, at the slow corner with maximum RC.
+The targets of the specification against the figures of run r47, which
+laid out the RTL before the gap repair's second mend, are listed below.
+Run r51's figures for the present RTL are in its run record. Slack is sign-off's, at the slow corner with maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -130,15 +138,21 @@ table below gives each mechanism as it now stands.
 
 The RTL before the gap repair's second mend was laid out by runs r46
 and r47, a `make signoff` resumed after fixes of the flow, not one run
-in an empty build folder, and the present RTL is not yet signed off. The flow
-gained six fixes on the way, each after a stop: gate alignment that
-holds every branch inside the quad's tree window, a second timing ECO
-round at the quad, trunk cells and antenna diodes kept routable at the
-top, satellites for registers that the spare step's aim cannot reach,
-buffer area recovery in the quad's ECO, and FIRM registers held in place
-by the legalization of the ECO and antenna rounds. The run records of
-runs r45, r46 and r47 give the failures of each test on the earlier RTL
-and the stops. Reviews of the mends are kept as DR-88 to DR-97 (design
+in an empty build folder, and the present RTL is not yet signed off.
+The flow gained these fixes on the way, each after a stop or a failure:
+gate alignment that holds every branch inside the quad's tree window, a
+second timing ECO round at the quad, trunk cells and antenna diodes kept
+routable at the top, satellites for registers that the spare step's aim
+cannot reach, buffer area recovery in the quad's ECO, FIRM registers
+held in place by the legalization of the ECO and antenna rounds, tap
+buffers for the gates that the alignment moves up the quad's tree
+(r48), buffers on every quad net that slews over 1.0 ns at global route
+(r49), the top's branch delays set again and the register clock's gated
+branches held (r49), and 0.04 ns more hold at the quad's SRAM clock
+pins in its ECO (r51). The last fix was tried only on run r51's
+database, and no run has yet combined the last three. The run records
+of runs r45 to r51 give the failures of each test on the earlier RTL and
+the stops. Reviews of the mends are kept as DR-88 to DR-99 (design
 review).
 
 The scripts and patches of the metal-only ECO rehearsal (`eco/`,
@@ -538,10 +552,10 @@ with known defects, the utilization window among them) on the current
 RTL's placement, the close-latency harness, the tile change harness, the
 four-state reset check and the gap limit test with its failure on
 release 1.1's RTL, which it takes from commit e3d88fc. CI therefore needs the
-repository's history. It took 12 minutes 24 seconds (744 s) with an
-empty `HOME` in a fresh clone of commit 93e5e7d, after run r47, on the
-15-core machine beside two sign-off runs of `--release` (526 s on commit
-9b2b022 after run r46, with nothing else running).
+repository's history. It took 9 minutes 45 seconds (585 s) with an
+empty `HOME` in a fresh clone of commit 903b6f6 on the 15-core machine,
+beside the synthesis of run r51 (744 s on commit 93e5e7d beside two
+sign-off runs of `--release`).
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
@@ -569,10 +583,11 @@ and the model table's defect test, and prints one line for each. Both
 levels' DRC runs the kit's main rules only (`[decks] extra_rules =
 false`), as a release run does for blocks of over 10,000 cells;
 `signoff/extra_rules/` holds the configurations that add the extra
-rules. Run r47's `make signoff`, which continued run r46's build folder
-from the quad's antenna stage, took 64 minutes, and sign-off of both
-levels with the own checks 19 minutes more after `signoff/pending`
-changed. Run r46's took
+rules. Run r51's `make signoff`, from an empty build folder, took
+2 hours 9 minutes (7,747 s) with other runs beside it for part of the
+time. Run r47's, which continued run r46's build folder from the quad's
+antenna stage, took 64 minutes, and sign-off of both levels with the
+own checks 19 minutes more after `signoff/pending` changed. Run r46's took
 3 hours 36 minutes in six parts, with the fixes between them and CI
 beside it (run r45's 2 hours 21 minutes in two parts), release 1.4's 1 hour 56 minutes 44
 seconds (run r43), and release 1.3's 72 minutes 9 seconds for the commit
