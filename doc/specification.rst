@@ -959,6 +959,18 @@ sizes them (run r38):
   0.149 ns past the raster mean against 0.107 ns with release 1.2's trees
   (run r37), and the latest register sets the chip's insertion delay and
   skew.
+- The tree builder hangs every gate on a leaf of the strip's tree and
+  builds the gate's own tree below it, five levels deep for an output
+  entry's 146 registers, so the largest gated branches come a subtree
+  after the ungated registers. A gate whose registers reach more than
+  0.100 ns past their clock's mean (midpoint of early and late arrival at
+  the slow corner, on the tree stage's estimate) is moved up the strip's
+  tree, one level at a time, onto an x8 tap buffer beside that level's
+  driver, until its registers come within the bound. A level is 0.2 to
+  0.35 ns here, so a branch that lands more than 0.15 ns before the mean
+  gets a delay cell (``sg13g2_dlygate4sd1_1``) ahead of its gate. Each
+  move lowers the mean, so the passes repeat against the new mean until
+  no branch lies past it (at most four).
 - The x8 buffers above the leaves of the ports' own trees then take an
   x4, leaves' parents first, while the raster branch stays at least
   0.02 ns short of its wanted delay and the latest register within
@@ -982,17 +994,17 @@ one cell, tries it in seven sizes (x16, x8, x4 and x2 buffers and three
 delay cells) and keeps the size that leaves the branch nearest its wanted
 delay without passing it by more than 0.01 ns; every placed cell is then
 tried again in each size. The balance asks for 1.094 ns on ``clk_acq``
-and 1.618 ns on ``clk_raster``. Release 1.2's tree stage reached 1.071
-and 1.635 ns, and the wanted delays have been set again from each
-routed trial since: 1.011 and 1.543 ns from runs r44 and r38, which run
-r47 met at sign-off (2.519 and 3.144 ns), and the present values from
-run r49, whose new placement routed both branches shorter than the
-estimate (means 2.456 and 3.075 ns, flat insertion delay 3.413 ns) on
-the earlier delays. Run r51 met the three mean goals with the present
-values (3.201, 2.522 and 0.992 ns), but its own raster registers spread
-0.49 ns past their mean and flat timing read an insertion delay of 3.691
-ns and a skew of 0.821 ns, so the raster value does not hold the flat
-figures below (DR-80). The top's mean arrivals must
+and 1.650 ns on ``clk_raster``. Release 1.2's tree stage reached 1.071
+and 1.635 ns, and the wanted delays have been set again from each routed
+trial since. Run r49's placement routed both branches shorter than the
+estimate, so both delays were raised, and run r51 met the three mean goals
+(3.201, 2.522 and 0.992 ns), but its own raster registers spread 0.49 ns
+past their mean, set by the output entries, and flat timing read an
+insertion delay of 3.691 ns and a skew of 0.821 ns (DR-80). With the late
+gated branches moved up the tree, a trial on run r51's placement read the
+raster registers from 3.219 to 3.476 ns at global route (mean 3.334 ns,
+against 3.050 to 3.746 ns and 3.417 ns in run r51), about 0.05 ns under
+the goal's centre, so the raster delay was raised from 1.618 ns. The top's mean arrivals must
 stay within 0.05 ns of release 1.2's (3.174 ns raster, 2.539 ns
 acquisition, 0.989 ns register clock), where the chip's port budgets
 count from. The tree stage estimates the chip's insertion delay and skew

@@ -410,6 +410,50 @@ puts [format "Tree buffers sized by slew: %s, worst load slew %.3f ns at slow on
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 # ----------------------------------------------------------------------------
+# Late gated branches
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs each gate on a leaf of the strip's tree and builds
+# the gate's own tree below it, five levels deep for an output entry's 146
+# registers, so the largest gated branches come a subtree after the
+# ungated registers and set the chip's insertion delay and skew. In run
+# r51's tree stage the output entries' registers stood 0.243 ns past the
+# raster mean, and after routing the flat insertion delay was 3.691 ns,
+# outside its window of 3.44 to 3.54 ns. A gate whose registers reach more
+# than late_spread past their clock's mean is moved up the strip's tree,
+# one level at a time, onto a tap buffer beside the upper level's driver.
+# Release 1.2's trees left the latest raster register 0.107 ns past the
+# mean at this stage, for a routed insertion delay of 3.490 ns. A level is
+# 0.2 to 0.35 ns here, so a branch that lands more than 0.15 ns before the
+# mean gets a delay cell ahead of its gate. Each move lowers the mean, so
+# the passes go on until no branch lies past the new bound.
+set late_spread 0.100
+set late_early  -0.150
+set late_tap    sg13g2_buf_8
+set late_delay  sg13g2_dlygate4sd1_1
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved 0
+    foreach clock $trunk_clocks {
+        set own [own_clock_pins $clock]
+        set bound [expr {[mean_clock_arrival_at [clock_pin_list $own] $clock] + $late_spread}]
+        foreach entry [clock_tree_cells [[$block findBTerm $clock] getNet] $clock] {
+            lassign $entry gate tree kind
+            if {$kind ne "gate"} continue
+            set pins [tree_register_pins $gate]
+            if {![llength $pins]} continue
+            if {[latest_clock_arrival_at [clock_pin_list $pins] $clock] <= $bound} continue
+            align_gated_branch [$gate getName] $clock $pins $own $late_spread $late_early $late_delay {} 0.1 $bound $late_tap
+            incr moved
+        }
+    }
+    puts "Late gated branches, pass $pass: $moved moved"
+    if {!$moved} break
+}
+
+# ----------------------------------------------------------------------------
 # Upper levels of the ports' own trees, within the balance's room
 # ----------------------------------------------------------------------------
 

@@ -32,20 +32,18 @@ set trunk_clocks {clk_raster clk_acq}
 # 1.4: 2.863 to 3.390 ns), so the raster balance keeps its delay
 # until that spread is closed.
 #
-# Run r49, on the function repairs' second mend, balanced both branches
-# within 0.007 ns of these delays at the tree stage, yet sign-off read
-# means of 3.075 and 2.456 ns, 0.069 and 0.063 ns under run r47's on the
-# same delays, and the flat insertion delay 3.413 ns, 0.077 ns under
-# release 1.2's. The routed trees of the new placement come out shorter
-# than the estimate, so both delays are raised: the raster one by 0.075
-# ns and the acquisition one by 0.083 ns. Run r51 then met all three
-# mean-arrival goals (3.201, 2.522 and 0.992 ns), but the raster mean rose
-# 0.126 ns, not 0.075, its registers spread from 2.926 to 3.564 ns at the
-# finish stage, and flat timing read an insertion delay of 3.691 ns and a
-# skew of 0.821 ns, both missed. No raster delay meets the mean goal and
-# the insertion window together while the top's own raster registers
-# spread this far past their mean (DR-80).
-set branch_delay(clk_raster) 1.618
+# Run r49's new placement routed both branches shorter than the estimate
+# (sign-off means 3.075 and 2.456 ns), so both delays were raised, and run
+# r51 met the three mean goals on them. Its own raster registers, though,
+# spread 0.49 ns past their mean, and flat timing missed the insertion
+# window (DR-80). With the late gated branches moved up the tree
+# (clock.tcl), a trial of the tree stage and global route on run r51's
+# placement read the raster registers from 3.219 to 3.476 ns at global
+# route (mean 3.334 ns), against 3.050 to 3.746 ns (mean 3.417 ns) in run
+# r51, whose sign-off mean was 3.201 ns. The balance there stopped 0.020
+# ns short of the wanted delay, so the raster delay is set 0.052 ns over
+# the trial's reached 1.598 ns, for a mean near release 1.2's 3.174 ns.
+set branch_delay(clk_raster) 1.650
 set branch_delay(clk_acq)    1.094
 
 # A placed quad's views time every pin from the clock pin with no tree
