@@ -962,23 +962,28 @@ sizes them (run r38):
 - The tree builder hangs every gate on a leaf of the strip's tree and
   builds the gate's own tree below it, five levels deep for an output
   entry's 146 registers, so the largest gated branches come a subtree
-  after the ungated registers. A gate whose registers reach more than
-  0.100 ns past their clock's mean (midpoint of early and late arrival at
-  the slow corner, on the tree stage's estimate) is moved up the strip's
-  tree, one level at a time, onto an x8 tap buffer beside that level's
-  driver, until its registers come within the bound. A level is 0.2 to
-  0.35 ns here, so a branch that lands more than 0.15 ns before the mean
-  gets a delay cell (``sg13g2_dlygate4sd1_1``) ahead of its gate. Each
-  move lowers the mean, so the passes repeat against the new mean until
-  no branch lies past it (at most four).
+  after the ungated registers. A raster or acquisition gate whose
+  registers reach more than 0.100 ns past their clock's mean is moved up
+  the strip's tree onto an x8 tap buffer beside the upper level's driver,
+  never above the strip's root, until its registers come within the
+  bound. The bound is on the midpoint of early and late arrival at the
+  slow corner (0.105 ns in late arrival), on the tree stage's estimate. A
+  level is 0.17 to 0.34 ns here, so a branch that lands more than
+  0.15 ns before the mean gets up to three delay cells
+  (``sg13g2_dlygate4sd1_1``) ahead of its gate. Each move lowers the
+  mean, so the passes repeat against the new mean while a gate moves (at
+  most four), and a branch still past the bound is listed in the stage's
+  log. The moved branches give up the setup time that their late clock
+  lent to the paths into them, which the repair after global routing
+  takes up.
 - The x8 buffers above the leaves of the ports' own trees then take an
   x4, leaves' parents first, while the raster branch stays at least
   0.02 ns short of its wanted delay and the latest register within
-  0.110 ns of the mean.
+  0.110 ns of the mean (late arrival).
 - A gated branch whose registers begin more than 0.263 ns before its
   clock's mean (release 1.2's distance) gets the smallest cell ahead of
-  its gate that lifts it to that bound: the snapshot's cycle counter, 32
-  registers, takes an x4.
+  its gate that lifts it to that bound. In run r51 the snapshot's cycle
+  counter, 32 registers, took an x4.
 
 The quad's tree plan was tried at the top in run r35: x4 leaves and x8
 levels under x16 roots, compact trees for every gate that passes at least

@@ -418,15 +418,16 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # registers, so the largest gated branches come a subtree after the
 # ungated registers and set the chip's insertion delay and skew. In run
 # r51's tree stage the output entries' registers stood 0.243 ns past the
-# raster mean, and after routing the flat insertion delay was 3.691 ns,
-# outside its window of 3.44 to 3.54 ns. A gate whose registers reach more
-# than late_spread past their clock's mean is moved up the strip's tree,
-# one level at a time, onto a tap buffer beside the upper level's driver.
-# Release 1.2's trees left the latest raster register 0.107 ns past the
-# mean at this stage, for a routed insertion delay of 3.490 ns. A level is
-# 0.2 to 0.35 ns here, so a branch that lands more than 0.15 ns before the
-# mean gets a delay cell ahead of its gate. Each move lowers the mean, so
-# the passes go on until no branch lies past the new bound.
+# raster mean (late arrival), and after routing the flat insertion delay
+# was 3.691 ns, outside its window of 3.44 to 3.54 ns. A gate whose
+# registers reach more than late_spread past their clock's mean is moved
+# up the strip's tree onto a tap buffer beside the upper level's driver,
+# never above the strip's root. The bound is on the midpoint of early and
+# late arrival, 0.105 ns in late arrival, near release 1.2's 0.107 ns at
+# this stage, which routed to an insertion delay of 3.490 ns. A level is
+# 0.17 to 0.34 ns here, so a branch that lands more than 0.15 ns before
+# the mean gets delay cells ahead of its gate. Each move lowers the mean,
+# so the passes go on while a gate moves.
 set late_spread 0.100
 set late_early  -0.150
 set late_tap    sg13g2_buf_8
@@ -445,12 +446,33 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             set pins [tree_register_pins $gate]
             if {![llength $pins]} continue
             if {[latest_clock_arrival_at [clock_pin_list $pins] $clock] <= $bound} continue
-            align_gated_branch [$gate getName] $clock $pins $own $late_spread $late_early $late_delay {} 0.1 $bound $late_tap
-            incr moved
+            set input [[$gate findITerm CLK] getNet]
+            align_gated_branch [$gate getName] $clock $pins $own $late_spread $late_early $late_delay {} 0.1 \
+                $bound $late_tap ${clock}_strip_net
+            if {[[$gate findITerm CLK] getNet] ne $input} {
+                incr moved
+            }
         }
     }
-    puts "Late gated branches, pass $pass: $moved moved"
+    puts "Late gated branches, pass $pass: $moved gates moved"
     if {!$moved} break
+}
+
+# Branches still past the bound stay as they are and are listed
+foreach clock $trunk_clocks {
+    set own [own_clock_pins $clock]
+    set mean [mean_clock_arrival_at [clock_pin_list $own] $clock]
+    foreach entry [clock_tree_cells [[$block findBTerm $clock] getNet] $clock] {
+        lassign $entry gate tree kind
+        if {$kind ne "gate"} continue
+        set pins [tree_register_pins $gate]
+        if {![llength $pins]} continue
+        set latest [latest_clock_arrival_at [clock_pin_list $pins] $clock]
+        if {$latest > $mean + $late_spread} {
+            puts [format "Late gated branch %s: latest register %.3f ns past the %s mean, bound %.3f ns" \
+                [$gate getName] [expr {$latest - $mean}] $clock $late_spread]
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

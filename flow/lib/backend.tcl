@@ -182,6 +182,7 @@ proc clock_pin_list {names} {
 # step, gets delay cells ahead of the gate; without a delay cell such a
 # step is taken back. With a bound, a branch whose latest register lies
 # past it moves up as well, however close its mean is to the reference.
+# With a ceiling, the gate climbs no higher than that net.
 # The tree builder places a gate as one sink among the registers, so the
 # gate and its own subtree come on top of a leaf.
 proc branch_lateness {sink_pins source_pins anchor_pins band clock} {
@@ -246,7 +247,7 @@ proc remove_idle_cell {inst} {
 set aligned_taps 0
 
 proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cell ""} {anchors {}} {band 0.1}
-                         {bound ""} {tap_buffer ""}} {
+                         {bound ""} {tap_buffer ""} {ceiling ""}} {
     set block       [ord::get_db_block]
     set clock_pin   [[$block findInst $gate] findITerm CLK]
     set sink_pins   [clock_pin_list $sinks]
@@ -285,6 +286,7 @@ proc align_gated_branch {gate clock sinks sources limit {earliest ""} {delay_cel
         set upper NULL
         for {set level 0} {$level < 3} {incr level} {
             if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+            if {$ceiling ne "" && [[$driver getNet] getName] eq $ceiling} break
             set net [[[$driver getInst] findITerm A] getNet]
             if {$tap ne "NULL" && $level == 0} {
                 set driver [net_driver $net]
