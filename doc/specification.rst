@@ -1009,7 +1009,21 @@ insertion delay of 3.691 ns and a skew of 0.821 ns (DR-80). With the late
 gated branches moved up the tree, a trial on run r51's placement read the
 raster registers from 3.219 to 3.476 ns at global route (mean 3.334 ns,
 against 3.050 to 3.746 ns and 3.417 ns in run r51), about 0.05 ns under
-the goal's centre, so the raster delay was raised from 1.618 ns. The top's mean arrivals must
+the goal's centre, so the raster delay was raised from 1.618 ns.
+
+The tree stage's balance rests on the placement estimate, and one
+placement's routed trees land up to 0.08 ns from it: run r53's tree
+stage reached 1.646 ns of the 1.650 ns wanted, yet its raster registers
+read a mean of 3.460 ns at global route, where the trial above, at
+1.634 ns, read 3.382 ns. The top's timing ECO therefore sizes the
+balance cells again on sign-off's extraction of the routed top, where it
+measures the mean exactly as sign-off does (run r51: 3.2002 against
+3.2013 ns). Each balance cell in turn tries the seven sizes in place,
+twice over, and keeps the size that brings the mean arrival at the top's
+own registers nearest release 1.2's (3.174 ns raster, 2.539 ns
+acquisition) and, for the raster clock, the latest register's late
+arrival nearest 3.490 ns, whichever lies further from its mark. The
+top's mean arrivals must
 stay within 0.05 ns of release 1.2's (3.174 ns raster, 2.539 ns
 acquisition, 0.989 ns register clock), where the chip's port budgets
 count from. The tree stage estimates the chip's insertion delay and skew
