@@ -59,7 +59,10 @@ module alone, which found DR-98 and DR-99. The move of the top's late
 gated branches up the strip's tree (specification 5.4.3) was read by a
 reviewer who had no part in it, against the specification and the tree
 stage's log of a trial on run r51's placement, which found DR-100 to
-DR-103. The directed test of the gap limit found DR-38 and
+DR-103. The ECO's branch balance on the routed top was read by another
+reviewer who had no part in it, against the specification, run r53's
+logs and a trial of the ECO on r53's routed top, which found DR-104 to
+DR-106. The directed test of the gap limit found DR-38 and
 DR-39 as well. The table below keeps each failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Test names are runs of the system testbench (``+test=NAME``) unless stated
@@ -587,6 +590,19 @@ DR-103  low       the specification gave the bound without    specification 5.4.
                   to three can be climbed, one delay cell
                   where up to three go in, and the cycle
                   counter's early cell that no longer comes
+DR-104  medium    the routed balance ranks a size by the      open: rank by the number of windows missed    the ECO's trial on run r53's routed top
+                  further of its two misses and never by the  (mean, insertion, skew with the quads'        chose mean 3.157 and latest 3.489 ns, and
+                  flat skew: with run r53's spread, a size    earliest register from their views), then     flat timing then read skew 0.659 ns
+                  at mean 3.200 and latest 3.535 ns scores    by distance; not in the flow of run r55
+                  0.045 and is kept over one at 3.126 and
+                  3.456 ns (0.048), yet its skew is 0.702 ns
+                  against the quad's earliest 2.833 ns
+DR-105  low       with no balance cell, or a best miss over   open: a warning line naming the clock and     sign-off's goals and flat timing fail on
+                  0.05 ns, the routed balance prints its      its miss                                      such a top
+                  line and goes on without a warning
+DR-106  low       the routed balance's marks 3.174, 2.539     open: read them from those files              documents only
+                  and 3.490 ns are typed again from the
+                  sign-off goals and the clock interface
 ======  ========  ==========================================  ============================================  ============================================
 
 2 Status of DR-80 to DR-87 after run r44
@@ -715,3 +731,26 @@ documents and the RTL.
   tile SRAM's data pin, which the ECO now repairs with 0.04 ns more
   margin (tried on r51's database only: +0.044 ns).
 - DR-88 and DR-89 stay open in the RTL.
+
+7 Status of DR-80 to DR-106 after run r55
+=========================================
+
+Run r55, one ``make signoff`` of commit 02dcc06 from an empty build
+folder, passed sign-off at both levels with every own check, and closes
+the cases that runs r48 to r53 left open in the layout.
+
+- DR-80 and DR-84: closed by the routed balance. Run r53 showed the
+  cause once more: its tree stage met the wanted raster delay within
+  0.004 ns, yet the routed mean read 3.241 ns and the flat insertion
+  delay 3.578 ns. The top's ECO now sizes the balance cells on
+  sign-off's extraction, and run r55 read 3.159, 2.533 and 1.005 ns for
+  the three means, a flat insertion delay of 3.492 ns and a flat skew
+  of 0.659 ns. The spread past the mean that run r51 showed is taken up
+  by moving late gated branches up the strip's tree (DR-100 to DR-103).
+- DR-81 and DR-85: the quad routes at 51.37%, inside the window.
+- DR-83 and DR-86: the quad met setup with +0.061 ns and hold with
+  +0.040 ns at sign-off, with the ECO's added hold margin at the SRAMs'
+  clock pins.
+- DR-88 and DR-89 stay open in the RTL.
+- DR-104 to DR-106 are open in the flow. Run r55's balance met every
+  window without them.

@@ -5,19 +5,15 @@ luzern-dcr integration notes
 luzern-dcr is delivered as one hardened block, ``dcr_top``, which holds
 its four ``dcr_quad`` partitions. These notes give what chip integration
 needs beyond the interface document. They describe the layout of run
-r47, which places the spare cells with the design (section 10) and
-carries the function repairs except the gap repair's second mend
-(specification 2.3). The design is not signed off: run r47 passed
-sign-off at both levels from a build folder that two runs and several
-fixes of the flow made, not from one ``make`` in an empty build folder,
-and the RTL with the second mend has not yet passed a routed run. Its
-last, run r51, missed the quad's hold by 0.018 ns at a tile SRAM's data
-pin (``runs/r51_gap_repair.rst``).
-Release 1.4
-(run r43) is the last release, and it does not carry the repairs.
-Figures that name an earlier run were not measured again. The views
-described here were built by ``make handoff`` from the top's layout of
-run r47 and that run's sign-off (``runs/r47_handoff_manifest.txt``).
+r55, one ``make signoff`` from an empty build folder in a fresh clone,
+which passed sign-off at both levels with every own check. It places
+the spare cells with the design (section 10) and carries the function
+repairs, the gap repair's second mend among them (specification 2.3).
+Release 1.4 (run r43) is the last release, and it does not carry the
+repairs. Figures that name an earlier run were not measured again. The
+views described here were built by ``make handoff`` from the top's
+layout of run r55 and that run's sign-off
+(``runs/r55_handoff_manifest.txt``).
 
 1 Views
 =======
@@ -47,7 +43,7 @@ view                            contents
 ``MANIFEST``                    size, SHA-256 and source of every view
 ==============================  ==========================================================
 
-The timing models of run r47 were written with the same timing views of
+The timing models of run r55 were written with the same timing views of
 the quad that the top's sign-off read. The manifest of the views is kept
 with the run records.
 
@@ -75,8 +71,8 @@ rule reports   Each names its block and passes every rule with a count of 0.
 
 The model and the top's own timing come from the same timer and the same
 parasitics, so the 20 ps tolerance only covers the linear interpolation of
-an output table at the port's own wire load. The models of run r47 matched
-to 2.8 ps at most at the slow corner (run r43: 2.6 ps). In run r19 the fast model offered as
+an output table at the port's own wire load. The models of run r55 matched
+to 2.7 ps at most at the slow corner (run r43: 2.6 ps). In run r19 the fast model offered as
 the slow one was off by up to 3.9 ns, and a model written with estimated
 wires and ideal clocks by 0.10 ns or more on every arc. A change of a few
 picoseconds in a quad's timing view passes this check, so the manifest
@@ -201,22 +197,23 @@ The clock figures measured at the slow corner are listed below.
 =========================================  ===========  ============  =====================================
 figure                                     limit        measured      source
 =========================================  ===========  ============  =====================================
-clk_raster insertion delay from the pin,   5.1 ns       3.486 ns      flat timing, run r47
+clk_raster insertion delay from the pin,   5.1 ns       3.492 ns      flat timing, run r55
 every raster register, quads included
-clk_raster skew over the same registers    0.7 ns       0.567 ns      flat timing, run r47
-clk_raster mean arrival at the registers                3.144 ns      sign-off of the top, run r47
-clk_raster skew, as sign-off reports it                 0.380 ns      sign-off of the top, run r47
-clk_raster skew at the port registers      0.5 ns       0.212 ns      sign-off of the top, run r47
-clk_acq mean arrival at the registers                   2.519 ns      sign-off of the top, run r47
-clk_reg mean arrival at the registers                   0.989 ns      sign-off of the top, run r47
+clk_raster skew over the same registers    0.7 ns       0.659 ns      flat timing, run r55
+clk_raster mean arrival at the registers                3.159 ns      sign-off of the top, run r55
+clk_raster skew, as sign-off reports it                 0.415 ns      sign-off of the top, run r55
+clk_raster skew at the port registers      0.5 ns       0.248 ns      sign-off of the top, run r55
+clk_acq mean arrival at the registers                   2.533 ns      sign-off of the top, run r55
+clk_reg mean arrival at the registers                   1.005 ns      sign-off of the top, run r55
 =========================================  ===========  ============  =====================================
 
 Releases 1.3 and 1.4 held release 1.2's clock interface: the insertion
 delay and the three mean arrivals lay within 0.05 ns of release 1.2's
-(3.490, 3.174, 2.539 and 0.989 ns; run r33). Run r47 holds all four
-(-0.004, -0.030, -0.020 and -0.001 ns). The flow builds the top's trees
-again for every placement, so the means of a later layout can move by
-more. The chip balances its own raster tree against the insertion
+(3.490, 3.174, 2.539 and 0.989 ns; run r33). Run r55 holds all four
+(+0.002, -0.015, -0.006 and +0.016 ns). The flow builds the top's trees
+again for every placement, and its timing ECO sizes the strip's balance
+cells on the routed top for the raster and acquisition means nearest
+release 1.2's (specification 5.4.3); the register clock has no balance. The chip balances its own raster tree against the insertion
 delay, so that the block's registers and the analog-channel rasterizer
 see the same edge, and must use the figures of the layout that it
 takes.
@@ -262,7 +259,7 @@ The timing models give the same ports against the clock pins, as setup
 and hold constraints and as clock-to-output delays with an output load
 table. They carry no on-chip variation and no clock uncertainty, which
 the chip adds itself. Each corner's model is written in a session of its
-own, with only that corner loaded. The ranges of run r47's models by
+own, with only that corner loaded. The ranges of run r55's models by
 port group and clock are given below. ``make model-table`` writes them
 from the hand-off models with ``scripts/model_table.py``.
 
@@ -325,17 +322,17 @@ strap, at the west and east edges.
 
 The power of the testbench's sustained workload at the typical corner is
 given below (sign-off of the top in runs r33, release 1.2, r39, release
-1.3, and r47). It is an estimate, since the quads' share is taken from
+1.3, r47 and r55). It is an estimate, since the quads' share is taken from
 the quad's timing views rather than from the quads' layout.
 
-===========================  ============  ============  ============
-part                         r33 (mW)      r39 (mW)      r47 (mW)
-===========================  ============  ============  ============
-four quads                   102.4         83.8          84.3
-top logic, clock tree        6.7           4.2           4.1
-top logic, other             5.2           5.2           5.1
-whole block on VDD           114.4         93.2          93.6
-===========================  ============  ============  ============
+===========================  ============  ============  ============  ============
+part                         r33 (mW)      r39 (mW)      r47 (mW)      r55 (mW)
+===========================  ============  ============  ============  ============
+four quads                   102.4         83.8          84.3          85.1
+top logic, clock tree        6.7           4.2           4.1           4.1
+top logic, other             5.2           5.2           5.1           5.1
+whole block on VDD           114.4         93.2          93.6          94.3
+===========================  ============  ============  ============  ============
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 since their drops add. Each level's share and its measured drop, with the
@@ -345,8 +342,8 @@ to the strap ends is not part of this budget.
 =======  ===========  ==========  ====================================
 level    share        measured    source
 =======  ===========  ==========  ====================================
-quad     2.0%         0.14%       sign-off of the quad, run r47
-top      1.0%         0.09%       sign-off of the top, run r47, estimate
+quad     2.0%         0.13%       sign-off of the quad, run r55
+top      1.0%         0.08%       sign-off of the top, run r55, estimate
 =======  ===========  ==========  ====================================
 
 7 Resets and start
@@ -398,15 +395,14 @@ through and every clock gate is enabled. In functional use both controls
 are held at 0, ``scan_in`` is ignored and ``scan_out`` must not be used.
 
 The chains are listed below. Their lengths are from the scan stage of each
-level in runs r46 (quad) and r47 (top), and the scan shift script
-shifted a pattern through every chain of both routed netlists of run
-r47.
+level in run r55, and the scan shift script shifted a pattern through
+every chain of both routed netlists of run r55.
 
 ==================  ==========  ==============  =========================================
 chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
 4Q, 4Q+1, 4Q+2      clk_raster  784 each        quad Q, raster domain
-4Q+3                clk_acq     316             quad Q, acquisition domain
+4Q+3                clk_acq     317             quad Q, acquisition domain
 16                  clk_raster  1,245           top, raster domain
 17                  clk_raster  1,245           top, raster domain
 18                  clk_acq     6               top, acquisition domain
@@ -414,7 +410,7 @@ chains              clock       flip-flops      contents
 ==================  ==========  ==============  =========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In the shift mode the
-top's sign-off (run r47) met setup with 3.186 ns and hold with 0.040 ns of
+top's sign-off (run r55) met setup with 2.904 ns and hold with 0.049 ns of
 slack.
 
 9 Front end and compositor
@@ -435,7 +431,7 @@ the design: the full islands and the satellites of the registers that
 the floorplan places before global placement, the other satellites
 between two runs of it (specification, section 7.2). Placement, scan,
 the clock trees and routing therefore work around them. The figures of
-this section are from run r47.
+this section are from run r55.
 
 10.1 Islands
 ------------
@@ -477,11 +473,11 @@ figure                                   top               quad
 full islands, satellites                 31, 38            22, 13
 spare cells                              1,024             395
 spare area (um2)                         14,562.3          5,929.5
-share of the standard-cell area          5.32%             1.56%
-utilization, core less macros and halos                    52.41%
-farthest cell from a full island         146.54 um         148.17 um
+share of the standard-cell area          5.31%             1.59%
+utilization, core less macros and halos                    51.37%
+farthest cell from a full island         144.57 um         148.59 um
 listed registers beyond 40 um            0 of 272          0 of 91
-farthest listed register from a spare    33.84 um          38.10 um
+farthest listed register from a spare    33.42 um          38.40 um
 flip-flop
 =======================================  ================  ================
 
@@ -489,7 +485,7 @@ Every standard cell lies within 150 um of a full island's centre, and
 a spare flip-flop, inverter and two-input gate lie within 40 um of each
 listed register. A fix still adds wire to a path, so its timing must be
 checked on the extracted change before it is accepted. An island's cells
-spread by up to 13.1 um from its centre at the quad and 21.0 um at the
+spread by up to 9.2 um from its centre at the quad and 21.0 um at the
 top.
 
 10.2 Free connections
@@ -529,4 +525,4 @@ the base layers, ports, pins, pin order and outline of the released
 database, ``equiv`` compares the netlist with the changed RTL after
 synthesis, and ``rtl`` checks that RTL. The stage was rehearsed at both
 levels on changes that no release carries, on release 1.4's databases
-(run r43, commit 5d40502). It was not rehearsed on run r47's.
+(run r43, commit 5d40502). It was not rehearsed on run r55's.

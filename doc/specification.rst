@@ -1011,22 +1011,29 @@ raster registers from 3.219 to 3.476 ns at global route (mean 3.334 ns,
 against 3.050 to 3.746 ns and 3.417 ns in run r51), about 0.05 ns under
 the goal's centre, so the raster delay was raised from 1.618 ns.
 
-The tree stage's balance rests on the placement estimate, and one
-placement's routed trees land up to 0.08 ns from it: run r53's tree
-stage reached 1.646 ns of the 1.650 ns wanted, yet its raster registers
-read a mean of 3.460 ns at global route, where the trial above, at
-1.634 ns, read 3.382 ns. The top's timing ECO therefore sizes the
-balance cells again on sign-off's extraction of the routed top, where it
-measures the mean exactly as sign-off does (run r51: 3.2002 against
-3.2013 ns). Each balance cell in turn tries the seven sizes in place,
-twice over, and keeps the size that brings the mean arrival at the top's
-own registers nearest release 1.2's (3.174 ns raster, 2.539 ns
-acquisition) and, for the raster clock, the latest register's late
-arrival nearest 3.490 ns, whichever lies further from its mark. The
-top's mean arrivals must
-stay within 0.05 ns of release 1.2's (3.174 ns raster, 2.539 ns
-acquisition, 0.989 ns register clock), where the chip's port budgets
-count from. The tree stage estimates the chip's insertion delay and skew
+The tree stage's balance rests on the placement estimate, and the
+routed trees of a placement can land far from it: run r53's tree stage
+reached 1.646 ns of the 1.650 ns wanted, yet its raster registers read a
+mean of 3.460 ns at global route, where the trial above, at 1.634 ns,
+read 3.382 ns. The top's timing ECO therefore sizes the balance cells
+again on sign-off's extraction of the routed top, on which it reads the
+mean as sign-off's own measure does (run r51: 3.2002 against
+3.2013 ns). Every own register lies below the strip's root, so a trial
+size is judged by the move of the root's output. Each balance cell in
+turn tries the seven sizes in place, twice over, and a size is kept when
+it comes at least 0.001 ns nearer than the one before. The mark is the
+mean arrival at the top's own registers nearest release 1.2's (3.174 ns
+raster, 2.539 ns acquisition) and, for the raster clock, the latest
+late arrival at the top's own registers nearest 3.490 ns, whichever
+lies further from its mark. On run r53's routed top the sizing read
+3.241 to 3.157 ns for the mean and 3.578 to 3.489 ns for the latest
+register (estimates on the extraction from before the ECO's rerouting).
+The ranking does not count the flat skew, whose earliest register lies
+in a quad (DR-104).
+
+The top's mean arrivals must stay within 0.05 ns of release 1.2's
+(3.174 ns raster, 2.539 ns acquisition, 0.989 ns register clock), where
+the chip's port budgets count from. The tree stage estimates the chip's insertion delay and skew
 from the quads' clock pins and the routed quad's own register arrivals,
 which the quad's view sessions write beside the views. The flat figures
 are judged on the routed databases of both levels.

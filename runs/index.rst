@@ -194,8 +194,30 @@ r51  quad   make from empty       +0.073     0.000     -0.018  0         0    21
             SRAM data pin)
 r51  top    same make, sign-off   +0.220     0.000     +0.043  0         0    12,609      274,931      ``r51_gap_repair.rst``
             FAIL only on the
-            quad's verdict; goals
-            met; flat insertion
-            3.691 ns and skew
-            0.821 ns missed
+            quad's verdict;
+            goals met; flat
+            insertion 3.691 ns
+            and skew 0.821 ns
+            missed
+r52  quad   detailed routing,     -          -         -       -         -    -           -            ``r55_top_clock_balance.rst``
+            stopped by hand
+r53  quad   make from empty       +0.061     0.000     +0.040  0         0    21,859      372,888      ``r55_top_clock_balance.rst``
+            folder, sign-off
+            PASS
+r53  top    same make, sign-off   +0.230     0.000     +0.044  0         0    12,578      274,081      ``r55_top_clock_balance.rst``
+            FAIL (goals: raster
+            mean 3.241 ns); flat
+            insertion 3.578 ns
+            and skew 0.745 ns
+            missed
+r54  quad   tree stage, stopped   -          -         -       -         -    -           -            ``r55_top_clock_balance.rst``
+            by hand
+r55  quad   make from empty       +0.061     0.000     +0.040  0         0    21,859      372,888      ``r55_top_clock_balance.rst``
+            folder, sign-off
+            PASS
+r55  top    same make, sign-off   +0.230     0.000     +0.049  0         0    12,577      274,060      ``r55_top_clock_balance.rst``
+            PASS; flat
+            insertion 3.492 ns,
+            skew 0.659 ns, every
+            own check passes
 ===  =====  ====================  =========  ========  ======  ========  ===  ==========  ===========  ==============================

@@ -10,27 +10,20 @@ bus states for groups of quads and sends one 146-bit column word per cycle
 to the compositor on the 118 MHz raster clock. A register port on a 50 MHz
 clock starts and stops captures and reads counters.
 
-![dcr_top routed (run r47), four quads along the north edge, the top's logic in the south strip](runs/img/r47_top_final.png)
+![dcr_top routed (run r55), four quads along the north edge, the top's logic in the south strip](runs/img/r55_top_final.png)
 
-Main is not signed off. Its RTL carries a second mend of the gap
-repair (commit 27ce4f2, specification 2.3), and no `make signoff` of it
-has yet passed. Four runs, each one `make signoff` from an empty build
-folder in a fresh clone, were started. Run r48 stopped at the quad's
-tree window, run r49 failed the quad's setup by 0.276 ns and the top's
-three clock-arrival goals, and run r50 was stopped by hand to take up
-the top's fix. Run r51 (commit 903b6f6) passed every quad check except
-hold, which missed by 0.018 ns into a tile SRAM's data pin at the fast
-corner. Its top passed every check but the one that requires the
-quad's sign-off, its three clock means within their goals (3.201,
-2.522 and 0.992 ns), but flat timing missed the insertion window
-(3.691 ns), the raster skew (0.821 ns) and hold by 0.006 ns. Each failure led to a fix of the flow, listed in run
-record `runs/r51_gap_repair.rst`, and the figures below are still run
-r47's, which laid out the RTL before that mend with SIGNOFF PASS at both
-levels from a build folder that two runs and several fixes of the flow
-made. Release 1.4 (commit 5d40502, run r43) is the last release, and it
-does not carry the repairs. The repairs are:
-The repairs are:
-The repairs are:
+Main is signed off. One `make signoff` of commit 02dcc06 from an empty
+build folder in a fresh clone (run r55, 2 hours 3 minutes) gave SIGNOFF PASS at
+both levels, and every own check passed. It lays out the function
+repairs, among them the gap repair's second mend (commit 27ce4f2,
+specification 2.3). Runs r48 to r54 led there, and each failure led to a
+fix of the flow. The last two are in the top's clock: gates whose
+registers come more than 0.1 ns past the raster mean move up the strip's
+tree, and the top's ECO sizes the strip's balance cells again on
+sign-off's extraction of the routed top (specification 5.4.3, run
+records `runs/r51_gap_repair.rst` and `runs/r55_top_clock_balance.rst`).
+Release 1.4 (commit 5d40502, run r43) is the last release, and it does
+not carry the repairs. The repairs are:
 
 - A gap repair ends at full input rate: a repair word carries the time
   and levels of the word dropped beside it, and the columns after a gap
@@ -91,34 +84,33 @@ and it has not changed since.
 
 ## Targets
 
-The targets of the specification against the figures of run r47, which
-laid out the RTL before the gap repair's second mend, are listed below.
-Run r51's figures for the present RTL are in its run record. Slack is sign-off's, at the slow corner with maximum RC.
+The targets of the specification against the figures of run r55 are
+listed below. Slack is sign-off's, at the slow corner with maximum RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.131 ns, recovery +0.515 ns, hold +0.018 ns (fast corner) | sign-off |
-| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.334 ns, hold +0.040 ns (fast corner) | sign-off |
-| whole block, flat timing | 8.474 ns | setup WNS +0.131 ns in func mode and +1.353 ns in shift mode at slow, hold +0.019 ns at fast | flat timing |
+| raster clock, slow corner, quad | 8.474 ns (118 MHz) | setup WNS +0.061 ns, recovery +0.251 ns, hold +0.040 ns (fast corner) | sign-off |
+| raster clock, slow corner, top | 8.474 ns (118 MHz) | setup WNS +0.230 ns, hold +0.049 ns (fast corner) | sign-off |
+| whole block, flat timing | 8.474 ns | setup WNS +0.096 ns in func mode and +1.025 ns in shift mode at slow, hold +0.049 ns at fast | flat timing |
 | records consumed per cycle | at least 4.0 | 4.0 | sign-off bench |
 | columns closed per cycle | at least 1.0 | 1.0 | sign-off bench |
 | close latency | at most 8 cycles | 8 cycles at the quad's `LOOKAHEAD` of 5 | `scripts/close_latency.sh` |
-| quad utilization | 52% | 52.41% of the core less macros and their own halos, routed, spare cells counted (22,471 cells, 380,454 um2) | outline check |
+| quad utilization | 52% | 51.37% of the core less macros and their own halos, routed, spare cells counted (21,859 cells, 372,888 um2) | outline check |
 | channels between quads | at most 40 um | 30.24 um, plain | outline check |
 | die | 2:1 | 3,604.32 x 1,802.16 um (6.50 mm2) | outline check |
-| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.486 ns, -0.004 ns from release 1.2's: both met | flat timing |
-| raster skew | at most 0.7 ns | 0.567 ns over every raster register | flat timing |
-| quad power | at most 21.5 mW | 21.09 mW on the bench's workload at typical | sign-off goal |
-| top's own power | at most 9.5 mW | 9.29 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
-| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.144, `clk_acq` 2.519, `clk_reg` 0.989 ns | sign-off of the top |
-| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | both met at both levels: worst cell 148.17 um (quad) and 146.54 um (top); 0 of 91 and 0 of 272 registers beyond 40 um | spacing check |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.142%, top 0.090% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
+| raster insertion delay | at most 5.1 ns, and within 0.05 ns of release 1.2's 3.490 ns | 3.492 ns, +0.002 ns from release 1.2's: both met | flat timing |
+| raster skew | at most 0.7 ns | 0.659 ns over every raster register | flat timing |
+| quad power | at most 21.5 mW | 21.28 mW on the bench's workload at typical | sign-off goal |
+| top's own power | at most 9.5 mW | 9.23 mW (`power_mw` less `macro_power_mw`) | sign-off goal |
+| mean clock arrivals | within 0.05 ns of release 1.2's 3.174, 2.539, 0.989 ns | `clk_raster` 3.159, `clk_acq` 2.533, `clk_reg` 1.005 ns | sign-off of the top |
+| spare cells | every cell within 150 um of a full island; a spare flip-flop, inverter and two-input gate within 40 um of each listed register | both met at both levels: worst cell 148.59 um (quad) and 144.57 um (top); 0 of 91 and 0 of 272 registers beyond 40 um | spacing check |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.132%, top 0.085% (estimate: the quads' power only from their Liberty views, fed over all top straps) | sign-off |
 | antenna rule | no violation | none at either level | sign-off |
 | manufacturability rules | no violation | 0 trunk segments below Metal4, padding and reserved tracks clean at both levels | rule check |
 | scan shift | every chain | 4 chains through the quad's routed netlist, 20 through the top's | `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | quad 99.5% and 98.4%, top 99.7% and 99.0% | sign-off |
-| mutants caught | 85% of all, 70% in control logic | quad 28 and 17 of 30 and 20, top 27 and 20 of 30 and 20, with the gap limit test; by the system bench alone, which binds at a release, quad 90% and 80%, top 86.7% and 90% | sign-off |
-| quad size | about 16,000 cells | 16,502 cells synthesized, 22,471 placed after scan, trees and repair, spare cells included | sign-off |
+| mutants caught | 85% of all, 70% in control logic | quad 28 and 16 of 30 and 20, top 27 and 20 of 30 and 20, with the gap limit test; the system bench alone, which binds at a release, was not judged for run r55 | sign-off |
+| quad size | about 16,000 cells | 16,132 cells synthesized, 21,859 placed after scan, trees and repair, spare cells included | sign-off |
 | top size | about 5,000 cells (corrected from 12,000) | 4,924 cells synthesized | sign-off |
 
 ## Function repairs
@@ -136,31 +128,31 @@ table below gives each mechanism as it now stands.
 | the top's copies of the quads' status are cleared at a start and three edges after it, and RUNNING reaches STATUS two raster cycles after LOST and OVERFLOW clear (section 3.3) | `dcr_top_capture.v` | run `reset_acq`, restarts after a lost capture and back-to-back STATUS reads |
 | COL_WIDTH, START_TIME and GROUPS of a capture are held from the write that raises RUN and are not reset by `rst_reg_n` (interface document, section 3) | `dcr_top_registers.v` | run `reset_reg`, resets 0.5 to 48.5 ns into the RUN write's acknowledge |
 
-The RTL before the gap repair's second mend was laid out by runs r46
-and r47, a `make signoff` resumed after fixes of the flow, not one run
-in an empty build folder, and the present RTL is not yet signed off.
-The flow gained these fixes on the way, each after a stop or a failure:
-gate alignment that holds every branch inside the quad's tree window, a
-second timing ECO round at the quad, trunk cells and antenna diodes kept
-routable at the top, satellites for registers that the spare step's aim
-cannot reach, buffer area recovery in the quad's ECO, FIRM registers
-held in place by the legalization of the ECO and antenna rounds, tap
-buffers for the gates that the alignment moves up the quad's tree
-(r48), buffers on every quad net that slews over 1.0 ns at global route
-(r49), the top's branch delays set again and the register clock's gated
-branches held (r49), and 0.04 ns more hold at the quad's SRAM clock
-pins in its ECO (r51). The last fix was tried only on run r51's
-database, and no run has yet combined the last three. The run records
-of runs r45 to r51 give the failures of each test on the earlier RTL and
-the stops. Reviews of the mends are kept as DR-88 to DR-99 (design
-review).
+The present RTL was laid out and signed off by run r55, one `make
+signoff` of commit 02dcc06 from an empty build folder in a fresh clone.
+The flow gained these fixes on the way, each after a stop or a failure
+of runs r44 to r53: gate alignment that holds every branch inside the
+quad's tree window, a second timing ECO round at the quad, trunk cells
+and antenna diodes kept routable at the top, satellites for registers
+that the spare step's aim cannot reach, buffer area recovery in the
+quad's ECO, FIRM registers held in place by the legalization of the ECO
+and antenna rounds, tap buffers for the gates that the alignment moves
+up the quad's tree (r48), buffers on every quad net that slews over
+1.0 ns at global route (r49), the register clock's gated branches held
+(r49), 0.04 ns more hold at the quad's SRAM clock pins in its ECO (r51),
+the top's late gated branches moved up the strip's tree (r51), and the
+top's balance cells sized again on sign-off's extraction of the routed
+top (r53). The run records of runs r45 to r55 give the failures of each
+test on the earlier RTL and the stops. Reviews of the mends and of the
+top's clock changes are kept as DR-88 to DR-106 (design review), of
+which DR-104 to DR-106 are open.
 
 The scripts and patches of the metal-only ECO rehearsal (`eco/`,
 `flow/stages/metal_eco.tcl`, `make metal-eco-rehearsal`) stay in the tree
 outside the build and CI. They ran at commit 5d40502 on run r43's
-databases and were not run on run r47's.
+databases and were not run on run r55's.
 
-![the quad's spare cells (run r47), green over the placed cells](runs/img/r47_quad_spares.png)
+![the quad's spare cells (run r55), green over the placed cells](runs/img/r55_quad_spares.png)
 
 ## Release 1.4
 
@@ -288,7 +280,7 @@ The timing models of the hand-off were traced (run r40): the sized
 is coupling on the register port's long nets, driven by x1 and x2 cells.
 At that release the integration notes' model table (section 5.2) was
 generated from run r43's models by `scripts/model_table.py` (`make
-model-table`). It now comes from run r47's.
+model-table`). It now comes from run r55's.
 
 Sign-off's DRC with the kit's extra rules ran once on release 1.4's GDS
 of each level (`signoff/extra_rules/`, `--only drc`, an `--out` of its
@@ -552,18 +544,18 @@ with known defects, the utilization window among them) on the current
 RTL's placement, the close-latency harness, the tile change harness, the
 four-state reset check and the gap limit test with its failure on
 release 1.1's RTL, which it takes from commit e3d88fc. CI therefore needs the
-repository's history. It took 9 minutes 45 seconds (585 s) with an
-empty `HOME` in a fresh clone of commit 903b6f6 on the 15-core machine,
-beside the synthesis of run r51 (744 s on commit 93e5e7d beside two
-sign-off runs of `--release`).
+repository's history. It took 9 minutes 48 seconds (588 s) with an
+empty `HOME` in a fresh clone of commit 02dcc06 on the 15-core machine,
+beside the quad's placement in run r55 (744 s on commit 93e5e7d beside
+two sign-off runs of `--release`).
 
 `make handoff` builds the views for chip integration from the routed top
 and its sign-off run (GDS, abstract LEF, Liberty at three corners, netlist,
 SPEF, SDC, the team's pin order file and the rule reports of both routed
 databases), checks each against the routed database, checks the placed
 pins against the pin order (`flow/dcr_top/pin_order.txt`) and then writes
-a manifest of the views (about 4 minutes for run r47, whose manifest is
-`runs/r47_handoff_manifest.txt`). `make handoff-defects` shows each of
+a manifest of the views (about 3 minutes for run r55, whose manifest is
+`runs/r55_handoff_manifest.txt`). `make handoff-defects` shows each of
 those checks failing on a bad view.
 
 `make signoff` builds both levels by the whole flow from synthesis to
@@ -583,9 +575,9 @@ and the model table's defect test, and prints one line for each. Both
 levels' DRC runs the kit's main rules only (`[decks] extra_rules =
 false`), as a release run does for blocks of over 10,000 cells;
 `signoff/extra_rules/` holds the configurations that add the extra
-rules. Run r51's `make signoff`, from an empty build folder, took
-2 hours 9 minutes (7,747 s) with other runs beside it for part of the
-time. Run r47's, which continued run r46's build folder from the quad's
+rules. Run r55's `make signoff`, from an empty build folder, took
+2 hours 3 minutes (7,371 s) with a CI run beside it for part of the
+time (run r51's 2 hours 9 minutes). Run r47's, which continued run r46's build folder from the quad's
 antenna stage, took 64 minutes, and sign-off of both levels with the
 own checks 19 minutes more after `signoff/pending` changed. Run r46's took
 3 hours 36 minutes in six parts, with the fixes between them and CI
